@@ -1,0 +1,424 @@
+Anthurium-IRB specification
+===========================
+
+Anthurium-IRB runs one squeeze-excitation inverted-residual layer per pass: a 1x1
+expansion with hard-swish, a 3x3 depthwise convolution, global average pooling, two
+fully connected squeeze-excitation layers (ReLU, then hard-sigmoid), a per-channel
+gate, and a 1x1 projection with an optional residual add. Activations and weights
+are INT8 and every convolution ends in per-channel requantization. The block runs on
+two clocks, ``core_clk`` at 0.9375 ns and ``noc_clk`` at 1.25 ns, and holds 21
+256x128 single-port SRAMs and one 128x64 register file.
+
+This document is the reference for the RTL, the reference model and the testbench.
+Port-level behaviour is repeated in the interface notes; where the two differ, this
+document holds.
+
+Layer parameters
+----------------
+
+A layer is described by the configuration packet. We use these names throughout.
+
+========================  ===================================================
+name                      meaning
+========================  ===================================================
+H, W                      input height and width, 1 to 255
+Cin, Cout                 input and output channels, 1 to 64
+Cexp                      expansion channels, 1 to 256
+Csq                       squeeze width, 1 to 64
+s                         stride, 1 or 2
+Hout, Wout                ceil(H / s), ceil(W / s)
+Ws                        output columns per strip (``strip_cols``)
+Pin, Pout                 ceil(Cin / 16), ceil(Cout / 16): beats per pixel
+Wd                        ceil(Cexp / 16): 16-channel words per pixel
+Gexp, Gout, Gsq           ceil(Cexp / 32), ceil(Cout / 32), ceil(Csq / 32)
+K                         ceil(Wout / Ws): number of strips
+========================  ===================================================
+
+The 3x3 window has one pixel of padding on every side. Output pixel (r, c) reads
+input rows s*r-1 to s*r+1 and columns s*c-1 to s*c+1. A position outside the input
+frame reads the value ``zp_exp`` in every channel.
+
+Arithmetic
+----------
+
+All activations, weights and zero points are signed 8-bit values. ``sat8`` clamps to
+-128..127, ``sat32`` to the signed 32-bit range, and ``>>>`` is an arithmetic right
+shift. ``rnd(k)`` is 0 for k = 0 and 2^(k-1) otherwise.
+
+Requantization of an accumulator ``acc`` with a bias (signed 32-bit), a multiplier
+(unsigned 16-bit) and a shift (0 to 63)::
+
+    t = sat32(acc + bias)
+    r = (t * mult + rnd(shift)) >>> shift        (exact, at least 49 bits)
+    q = sat8(r)
+
+Activation functions act on q:
+
+============  ====================================================
+function      result
+============  ====================================================
+none          q
+ReLU          max(q, 0)
+hard-swish    (q * clamp(q + 64, 0, 128)) >>> 7
+hard-sigmoid  clamp(q + 64, 0, 128), an unsigned gate in 1/128 units
+============  ====================================================
+
+The scale that these functions assume (3.0 at q = 64) is chosen by the compiler
+through the requantization multiplier. Input zero points are folded into the bias by
+the compiler, so the multipliers see raw activation bytes.
+
+Each stage of a layer is computed as follows, with ``x`` the input bytes, ``w`` the
+weights and ``p`` the per-channel parameters.
+
+1. Expansion, for each pixel and expansion channel j:
+   ``acc = sum over c of x[c] * we[j][c]``, then
+   ``e[j] = sat8(hswish(requant(acc, p_exp[j])) + zp_exp)``.
+2. Depthwise, for each output pixel and channel j:
+   ``acc = sum over the 9 taps of e_window[t][j] * tap[t][j]`` with padding
+   ``zp_exp``, then ``d[j] = sat8(act_dw(requant(acc, bias_dw[j], mult_dw[j], dw_shift)) + zp_dw)``
+   where ``act_dw`` is none, ReLU or hard-swish by ``dw_act``.
+3. Pooling sums: ``sum[j]`` is the signed 32-bit sum of d[j] over every output pixel.
+4. Averages: ``a[j] = sat8((sum[j] * pool_mult + rnd(pool_shift)) >>> pool_shift)``.
+5. FC1, for i below Csq: ``acc = sum over j of a[j] * w1[i][j]``,
+   ``z[i] = relu(requant(acc, p1[i]))`` (0 to 127, no zero point).
+6. FC2, for j below Cexp: ``acc = sum over i of z[i] * w2[j][i]``,
+   ``g[j] = hsigmoid(requant(acc, p2[j]))`` (0 to 128).
+7. Gate: ``v[j] = sat8((((d[j] - zp_dw) * g[j] + 64) >>> 7) + zp_dw)``.
+8. Projection, for k below Cout: ``acc = sum over j of v[j] * wp[k][j]``,
+   ``y[k] = sat8(requant(acc, p_prj[k]) + zp_out + res)``, where ``res`` is
+   ``x_res[k] - zp_in`` with the residual on and 0 otherwise, and ``x_res`` is the
+   input pixel at the same position. The sum is formed on at least 10 bits before
+   the saturation.
+
+Products are exact 16-bit values and every accumulator is a 32-bit two's complement
+sum (it cannot overflow within the layer limits).
+
+Streams
+-------
+
+Activation input
+~~~~~~~~~~~~~~~~
+
+A pixel takes Pin beats of ``act_in_tdata``. Byte i of beat b (bits 8i+7:8i) is
+channel 16b+i. Bytes above Cin are ignored. The input frame is sent strip by strip,
+and row by row inside a strip, each row holding the strip's input columns from left
+to right. With the residual on, the whole frame is sent a second time, row-major
+over the whole width, while the projection runs. Each pass ends with
+``act_in_tlast`` on its last beat. The engine counts beats and does not check
+``act_in_tlast``, except in a rejected layer (see below).
+
+Activation output
+~~~~~~~~~~~~~~~~~
+
+An output pixel takes Pout beats of ``act_out_tdata`` in the same byte order. Bytes
+above Cout are 0. Pixels come row-major over the whole frame, and ``act_out_tlast``
+marks the last beat of the frame.
+
+Strips
+~~~~~~
+
+When one line-buffer row cannot hold an input row, the layer runs in vertical
+strips. Strip k (0 to K-1) covers output columns ``oc0 = k*Ws`` to
+``oc1 = min(Wout, (k+1)*Ws) - 1`` and input columns
+``ic0 = max(0, s*oc0 - 1)`` to ``ic1 = min(W - 1, s*oc1 + 1)``. Input column
+``ic`` of strip k has the strip-local index ``ic - ic0``. Neighbouring strips share
+their overlap columns, which are sent and expanded once for each strip. A layer
+that fits sets Ws = Wout and runs as one strip.
+
+NoC packets
+-----------
+
+Packets arrive on the NoC stream, framed by ``noc_tlast``. The first beat is the
+header; the rest is the payload.
+
+==========  ========  =====================================================
+bits        field     meaning
+==========  ========  =====================================================
+3:0         type      1 CONFIG, 2 WEIGHTS, 3 DWPARAM, 4 FC1, 5 FC2, 6 LATE
+23:8        seq       packet sequence number, one more for every packet sent
+39:24       length    payload beats
+55:40       address   first word written (WEIGHTS, LATE, DWPARAM)
+127:56      0         reserved
+==========  ========  =====================================================
+
+Every other type is unknown.
+
+CONFIG payload
+~~~~~~~~~~~~~~
+
+Two beats, little-endian, byte n at bits 8n+7:8n.
+
+====  =====  ===============================================================
+beat  bytes  field
+====  =====  ===============================================================
+1     0      H
+1     1      W
+1     2      Cin
+1     3      Cout
+1     4-5    Cexp (bits 8:0)
+1     6      Csq
+1     7      flags: bit 0 stride 2, bit 1 residual, bit 2 late projection
+             load, bits 5:4 ``dw_act`` (0 none, 1 ReLU, 2 hard-swish)
+1     8      Ws (``strip_cols``)
+1     9      ``dw_shift`` (bits 5:0)
+1     10-11  ``pool_mult``
+1     12     ``pool_shift`` (bits 5:0)
+2     0-3    ``zp_in``, ``zp_exp``, ``zp_dw``, ``zp_out``
+2     4-5    ``exp_w_base`` (bits 9:0)
+2     6-7    ``prj_w_base``
+2     8-9    ``exp_p_base``
+2     10-11  ``prj_p_base``
+====  =====  ===============================================================
+
+Other bytes are reserved and ignored.
+
+Weight-bank packets (WEIGHTS, LATE)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Payload beat n is written to pair-word ``address + n/2`` (integer division), the
+even bank for even n and the odd bank for odd n. A pair-word is 32 bytes: bytes 0 to
+15 in the even bank, 16 to 31 in the odd bank. Writes beyond pair-word 1023 are
+dropped.
+
+DWPARAM packets
+~~~~~~~~~~~~~~~
+
+Payload beat n is written to parameter-store word ``address + n``. Writes beyond
+word 255 are dropped.
+
+FC1 and FC2 packets
+~~~~~~~~~~~~~~~~~~~
+
+An FC packet carries, for each group g of 32 output channels in turn: for each input
+channel in order, two beats of weights (the even half, columns 0 to 15, then the odd
+half, columns 16 to 31), and then ceil(n_g / 2) beats of parameters for the n_g
+channels of the group, two channels a beat (bytes 0 to 7 and 8 to 15, in the
+parameter format below). Columns beyond n_g carry zero weights.
+
+* FC1: groups over Csq, inputs Cexp. Length ``sum over g of 2*Cexp + ceil(n_g/2)``.
+* FC2: groups over Cexp, inputs Csq. Length ``sum over g of 2*Csq + ceil(m_g/2)``.
+
+Memory maps
+-----------
+
+Weight banks
+~~~~~~~~~~~~
+
+The eight banks form four pairs. Pair-word a (0 to 1023) sits in pair a mod 4
+(banks 2(a mod 4) and 2(a mod 4)+1) at row a/4, so consecutive pair-words rotate
+through the pairs.
+
+=====================  ==================================================
+content                pair-word and byte
+=====================  ==================================================
+expansion weights      ``exp_w_base + g*Cin + c``, byte j: we[32g+j][c]
+projection weights     ``prj_w_base + g*Cexp + c``, byte j: wp[32g+j][c]
+expansion parameters   ``exp_p_base + j/4``, bytes 8(j mod 4) to +7
+projection parameters  ``prj_p_base + k/4``, bytes 8(k mod 4) to +7
+=====================  ==================================================
+
+Weights for channels beyond Cexp or Cout are zero. A parameter entry is 8 bytes:
+bias (4 bytes, little-endian, signed), multiplier (2 bytes, unsigned), shift (1
+byte, bits 5:0), one reserved byte.
+
+Parameter store
+~~~~~~~~~~~~~~~
+
+Each 16-channel group q (0 to Wd-1) takes 15 words from 15q. Word ``15q + t`` holds
+tap t (t = 3*dy + dx, dy and dx from 0 to 2, dy = 0 being the row above) for
+channels 16q to 16q+15, byte i for channel 16q+i. Words 15q+9 to 15q+14 hold 96
+bytes of depthwise parameters, 6 bytes a channel from byte 6i: bias (4 bytes,
+signed) and multiplier (2 bytes, unsigned).
+
+Line buffer
+~~~~~~~~~~~
+
+Input row R of the current strip is held in line-buffer macro R mod 4. The word for
+strip-local column j and 16-channel group q is at ``j*Wd + q``. Bytes beyond Cexp
+in the last word are written as 0.
+
+Frame buffer
+~~~~~~~~~~~~
+
+The depthwise output is stored packed in projection read order: byte d[j] of output
+pixel (r, c) is at byte ``B = (r*Wout + c)*Cexp + j``, word B/16, byte B mod 16.
+Word w sits in macro w/256 at row w mod 256.
+
+Pooling store
+~~~~~~~~~~~~~
+
+Word i holds channel 2i in bits 31:0 and channel 2i+1 in bits 63:32, first as
+pooling sums and, after FC2, as gates in bits 7:0 and 39:32 (other bits 0).
+
+Packet handling
+---------------
+
+The decoder reads one packet at a time from the ingress FIFO.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+The decoder keeps the sequence number that it expects next. A header whose number
+lies behind it (``(expected - seq) mod 65536`` from 1 to 32767) belongs to a packet
+that was already completed, and the whole packet is discarded without an error.
+Any other number is taken, and the expected number becomes seq + 1 once that packet
+ends. After ``core_rst_n`` nothing is expected and the first header is taken.
+
+Used length
+~~~~~~~~~~~
+
+The decoder uses exactly L payload beats of each packet: 2 for CONFIG, the FC1 and
+FC2 lengths above, and the header's length for WEIGHTS, DWPARAM and LATE. Beats after
+the first L and before ``noc_tlast`` are discarded (a long packet). When
+``noc_tlast`` comes before L beats, the missing beats are supplied as zeros (a short
+packet). Either sets ``status_error``, as does a CONFIG, FC1 or FC2 header whose
+length field differs from L.
+
+Layer states
+~~~~~~~~~~~~
+
+============  =================================================================
+state         packets
+============  =================================================================
+idle          CONFIG is applied and the state becomes loading. Other types are
+              dropped with an error.
+loading       WEIGHTS and DWPARAM are written. A CONFIG replaces the
+              configuration. An FC1 header starts the layer (running). FC2 and
+              LATE are dropped with an error.
+running       The layer consumes FC1, then FC2, then (with the late load) one
+              LATE packet, each when its phase is reached. A CONFIG waits until
+              the layer has finished. WEIGHTS, DWPARAM and any SE packet out of
+              order are dropped with an error.
+rejected      Every packet but CONFIG is dropped without a further error. A
+              CONFIG waits until the rejected layer has finished.
+============  =================================================================
+
+When a CONFIG arrives in running before the FC1, FC2 or LATE packet that the
+layer still needs, the missing packets count as empty (all zero) with an error, and
+the layer completes. Unknown types are dropped with an error in every state.
+
+Configuration checks
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration is rejected when any of these fails:
+
+1. 1 <= Cin <= 64, 1 <= Cout <= 64, 1 <= Cexp <= 256, 1 <= Csq <= 64, H >= 1, W >= 1.
+2. Hout * Wout * Cexp <= 32768 (the frame buffer, packed).
+3. With the residual on: stride 1 and Cin = Cout.
+4. 1 <= Ws <= Wout, and min(W, s*(Ws-1) + 3) * Wd <= 256 (one line-buffer row).
+5. ``dw_act`` is not 3.
+6. Every bank region ends within the banks: ``exp_w_base + Cin*Gexp``,
+   ``prj_w_base + Cexp*Gout``, ``exp_p_base + ceil(Cexp/4)`` and
+   ``prj_p_base + ceil(Cout/4)`` are each at most 1024.
+7. Without the late load, ``Cin*Gexp + Cexp*Gout + ceil(Cexp/4) + ceil(Cout/4)``
+   is at most 1024.
+
+The compiler places the regions; overlapping regions are not detected.
+
+A rejected layer sets ``status_error`` and starts at once. It consumes ``act_in``
+through the first beat with ``act_in_tlast`` (through the second with the residual
+flag set), and sends an output frame of Hout' x Wout' pixels, each of Pout' beats,
+in which the bytes of channels below Cout' are ``zp_out`` and the rest 0. Here
+H' = max(H, 1), W' = max(W, 1), Cout' = min(max(Cout, 1), 64), Hout' and Wout'
+follow from the stride, and Pout' = ceil(Cout'/16).
+
+``status_error``
+~~~~~~~~~~~~~~~~
+
+``status_error`` is sticky. It is set by each error above and cleared when a CONFIG
+packet ends, unless that packet or its layer check has an error itself. It is 0
+after ``core_rst_n``.
+
+Layer schedule
+--------------
+
+The frame sequencer runs these phases in order.
+
+1. Expansion and depthwise. The layer starts at its FC1 header. The pointwise array
+   expands every input pixel, strip by strip, into the line buffer, while the
+   depthwise unit follows at least one pixel behind and writes the frame buffer and
+   the pooling sums.
+2. FC1 and FC2, with weights and parameters from the NoC stream.
+3. With the late load, the LATE packet is written over the expansion region.
+4. Projection, reading the frame buffer, with the residual pass on ``act_in``.
+
+The layer has finished when the last output beat has been accepted. Packets for the
+next layer wait in the FIFO until then.
+
+Pointwise issue
+~~~~~~~~~~~~~~~
+
+The array takes one step a cycle: one activation byte for every column and one
+pair-word of 32 weights. A group of 32 output channels accumulates over the
+group's inputs and then drains its sums in channel order, one a cycle, through the
+requantizer, while the next group accumulates. A group takes max(inputs, channels
+of the previous group) cycles. The sequencer issues a step only when its operands
+are ready, and the array never stalls after issue:
+
+* expansion: the pixel is complete in the pixel buffer, and line-buffer row R mod 4
+  is free (below);
+* projection: the frame-buffer bytes are read and gated, and the output packer has
+  room for every result of the group; with the residual on, the last step of each
+  group waits until the group's residual bytes are in the pixel buffer;
+* SE: two weight beats are in the decoder.
+
+Line-buffer hand-over
+~~~~~~~~~~~~~~~~~~~~~
+
+Expansion of input row R of strip k starts only when the depthwise unit works on
+strip k and no longer needs row R-4, that is when R <= max(0, s*r - 1) + 3 for its
+current output row r. Expansion of strip k+1 starts only after the depthwise unit
+has finished strip k. The depthwise unit starts output pixel (r, c) only when the
+input pixel at row min(H-1, s*r+1) and column min(ic1, s*c+1) has been written to
+the line buffer.
+
+Depthwise timing
+~~~~~~~~~~~~~~~~
+
+For each output pixel and each 16-channel group, the depthwise unit reads nine tap
+words and six parameter words from the parameter store, one a cycle, so one word
+takes 15 cycles. The nine tap reads come with nine line-buffer reads (none for a
+padding position). A line-buffer write waits in a one-word register for a cycle in
+which its macro is not read. Each output word adds 16 channels into the pooling
+sums, two channels a read-modify-write, with forwarding of a sum still in the
+pipeline.
+
+Cycle count
+~~~~~~~~~~~
+
+The benchmark is a 14x14 layer of 32 to 160 to 32 channels, squeeze width 40,
+stride 1, residual on, weights preloaded and the NoC at full rate. Its cycle count
+runs from the first ``act_in`` transfer to the output beat with ``act_out_tlast``,
+and must not exceed 68,000 core cycles. The reference model counts it from this
+schedule; the testbench measures it.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its
+own domain. Registers behind the synchronizers use synchronous resets. Each reset is
+also brought into the other domain through a two-flop synchronizer on both edges.
+A reset pulse lasts at least four cycles of ``noc_clk``; when both are asserted they
+overlap for at least four cycles of ``noc_clk``. In ``scan_mode`` the synchronizers
+are bypassed.
+
+``core_rst_n`` alone
+  The engine returns to idle: layer state, configuration, expected sequence number
+  and ``status_error`` are cleared, and the FIFO is emptied. ``act_in_tready`` and
+  ``act_out_tvalid`` fall as the reset asserts. An output frame in progress ends
+  without ``act_out_tlast`` and must be discarded. ``noc_tready`` falls within
+  three ``noc_clk`` cycles, from a ``noc_clk`` register. If a NoC packet was open at
+  the port, its remaining beats through ``noc_tlast`` are accepted and discarded
+  after the reset. The NoC then resends from the layer's CONFIG packet, and the tile
+  buffer resends the input frame from its start.
+
+``noc_rst_n`` alone
+  The NoC side returns to a packet boundary: ``noc_tready`` falls as the reset
+  asserts, the FIFO is emptied, and the decoder drops the packet in progress
+  (stopping bank and parameter-store writes) when the reset reaches the core
+  domain, keeping the layer and its expected sequence number. The NoC then resends
+  every packet from the running layer's CONFIG packet on (or from the last CONFIG
+  when no layer runs). Completed packets are discarded by sequence number; a phase
+  that was consuming the cut packet (FC1, FC2 or the late load) restarts from that
+  packet's first step. Gates are written only in FC2, so FC1 can always restart
+  from the pooling sums.
