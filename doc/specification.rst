@@ -10,7 +10,7 @@ two clocks, ``core_clk`` at 0.9375 ns and ``noc_clk`` at 1.25 ns, and holds 21
 256x128 single-port SRAMs and one 128x64 register file.
 
 This document is the reference for the RTL, the reference model and the testbench.
-Port-level behaviour is repeated in the interface notes; where the two differ, this
+Port-level behaviour is repeated in the interface notes. Where the two differ, this
 document holds.
 
 Layer parameters
@@ -28,10 +28,10 @@ Csq                       squeeze width, 1 to 64
 s                         stride, 1 or 2
 Hout, Wout                ceil(H / s), ceil(W / s)
 Ws                        output columns per strip (``strip_cols``)
-Pin, Pout                 ceil(Cin / 16), ceil(Cout / 16): beats per pixel
-Wd                        ceil(Cexp / 16): 16-channel words per pixel
+Pin, Pout                 beats per pixel, ceil(Cin / 16) and ceil(Cout / 16)
+Wd                        16-channel words per pixel, ceil(Cexp / 16)
 Gexp, Gout, Gsq           ceil(Cexp / 32), ceil(Cout / 32), ceil(Csq / 32)
-K                         ceil(Wout / Ws): number of strips
+K                         number of strips, ceil(Wout / Ws)
 ========================  ===================================================
 
 The 3x3 window has one pixel of padding on every side. Output pixel (r, c) reads
@@ -129,7 +129,7 @@ NoC packets
 -----------
 
 Packets arrive on the NoC stream, framed by ``noc_tlast``. The first beat is the
-header; the rest is the payload.
+header and the rest is the payload.
 
 ==========  ========  =====================================================
 bits        field     meaning
@@ -313,7 +313,7 @@ A configuration is rejected when any of these fails:
 7. Without the late load, ``Cin*Gexp + Cexp*Gout + ceil(Cexp/4) + ceil(Cout/4)``
    is at most 1024.
 
-The compiler places the regions; overlapping regions are not detected.
+The compiler places the regions. Overlapping regions are not detected.
 
 A rejected layer sets ``status_error`` and starts at once. It consumes ``act_in``
 through the first beat with ``act_in_tlast`` (through the second with the residual
@@ -390,7 +390,7 @@ The benchmark is a 14x14 layer of 32 to 160 to 32 channels, squeeze width 40,
 stride 1, residual on, weights preloaded and the NoC at full rate. Its cycle count
 runs from the first ``act_in`` transfer to the output beat with ``act_out_tlast``,
 and must not exceed 68,000 core cycles. The reference model counts it from this
-schedule; the testbench measures it.
+schedule, and the testbench measures it.
 
 Resets
 ------
@@ -398,7 +398,7 @@ Resets
 Each reset is asserted asynchronously and released through a synchronizer in its
 own domain. Registers behind the synchronizers use synchronous resets. Each reset is
 also brought into the other domain through a two-flop synchronizer on both edges.
-A reset pulse lasts at least four cycles of ``noc_clk``; when both are asserted they
+A reset pulse lasts at least four cycles of ``noc_clk``. When both are asserted they
 overlap for at least four cycles of ``noc_clk``. In ``scan_mode`` the synchronizers
 are bypassed.
 
@@ -418,7 +418,7 @@ are bypassed.
   (stopping bank and parameter-store writes) when the reset reaches the core
   domain, keeping the layer and its expected sequence number. The NoC then resends
   every packet from the running layer's CONFIG packet on (or from the last CONFIG
-  when no layer runs). Completed packets are discarded by sequence number; a phase
+  when no layer runs). Completed packets are discarded by sequence number. A phase
   that was consuming the cut packet (FC1, FC2 or the late load) restarts from that
   packet's first step. Gates are written only in FC2, so FC1 can always restart
   from the pooling sums.
