@@ -422,3 +422,140 @@ are bypassed.
   that was consuming the cut packet (FC1, FC2 or the late load) restarts from that
   packet's first step. Gates are written only in FC2, so FC1 can always restart
   from the pooling sums.
+
+Units
+-----
+
+The top level, ``anthurium_irb``, holds these instances.
+
+================  ==========================  =========  ==========================================
+instance          module                      clock      function
+================  ==========================  =========  ==========================================
+u_core_rst        anthurium_reset_sync        core_clk   releases ``core_rst_n``
+u_noc_rst         anthurium_reset_sync        noc_clk    releases ``noc_rst_n``
+u_noc_rst_core    anthurium_reset_cross       core_clk   brings ``noc_rst_n`` into the core domain
+u_core_rst_noc    anthurium_reset_cross       noc_clk    brings ``core_rst_n`` into the NoC domain
+u_ingress         anthurium_noc_ingress       noc_clk    NoC port, ``noc_tready`` and the
+                                                         packet-open flag
+u_fifo            anthurium_async_fifo        both       ingress FIFO from ``noc_clk`` to
+                                                         ``core_clk``, beat and ``noc_tlast``
+u_decoder         anthurium_decoder           core_clk   packets, sequence numbers, layer states,
+                                                         configuration checks, bank and
+                                                         parameter-store writes, ``status_error``
+u_sequencer       anthurium_sequencer         core_clk   layer phases and memory ownership
+u_pointwise       anthurium_pointwise         core_clk   pixel buffer, 32-column MAC array,
+                                                         requantizer, SE layers, gate scaler,
+                                                         output packer
+u_depthwise       anthurium_depthwise         core_clk   16-lane 3x3 depthwise unit, frame-buffer
+                                                         merge register, pooling sums
+u_wbank           anthurium_weight_banks      core_clk   8 x fakeram_256x128 in four pairs
+u_lbuf            anthurium_line_buffer       core_clk   4 x fakeram_256x128 and the one-word
+                                                         write register
+u_prm             anthurium_param_store       core_clk   1 x fakeram_256x128
+u_fbuf            anthurium_frame_buffer      core_clk   8 x fakeram_256x128
+u_pool            anthurium_pool_store        core_clk   1 x fakeregfile_128x64
+================  ==========================  =========  ==========================================
+
+Floorplan and clocking
+----------------------
+
+Die
+~~~
+
+The core is a rectangle 1.6 times as wide as it is high, sized for 50% utilization
+by the standard cells after scan insertion and the macros together. The macros take
+21 x 1,404 um2 (fakeram_256x128, 16.72 x 84 um) plus 281 um2 (fakeregfile_128x64,
+8.36 x 33.6 um), 29,775 um2 in all. We estimate the standard cells at 7,000 to
+9,000 um2 until the first synthesis gives the figure. The core is then 73,550 to
+77,550 um2, from 343 x 214 um to 352 x 220 um, and we plan with about 345 x 215 um.
+
+The macro sizes come from the SRAM abstracts, and the SRAM timing views are typical
+only (218 ps clock to output, 50 ps setup and hold). The die size and every timing
+figure that involves a macro are therefore estimates.
+
+Macro rows
+~~~~~~~~~~
+
+::
+
+                   north: clocks, resets, scan, status_error
+   +------------------------------------------------------------------+
+   | FB0 FB1  FB2 FB3  FB4 FB5  FB6 FB7 | LB0 LB1  LB2 LB3  PRM POOL  |
+   |          gate scaler, frame-buffer read      depthwise unit      |
+  W| NoC FIFO | WB0 WB2 WB4 WB6 | MAC array | WB1 WB3 WB5 WB7 |      |
+   | decoder  |   (pins east)   |           |   (pins west)   |      |
+   |   pixel buffer, act_in     requantizer     output packer, act_out |
+   +------------------------------------------------------------------+
+                   south: act_in_*, act_out_*
+
+The north row holds the frame buffer, the line buffer, the parameter store and the
+pooling store, 13 x 16.72 + 8.36 = 225.7 um of macros. They stand in seven pairs
+whose pin edges face a shared 14 um channel with a 1 um halo on each side of it.
+The channels add 7 x 16 = 112 um, so the row needs 337.7 um. If the core comes out narrower,
+the parameter and pooling stores move to the east end of the middle row beside the
+depthwise unit. The depthwise unit sits below the line buffer, parameter store and
+pooling store, whose traffic is 128 bits a cycle. The frame buffer carries little
+traffic and takes the rest of the row.
+
+The middle row holds the eight weight banks, 133.8 um of macros, around the MAC
+array. Column c takes byte c of a pair-word, so the even banks, which feed columns 0
+to 15, stand west of the array with their pins facing east, and the odd banks stand
+east of it with their pins facing west. The floorplan script derives the channels
+of both rows from the final core.
+
+The fakeram pins lie on one 84 um edge on M4, the west edge in R0. Macros are placed
+in R0 or MY only, so every pin edge can face a channel of logic. M1 to M4 are
+blocked over the macros, and routes may cross them on M5 to M7. No standard-cell
+row narrower than 14 um is left beside a macro. The two macro rows take 168 um of
+the height plus their halos, which leaves 42 to 48 um for logic between the rows
+and along the south edge.
+
+Pins
+~~~~
+
+=====  =====  ==========================================================  =====
+edge   layer  ports                                                       pins
+=====  =====  ==========================================================  =====
+south  M5     ``act_in_*``, ``act_out_*``                                 262
+west   M4     ``noc_*``                                                   131
+north  M5     clocks, resets, ``scan_*``, ``status_error``                71
+=====  =====  ==========================================================  =====
+
+The supply pins are on M9.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Signals use M1 to M7. M8 and M9 carry power only.
+* One M7 track in three (every 192 nm on the 64 nm M7 grid) is kept free across the
+  whole block for top-level routes. The floorplan draws routing blockages over these
+  tracks before the grid, and nothing of the block, power included, lands on them.
+* The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps fed by the
+  block pins on M9. M7 carries no straps, only 32 nm via landings between M6 and M8
+  on unreserved tracks.
+* Macros connect from M5 to their M4 supply pins.
+* Static IR drop stays at or under 2.5% per rail, with 3.5 mW for each
+  fakeram_256x128 and 2 mW for the register file.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+``core_clk`` is one-sixth of the 6,400 MT/s LPDDR5 rate. ``noc_clk`` is
+asynchronous to it, and the ingress FIFO and the reset synchronizers are the only
+crossings. The FIFO crossing and the asynchronous reset inputs are bounded at
+0.9375 ns.
+
+=============  =========  =======  ===================  ===========  ===========
+mode           scan_mode  scan_en  period               setup        hold
+                                                        uncertainty  uncertainty
+=============  =========  =======  ===================  ===========  ===========
+func           0          0        core_clk 0.9375 ns   30 ps        8 ps
+\                                  noc_clk 1.25 ns      35 ps        8 ps
+scan_shift     1          1        both clocks 10 ns    30 ps        8 ps
+scan_capture   1          0        core_clk 0.9375 ns   30 ps        8 ps
+\                                  noc_clk 1.25 ns      35 ps        8 ps
+=============  =========  =======  ===================  ===========  ===========
+
+Every mode is closed at the slow corner (SS, 0.63 V, 100 C) and the fast corner,
+with 5% OCV and a further 10% on the SRAM delays. Clock gates are ICG cells
+behind a wrapper, with the test enable on ``scan_en``.
