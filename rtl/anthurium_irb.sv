@@ -324,6 +324,8 @@ module anthurium_irb
   // MEMORIES
   anthurium_weight_banks u_wbank (
     .clk      (core_clk),
+    .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .wr_en    (wb_wr_en),
     .wr_addr  (wb_wr_addr),
     .wr_half  (wb_wr_half),
@@ -339,6 +341,7 @@ module anthurium_irb
   anthurium_line_buffer u_lbuf (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .wr_valid   (lb_wr_valid),
     .wr_row     (lb_wr_row),
     .wr_addr    (lb_wr_addr),
@@ -352,6 +355,8 @@ module anthurium_irb
 
   anthurium_param_store u_prm (
     .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .scan_en (scan_en),
     .wr_en   (prm_wr_en),
     .wr_addr (prm_wr_addr),
     .wr_data (prm_wr_data),
@@ -362,6 +367,7 @@ module anthurium_irb
 
   anthurium_frame_buffer u_fbuf (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .sel_pw  (pw_owns_mem),
     .dw_en   (dw_fb_en),
     .dw_we   (dw_fb_we),
@@ -374,6 +380,7 @@ module anthurium_irb
 
   anthurium_pool_store u_pool (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .sel_pw     (pw_owns_mem),
     .dw_rd_en   (dw_pool_rd_en),
     .dw_rd_addr (dw_pool_rd_addr),
