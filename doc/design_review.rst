@@ -1,0 +1,194 @@
+Anthurium-IRB design review
+===========================
+
+The plan was reviewed against the requirements before any design work. Every finding
+below is a concrete case worked through the plan step by step, and the plan was
+changed as the fix column says. A second review, of the two resets across the clock
+domains, added the cases SR-1 to SR-3.
+
+Testbench runs are named by their ``test=`` plusarg, and flow runs by their stage.
+None of the covering runs has been made yet, so every row is still open.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - The benchmark layer, with the line buffer read only on rows not under write,
+       has two output rows left when expansion ends (2,640 to 4,200 cycles). With
+       the SE phase the layer takes 66,947 to 68,720 cycles.
+     - high
+     - The depthwise unit also reads the row under write, at least one pixel behind.
+       A line-buffer write waits in a one-word register for a cycle in which its
+       macro is not read. The budget becomes 65,630 to 66,770 cycles, and the SE
+       weights are staged in free bank space if the model leaves under 2%.
+     - ``test=workload`` (``FIGURE layer_cycles`` at most 68,000, beside the
+       model's count), and the line-buffer assertion in every run
+     - not yet run
+   * - DR-2
+     - A residual layer in projection, with ``act_in_tvalid`` low for 300 cycles in
+       the second pass. Pixel 50's sums drain with pixel 49's residual, because the
+       array cannot stall after issue.
+     - high
+     - With the residual on, the last step of each projection group waits until the
+       group's residual bytes are in the pixel buffer, which keeps them until the
+       group drains.
+     - ``test=stress`` (``act_in`` gaps of up to 400 cycles in the residual pass)
+     - not yet run
+   * - DR-3
+     - ``noc_rst_n`` pulses alone at FC1 step 200 of the benchmark. The decoder
+       still expects 640 SE beats, and the header of a resent packet is taken as
+       weights. A ``core_rst_n`` in projection leaves ``act_out`` without
+       ``tlast``.
+     - high
+     - The core-side copy of ``noc_rst_n`` returns the decoder to a packet boundary
+       and drops the cut packet. The phase that was consuming it restarts from its
+       first step after the resend, and gates are written only in FC2. After
+       ``core_rst_n`` the engine is idle, the output frame ends without ``tlast``
+       and is discarded, and both streams resend.
+     - ``test=noc_reset`` (FC1 of the benchmark), ``test=largest`` (late load of the
+       64-256-64 layer), ``test=core_reset`` (truncated output frame)
+     - not yet run
+   * - DR-4
+     - ``core_rst_n`` falls 0.2 ns after an edge with ``act_in_tvalid`` high.
+       ``act_in_tready`` comes from a register with a synchronous reset and stays
+       high to the next edge, so a beat is accepted while the pixel buffer resets.
+       The same holds for ``act_out_tvalid`` and ``noc_tready``.
+     - high
+     - The handshake outputs are gated after their registers by the synchronizer of
+       the covering reset, which falls at once on assertion. Under ``core_rst_n``,
+       ``noc_tready`` falls from a ``noc_clk`` register instead (SR-1).
+     - ``test=noc_reset`` and ``test=core_reset`` (each reset 0.2 ns after an edge
+       with every stream active, no handshake under a covering reset, an access in
+       the first cycle after release)
+     - not yet run
+   * - DR-5
+     - 21x21 at stride 1 with 24, 72 and 24 channels is 31,752 B of depthwise
+       output and is accepted, but at 5 padded words a pixel it needs 2,205
+       frame-buffer words of 2,048. 7x7 with 64, 240 and 40 channels is 27,200 B of
+       weights and parameters but 1,062 pair-words of 1,024.
+     - high
+     - The frame buffer is stored packed in projection read order, with a merge
+       register and read-modify-write at strip edges. The bank fit is counted in
+       pair-words, and a layer over 1,024 takes the late projection load.
+     - ``test=packed`` (both layers against the model, and the frame-buffer address
+       assertion)
+     - not yet run
+   * - DR-6
+     - 28x28 at stride 2 with 32, 160 and 32 channels has 31,360 B of output but a
+       4,480 B input row, and a 4x32 frame at 256 channels has an 8 KiB row. The
+       decoder would reject both, although the requirements admit them.
+     - high
+     - A layer whose input row exceeds 256 line-buffer words runs in vertical
+       strips, with the overlap columns computed again. The input arrives strip by
+       strip, and the frame buffer is addressed as the whole frame.
+     - ``test=strips`` (both layers against the model, a strip row of 256 words),
+       ``test=errors`` (a row of 257 words)
+     - not yet run
+   * - DR-7
+     - The SE packet ends with ``tlast`` at beat 1,000 of 1,040. Framed by length,
+       the next layer's header becomes weights. Framed by ``tlast``, the SE phase
+       waits behind a packet that waits for the layer, a deadlock. A layer that
+       fails a check has no defined outcome, and its input frame blocks.
+     - medium
+     - Packets are framed by ``tlast`` and their lengths are checked. A short packet
+       is padded with zero weights and a long one is cut. A rejected layer consumes
+       its input and sends a frame of its zero point. Each case sets the sticky
+       ``status_error`` output.
+     - ``test=errors`` (short and long SE packets, an unknown type between SE
+       packets, a layer failing each check, each followed by a legal layer)
+     - not yet run
+   * - DR-8
+     - 36 columns on the benchmark give groups of 36, 36, 36, 36 and 16 channels.
+       Each full group drains 36 results through one requantizer against 32 MAC
+       cycles, so a pixel takes 176 cycles instead of 160 and the layer misses
+       68,000.
+     - medium
+     - A group takes the larger of its inputs and the previous group's channels.
+       The plan keeps 32 columns. 40 columns gain only with a drain of two results
+       and two pair reads a cycle.
+     - the model's cycle count at the column count chosen after trial synthesis,
+       confirmed by ``test=workload``
+     - not yet run
+   * - DR-9
+     - The 13 fakeram_256x128 and the register file of the north row are 225.7 um.
+       Seven 14 um channels with 2 um halos make 351.7 um against a core of about
+       345 um.
+     - medium
+     - Halos of 1 um, for 337.7 um. If the core comes out narrower, the parameter
+       and pooling stores move beside the depthwise unit in the middle row.
+     - floorplan stage, and the CI floorplan check (macro legality, keep-outs,
+       orientation)
+     - not yet run
+   * - DR-10
+     - Reserved M7 tracks at a 192 nm pitch leave 96 nm between them after spacing,
+       and the M7 width table allows only 32 nm there, so any ordinary M7 strap
+       covers a reserved track.
+     - medium
+     - No M7 straps. M7 holds only 32 nm via landings between M6 and M8 on
+       unreserved tracks, and the reservation is drawn before the grid.
+     - CI floorplan check (no M7 shape on a reserved track), on the placed design
+       and again after routing
+     - not yet run
+
+Static IR drop was not computed in this review, because the plan gives no strap
+pitch or width. The first grid and the sign-off IR check settle it.
+
+Reset review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SR-1
+     - Each reset asserts asynchronously inside the other clock domain.
+       ``noc_rst_n`` falling 10 ps before a ``core_clk`` edge hits the decoder's
+       synchronous-reset inputs in their setup window, which gives a partial reset,
+       metastability or a bank write with a cleared address. ``core_rst_n`` drops
+       ``noc_tready`` at any point of the ``noc_clk`` cycle into a NoC source that
+       is not in reset.
+     - high
+     - Each reset reaches the other domain through a two-flop synchronizer on both
+       edges (anthurium_reset_cross). The decoder stops FIFO reads and bank writes
+       on the synchronized view, and ``noc_tready`` falls from a ``noc_clk``
+       register on ``core_rst_n``. The FIFO pointers never reset on one side alone,
+       and the reading side flushes instead.
+     - ``test=noc_reset`` and ``test=core_reset`` (resets 0.2 ns after an edge), and
+       the sign-off crossing check
+     - not yet run
+   * - SR-2
+     - ``noc_rst_n`` alone loses packets already accepted into the FIFO (the next
+       layer's CONFIG, or the end of FC1 while FC2 has started), and the NoC cannot
+       tell which.
+     - high
+     - Every header carries a sequence number. After ``noc_rst_n`` the NoC resends
+       from the running layer's CONFIG, and the decoder discards the packets that
+       it had completed.
+     - ``test=noc_reset``, ``test=largest``
+     - not yet run
+   * - SR-3
+     - After ``core_rst_n`` alone, the rest of a cut NoC packet would be parsed as a
+       header, since the source keeps ``tvalid`` and its beat as AXI4-Stream
+       requires.
+     - high
+     - A packet-open flag at the NoC port, cleared only by ``noc_rst_n`` or
+       ``tlast``. After a core reset the remaining beats through ``tlast`` are
+       discarded.
+     - ``test=core_reset``
+     - not yet run
