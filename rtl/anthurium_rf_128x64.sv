@@ -41,8 +41,8 @@ module anthurium_rf_128x64 (
   end
 
   // MACRO
-  // Both ports sample on the same edge; a read and a write of one address
-  // return the old word.
+  // Both ports sample on the same edge, and a read of the address being
+  // written returns the old word.
   logic [63:0] macro_rdata;
 
   fakeregfile_128x64 u_macro (

@@ -50,7 +50,7 @@ module anthurium_sram_256x128 (
   );
 
   // OUTPUT REGISTER
-  // Loaded only in the cycle after a read, so rdata holds between reads.
+  // Loaded only when the macro delivers a read, so rdata holds between reads.
   logic rdata_valid_q;
   logic rdata_clk;
 

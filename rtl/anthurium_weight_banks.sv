@@ -1,7 +1,5 @@
 // Eight weight banks read as four pairs by the array and parameter ports.
-module anthurium_weight_banks
-  import anthurium_pkg::*;
-(
+module anthurium_weight_banks (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -61,32 +59,30 @@ module anthurium_weight_banks
   end
 
   // READ STEERING
-  // The pair of each read follows it through the wrapper's three stages. The
-  // final select moves only when that port's data arrives, so each output
-  // holds until its next read unless the other port reads the same pair.
-  logic [MEM_LATENCY-2:0] rd_valid_q;
-  logic [MEM_LATENCY-2:0] prd_valid_q;
-  logic [1:0]             rd_pair_q [MEM_LATENCY-1];
-  logic [1:0]             prd_pair_q [MEM_LATENCY-1];
-  logic [1:0]             rd_sel_q;
-  logic [1:0]             prd_sel_q;
+  // The pair of each read travels alongside it, and the select changes when
+  // that read's data arrives. An output therefore holds until its next read,
+  // unless the other port reads the same pair in between.
+  logic [1:0] rd_valid_q;
+  logic [1:0] prd_valid_q;
+  logic [1:0] rd_pair_q [2];
+  logic [1:0] prd_pair_q [2];
+  logic [1:0] rd_sel_q;
+  logic [1:0] prd_sel_q;
 
   always_ff @(posedge clk) begin
     rd_valid_q[0] <= rd_en;
-    prd_valid_q[0] <= prd_en;
+    rd_valid_q[1] <= rd_valid_q[0];
     rd_pair_q[0] <= rd_addr[1:0];
+    rd_pair_q[1] <= rd_pair_q[0];
+    if (rd_valid_q[1]) begin
+      rd_sel_q <= rd_pair_q[1];
+    end
+    prd_valid_q[0] <= prd_en;
+    prd_valid_q[1] <= prd_valid_q[0];
     prd_pair_q[0] <= prd_addr[1:0];
-    for (int s = 1; s < MEM_LATENCY - 1; s++) begin
-      rd_valid_q[s] <= rd_valid_q[s-1];
-      prd_valid_q[s] <= prd_valid_q[s-1];
-      rd_pair_q[s] <= rd_pair_q[s-1];
-      prd_pair_q[s] <= prd_pair_q[s-1];
-    end
-    if (rd_valid_q[MEM_LATENCY-2]) begin
-      rd_sel_q <= rd_pair_q[MEM_LATENCY-2];
-    end
-    if (prd_valid_q[MEM_LATENCY-2]) begin
-      prd_sel_q <= prd_pair_q[MEM_LATENCY-2];
+    prd_pair_q[1] <= prd_pair_q[0];
+    if (prd_valid_q[1]) begin
+      prd_sel_q <= prd_pair_q[1];
     end
   end
 
