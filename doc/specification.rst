@@ -165,9 +165,9 @@ beat  bytes  field
 1     12     ``pool_shift`` (bits 5:0)
 2     0-3    ``zp_in``, ``zp_exp``, ``zp_dw``, ``zp_out``
 2     4-5    ``exp_w_base`` (bits 9:0)
-2     6-7    ``prj_w_base``
-2     8-9    ``exp_p_base``
-2     10-11  ``prj_p_base``
+2     6-7    ``prj_w_base`` (bits 9:0)
+2     8-9    ``exp_p_base`` (bits 9:0)
+2     10-11  ``prj_p_base`` (bits 9:0)
 ====  =====  ===============================================================
 
 Other bytes are reserved and ignored.
@@ -228,7 +228,8 @@ Each 16-channel group q (0 to Wd-1) takes 15 words from 15q. Word ``15q + t`` ho
 tap t (t = 3*dy + dx, dy and dx from 0 to 2, dy = 0 being the row above) for
 channels 16q to 16q+15, byte i for channel 16q+i. Words 15q+9 to 15q+14 hold 96
 bytes of depthwise parameters, 6 bytes a channel from byte 6i: bias (4 bytes,
-signed) and multiplier (2 bytes, unsigned).
+signed) and multiplier (2 bytes, unsigned). Byte n of these 96 is byte n mod 16 of
+word 15q+9+n/16, so a channel's parameters can span two words.
 
 Line buffer
 ~~~~~~~~~~~
@@ -295,7 +296,8 @@ rejected      Every packet but CONFIG is dropped without a further error. A
 
 When a CONFIG arrives in running before the FC1, FC2 or LATE packet that the
 layer still needs, the missing packets count as empty (all zero) with an error, and
-the layer completes. Unknown types are dropped with an error in every state.
+the layer completes. A missing LATE packet writes nothing, and the projection reads
+the banks as they are. Unknown types are dropped with an error in every state.
 
 Configuration checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -389,8 +391,8 @@ Cycle count
 The benchmark is a 14x14 layer of 32 to 160 to 32 channels, squeeze width 40,
 stride 1, residual on, weights preloaded and the NoC at full rate. Its cycle count
 runs from the first ``act_in`` transfer to the output beat with ``act_out_tlast``,
-and must not exceed 68,000 core cycles. The reference model counts it from this
-schedule, and the testbench measures it.
+and must not exceed 68,000 core cycles. Both of these cycles are counted. The
+reference model counts it from this schedule, and the testbench measures it.
 
 Resets
 ------
