@@ -941,7 +941,13 @@ def projection_cycles(cfg, array, start):
 
 
 def layer_cycles(cfg, late_beats=0):
-    """Phase boundaries of one legal layer, with cycle 0 at the first act_in transfer."""
+    """Phase lengths of one legal layer, with cycle 0 at the first act_in transfer.
+
+    On the benchmark the depthwise tail is 16 pixels of 150 cycles, 2,400 rather than
+    the 1,320 to 2,250 of the throughput budget, because every 16-channel word costs 15
+    parameter-store reads. The SE phase also carries 100 parameter beats beside the
+    1,040 weight beats and waits for the 80 pooling reads of the averages.
+    """
     array = PointwiseArray()
     expansion_end, depthwise_done = expansion_depthwise_cycles(cfg, array)
 

@@ -409,19 +409,93 @@ def random_case():
     return Case("random", layers)
 
 
+def largest_case():
+    layer = legal_layer(301, 8, 16, 64, 256, 64, 64, residual=True, late=True, dw_act=ACT_HSWISH)
+    return Case("largest", [layer])
+
+
+def strips_case():
+    layers = [
+        legal_layer(401, 28, 28, 32, 160, 32, 40, stride=2, dw_act=ACT_HSWISH, strip_cols=12),
+        legal_layer(402, 4, 32, 16, 256, 16, 32, residual=True, dw_act=ACT_RELU, strip_cols=14),
+    ]
+    return Case("strips", layers)
+
+
+def packed_case():
+    layers = [
+        legal_layer(501, 21, 21, 24, 72, 24, 18, residual=True, dw_act=ACT_HSWISH),
+        legal_layer(502, 7, 7, 64, 240, 40, 60, late=True, dw_act=ACT_NONE),
+    ]
+    return Case("packed", layers)
+
+
+def resets_case():
+    first = legal_layer(601, 8, 8, 32, 96, 32, 24, residual=True, dw_act=ACT_HSWISH)
+    layers = [first]
+    for seed in (602, 603):
+        rng = random.Random(seed)
+        frame = make_frame(rng, 8, 8, 32, first.cfg.zp_in)
+        layers.append(replace(first, frame=frame, seed=seed))
+    return Case("resets", layers)
+
+
+def stress_case():
+    layer = legal_layer(701, 10, 10, 32, 128, 32, 32, residual=True, dw_act=ACT_HSWISH, wild=True)
+    return Case("stress", [layer], first_seq=0xFFFD)
+
+
+def filler_layer(seed):
+    return legal_layer(seed, 3, 3, 16, 32, 16, 8, residual=True, dw_act=ACT_RELU)
+
+
+def errors_case():
+    faulty = [
+        legal_layer(801, 4, 4, 16, 48, 16, 12, residual=True, fc1_cut=7),
+        legal_layer(802, 4, 4, 16, 48, 16, 12, residual=True, weights_extra=5),
+        legal_layer(803, 4, 4, 16, 48, 16, 12, residual=True, unknown_after_fc1=True),
+        rejected_layer(804, cexp=300),
+        rejected_layer(805, cout=70),
+        rejected_layer(806, cin=0, height=0),
+        rejected_layer(807, height=12, width=12, cexp=256, strip_cols=12),
+        rejected_layer(808, height=5, width=5, stride=2, residual=True, strip_cols=3),
+        rejected_layer(809, cout=24, residual=True),
+        rejected_layer(810, strip_cols=0),
+        rejected_layer(811, height=2, width=32, cexp=256, strip_cols=32),
+        rejected_layer(812, strip_cols=4),
+        rejected_layer(813, dw_act=3),
+        rejected_layer(814, cexp=64, exp_w_base=1000),
+        rejected_layer(815, height=4, width=4, cin=64, cexp=256, cout=64, csq=16, strip_cols=4,
+                       exp_p_base=512, prj_w_base=512, prj_p_base=1000),
+        legal_layer(816, 4, 4, 16, 48, 16, 12, residual=True, fc2_length_field=3),
+        legal_layer(817, 4, 4, 16, 48, 16, 12, residual=True, drop_fc2=True),
+    ]
+    layers = []
+    for index, layer in enumerate(faulty):
+        layers += [layer, filler_layer(850 + index)]
+    return Case("errors", layers)
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "random": random_case,
+    "largest": largest_case,
+    "strips": strips_case,
+    "packed": packed_case,
+    "resets": resets_case,
+    "stress": stress_case,
+    "errors": errors_case,
 }
 
 
-def main(names=None, root=CASES):
+def main(names=None, root=CASES, report=True):
     for name, builder in CASE_BUILDERS.items():
         if names and name not in names:
             continue
         case = build(builder())
         write_case(case, root)
-        print(output_summary(case))
+        if report:
+            print(output_summary(case))
 
 
 if __name__ == "__main__":
