@@ -1,0 +1,70 @@
+# TOOLS
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+EQCHECK  ?= eqcheck
+POPPY    ?= poppy
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+# SYNTHESIS
+# tools/synth.tcl reads everything from the environment.
+SYNTH_EFFORT ?= medium
+define run_synthesis
+	DESIGN_NAME='$(DESIGN)' RTL_FILES='$(RTL_FILES)' SDC_FILE='$(FLOW_SDC)' \
+	SYNTH_DIR='$(SYNTH_DIR)' NUM_CORES='$(NUM_CORES)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	SYNTH_LIB_FILES='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' SYNTH_LEF_FILES='$(CELL_LEFS) $(MACRO_LEFS)' \
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-041\|FLOW-042" $(SYNTH_DIR)/synth.log || true
+endef
+
+# LAYOUT
+# The stock flow runs on the router's own binary; the netlist comes from
+# synthesis above, so the flow's own synthesis targets are marked done (-o).
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# One layout script in a fresh session of the router.
+run_layout_tcl = $(LAYPNR) -exit -no_splash
+# Pictures need the GUI build of OpenROAD, which reads DEF only.
+run_picture_tcl = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -gui
+
+# EQUIVALENCE
+# Reference from the RTL without the scan outputs, which only the netlist
+# drives; the job holds scan_en at 0 and turns the pulse rule off because of
+# the two clocks. The checker refuses links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below.
+define run_equivalence
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(DESIGN) --lib '$(SLOW_CELL_LIBS)' --blackbox fakeram_256x128 \
+	  --blackbox fakeregfile_128x64 $(foreach port,scan_out,--remove-port $(port)) \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	tclsh tools/eq_netlist.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_CELL_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, noc_clk]" \
+	  "constants: {scan_en: 0}" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: $(NUM_CORES)" \
+	  "budget_wall_s: 1200" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
+	cd $(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; exit $$status
+endef
