@@ -239,17 +239,6 @@ def scramble_config(rng, beats):
     return [pack_bytes(first), pack_bytes(second)]
 
 
-def region_packets(image):
-    """Contiguous runs of pair-words as (address, words)."""
-    runs = []
-    for address in sorted(image):
-        if runs and runs[-1][0] + len(runs[-1][1]) == address:
-            runs[-1][1].append(image[address])
-        else:
-            runs.append((address, [image[address]]))
-    return runs
-
-
 def send_legal(noc, layer):
     cfg = layer.cfg
     rng = random.Random(layer.seed + 7919)
@@ -263,15 +252,19 @@ def send_legal(noc, layer):
     if layer.junk:
         scramble_params(rng, image, cfg.exp_p_base, cfg.cexp)
         scramble_params(rng, late_image, cfg.prj_p_base, cfg.cout)
+    regions = [(cfg.exp_w_base, cfg.exp_weight_words()), (cfg.exp_p_base, cfg.exp_param_words())]
     if not cfg.late_load:
         image.update(late_image)
-    runs = region_packets(image)
+        regions += [(cfg.prj_w_base, cfg.prj_weight_words()), (cfg.prj_p_base, cfg.prj_param_words())]
+
+    # The extra beats of a long packet would land on the parameters sent just before it.
     if layer.weights_extra:
-        runs.sort(key=lambda run: run[0] != cfg.exp_p_base)
-    for address, words in runs:
+        regions.reverse()
+    for address, count in regions:
         extra = ()
         if layer.weights_extra and address == cfg.exp_w_base:
             extra = [pack_bytes(junk_bytes(rng, 16)) for _ in range(layer.weights_extra)]
+        words = [image[address + n] for n in range(count)]
         noc.send(WEIGHTS, bank_payload(words), address, extra=extra)
 
     store = param_store_image(cfg, layer.weights)
