@@ -1,7 +1,6 @@
 import math
 import operator
-import sys
-from dataclasses import dataclass, field, replace
+from dataclasses import dataclass
 from fractions import Fraction
 
 # PACKET TYPES
