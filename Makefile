@@ -1,0 +1,137 @@
+DESIGN    = anthurium_irb
+NUM_CORES ?= 8
+SIGNOFF   ?= signoff
+
+include tools/tools.mk
+
+# INPUTS
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_SDC   = constraints/flow.sdc
+MODE_SDCS  = $(wildcard constraints/*.sdc)
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+VT           = RVT LVT SLVT
+cell_libs    = $(foreach vt,$(VT),$(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*)))
+SLOW_CELL_LIBS = $(call cell_libs,SS)
+MACRO_LIBS   = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+include flow/config.mk
+SYNTH_DONT_USE = $(FLOW_DONT_USE)
+
+# BUILD FOLDERS
+FLOW_ROOT  = $(CURDIR)
+FLOW_BUILD = $(CURDIR)/build/flow
+SYNTH_DIR  = $(FLOW_BUILD)/synth
+ORFS_WORK  = $(FLOW_BUILD)/orfs
+STAMPS     = $(FLOW_BUILD)/stamps
+EQ_DIR     = $(FLOW_BUILD)/eqcheck
+EQ_NETLIST = $(FLOW_BUILD)/3_place.v
+export FLOW_ROOT FLOW_BUILD
+
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DEF = $(FLOW_BUILD)/2_floorplan.def
+PLACE_DEF     = $(FLOW_BUILD)/3_place.def
+DIE_MK        = $(FLOW_BUILD)/die.mk
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.PHONY: all synth floorplan place timing cts route finish ci-flow check check-bad early eqcheck picture FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes: each stamp is
+# rewritten only when the hash of those inputs differs from the last one.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; cat $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+SYNTH_INPUTS     = $(RTL_FILES) $(MODE_SDCS) tools/synth.tcl
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(MODE_SDCS) flow/config.mk flow/die_size.tcl flow/pins.tcl flow/scan_replace.tcl \
+                   flow/macros.tcl flow/tapcell.tcl flow/reserve_m7.tcl flow/pdn.tcl flow/pdn_landings.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
+
+$(STAMPS)/synth.hash: FORCE
+	$(call content_stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(VT),$(SYNTH_INPUTS))
+
+$(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(FLOW_DONT_USE),$(FLOORPLAN_INPUTS))
+
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.done FORCE
+	$(call content_stamp,,$(PLACE_INPUTS))
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json has no list"; exit 1; }
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(run_synthesis)
+
+# FLOORPLAN
+# The die follows from the synthesized netlist with scan flops (die_size.tcl).
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
+	rm -rf $(ORFS_WORK) && mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	DB=$(ORFS_RESULTS)/1_synth.odb OUT=$(DIE_MK) $(run_layout_tcl) flow/die_size.tcl
+	$(ORFS) do-floorplan
+	DB=$(ORFS_RESULTS)/2_floorplan.odb DEF=$(FLOORPLAN_DEF) $(run_layout_tcl) flow/export.tcl
+	touch $@
+
+# PLACEMENT
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.hash
+	$(ORFS) do-place
+	DB=$(ORFS_RESULTS)/3_place.odb DEF=$(PLACE_DEF) NETLIST=$(EQ_NETLIST) $(run_layout_tcl) flow/export.tcl
+	touch $@
+
+picture: runs/anthurium_irb_placed.png
+runs/anthurium_irb_placed.png: $(STAMPS)/place.done
+	DEF=$(PLACE_DEF) PNG=$@ $(run_picture_tcl) flow/picture.tcl
+
+# LATER STAGES
+cts route finish:
+	@echo "$@: not part of this flow yet"; exit 1
+
+# CHECKS
+check: $(STAMPS)/place.done
+	python3 checks/check_layout.py --def $(PLACE_DEF) --config flow/config.mk --die $(DIE_MK)
+
+check-bad:
+	! python3 checks/check_layout.py --def tests/cases/bad_layout.def --config flow/config.mk \
+	  --die tests/cases/bad_layout.mk
+
+early: $(STAMPS)/place.done
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
+
+eqcheck: $(STAMPS)/place.done
+	$(run_equivalence)
+
+# CI
+# Synthesis, floorplan and placement, then equivalence of the placed netlist,
+# the early sign-off and the layout check.
+ci-flow: place
+	grep -q "unconstrained" $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/*check_setup* 2>/dev/null && exit 1 || true
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check
+
+# TIMING AT PLACEMENT
+MODES = func scan_shift scan_capture
+TIMING_DIR = $(FLOW_BUILD)/timing
+timing: $(foreach mode,$(MODES),$(TIMING_DIR)/$(mode).rpt)
+$(TIMING_DIR)/%.rpt: $(STAMPS)/place.done constraints/%.sdc constraints/clocks.sdc constraints/interfaces.sdc
+	@mkdir -p $(@D)
+	@MODE=$* SDC=constraints/$*.sdc DB=$(ORFS_RESULTS)/3_place.odb REPORT=$@ \
+	LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(run_layout_tcl) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep "^timing" $@.log

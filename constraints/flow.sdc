@@ -1,0 +1,26 @@
+set mode flow
+set core_period 937.5
+set noc_period 1250.0
+set core_setup_uncertainty 30
+set noc_setup_uncertainty 35
+source constraints/clocks.sdc
+
+# MODE
+# Synthesis and layout time the functional mode, where scan_mode is low.
+# scan_en stays free, so the shift paths through the flops' scan inputs get
+# hold repair as well.
+set_case_analysis 0 [get_ports scan_mode]
+
+set act_input_delay 330
+set act_output_delay 375
+set noc_input_delay 550
+set noc_output_delay 500
+source constraints/interfaces.sdc
+
+# SCAN ENABLE
+# scan_en changes only between shift and capture, on the slow shift clock,
+# and each sign-off mode holds it or times it at 10 ns: here its buffer tree
+# gets ten core cycles.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+# Hold stays at the launch edge, as for a single-cycle path.
+set_multicycle_path -hold 9 -from [get_ports scan_en]

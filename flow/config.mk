@@ -1,0 +1,58 @@
+export DESIGN_NAME     = anthurium_irb
+export DESIGN_NICKNAME = anthurium_irb
+export PLATFORM        = asap7
+
+# NETLIST
+# Synthesis runs before the flow (see the Makefile); the flow starts from its netlist.
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/anthurium_irb.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(FLOW_ROOT)/constraints/flow.sdc
+
+# LIBRARIES
+# The first threshold gives the flops, taps, ties and clock buffers.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Cells the flow may not pick. The platform's list, plus the flops without a
+# scan twin, latches, asynchronous flops and the negative-edge flops; the RTL
+# instantiates clock gates, lockup latches come from the scan script and the
+# reset synchronizers from their wrapper. The platform overwrites
+# DONT_USE_CELLS, so the Makefile passes this list on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* DFFASRHQN*
+
+# FLOORPLAN
+# Die and core come from the synthesized cell area after scan (die_size.tcl).
+-include $(FLOW_BUILD)/die.mk
+export FOOTPRINT_TCL       = $(FLOW_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO    = 1 1
+export TAPCELL_TCL         = $(FLOW_ROOT)/flow/tapcell.tcl
+export PRE_PDN_TCL         = $(FLOW_ROOT)/flow/reserve_m7.tcl
+export PDN_TCL             = $(FLOW_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_ROOT)/flow/pdn_landings.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# ROUTING LAYERS
+# Signals on M2 to M7, one M7 track in three kept for the chip (reserve_m7.tcl).
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE (later stages)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl

@@ -1,0 +1,47 @@
+# M6 TO M8 LANDINGS
+# Where an M8 strap lies over an M6 strap of its net, a stack of VIA67 and
+# VIA78 joins them through a single 32 nm M7 landing. Landings stand on the
+# first free track after each reserved one, and on every third of those, so
+# their cuts keep the V6 and V7 spacing and nothing lands on a reserved track.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set via67 [$tech findVia VIA67]
+set via78 [$tech findVia VIA78]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set columns [lmap {reserved free other} $tracks { set free }]
+set columns [lmap {first second third} $columns { set first }]
+
+proc boxes {net layer} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} { lappend found $box }
+    }
+  }
+  return $found
+}
+
+set landings 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach upper [boxes $net $m8] {
+    foreach lower [boxes $net $m6] {
+      # The M6 strap must lie inside the M8 strap's band.
+      if {[$lower yMin] < [$upper yMin] || [$lower yMax] > [$upper yMax]} continue
+      set y [expr {([$lower yMin] + [$lower yMax]) / 2}]
+      set x0 [expr {max([$lower xMin], [$upper xMin]) + 100}]
+      set x1 [expr {min([$lower xMax], [$upper xMax]) - 100}]
+      foreach x $columns {
+        if {$x < $x0 || $x > $x1} continue
+        odb::dbSBox_create $swire $via67 $x $y STRIPE
+        odb::dbSBox_create $swire $via78 $x $y STRIPE
+        incr landings
+      }
+    }
+  }
+}
+utl::info FLW 922 "power grid: $landings M6 to M8 landings"

@@ -1,0 +1,1 @@
+set ::clock_tree_built 1

@@ -1,0 +1,23 @@
+# Timing of a placed stage in one mode at the slow corner, as sign-off sets
+# it up: the mode's SDC, 5% derates and ideal clocks before the tree.
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(DB)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set out $::env(REPORT)
+report_checks -path_delay max -group_path_count 20 -format end > $out.ends
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $out
+check_setup -verbose >> $out
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  $::env(MODE) $wns $tns $hold]
+set summary [open $out.summary w]
+puts $summary [format "%s %.1f %.1f %.1f" $::env(MODE) $wns $tns $hold]
+close $summary
