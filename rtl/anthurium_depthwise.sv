@@ -1,0 +1,300 @@
+// 16-lane 3x3 depthwise convolution from the line buffer into the frame buffer and the pooling sums.
+module anthurium_depthwise
+  import anthurium_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  layer_cfg_t   cfg,
+  input  layer_geom_t  geom,
+  input  logic         exp_start,
+  output logic         dw_done,
+
+  input  logic [7:0]   exp_strip,
+  input  logic [7:0]   exp_row,
+  input  logic [7:0]   exp_col,
+  output logic [7:0]   dw_strip,
+  output logic [7:0]   dw_min_row,
+
+  output logic         lb_rd_en,
+  output logic [1:0]   lb_rd_row,
+  output logic [7:0]   lb_rd_addr,
+  input  logic [127:0] lb_rd_data,
+  input  logic         lb_wr_pending,
+
+  output logic         prm_rd_en,
+  output logic [7:0]   prm_rd_addr,
+  input  logic [127:0] prm_rd_data,
+
+  output logic         fb_en,
+  output logic         fb_we,
+  output logic [10:0]  fb_addr,
+  output logic [127:0] fb_wdata,
+  input  logic [127:0] fb_rd_data,
+
+  output logic         pool_rd_en,
+  output logic [6:0]   pool_rd_addr,
+  input  logic [63:0]  pool_rd_data,
+  output logic         pool_wr_en,
+  output logic [6:0]   pool_wr_addr,
+  output logic [63:0]  pool_wr_data
+);
+
+  // CONTROLLER
+  logic        issue_accept;
+  logic        issue_busy;
+  logic [7:0]  issue_strip;
+  logic [7:0]  issue_min_row;
+  logic        pipe_busy;
+  logic        writer_busy;
+  logic        pool_busy;
+  logic        pixel_start;
+  logic [7:0]  pixel_strip;
+  logic [7:0]  pixel_min_row;
+  logic        pixel_top;
+  logic        pixel_bottom;
+  logic        pixel_left;
+  logic        pixel_right;
+  logic [9:0]  pixel_line_base;
+  logic [15:0] pixel_byte_base;
+  logic        pixel_first;
+  logic        pixel_run_end;
+
+  anthurium_dw_controller u_control (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .cfg             (cfg),
+    .geom            (geom),
+    .exp_start       (exp_start),
+    .dw_done         (dw_done),
+    .exp_strip       (exp_strip),
+    .exp_row         (exp_row),
+    .exp_col         (exp_col),
+    .lb_wr_pending   (lb_wr_pending),
+    .dw_strip        (dw_strip),
+    .dw_min_row      (dw_min_row),
+    .issue_accept    (issue_accept),
+    .issue_busy      (issue_busy),
+    .issue_strip     (issue_strip),
+    .issue_min_row   (issue_min_row),
+    .drain_busy      (pipe_busy || writer_busy || pool_busy),
+    .pixel_start     (pixel_start),
+    .pixel_strip     (pixel_strip),
+    .pixel_min_row   (pixel_min_row),
+    .pixel_top       (pixel_top),
+    .pixel_bottom    (pixel_bottom),
+    .pixel_left      (pixel_left),
+    .pixel_right     (pixel_right),
+    .pixel_line_base (pixel_line_base),
+    .pixel_byte_base (pixel_byte_base),
+    .pixel_first     (pixel_first),
+    .pixel_run_end   (pixel_run_end)
+  );
+
+  // ISSUE
+  logic [4:0]  last_count;
+  logic        operand_load;
+  logic        operand_pad;
+  logic [5:0]  param_load;
+  logic        product_load;
+  logic        accum_load;
+  logic        accum_first;
+  logic        bias_load;
+  logic        scale_load;
+  logic        sum_load;
+  logic        shift_load;
+  logic        round_load;
+  logic        act_load;
+  logic        out_load;
+  logic        word_valid;
+  logic [3:0]  word_group;
+  logic [4:0]  word_count;
+  logic [15:0] word_byte;
+  logic        word_run_end;
+  logic        word_first;
+
+  assign last_count = (cfg.cexp[3:0] == 4'd0) ? 5'd16 : {1'b0, cfg.cexp[3:0]};
+
+  anthurium_dw_issue u_issue (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .words           (geom.dw_words),
+    .last_count      (last_count),
+    .pixel_start     (pixel_start),
+    .pixel_strip     (pixel_strip),
+    .pixel_min_row   (pixel_min_row),
+    .pixel_top       (pixel_top),
+    .pixel_bottom    (pixel_bottom),
+    .pixel_left      (pixel_left),
+    .pixel_right     (pixel_right),
+    .pixel_line_base (pixel_line_base),
+    .pixel_byte_base (pixel_byte_base),
+    .pixel_first     (pixel_first),
+    .pixel_run_end   (pixel_run_end),
+    .accept          (issue_accept),
+    .busy            (issue_busy),
+    .strip           (issue_strip),
+    .min_row         (issue_min_row),
+    .dw_strip        (dw_strip),
+    .dw_min_row      (dw_min_row),
+    .lb_rd_en        (lb_rd_en),
+    .lb_rd_row       (lb_rd_row),
+    .lb_rd_addr      (lb_rd_addr),
+    .prm_rd_en       (prm_rd_en),
+    .prm_rd_addr     (prm_rd_addr),
+    .operand_load    (operand_load),
+    .operand_pad     (operand_pad),
+    .param_load      (param_load),
+    .product_load    (product_load),
+    .accum_load      (accum_load),
+    .accum_first     (accum_first),
+    .bias_load       (bias_load),
+    .scale_load      (scale_load),
+    .sum_load        (sum_load),
+    .shift_load      (shift_load),
+    .round_load      (round_load),
+    .act_load        (act_load),
+    .out_load        (out_load),
+    .pipe_busy       (pipe_busy),
+    .word_valid      (word_valid),
+    .word_group      (word_group),
+    .word_count      (word_count),
+    .word_byte       (word_byte),
+    .word_run_end    (word_run_end),
+    .word_first      (word_first)
+  );
+
+  // PARAMETER WORDS
+  // The six parameter words of a group stay here until the next group's
+  // words arrive 15 cycles later, after the lanes have taken bias and
+  // multiplier, so they need no second copy.
+  logic [767:0] params;
+
+  for (genvar j = 0; j < 6; j++) begin : g_param
+    logic         word_clk;
+    logic [127:0] word;
+
+    anthurium_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (param_load[j]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= prm_rd_data;
+    end
+
+    assign params[128*j +: 128] = word;
+  end
+
+  // SHIFT SETTING
+  logic [5:0] shift_amount;
+  logic       shift_zero;
+
+  always_ff @(posedge clk) begin
+    if (exp_start) begin
+      shift_zero <= cfg.dw_shift == 6'd0;
+      if (cfg.dw_shift == 6'd0) begin
+        shift_amount <= 6'd0;
+      end else if (cfg.dw_shift > 6'd48) begin
+        shift_amount <= 6'd47;
+      end else begin
+        shift_amount <= cfg.dw_shift - 6'd1;
+      end
+    end
+  end
+
+  // LANE STAGE CLOCKS
+  localparam int STAGES = 10;
+
+  logic [STAGES-1:0] stage_enable;
+  logic [STAGES-1:0] stage_clk;
+
+  assign stage_enable = {out_load, act_load, round_load, shift_load, sum_load,
+                         scale_load, bias_load, accum_load, product_load, operand_load};
+
+  for (genvar g = 0; g < STAGES; g++) begin : g_stage
+    anthurium_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[g])
+    );
+  end
+
+  // LANES
+  logic [127:0] results;
+
+  for (genvar i = 0; i < DW_LANES; i++) begin : g_lane
+    anthurium_dw_lane u_lane (
+      .clk_operand  (stage_clk[0]),
+      .clk_product  (stage_clk[1]),
+      .clk_accum    (stage_clk[2]),
+      .clk_bias     (stage_clk[3]),
+      .clk_scale    (stage_clk[4]),
+      .clk_sum      (stage_clk[5]),
+      .clk_shift    (stage_clk[6]),
+      .clk_round    (stage_clk[7]),
+      .clk_act      (stage_clk[8]),
+      .clk_out      (stage_clk[9]),
+      .line_byte    (lb_rd_data[8*i +: 8]),
+      .tap_byte     (prm_rd_data[8*i +: 8]),
+      .pad          (operand_pad),
+      .zp_exp       (cfg.zp_exp),
+      .acc_first    (accum_first),
+      .bias         (params[48*i +: 32]),
+      .mult         (params[48*i+32 +: 16]),
+      .shift_amount (shift_amount),
+      .shift_zero   (shift_zero),
+      .dw_act       (cfg.dw_act),
+      .zp_dw        (cfg.zp_dw),
+      .result       (results[8*i +: 8])
+    );
+  end
+
+  // FRAME BUFFER
+  anthurium_dw_frame_writer u_writer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .strip_edges  (geom.strips != 8'd1),
+    .word_valid   (word_valid),
+    .word_count   (word_count),
+    .word_byte    (word_byte),
+    .word_run_end (word_run_end),
+    .word_data    (results),
+    .busy         (writer_busy),
+    .fb_en        (fb_en),
+    .fb_we        (fb_we),
+    .fb_addr      (fb_addr),
+    .fb_wdata     (fb_wdata),
+    .fb_rd_data   (fb_rd_data)
+  );
+
+  // POOLING SUMS
+  anthurium_dw_pool u_pool (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .word_valid   (word_valid),
+    .word_group   (word_group),
+    .word_count   (word_count),
+    .word_first   (word_first),
+    .word_data    (results),
+    .busy         (pool_busy),
+    .pool_rd_en   (pool_rd_en),
+    .pool_rd_addr (pool_rd_addr),
+    .pool_rd_data (pool_rd_data),
+    .pool_wr_en   (pool_wr_en),
+    .pool_wr_addr (pool_wr_addr),
+    .pool_wr_data (pool_wr_data)
+  );
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    fb_en |-> 24'(fb_addr) < (24'(geom.hout) * 24'(geom.wout) * 24'(cfg.cexp) + 24'd15) >> 4);
+
+endmodule
