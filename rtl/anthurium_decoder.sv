@@ -60,7 +60,7 @@ module anthurium_decoder
 
   step_t       step;
   layer_t      layer;
-  logic [3:0]  se_wanted;          // next SE packet type the running layer needs, 0 for none
+  logic [2:0]  se_wanted;          // low bits of the next SE packet type the layer needs, 0 for none
   logic [15:0] expected;
   logic        expected_valid;
 
@@ -135,7 +135,7 @@ module anthurium_decoder
 
   assign seq_distance = expected - header_seq;
   assign behind = expected_valid && seq_distance != '0 && !seq_distance[15];
-  assign se_match = layer == LAYER_RUNNING ? header_type == se_wanted : header_type == PKT_FC1;
+  assign se_match = layer == LAYER_RUNNING ? header_type == {1'b0, se_wanted} : header_type == PKT_FC1;
 
   always_comb begin
     case (header_type)
@@ -147,8 +147,8 @@ module anthurium_decoder
 
   always_comb begin
     case (se_wanted)
-      PKT_FC1: fill_length = 16'(fc1_length);
-      PKT_FC2: fill_length = 16'(fc2_length);
+      PKT_FC1[2:0]: fill_length = 16'(fc1_length);
+      PKT_FC2[2:0]: fill_length = 16'(fc2_length);
       default: fill_length = '0;
     endcase
   end
@@ -172,7 +172,7 @@ module anthurium_decoder
             decide_checked = 1'b1;
           end else if (layer == LAYER_RUNNING && se_wanted != '0) begin
             // Missing SE packets count as empty, so the layer can finish
-            decide_sink = se_wanted == PKT_LATE ? SINK_BANK : SINK_SE;
+            decide_sink = se_wanted == PKT_LATE[2:0] ? SINK_BANK : SINK_SE;
             decide_length = fill_length;
             decide_taken = 1'b0;
             decide_se = 1'b1;
@@ -355,12 +355,12 @@ module anthurium_decoder
     if (!rst_n) begin
       se_wanted <= '0;
     end else if (decide_apply && decide_go) begin
-      se_wanted <= PKT_FC1;
+      se_wanted <= PKT_FC1[2:0];
     end else if (delivered) begin
       case (se_wanted)
-        PKT_FC1: se_wanted <= PKT_FC2;
-        PKT_FC2: se_wanted <= cfg.late_load ? PKT_LATE : 4'd0;
-        default: se_wanted <= 4'd0;
+        PKT_FC1[2:0]: se_wanted <= PKT_FC2[2:0];
+        PKT_FC2[2:0]: se_wanted <= cfg.late_load ? PKT_LATE[2:0] : 3'd0;
+        default: se_wanted <= 3'd0;
       endcase
     end
   end
@@ -374,7 +374,7 @@ module anthurium_decoder
     end else begin
       layer_go <= decide_apply && decide_go;
       layer_reject <= check_end && check_fail;
-      late_done <= delivered && se_wanted == PKT_LATE;
+      late_done <= delivered && se_wanted == PKT_LATE[2:0];
       se_abort <= !noc_rst_n && step == PAYLOAD && sink == SINK_SE && se_packet && started;
     end
   end
