@@ -99,7 +99,7 @@ module anthurium_depthwise
   logic [5:0]  param_load;
   logic        product_load;
   logic        accum_load;
-  logic        accum_first;
+  logic        operand_first;
   logic        bias_load;
   logic        scale_load;
   logic        sum_load;
@@ -149,7 +149,7 @@ module anthurium_depthwise
     .param_load      (param_load),
     .product_load    (product_load),
     .accum_load      (accum_load),
-    .accum_first     (accum_first),
+    .operand_first   (operand_first),
     .bias_load       (bias_load),
     .scale_load      (scale_load),
     .sum_load        (sum_load),
@@ -230,28 +230,28 @@ module anthurium_depthwise
 
   for (genvar i = 0; i < DW_LANES; i++) begin : g_lane
     anthurium_dw_lane u_lane (
-      .clk_operand  (stage_clk[0]),
-      .clk_product  (stage_clk[1]),
-      .clk_accum    (stage_clk[2]),
-      .clk_bias     (stage_clk[3]),
-      .clk_scale    (stage_clk[4]),
-      .clk_sum      (stage_clk[5]),
-      .clk_shift    (stage_clk[6]),
-      .clk_round    (stage_clk[7]),
-      .clk_act      (stage_clk[8]),
-      .clk_out      (stage_clk[9]),
-      .line_byte    (lb_rd_data[8*i +: 8]),
-      .tap_byte     (prm_rd_data[8*i +: 8]),
-      .pad          (operand_pad),
-      .zp_exp       (cfg.zp_exp),
-      .acc_first    (accum_first),
-      .bias         (params[48*i +: 32]),
-      .mult         (params[48*i+32 +: 16]),
-      .shift_amount (shift_amount),
-      .shift_zero   (shift_zero),
-      .dw_act       (cfg.dw_act),
-      .zp_dw        (cfg.zp_dw),
-      .result       (results[8*i +: 8])
+      .clk_operand   (stage_clk[0]),
+      .clk_product   (stage_clk[1]),
+      .clk_accum     (stage_clk[2]),
+      .clk_bias      (stage_clk[3]),
+      .clk_scale     (stage_clk[4]),
+      .clk_sum       (stage_clk[5]),
+      .clk_shift     (stage_clk[6]),
+      .clk_round     (stage_clk[7]),
+      .clk_act       (stage_clk[8]),
+      .clk_out       (stage_clk[9]),
+      .line_byte     (lb_rd_data[8*i +: 8]),
+      .tap_byte      (prm_rd_data[8*i +: 8]),
+      .pad           (operand_pad),
+      .zp_exp        (cfg.zp_exp),
+      .operand_first (operand_first),
+      .bias          (params[48*i +: 32]),
+      .mult          (params[48*i+32 +: 16]),
+      .shift_amount  (shift_amount),
+      .shift_zero    (shift_zero),
+      .dw_act        (cfg.dw_act),
+      .zp_dw         (cfg.zp_dw),
+      .result        (results[8*i +: 8])
     );
   end
 

@@ -40,7 +40,7 @@ module anthurium_dw_issue
   output logic [5:0]  param_load,
   output logic        product_load,
   output logic        accum_load,
-  output logic        accum_first,
+  output logic        operand_first,
   output logic        bias_load,
   output logic        scale_load,
   output logic        sum_load,
@@ -219,9 +219,6 @@ module anthurium_dw_issue
   end
 
   // LANE STAGE ENABLES
-  logic product_first;
-  logic operand_first;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_load <= 1'b0;
@@ -247,10 +244,7 @@ module anthurium_dw_issue
       word_valid <= out_load;
     end
     operand_first <= data_phase[2] == 4'd0;
-    product_first <= operand_first;
   end
-
-  assign accum_first = product_first;
 
   assign pipe_busy = prm_rd_en || (|data_valid) || product_load || accum_load || bias_load
                   || scale_load || sum_load || shift_load || round_load || act_load

@@ -17,7 +17,7 @@ module anthurium_dw_lane
   input  logic [7:0]  tap_byte,
   input  logic        pad,
   input  logic [7:0]  zp_exp,
-  input  logic        acc_first,
+  input  logic        operand_first,  // tap 0, starts a new sum
 
   input  logic [31:0] bias,
   input  logic [15:0] mult,
@@ -33,6 +33,7 @@ module anthurium_dw_lane
   logic signed [7:0]  operand_x;
   logic signed [7:0]  operand_w;
   logic signed [15:0] product;
+  logic               product_first;
   logic signed [19:0] acc;
 
   always_ff @(posedge clk_operand) begin
@@ -40,12 +41,15 @@ module anthurium_dw_lane
     operand_w <= tap_byte;
   end
 
+  // The first flag is kept in every lane to spare one register a fan-out of
+  // 320 accumulator bits.
   always_ff @(posedge clk_product) begin
     product <= operand_x * operand_w;
+    product_first <= operand_first;
   end
 
   always_ff @(posedge clk_accum) begin
-    if (acc_first) begin
+    if (product_first) begin
       acc <= 20'(product);
     end else begin
       acc <= acc + 20'(product);

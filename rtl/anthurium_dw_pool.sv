@@ -69,19 +69,35 @@ module anthurium_dw_pool (
     stage_pair[3] <= stage_pair[2];
   end
 
+  // PAIR SELECT
+  // The two bytes of a pair are picked a cycle ahead of the add, so that the
+  // byte multiplexer and the 32-bit adders take one cycle each.
+  logic [3:0] lane_even;
+  logic [3:0] lane_odd;
+  logic [7:0] byte_even;
+  logic [7:0] byte_odd;
+  logic       pair_clk;
+
+  assign lane_even = {stage_pair[2], 1'b0};
+  assign lane_odd = {stage_pair[2], 1'b1};
+
+  anthurium_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    byte_even <= word_data[8*lane_even +: 8];
+    byte_odd <= (5'(lane_odd) < count) ? word_data[8*lane_odd +: 8] : 8'd0;
+  end
+
   // ADD AND WRITE
-  logic [3:0]  lane_even;
-  logic [3:0]  lane_odd;
-  logic [7:0]  byte_even;
-  logic [7:0]  byte_odd;
   logic [31:0] old_even;
   logic [31:0] old_odd;
   logic        sum_clk;
 
-  assign lane_even = {stage_pair[3], 1'b0};
-  assign lane_odd = {stage_pair[3], 1'b1};
-  assign byte_even = word_data[8*lane_even +: 8];
-  assign byte_odd = (5'(lane_odd) < count) ? word_data[8*lane_odd +: 8] : 8'd0;
   assign old_even = first ? 32'd0 : pool_rd_data[31:0];
   assign old_odd = first ? 32'd0 : pool_rd_data[63:32];
 
