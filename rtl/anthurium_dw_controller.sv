@@ -303,8 +303,8 @@ module anthurium_dw_controller
         end
         HOLD: begin
           if (pixel_start) begin
-            // The minimum row falls back to 0 with the strip, before the new
-            // strip's first pixel is evaluated.
+            // The minimum row falls back to 0 together with the strip, because
+            // the old strip's row would let the expansion run ahead.
             if (!(last_col && last_row)) begin
               state <= EVAL;
             end else begin

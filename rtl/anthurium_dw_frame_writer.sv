@@ -92,7 +92,7 @@ module anthurium_dw_frame_writer (
 
   // OPERATION LAUNCH
   // A word is written at once when it is whole or when there is a single
-  // strip; otherwise the bytes outside its mask come from the frame buffer.
+  // strip. Otherwise the bytes outside its mask come from the frame buffer.
   logic         launch;
   logic [127:0] launch_data;
   logic [15:0]  launch_mask;

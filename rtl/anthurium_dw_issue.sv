@@ -92,8 +92,7 @@ module anthurium_dw_issue
   end
 
   // PHASE AND GROUP COUNTERS
-  // Phases 0 to 8 read tap words and line-buffer words, 9 to 14 the
-  // parameter words of the group. Counters rest at zero while idle.
+  // The counters rest at zero while idle, so a new pixel needs no load.
   logic [3:0] phase;
   logic [3:0] group;
   logic [4:0] last_group;
@@ -193,8 +192,6 @@ module anthurium_dw_issue
   end
 
   // READ DATA ALIGNMENT
-  // Read data arrives three cycles after the request, so the phase and the
-  // padding flag travel beside it.
   logic [2:0] data_valid;
   logic [3:0] data_phase [3];
   logic [2:0] data_pad;

@@ -1,4 +1,4 @@
-// One depthwise channel: tap products, accumulation, requantization and activation.
+// One depthwise channel with its tap products, accumulation, requantization and activation.
 module anthurium_dw_lane
   import anthurium_pkg::*;
 (

@@ -7,7 +7,7 @@ module anthurium_dw_pool (
   input  logic         word_valid,
   input  logic [3:0]   word_group,
   input  logic [4:0]   word_count,
-  input  logic         word_first,      // first pixel of the layer: write instead of add
+  input  logic         word_first,      // first pixel of the layer, written instead of added
   input  logic [127:0] word_data,
   output logic         busy,
 
