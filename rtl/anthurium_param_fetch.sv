@@ -1,0 +1,197 @@
+// Requantization parameters for the drain: bank prefetch or SE beats into a four-entry FIFO.
+module anthurium_param_fetch (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         init,
+  input  logic         flush,
+
+  // BANK PREFETCH
+  input  logic         fetch_on,
+  input  logic [9:0]   base,
+  input  logic [5:0]   words_m1,       // parameter words of one pixel, less one
+  input  logic [2:0]   last_chans,     // channels in the last of them
+  input  logic         rd_go_next,
+  input  logic [1:0]   rd_pair_next,
+  output logic         fetch_priority,
+  output logic [1:0]   fetch_pair,
+  output logic         prd_en,
+  output logic [9:0]   prd_addr,
+  input  logic [255:0] prd_data,
+  input  logic         commit,
+  input  logic [3:0]   commit_words,
+  output logic         param_ready,
+
+  // SE BEATS
+  input  logic         se_push,
+  input  logic [127:0] se_data,
+  input  logic [1:0]   se_chans,
+  output logic         se_room,
+  output logic [4:0]   chans_avail,
+
+  // DRAIN
+  input  logic         consume,
+  output logic         param_avail,
+  output logic [31:0]  bias,
+  output logic [15:0]  mult,
+  output logic [5:0]   shift
+);
+
+  localparam int DEPTH = 4;
+  localparam int CHANS = 4;
+
+  typedef struct packed {
+    logic [31:0] bias;
+    logic [15:0] mult;
+    logic [5:0]  shift;
+  } chan_param_t;
+
+  // OCCUPANCY
+  logic [2:0] count_q;         // entries present
+  logic [2:0] reserved_q;      // entries present or on their way
+  logic [3:0] committed_q;     // entries owed to issued groups
+  logic       want;
+  logic       fetch_go;
+  logic       arrive;
+  logic       push;
+  logic       pop;
+
+  assign want = fetch_on && reserved_q < 3'(DEPTH);
+  assign se_room = reserved_q < 3'(DEPTH);
+  assign param_avail = count_q != 3'd0;
+  assign param_ready = {1'b0, count_q} > committed_q;
+
+  // FETCH ORDER
+  // Parameter words of a pixel are consecutive, group after group. A read may
+  // not use the pair that the array reads in the same cycle. After one lost
+  // cycle the fetcher takes priority and the array yields, so a wanted word is
+  // read within two cycles and every drain finds its parameters in time.
+  logic [5:0] word_q;
+  logic       blocked_q;
+  logic       conflict;
+
+  assign fetch_pair = base[1:0] + word_q[1:0];
+  assign conflict = rd_go_next && rd_pair_next == fetch_pair;
+  assign fetch_go = want && !conflict;
+  assign fetch_priority = blocked_q && want;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      word_q <= '0;
+      blocked_q <= 1'b0;
+      prd_en <= 1'b0;
+    end else begin
+      if (fetch_go) begin
+        word_q <= word_q == words_m1 ? 6'd0 : word_q + 6'd1;
+      end
+      blocked_q <= want && conflict;
+      prd_en <= fetch_go;
+    end
+    prd_addr <= base + 10'(word_q);
+  end
+
+  // READ RETURN
+  localparam int LATENCY = 3;
+
+  logic [LATENCY-1:0] return_valid_q;
+  logic [2:0]         return_chans_q [LATENCY+1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      return_valid_q <= '0;
+    end else begin
+      return_valid_q <= {return_valid_q[LATENCY-2:0], prd_en};
+    end
+    return_chans_q[0] <= word_q == words_m1 ? last_chans : 3'(CHANS);
+    for (int s = 1; s <= LATENCY; s++) begin
+      return_chans_q[s] <= return_chans_q[s-1];
+    end
+  end
+
+  assign arrive = return_valid_q[LATENCY-1];
+  assign push = arrive || se_push;
+
+  // ENTRIES
+  logic [1:0]        write_q;
+  logic [1:0]        read_q;
+  logic [1:0]        head_sub_q;
+  logic [255:0]      push_word;
+  logic [2:0]        push_chans;
+  chan_param_t       entry [DEPTH][CHANS];
+  logic [2:0]        entry_chans [DEPTH];
+
+  assign push_word = arrive ? prd_data : {128'd0, se_data};
+  assign push_chans = arrive ? return_chans_q[LATENCY] : {1'b0, se_chans};
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    chan_param_t param_q [CHANS];
+    logic [2:0]  chans_q;
+
+    anthurium_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_q == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      chans_q <= push_chans;
+      for (int c = 0; c < CHANS; c++) begin
+        param_q[c].bias <= push_word[64*c +: 32];
+        param_q[c].mult <= push_word[64*c + 32 +: 16];
+        param_q[c].shift <= push_word[64*c + 48 +: 6];
+      end
+    end
+
+    assign entry_chans[e] = chans_q;
+    for (genvar c = 0; c < CHANS; c++) begin : g_chan
+      assign entry[e][c] = param_q[c];
+    end
+  end
+
+  // DRAIN SIDE
+  chan_param_t head;
+  chan_param_t select_q;
+  chan_param_t align_q;
+
+  assign head = entry[read_q][head_sub_q];
+  assign pop = consume && {1'b0, head_sub_q} == entry_chans[read_q] - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init || flush) begin
+      write_q <= '0;
+      read_q <= '0;
+      head_sub_q <= '0;
+      count_q <= '0;
+      reserved_q <= '0;
+      committed_q <= '0;
+      chans_avail <= '0;
+    end else begin
+      if (push) begin
+        write_q <= write_q + 2'd1;
+      end
+      if (pop) begin
+        read_q <= read_q + 2'd1;
+        head_sub_q <= '0;
+      end else if (consume) begin
+        head_sub_q <= head_sub_q + 2'd1;
+      end
+      count_q <= count_q + 3'(push) - 3'(pop);
+      reserved_q <= reserved_q + 3'(fetch_go || se_push) - 3'(pop);
+      committed_q <= committed_q + (commit ? commit_words : 4'd0) - 4'(pop && fetch_on);
+      chans_avail <= chans_avail + (push ? 5'(push_chans) : 5'd0) - 5'(consume);
+    end
+    select_q <= head;
+    align_q <= select_q;
+  end
+
+  assign bias = align_q.bias;
+  assign mult = align_q.mult;
+  assign shift = align_q.shift;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) consume |-> param_avail);
+  assert property (@(posedge clk) disable iff (!rst_n) !(arrive && se_push));
+
+endmodule

@@ -1,0 +1,138 @@
+// Drain path: bias, scale, activation, zero point and residual add of one sum a cycle.
+module anthurium_requantizer (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              init,
+  input  logic              flush,
+  input  logic              mode_exp,
+  input  logic              mode_proj,
+  input  logic              mode_fc1,
+  input  logic              mode_fc2,
+  input  logic              residual,
+  input  logic signed [7:0] zp_exp,
+  input  logic signed [7:0] zp_out,
+  input  logic signed [7:0] zp_in,
+  input  logic [5:0]        cout_m1,
+
+  input  logic              in_valid,
+  input  logic signed [31:0] acc,
+  input  logic signed [31:0] bias,
+  input  logic [15:0]       mult,
+  input  logic [5:0]        shift,
+
+  output logic [5:0]        res_index,
+  input  logic signed [7:0] res_byte,
+  output logic              res_release,
+
+  output logic              out_valid,
+  output logic [7:0]        out_byte
+);
+
+  // BIAS
+  logic               bias_valid_q;
+  logic signed [31:0] bias_sum_q;
+  logic [15:0]        bias_mult_q;
+  logic [5:0]         bias_shift_q;
+  logic signed [32:0] bias_sum;
+
+  assign bias_sum = 33'(acc) + 33'(bias);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      bias_valid_q <= 1'b0;
+    end else begin
+      bias_valid_q <= in_valid;
+    end
+    bias_sum_q <= bias_sum[32] != bias_sum[31] ? {bias_sum[32], {31{!bias_sum[32]}}} : bias_sum[31:0];
+    bias_mult_q <= mult;
+    bias_shift_q <= shift;
+  end
+
+  // SCALE
+  logic              scaled_valid;
+  logic signed [7:0] scaled;
+
+  anthurium_scale u_scale (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (flush),
+    .in_valid  (bias_valid_q),
+    .value     (bias_sum_q),
+    .mult      (bias_mult_q),
+    .shift     (bias_shift_q),
+    .out_valid (scaled_valid),
+    .result    (scaled)
+  );
+
+  // RESIDUAL FETCH
+  // Output channels arrive in order, so the residual byte is addressed by a
+  // running channel count, and the pixel's slot is released after its last
+  // channel has been read.
+  logic              fetch_valid_q;
+  logic signed [7:0] fetch_q_q;
+  logic signed [8:0] fetch_res_q;
+  logic              last_chan;
+
+  assign last_chan = res_index == cout_m1;
+  assign res_release = scaled_valid && mode_proj && residual && last_chan;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init || flush) begin
+      fetch_valid_q <= 1'b0;
+      res_index <= '0;
+    end else begin
+      fetch_valid_q <= scaled_valid;
+      if (scaled_valid && mode_proj) begin
+        res_index <= last_chan ? 6'd0 : res_index + 6'd1;
+      end
+    end
+    fetch_q_q <= scaled;
+    fetch_res_q <= residual ? 9'(res_byte) - 9'(zp_in) : 9'sd0;
+  end
+
+  // ACTIVATION
+  logic               act_valid_q;
+  logic signed [16:0] act_q;
+  logic [7:0]         swish_gate;
+  logic signed [9:0]  gate_sum;
+
+  assign gate_sum = 10'(fetch_q_q) + 10'sd64;
+  assign swish_gate = gate_sum > 10'sd128 ? 8'd128 : gate_sum[9] ? 8'd0 : gate_sum[7:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      act_valid_q <= 1'b0;
+    end else begin
+      act_valid_q <= fetch_valid_q;
+    end
+    if (mode_exp) begin
+      act_q <= fetch_q_q * $signed({1'b0, swish_gate});
+    end else if (mode_proj) begin
+      act_q <= 17'(fetch_q_q) + 17'(zp_out) + 17'(fetch_res_q);
+    end else if (mode_fc1) begin
+      act_q <= fetch_q_q[7] ? 17'sd0 : 17'(fetch_q_q);
+    end else begin
+      act_q <= 17'(swish_gate);
+    end
+  end
+
+  // ZERO POINT AND SATURATION
+  // Gates run from 0 to 128 and leave unsaturated.
+  logic signed [16:0] final_sum;
+
+  assign final_sum = mode_exp ? (act_q >>> 7) + 17'(zp_exp) : act_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= act_valid_q;
+    end
+    if (mode_fc2) begin
+      out_byte <= act_q[7:0];
+    end else begin
+      out_byte <= final_sum > 17'sd127 ? 8'd127 : final_sum < -17'sd128 ? 8'h80 : final_sum[7:0];
+    end
+  end
+
+endmodule
