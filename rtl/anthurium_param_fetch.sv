@@ -59,7 +59,9 @@ module anthurium_param_fetch (
   assign want = fetch_on && reserved_q < 3'(DEPTH);
   assign se_room = reserved_q < 3'(DEPTH);
   assign param_avail = count_q != 3'd0;
-  assign param_ready = {1'b0, count_q} > committed_q;
+  // The next group's first word only has to be requested: it arrives within
+  // the bank latency, well before that group's drain begins.
+  assign param_ready = {1'b0, reserved_q} > committed_q;
 
   // FETCH ORDER
   // Parameter words of a pixel are consecutive, group after group. A read may

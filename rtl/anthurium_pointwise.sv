@@ -381,8 +381,16 @@ module anthurium_pointwise
   );
 
   // In the SE phases the drain waits for parameter beats, so a group's last
-  // step goes only when the previous drain can finish before the capture.
-  assign se_drain_ok = !capture_pending && drain_left <= 6'd5 && drain_left <= {1'b0, chans_avail};
+  // step goes only when the previous drain can finish before the capture. The
+  // check is registered to keep it off the decoder's ready path; a cycle late
+  // it still holds, since a new capture needs a parameter beat first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      se_drain_ok <= 1'b0;
+    end else begin
+      se_drain_ok <= !capture_pending && drain_left <= 6'd5 && drain_left <= {1'b0, chans_avail};
+    end
+  end
 
   // PARAMETERS
   logic [31:0] bias;
