@@ -6,6 +6,7 @@ module anthurium_lb_writer (
   input  logic         init,
   input  logic [8:0]   cexp,
   input  logic [4:0]   words,          // line-buffer words a pixel
+  input  logic [7:0]   height,
   input  logic [7:0]   rows,
   input  logic [7:0]   strips,
   input  logic [7:0]   width_first,
@@ -139,7 +140,7 @@ module anthurium_lb_writer (
     end
   end
 
-  assign exp_row = strip_full_q ? rows : row;
+  assign exp_row = strip_full_q ? height : row;
   assign exp_col = col;
 
 endmodule

@@ -467,6 +467,7 @@ module anthurium_pointwise
     .init        (init && exp_q),
     .cexp        (cfg.cexp),
     .words       (geom.dw_words),
+    .height      (cfg.height),
     .rows        (rows_q),
     .strips      (strips_q),
     .width_first (walk_first_q),
