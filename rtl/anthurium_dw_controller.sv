@@ -78,6 +78,18 @@ module anthurium_dw_controller
     seen_col <= exp_col;
   end
 
+  // The expansion still shows the previous layer's end (strip K) for some
+  // cycles after exp_start, so progress counts only once strip 0 is seen.
+  logic progress_fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || exp_start) begin
+      progress_fresh <= 1'b0;
+    end else if (seen_strip == 8'd0) begin
+      progress_fresh <= 1'b1;
+    end
+  end
+
   // ROW SIZE
   logic        setup_clk;
   logic [15:0] row_bytes;
@@ -86,7 +98,7 @@ module anthurium_dw_controller
 
   anthurium_clock_gate u_setup_gate (
     .clk         (clk),
-    .enable      ((state == IDLE && exp_start) || state == SETUP),
+    .enable      (exp_start || state == SETUP),
     .test_enable (scan_en),
     .gated_clk   (setup_clk)
   );
@@ -121,7 +133,7 @@ module anthurium_dw_controller
   logic [8:0]  local_first;
   logic [9:0]  line_first;
 
-  assign strip_update = (state == IDLE && exp_start) || state == STRIP_NEXT
+  assign strip_update = exp_start || state == STRIP_NEXT
                      || state == STRIP_EDGES || state == STRIP_LOAD;
 
   anthurium_clock_gate u_strip_gate (
@@ -260,7 +272,7 @@ module anthurium_dw_controller
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= state == HOLD && input_presented && !lb_wr_pending;
+      ready <= state == HOLD && progress_fresh && input_presented && !lb_wr_pending;
     end
   end
 
