@@ -178,7 +178,10 @@ module anthurium_irb_tb;
 
     names = '{"case.hex", "noc.hex", "act_in.hex", "act_out.hex"};
     foreach (names[i])
-      if (!file_exists({dir, "/", names[i]})) fail({"missing case file ", dir, "/", names[i]});
+      if (!file_exists({dir, "/", names[i]})) begin
+        fail({"missing case file ", dir, "/", names[i]});
+        return;
+      end
 
     $readmemh({dir, "/case.hex"}, case_words);
     noc_total = case_words[0];
@@ -187,11 +190,11 @@ module anthurium_irb_tb;
     layer_count = case_words[3];
     model_cycles = case_words[4];
     if (noc_total < 1 || noc_total > STREAM_DEPTH || in_total > STREAM_DEPTH ||
-        out_total < 1 || out_total > STREAM_DEPTH)
-      fail($sformatf("case %s: stream lengths %0d, %0d, %0d outside 1 to %0d",
-                     dir, noc_total, in_total, out_total, STREAM_DEPTH));
-    if (layer_count < 1 || layer_count > LAYER_LIMIT)
-      fail($sformatf("case %s: %0d layers", dir, layer_count));
+        out_total < 1 || out_total > STREAM_DEPTH || layer_count < 1 || layer_count > LAYER_LIMIT) begin
+      fail($sformatf("case %s: %0d layers and stream lengths %0d, %0d, %0d outside the bench's arrays",
+                     dir, layer_count, noc_total, in_total, out_total));
+      return;
+    end
     $readmemh({dir, "/noc.hex"}, noc_beats, 0, noc_total - 1);
     if (in_total > 0) $readmemh({dir, "/act_in.hex"}, in_beats, 0, in_total - 1);
     $readmemh({dir, "/act_out.hex"}, out_beats, 0, out_total - 1);
@@ -251,6 +254,7 @@ module anthurium_irb_tb;
   int in_residual_gap_max = 1;
   int out_stall_rate = 0;
   int out_stall_max = 1;
+  bit drive_on = 1'b0;                       // sources start with the first reset
   bit sink_on = 1'b0;
   bit checks_on = 1'b0;
   int resend_layer = 0;                      // layer restarted after a reset
@@ -279,7 +283,7 @@ module anthurium_irb_tb;
 
     // No new packet starts while the core is in reset, because its header would be taken
     // after the reset as the first packet of the resend.
-    if (noc_next >= noc_total || (!core_rst_n && !noc_open) || (noc_hold >= 0 && noc_next >= noc_hold)) begin
+    if (!drive_on || noc_next >= noc_total || (!core_rst_n && !noc_open) || (noc_hold >= 0 && noc_next >= noc_hold)) begin
       noc_tvalid <= 1'b0;
       return;
     end
@@ -369,7 +373,7 @@ module anthurium_irb_tb;
     int rate;
     int longest;
     in_shown = -1;
-    if (in_next >= in_total) begin
+    if (!drive_on || in_next >= in_total) begin
       act_in_tvalid <= 1'b0;
       return;
     end
@@ -743,6 +747,7 @@ module anthurium_irb_tb;
     // Both resets are driven high first, so that their assertion is an edge for every
     // asynchronous reset in the design.
     #2.0;
+    drive_on = 1'b1;
     core_rst_n = 1'b0;
     noc_rst_n = 1'b0;
     repeat (RESET_NOC_CYCLES) @(posedge noc_clk);
@@ -779,7 +784,7 @@ module anthurium_irb_tb;
     end
     $display("%0d layers, %0d act_out beats, %0d act_in beats, %0d NoC beats accepted, %0d core resets, %0d NoC resets",
              layer_count, out_accepted, in_accepted, noc_accepted, core_resets - 1, noc_resets - 1);
-    $display("BENCH PASS");
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
