@@ -26,7 +26,7 @@ module anthurium_act_source (
   input  logic [7:0]        squeeze_byte,
 
   input  logic              pop,
-  output logic              avail,
+  output logic              available,
   output logic [7:0]        head
 );
 
@@ -177,7 +177,7 @@ module anthurium_act_source (
 
   assign push = gated_valid || average_valid || produce && run_fc2;
   assign push_byte = run_fc2 ? squeeze_byte : run_fc1 ? average : gated;
-  assign avail = count_q != 5'd0;
+  assign available = count_q != 5'd0;
   assign head = fifo_q[read_q];
 
   always_ff @(posedge clk) begin
@@ -202,6 +202,6 @@ module anthurium_act_source (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> avail);
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> available);
 
 endmodule

@@ -12,34 +12,34 @@ module anthurium_gate_writer (
   output logic        fc2_done
 );
 
-  logic [7:0] chan_q;
+  logic [7:0] channel_q;
   logic [7:0] even_q;
-  logic       last_chan;
+  logic       last_channel;
   logic       write;
 
-  assign last_chan = chan_q == cexp_m1;
-  assign write = in_valid && (chan_q[0] || last_chan);
+  assign last_channel = channel_q == cexp_m1;
+  assign write = in_valid && (channel_q[0] || last_channel);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chan_q <= '0;
+      channel_q <= '0;
       pool_wr_en <= 1'b0;
       fc2_done <= 1'b0;
     end else begin
       if (init) begin
-        chan_q <= '0;
+        channel_q <= '0;
       end else if (in_valid) begin
-        chan_q <= chan_q + 8'd1;
+        channel_q <= channel_q + 8'd1;
       end
       pool_wr_en <= write;
-      fc2_done <= in_valid && last_chan;
+      fc2_done <= in_valid && last_channel;
     end
-    if (in_valid && !chan_q[0]) begin
+    if (in_valid && !channel_q[0]) begin
       even_q <= in_gate;
     end
     if (write) begin
-      pool_wr_addr <= chan_q[7:1];
-      pool_wr_data <= chan_q[0] ? {24'd0, in_gate, 24'd0, even_q} : {56'd0, in_gate};
+      pool_wr_addr <= channel_q[7:1];
+      pool_wr_data <= channel_q[0] ? {24'd0, in_gate, 24'd0, even_q} : {56'd0, in_gate};
     end
   end
 

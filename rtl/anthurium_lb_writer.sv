@@ -28,7 +28,7 @@ module anthurium_lb_writer (
 );
 
   // WORD ASSEMBLY
-  // Every word takes 16 drain slots; slots above Cexp are written as zero.
+  // Every word takes 16 drain slots, and slots above Cexp are written as zero.
   logic [7:0]   slot_q;
   logic [7:0]   byte_value;
   logic         word_end;
@@ -119,7 +119,7 @@ module anthurium_lb_writer (
 
   // POSITION
   // After the last pixel of a strip the row reads as H until the array starts
-  // the next strip; after the last strip the strip reads as K.
+  // the next strip. After the last strip the strip reads as K.
   always_ff @(posedge clk) begin
     if (!rst_n || init) begin
       base_q <= '0;

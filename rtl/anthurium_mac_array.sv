@@ -109,7 +109,7 @@ module anthurium_mac_array
 
   // CAPTURE
   // The last step of a group reaches the accumulators four stages after the
-  // root; its sums are copied to the drain registers one cycle later, in the
+  // root. Its sums are copied to the drain registers one cycle later, in the
   // same cycle as the next group's first product enters the accumulators.
   localparam int TAIL = 4;
 

@@ -33,7 +33,7 @@ module anthurium_output_packer
   assign sent = act_out_tvalid_q && act_out_tready;
 
   // CREDITS
-  // The array reserves the beats of a group before its last step; the
+  // The array reserves the beats of a group before its last step. The
   // assembly register and the output register hold two beats between them.
   logic [1:0] owed_q;
 
@@ -48,7 +48,7 @@ module anthurium_output_packer
   end
 
   // ASSEMBLY
-  logic [5:0]   chan_q;
+  logic [5:0]   channel_q;
   logic [15:0]  pixel_q;
   logic         beat_end;
   logic         pixel_end;
@@ -60,8 +60,8 @@ module anthurium_output_packer
   logic         assembly_clk;
   logic         out_free;
 
-  assign pixel_end = chan_q == cout_m1;
-  assign beat_end = in_valid && (chan_q[3:0] == 4'hf || pixel_end);
+  assign pixel_end = channel_q == cout_m1;
+  assign beat_end = in_valid && (channel_q[3:0] == 4'hf || pixel_end);
   assign frame_end = pixel_end && pixel_q == pixels - 16'd1;
   assign out_free = !act_out_tvalid_q || act_out_tready;
 
@@ -69,18 +69,18 @@ module anthurium_output_packer
   // the register still holds the previous beat's bytes.
   logic [15:0] keep;
 
-  assign keep = ~(16'hffff << chan_q[3:0]);
+  assign keep = ~(16'hffff << channel_q[3:0]);
 
   for (genvar b = 0; b < 16; b++) begin : g_byte
-    assign beat_value[8*b +: 8] = chan_q[3:0] == 4'(b) ? in_byte : keep[b] ? held_q_data[8*b +: 8] : 8'd0;
+    assign beat_value[8*b +: 8] = channel_q[3:0] == 4'(b) ? in_byte : keep[b] ? held_q_data[8*b +: 8] : 8'd0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || proj_init) begin
-      chan_q <= '0;
+      channel_q <= '0;
       pixel_q <= '0;
     end else if (in_valid) begin
-      chan_q <= pixel_end ? 6'd0 : chan_q + 6'd1;
+      channel_q <= pixel_end ? 6'd0 : channel_q + 6'd1;
       if (pixel_end) begin
         pixel_q <= pixel_q + 16'd1;
       end
@@ -104,7 +104,7 @@ module anthurium_output_packer
   logic [7:0] reject_rows_q;
   logic [7:0] reject_cols_q;
   logic [1:0] reject_beats_m1_q;
-  logic [6:0] reject_chans_q;
+  logic [6:0] reject_channels_q;
   logic [7:0] reject_row_q;
   logic [7:0] reject_col_q;
   logic [1:0] reject_beat_q;
@@ -124,7 +124,7 @@ module anthurium_output_packer
   assign reject_send = reject_on_q && out_free;
 
   for (genvar b = 0; b < 16; b++) begin : g_fill
-    assign reject_value[8*b +: 8] = {1'b0, reject_beat_q, 4'(b)} < reject_chans_q ? cfg.zp_out : 8'd0;
+    assign reject_value[8*b +: 8] = {1'b0, reject_beat_q, 4'(b)} < reject_channels_q ? cfg.zp_out : 8'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -153,7 +153,7 @@ module anthurium_output_packer
     if (reject_init) begin
       reject_rows_q <= cfg.stride2 ? 8'((9'(height) + 9'd1) >> 1) : height;
       reject_cols_q <= cfg.stride2 ? 8'((9'(width) + 9'd1) >> 1) : width;
-      reject_chans_q <= cout_bounded[6:0];
+      reject_channels_q <= cout_bounded[6:0];
       reject_beats_m1_q <= 2'((cout_bounded - 8'd1) >> 4);
       reject_row_q <= '0;
       reject_col_q <= '0;
@@ -175,7 +175,7 @@ module anthurium_output_packer
 
   // OUTPUT REGISTER
   // A finished beat goes straight out when the register frees in the same
-  // cycle, and waits in the assembly register otherwise; the credits keep new
+  // cycle, and waits in the assembly register otherwise. The credits keep new
   // bytes away until it has left.
   logic load_out;
   logic load_held;

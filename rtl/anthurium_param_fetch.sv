@@ -1,4 +1,4 @@
-// Requantization parameters for the drain: bank prefetch or SE beats into a four-entry FIFO.
+// Requantization parameters for the drain, prefetched from the banks or taken from SE beats.
 module anthurium_param_fetch (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,7 +10,7 @@ module anthurium_param_fetch (
   input  logic         fetch_on,
   input  logic [9:0]   base,
   input  logic [5:0]   words_m1,       // parameter words of one pixel, less one
-  input  logic [2:0]   last_chans,     // channels in the last of them
+  input  logic [2:0]   last_channels,     // channels in the last of them
   input  logic         rd_go_next,
   input  logic [1:0]   rd_pair_next,
   output logic         fetch_priority,
@@ -25,26 +25,26 @@ module anthurium_param_fetch (
   // SE BEATS
   input  logic         se_push,
   input  logic [127:0] se_data,
-  input  logic [1:0]   se_chans,
+  input  logic [1:0]   se_channels,
   output logic         se_room,
-  output logic [4:0]   chans_avail,
+  output logic [4:0]   channels_available,
 
   // DRAIN
   input  logic         consume,
-  output logic         param_avail,
+  output logic         param_available,
   output logic [31:0]  bias,
   output logic [15:0]  mult,
   output logic [5:0]   shift
 );
 
   localparam int DEPTH = 4;
-  localparam int CHANS = 4;
+  localparam int CHANNELS = 4;
 
   typedef struct packed {
     logic [31:0] bias;
     logic [15:0] mult;
     logic [5:0]  shift;
-  } chan_param_t;
+  } channel_param_t;
 
   // OCCUPANCY
   logic [2:0] count_q;         // entries present
@@ -58,9 +58,9 @@ module anthurium_param_fetch (
 
   assign want = fetch_on && reserved_q < 3'(DEPTH);
   assign se_room = reserved_q < 3'(DEPTH);
-  assign param_avail = count_q != 3'd0;
-  // The next group's first word only has to be requested: it arrives within
-  // the bank latency, well before that group's drain begins.
+  assign param_available = count_q != 3'd0;
+  // The next group's first word only has to be requested, because it arrives
+  // within the bank latency and well before that group's drain begins.
   assign param_ready = {1'b0, reserved_q} > committed_q;
 
   // FETCH ORDER
@@ -96,7 +96,7 @@ module anthurium_param_fetch (
   localparam int LATENCY = 3;
 
   logic [LATENCY-1:0] return_valid_q;
-  logic [2:0]         return_chans_q [LATENCY+1];
+  logic [2:0]         return_channels_q [LATENCY+1];
 
   always_ff @(posedge clk) begin
     if (!rst_n || init) begin
@@ -104,9 +104,9 @@ module anthurium_param_fetch (
     end else begin
       return_valid_q <= {return_valid_q[LATENCY-2:0], prd_en};
     end
-    return_chans_q[0] <= word_q == words_m1 ? last_chans : 3'(CHANS);
+    return_channels_q[0] <= word_q == words_m1 ? last_channels : 3'(CHANNELS);
     for (int s = 1; s <= LATENCY; s++) begin
-      return_chans_q[s] <= return_chans_q[s-1];
+      return_channels_q[s] <= return_channels_q[s-1];
     end
   end
 
@@ -118,17 +118,17 @@ module anthurium_param_fetch (
   logic [1:0]        read_q;
   logic [1:0]        head_sub_q;
   logic [255:0]      push_word;
-  logic [2:0]        push_chans;
-  chan_param_t       entry [DEPTH][CHANS];
-  logic [2:0]        entry_chans [DEPTH];
+  logic [2:0]        push_channels;
+  channel_param_t       entry [DEPTH][CHANNELS];
+  logic [2:0]        entry_channels [DEPTH];
 
   assign push_word = arrive ? prd_data : {128'd0, se_data};
-  assign push_chans = arrive ? return_chans_q[LATENCY] : {1'b0, se_chans};
+  assign push_channels = arrive ? return_channels_q[LATENCY] : {1'b0, se_channels};
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        entry_clk;
-    chan_param_t param_q [CHANS];
-    logic [2:0]  chans_q;
+    channel_param_t param_q [CHANNELS];
+    logic [2:0]  channels_q;
 
     anthurium_clock_gate u_entry_gate (
       .clk         (clk),
@@ -138,27 +138,27 @@ module anthurium_param_fetch (
     );
 
     always_ff @(posedge entry_clk) begin
-      chans_q <= push_chans;
-      for (int c = 0; c < CHANS; c++) begin
+      channels_q <= push_channels;
+      for (int c = 0; c < CHANNELS; c++) begin
         param_q[c].bias <= push_word[64*c +: 32];
         param_q[c].mult <= push_word[64*c + 32 +: 16];
         param_q[c].shift <= push_word[64*c + 48 +: 6];
       end
     end
 
-    assign entry_chans[e] = chans_q;
-    for (genvar c = 0; c < CHANS; c++) begin : g_chan
+    assign entry_channels[e] = channels_q;
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
       assign entry[e][c] = param_q[c];
     end
   end
 
   // DRAIN SIDE
-  chan_param_t head;
-  chan_param_t select_q;
-  chan_param_t align_q;
+  channel_param_t head;
+  channel_param_t select_q;
+  channel_param_t align_q;
 
   assign head = entry[read_q][head_sub_q];
-  assign pop = consume && {1'b0, head_sub_q} == entry_chans[read_q] - 3'd1;
+  assign pop = consume && {1'b0, head_sub_q} == entry_channels[read_q] - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || init || flush) begin
@@ -168,7 +168,7 @@ module anthurium_param_fetch (
       count_q <= '0;
       reserved_q <= '0;
       committed_q <= '0;
-      chans_avail <= '0;
+      channels_available <= '0;
     end else begin
       if (push) begin
         write_q <= write_q + 2'd1;
@@ -182,7 +182,7 @@ module anthurium_param_fetch (
       count_q <= count_q + 3'(push) - 3'(pop);
       reserved_q <= reserved_q + 3'(fetch_go || se_push) - 3'(pop);
       committed_q <= committed_q + (commit ? commit_words : 4'd0) - 4'(pop && fetch_on);
-      chans_avail <= chans_avail + (push ? 5'(push_chans) : 5'd0) - 5'(consume);
+      channels_available <= channels_available + (push ? 5'(push_channels) : 5'd0) - 5'(consume);
     end
     select_q <= head;
     align_q <= select_q;
@@ -193,7 +193,7 @@ module anthurium_param_fetch (
   assign shift = align_q.shift;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) consume |-> param_avail);
+  assert property (@(posedge clk) disable iff (!rst_n) consume |-> param_available);
   assert property (@(posedge clk) disable iff (!rst_n) !(arrive && se_push));
 
 endmodule

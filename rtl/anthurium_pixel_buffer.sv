@@ -6,7 +6,7 @@ module anthurium_pixel_buffer (
 
   input  logic         fill_start,
   input  logic         reject_start,
-  input  logic         reject_passes,   // 1: two frame passes to consume
+  input  logic         reject_passes,   // two frame passes to consume
   input  logic [2:0]   pin,
   input  logic [7:0]   rows,
   input  logic [7:0]   strips,
@@ -27,9 +27,9 @@ module anthurium_pixel_buffer (
   output logic [7:0]   issue_byte,
   input  logic         issue_release,
   input  logic         issue_retain,
-  input  logic [5:0]   res_index,
-  output logic [7:0]   res_byte,
-  input  logic         res_release
+  input  logic [5:0]   residual_index,
+  output logic [7:0]   residual_byte,
+  input  logic         residual_release
 );
 
   localparam int SLOTS = 2;
@@ -71,7 +71,7 @@ module anthurium_pixel_buffer (
   // SLOT STATE
   // A slot is claimed by its first beat and freed when the array has issued
   // the pixel (expansion) or the residual add has read it (projection).
-  logic       res_slot_q;
+  logic       residual_slot_q;
   logic [2:0] beats_q [SLOTS];
 
   always_ff @(posedge clk) begin
@@ -80,7 +80,7 @@ module anthurium_pixel_buffer (
       fill_beat_q <= '0;
       claim_q <= '0;
       slot_busy <= '0;
-      res_slot_q <= 1'b0;
+      residual_slot_q <= 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         beats_q[s] <= '0;
       end
@@ -92,7 +92,7 @@ module anthurium_pixel_buffer (
         end
       end
       for (int s = 0; s < SLOTS; s++) begin
-        if (issue_release && issue_slot == 1'(s) || res_release && res_slot_q == 1'(s)) begin
+        if (issue_release && issue_slot == 1'(s) || residual_release && residual_slot_q == 1'(s)) begin
           claim_q[s] <= 1'b0;
           beats_q[s] <= '0;
           slot_busy[s] <= 1'b0;
@@ -106,8 +106,8 @@ module anthurium_pixel_buffer (
           end
         end
       end
-      if (res_release) begin
-        res_slot_q <= !res_slot_q;
+      if (residual_release) begin
+        residual_slot_q <= !residual_slot_q;
       end
     end
   end
@@ -116,7 +116,7 @@ module anthurium_pixel_buffer (
 
   // READY
   // The ready register looks at the claims of this cycle, so a slot freed now
-  // is offered one cycle later; this keeps the array's issue decision off the
+  // is offered one cycle later. This keeps the array's issue decision off the
   // port timing.
   logic       next_slot;
   logic [1:0] next_beat;
@@ -174,6 +174,6 @@ module anthurium_pixel_buffer (
   end
 
   assign issue_byte = beat_data[issue_slot][issue_index[5:4]][8*issue_index[3:0] +: 8];
-  assign res_byte = beat_data[res_slot_q][res_index[5:4]][8*res_index[3:0] +: 8];
+  assign residual_byte = beat_data[residual_slot_q][residual_index[5:4]][8*residual_index[3:0] +: 8];
 
 endmodule

@@ -112,21 +112,27 @@ module anthurium_pointwise
   assign flush = se_abort && run_se;
 
   // DERIVED SIZES
-  // Strip widths: the first strip starts at column 0, inner strips carry one
-  // overlap column on each side, and the last strip ends at the frame edge.
+  // The first strip starts at column 0, inner strips carry one overlap column
+  // on each side, and the last strip ends at the frame edge.
+  // Fields that feed multipliers are registered here first, so that no path
+  // runs from the decoder's registers into a multiplier.
   logic [7:0]  strip_span_q;
   logic [15:0] last_origin_q;
   logic [7:0]  width_first_q;
   logic [7:0]  width_mid_q;
   logic [7:0]  width_last_q;
   logic [15:0] pixels_q;
-  logic [5:0]  exp_last_chans;
-  logic [5:0]  out_last_chans;
-  logic [5:0]  sq_last_chans;
+  logic [7:0]  hout_q;
+  logic [7:0]  wout_q;
+  logic [15:0] pool_mult_q;
+  logic [5:0]  pool_shift_q;
+  logic [5:0]  exp_last_channels;
+  logic [5:0]  out_last_channels;
+  logic [5:0]  sq_last_channels;
 
-  assign exp_last_chans = 6'((cfg.cexp - 9'd1) & 9'd31) + 6'd1;
-  assign out_last_chans = 6'((cfg.cout - 8'd1) & 8'd31) + 6'd1;
-  assign sq_last_chans = 6'((cfg.csq - 8'd1) & 8'd31) + 6'd1;
+  assign exp_last_channels = 6'((cfg.cexp - 9'd1) & 9'd31) + 6'd1;
+  assign out_last_channels = 6'((cfg.cout - 8'd1) & 8'd31) + 6'd1;
+  assign sq_last_channels = 6'((cfg.csq - 8'd1) & 8'd31) + 6'd1;
 
   always_ff @(posedge clk) begin
     strip_span_q <= cfg.stride2 ? 8'((cfg.strip_cols - 8'd1) << 1) : cfg.strip_cols - 8'd1;
@@ -134,7 +140,11 @@ module anthurium_pointwise
     width_first_q <= geom.strips == 8'd1 ? cfg.width : strip_span_q + 8'd2;
     width_mid_q <= strip_span_q + 8'd3;
     width_last_q <= cfg.width + 8'd1 - (cfg.stride2 ? 8'(last_origin_q << 1) : 8'(last_origin_q));
-    pixels_q <= geom.hout * geom.wout;
+    hout_q <= geom.hout;
+    wout_q <= geom.wout;
+    pixels_q <= hout_q * wout_q;
+    pool_mult_q <= cfg.pool_mult;
+    pool_shift_q <= cfg.pool_shift;
   end
 
   // PHASE CONSTANTS
@@ -147,7 +157,7 @@ module anthurium_pointwise
   logic [9:0] weight_base_q;
   logic [9:0] param_base_q;
   logic [5:0] param_words_m1_q;
-  logic [2:0] param_last_chans_q;
+  logic [2:0] param_last_channels_q;
   logic [7:0] rows_q;
   logic [7:0] strips_q;
   logic [7:0] walk_first_q;
@@ -156,24 +166,25 @@ module anthurium_pointwise
     if (exp_q) begin
       steps_m1_q <= cfg.cin - 8'd1;
       groups_m1_q <= 3'(geom.exp_groups - 4'd1);
-      slots_last_q <= exp_last_chans > 6'd16 ? 6'd32 : 6'd16;
-      real_last_q <= exp_last_chans;
+      slots_last_q <= exp_last_channels > 6'd16 ? 6'd32 : 6'd16;
+      real_last_q <= exp_last_channels;
       weight_base_q <= cfg.exp_w_base;
       param_base_q <= cfg.exp_p_base;
       param_words_m1_q <= 6'((cfg.cexp - 9'd1) >> 2);
-      param_last_chans_q <= 3'((cfg.cexp - 9'd1) & 9'd3) + 3'd1;
+      param_last_channels_q <= 3'((cfg.cexp - 9'd1) & 9'd3) + 3'd1;
       rows_q <= cfg.height;
       strips_q <= geom.strips;
       walk_first_q <= width_first_q;
     end else begin
       steps_m1_q <= fc2_q ? cfg.csq - 8'd1 : 8'(cfg.cexp - 9'd1);
-      groups_m1_q <= fc1_q ? 3'(geom.sq_groups - 2'd1) : proj_q ? 3'(geom.out_groups - 2'd1) : 3'(geom.exp_groups - 4'd1);
-      slots_last_q <= fc1_q ? sq_last_chans : proj_q ? out_last_chans : exp_last_chans;
-      real_last_q <= fc1_q ? sq_last_chans : proj_q ? out_last_chans : exp_last_chans;
+      groups_m1_q <= fc1_q ? 3'(geom.sq_groups - 2'd1) :
+                     proj_q ? 3'(geom.out_groups - 2'd1) : 3'(geom.exp_groups - 4'd1);
+      slots_last_q <= fc1_q ? sq_last_channels : proj_q ? out_last_channels : exp_last_channels;
+      real_last_q <= fc1_q ? sq_last_channels : proj_q ? out_last_channels : exp_last_channels;
       weight_base_q <= cfg.prj_w_base;
       param_base_q <= cfg.prj_p_base;
       param_words_m1_q <= 6'((cfg.cout - 8'd1) >> 2);
-      param_last_chans_q <= 3'((cfg.cout - 8'd1) & 8'd3) + 3'd1;
+      param_last_channels_q <= 3'((cfg.cout - 8'd1) & 8'd3) + 3'd1;
       rows_q <= geom.hout;
       strips_q <= 8'd1;
       walk_first_q <= geom.wout;
@@ -190,43 +201,43 @@ module anthurium_pointwise
   logic [7:0] pixel_byte;
   logic       pixel_release;
   logic       pixel_retain;
-  logic [5:0] res_index;
-  logic [7:0] res_byte;
-  logic       res_release;
+  logic [5:0] residual_index;
+  logic [7:0] residual_byte;
+  logic       residual_release;
   logic       reject_in_done;
 
   anthurium_pixel_buffer u_pixel_buffer (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .fill_start      (init && (exp_q || proj_q && cfg.residual)),
-    .reject_start    (init && reject_q),
-    .reject_passes   (cfg.residual),
-    .pin             (geom.in_words),
-    .rows            (rows_q),
-    .strips          (strips_q),
-    .width_first     (walk_first_q),
-    .width_mid       (width_mid_q),
-    .width_last      (width_last_q),
-    .act_in_tdata    (act_in_tdata),
-    .act_in_tvalid   (act_in_tvalid),
-    .act_in_tlast    (act_in_tlast),
-    .act_in_tready_q (act_in_tready_q),
-    .reject_in_done  (reject_in_done),
-    .slot_beats      (slot_beats),
-    .slot_busy       (slot_busy),
-    .issue_slot      (pixel_slot),
-    .issue_index     (pixel_index),
-    .issue_byte      (pixel_byte),
-    .issue_release   (pixel_release),
-    .issue_retain    (pixel_retain),
-    .res_index       (res_index),
-    .res_byte        (res_byte),
-    .res_release     (res_release)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .fill_start       (init && (exp_q || proj_q && cfg.residual)),
+    .reject_start     (init && reject_q),
+    .reject_passes    (cfg.residual),
+    .pin              (geom.in_words),
+    .rows             (rows_q),
+    .strips           (strips_q),
+    .width_first      (walk_first_q),
+    .width_mid        (width_mid_q),
+    .width_last       (width_last_q),
+    .act_in_tdata     (act_in_tdata),
+    .act_in_tvalid    (act_in_tvalid),
+    .act_in_tlast     (act_in_tlast),
+    .act_in_tready_q  (act_in_tready_q),
+    .reject_in_done   (reject_in_done),
+    .slot_beats       (slot_beats),
+    .slot_busy        (slot_busy),
+    .issue_slot       (pixel_slot),
+    .issue_index      (pixel_index),
+    .issue_byte       (pixel_byte),
+    .issue_release    (pixel_release),
+    .issue_retain     (pixel_retain),
+    .residual_index   (residual_index),
+    .residual_byte    (residual_byte),
+    .residual_release (residual_release)
   );
 
   // ACTIVATION SOURCE
-  logic       act_avail;
+  logic       act_available;
   logic [7:0] act_head;
   logic       act_pop;
   logic [5:0] squeeze_index;
@@ -244,8 +255,8 @@ module anthurium_pointwise
     .groups_m1     (groups_m1_q),
     .cexp          (cfg.cexp),
     .pixels        (pixels_q),
-    .pool_mult     (cfg.pool_mult),
-    .pool_shift    (cfg.pool_shift),
+    .pool_mult     (pool_mult_q),
+    .pool_shift    (pool_shift_q),
     .zp_dw         (cfg.zp_dw),
     .fb_rd_en      (fb_rd_en),
     .fb_rd_addr    (fb_rd_addr),
@@ -256,7 +267,7 @@ module anthurium_pointwise
     .squeeze_index (squeeze_index),
     .squeeze_byte  (squeeze_byte),
     .pop           (act_pop),
-    .avail         (act_avail),
+    .available     (act_available),
     .head          (act_head)
   );
 
@@ -274,7 +285,7 @@ module anthurium_pointwise
   logic         se_drain_ok;
   logic         se_param_room;
   logic         se_param_push;
-  logic [1:0]   se_param_chans;
+  logic [1:0]   se_param_channels;
   logic         step_valid;
   logic         step_first;
   logic         step_last;
@@ -284,66 +295,66 @@ module anthurium_pointwise
   logic         strip_start;
 
   anthurium_pw_issue u_issue (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .init            (init),
-    .flush           (flush),
-    .run_exp         (run_exp),
-    .run_proj        (run_proj),
-    .run_se          (run_se),
-    .residual        (cfg.residual),
-    .steps_m1        (steps_m1_q),
-    .groups_m1       (groups_m1_q),
-    .slots_last      (slots_last_q),
-    .chans_last      (real_last_q),
-    .words_last      (words_last_q),
-    .beats_last      (beats_last_q),
-    .weight_base     (weight_base_q),
-    .pin             (geom.in_words),
-    .rows            (rows_q),
-    .strips          (strips_q),
-    .width_first     (walk_first_q),
-    .width_mid       (width_mid_q),
-    .width_last      (width_last_q),
-    .dw_strip        (dw_strip),
-    .dw_min_row      (dw_min_row),
-    .strip_start     (strip_start),
-    .slot_beats      (slot_beats),
-    .slot_busy       (slot_busy),
-    .pixel_slot      (pixel_slot),
-    .pixel_index     (pixel_index),
-    .pixel_byte      (pixel_byte),
-    .pixel_release   (pixel_release),
-    .pixel_retain    (pixel_retain),
-    .act_avail       (act_avail),
-    .act_head        (act_head),
-    .act_pop         (act_pop),
-    .param_ready     (param_ready),
-    .fetch_priority  (fetch_priority),
-    .fetch_pair      (fetch_pair),
-    .commit          (commit),
-    .commit_words    (commit_words),
-    .rd_go_next      (rd_go_next),
-    .rd_pair_next    (rd_pair_next),
-    .out_free        (out_free),
-    .reserve         (reserve),
-    .reserve_beats   (reserve_beats),
-    .se_valid        (se_valid),
-    .se_data         (se_data),
-    .se_ready        (se_ready),
-    .se_drain_ok     (se_drain_ok),
-    .se_param_room   (se_param_room),
-    .se_param_push   (se_param_push),
-    .se_param_chans  (se_param_chans),
-    .wb_rd_en        (wb_rd_en),
-    .wb_rd_addr      (wb_rd_addr),
-    .step_valid      (step_valid),
-    .step_first      (step_first),
-    .step_last       (step_last),
-    .step_last_group (step_last_group),
-    .step_act        (step_act),
-    .se_weights      (se_weights)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .init              (init),
+    .flush             (flush),
+    .run_exp           (run_exp),
+    .run_proj          (run_proj),
+    .run_se            (run_se),
+    .residual          (cfg.residual),
+    .steps_m1          (steps_m1_q),
+    .groups_m1         (groups_m1_q),
+    .slots_last        (slots_last_q),
+    .channels_last     (real_last_q),
+    .words_last        (words_last_q),
+    .beats_last        (beats_last_q),
+    .weight_base       (weight_base_q),
+    .pin               (geom.in_words),
+    .rows              (rows_q),
+    .strips            (strips_q),
+    .width_first       (walk_first_q),
+    .width_mid         (width_mid_q),
+    .width_last        (width_last_q),
+    .dw_strip          (dw_strip),
+    .dw_min_row        (dw_min_row),
+    .strip_start       (strip_start),
+    .slot_beats        (slot_beats),
+    .slot_busy         (slot_busy),
+    .pixel_slot        (pixel_slot),
+    .pixel_index       (pixel_index),
+    .pixel_byte        (pixel_byte),
+    .pixel_release     (pixel_release),
+    .pixel_retain      (pixel_retain),
+    .act_available     (act_available),
+    .act_head          (act_head),
+    .act_pop           (act_pop),
+    .param_ready       (param_ready),
+    .fetch_priority    (fetch_priority),
+    .fetch_pair        (fetch_pair),
+    .commit            (commit),
+    .commit_words      (commit_words),
+    .rd_go_next        (rd_go_next),
+    .rd_pair_next      (rd_pair_next),
+    .out_free          (out_free),
+    .reserve           (reserve),
+    .reserve_beats     (reserve_beats),
+    .se_valid          (se_valid),
+    .se_data           (se_data),
+    .se_ready          (se_ready),
+    .se_drain_ok       (se_drain_ok),
+    .se_param_room     (se_param_room),
+    .se_param_push     (se_param_push),
+    .se_param_channels (se_param_channels),
+    .wb_rd_en          (wb_rd_en),
+    .wb_rd_addr        (wb_rd_addr),
+    .step_valid        (step_valid),
+    .step_first        (step_first),
+    .step_last         (step_last),
+    .step_last_group   (step_last_group),
+    .step_act          (step_act),
+    .se_weights        (se_weights)
   );
 
   // MAC ARRAY
@@ -351,8 +362,8 @@ module anthurium_pointwise
   logic [5:0]  drain_left;
   logic        drain_go;
   logic        drain_real;
-  logic        param_avail;
-  logic [4:0]  chans_avail;
+  logic        param_available;
+  logic [4:0]  channels_available;
   logic        sum_valid;
   logic [31:0] sum;
 
@@ -371,7 +382,7 @@ module anthurium_pointwise
     .se_mode         (run_se),
     .slots_last      (slots_last_q),
     .real_last       (real_last_q),
-    .drain_hold      (run_se && !param_avail),
+    .drain_hold      (run_se && !param_available),
     .capture_pending (capture_pending),
     .drain_left      (drain_left),
     .drain_go        (drain_go),
@@ -382,13 +393,13 @@ module anthurium_pointwise
 
   // In the SE phases the drain waits for parameter beats, so a group's last
   // step goes only when the previous drain can finish before the capture. The
-  // check is registered to keep it off the decoder's ready path; a cycle late
+  // check is registered to keep it off the decoder's ready path. A cycle late
   // it still holds, since a new capture needs a parameter beat first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       se_drain_ok <= 1'b0;
     end else begin
-      se_drain_ok <= !capture_pending && drain_left <= 6'd5 && drain_left <= {1'b0, chans_avail};
+      se_drain_ok <= !capture_pending && drain_left <= 6'd5 && drain_left <= {1'b0, channels_available};
     end
   end
 
@@ -398,35 +409,35 @@ module anthurium_pointwise
   logic [5:0]  shift;
 
   anthurium_param_fetch u_params (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .init           (init),
-    .flush          (flush),
-    .fetch_on       (run_exp || run_proj),
-    .base           (param_base_q),
-    .words_m1       (param_words_m1_q),
-    .last_chans     (param_last_chans_q),
-    .rd_go_next     (rd_go_next),
-    .rd_pair_next   (rd_pair_next),
-    .fetch_priority (fetch_priority),
-    .fetch_pair     (fetch_pair),
-    .prd_en         (wb_prd_en),
-    .prd_addr       (wb_prd_addr),
-    .prd_data       (wb_prd_data),
-    .commit         (commit),
-    .commit_words   (commit_words),
-    .param_ready    (param_ready),
-    .se_push        (se_param_push),
-    .se_data        (se_data),
-    .se_chans       (se_param_chans),
-    .se_room        (se_param_room),
-    .chans_avail    (chans_avail),
-    .consume        (drain_go && drain_real),
-    .param_avail    (param_avail),
-    .bias           (bias),
-    .mult           (mult),
-    .shift          (shift)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .init               (init),
+    .flush              (flush),
+    .fetch_on           (run_exp || run_proj),
+    .base               (param_base_q),
+    .words_m1           (param_words_m1_q),
+    .last_channels      (param_last_channels_q),
+    .rd_go_next         (rd_go_next),
+    .rd_pair_next       (rd_pair_next),
+    .fetch_priority     (fetch_priority),
+    .fetch_pair         (fetch_pair),
+    .prd_en             (wb_prd_en),
+    .prd_addr           (wb_prd_addr),
+    .prd_data           (wb_prd_data),
+    .commit             (commit),
+    .commit_words       (commit_words),
+    .param_ready        (param_ready),
+    .se_push            (se_param_push),
+    .se_data            (se_data),
+    .se_channels        (se_param_channels),
+    .se_room            (se_param_room),
+    .channels_available (channels_available),
+    .consume            (drain_go && drain_real),
+    .param_available    (param_available),
+    .bias               (bias),
+    .mult               (mult),
+    .shift              (shift)
   );
 
   // REQUANTIZER
@@ -434,29 +445,29 @@ module anthurium_pointwise
   logic [7:0] result;
 
   anthurium_requantizer u_requantizer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .init        (init),
-    .flush       (flush),
-    .mode_exp    (run_exp),
-    .mode_proj   (run_proj),
-    .mode_fc1    (run_fc1),
-    .mode_fc2    (run_fc2),
-    .residual    (cfg.residual),
-    .zp_exp      (cfg.zp_exp),
-    .zp_out      (cfg.zp_out),
-    .zp_in       (cfg.zp_in),
-    .cout_m1     (6'(cfg.cout - 8'd1)),
-    .in_valid    (sum_valid),
-    .acc         (sum),
-    .bias        (bias),
-    .mult        (mult),
-    .shift       (shift),
-    .res_index   (res_index),
-    .res_byte    (res_byte),
-    .res_release (res_release),
-    .out_valid   (result_valid),
-    .out_byte    (result)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .init             (init),
+    .flush            (flush),
+    .mode_exp         (run_exp),
+    .mode_proj        (run_proj),
+    .mode_fc1         (run_fc1),
+    .mode_fc2         (run_fc2),
+    .residual         (cfg.residual),
+    .zp_exp           (cfg.zp_exp),
+    .zp_out           (cfg.zp_out),
+    .zp_in            (cfg.zp_in),
+    .cout_m1          (6'(cfg.cout - 8'd1)),
+    .in_valid         (sum_valid),
+    .acc              (sum),
+    .bias             (bias),
+    .mult             (mult),
+    .shift            (shift),
+    .residual_index   (residual_index),
+    .residual_byte    (residual_byte),
+    .residual_release (residual_release),
+    .out_valid        (result_valid),
+    .out_byte         (result)
   );
 
   // RESULT SINKS

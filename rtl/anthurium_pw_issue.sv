@@ -14,7 +14,7 @@ module anthurium_pw_issue (
   input  logic [7:0]   steps_m1,        // inputs of a group, less one
   input  logic [2:0]   groups_m1,
   input  logic [5:0]   slots_last,      // drain slots of the last group
-  input  logic [5:0]   chans_last,      // channels of the last group
+  input  logic [5:0]   channels_last,      // channels of the last group
   input  logic [3:0]   words_last,      // parameter words of the last group
   input  logic [1:0]   beats_last,      // output beats of the last group
   input  logic [9:0]   weight_base,
@@ -40,7 +40,7 @@ module anthurium_pw_issue (
   output logic         pixel_retain,
 
   // ACTIVATION SOURCE
-  input  logic         act_avail,
+  input  logic         act_available,
   input  logic [7:0]   act_head,
   output logic         act_pop,
 
@@ -65,7 +65,7 @@ module anthurium_pw_issue (
   input  logic         se_drain_ok,
   input  logic         se_param_room,
   output logic         se_param_push,
-  output logic [1:0]   se_param_chans,
+  output logic [1:0]   se_param_channels,
 
   // ARRAY
   output logic         wb_rd_en,
@@ -132,12 +132,12 @@ module anthurium_pw_issue (
   assign group_beats = group_last_q ? beats_last : 2'd2;
   assign credit_ok = out_free >= group_beats;
   assign last_ok = !step_last_q || hold_q == 6'd0 && param_ready && (run_exp || credit_ok && residual_ok);
-  assign operand_ok = run_exp ? beats == pin && (!pixel_first_q || handover_ok) : act_avail;
+  assign operand_ok = run_exp ? beats == pin && (!pixel_first_q || handover_ok) : act_available;
   assign yield = fetch_priority && addr_q[1:0] == fetch_pair;
   assign go = (run_exp || run_proj) && !walk_done && operand_ok && last_ok && !yield;
 
   // SE BEAT ORDER
-  // Each step takes an even and an odd weight beat; the group's parameter
+  // Each step takes an even and an odd weight beat. The group's parameter
   // beats follow its last step.
   typedef enum logic [1:0] {
     SE_EVEN,
@@ -147,23 +147,23 @@ module anthurium_pw_issue (
   } se_state_t;
 
   se_state_t  se_state_q;
-  logic [5:0] se_chans_q;      // parameter channels still to come
+  logic [5:0] se_channels_q;      // parameter channels still to come
   logic       se_fire;
   logic       se_go;
   logic       se_step_ok;
 
-  assign se_step_ok = act_avail && (!step_last_q || se_drain_ok);
+  assign se_step_ok = act_available && (!step_last_q || se_drain_ok);
   assign se_ready = run_se && (se_state_q == SE_EVEN || se_state_q == SE_ODD && se_step_ok ||
                                se_state_q == SE_PARAM && se_param_room);
   assign se_fire = se_valid && se_ready;
   assign se_go = se_fire && se_state_q == SE_ODD;
   assign se_param_push = se_fire && se_state_q == SE_PARAM;
-  assign se_param_chans = se_chans_q == 6'd1 ? 2'd1 : 2'd2;
+  assign se_param_channels = se_channels_q == 6'd1 ? 2'd1 : 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n || init || flush) begin
       se_state_q <= SE_EVEN;
-      se_chans_q <= '0;
+      se_channels_q <= '0;
     end else if (se_fire) begin
       case (se_state_q)
         SE_EVEN: begin
@@ -172,14 +172,14 @@ module anthurium_pw_issue (
         SE_ODD: begin
           if (step_last_q) begin
             se_state_q <= SE_PARAM;
-            se_chans_q <= group_last_q ? chans_last : 6'd32;
+            se_channels_q <= group_last_q ? channels_last : 6'd32;
           end else begin
             se_state_q <= SE_EVEN;
           end
         end
         default: begin
-          se_chans_q <= se_chans_q - 6'(se_param_chans);
-          if (se_chans_q <= 6'd2) begin
+          se_channels_q <= se_channels_q - 6'(se_param_channels);
+          if (se_channels_q <= 6'd2) begin
             se_state_q <= group_last_q ? SE_DONE : SE_EVEN;
           end
         end
@@ -233,7 +233,7 @@ module anthurium_pw_issue (
         addr_q <= pixel_end ? weight_base : addr_q + 10'd1;
         pixel_first_q <= pixel_end;
       end
-      if (group_end && !run_se || se_param_push && se_chans_q <= 6'd2) begin
+      if (group_end && !run_se || se_param_push && se_channels_q <= 6'd2) begin
         group_q <= group_last_q ? 3'd0 : group_q + 3'd1;
         group_last_q <= group_last_q ? groups_m1 == 3'd0 : group_q + 3'd1 == groups_m1;
       end

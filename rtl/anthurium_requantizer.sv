@@ -20,9 +20,9 @@ module anthurium_requantizer (
   input  logic [15:0]       mult,
   input  logic [5:0]        shift,
 
-  output logic [5:0]        res_index,
-  input  logic signed [7:0] res_byte,
-  output logic              res_release,
+  output logic [5:0]        residual_index,
+  input  logic signed [7:0] residual_byte,
+  output logic              residual_release,
 
   output logic              out_valid,
   output logic [7:0]        out_byte
@@ -70,24 +70,24 @@ module anthurium_requantizer (
   // channel has been read.
   logic              fetch_valid_q;
   logic signed [7:0] fetch_q_q;
-  logic signed [8:0] fetch_res_q;
-  logic              last_chan;
+  logic signed [8:0] fetch_residual_q;
+  logic              last_channel;
 
-  assign last_chan = res_index == cout_m1;
-  assign res_release = scaled_valid && mode_proj && residual && last_chan;
+  assign last_channel = residual_index == cout_m1;
+  assign residual_release = scaled_valid && mode_proj && residual && last_channel;
 
   always_ff @(posedge clk) begin
     if (!rst_n || init || flush) begin
       fetch_valid_q <= 1'b0;
-      res_index <= '0;
+      residual_index <= '0;
     end else begin
       fetch_valid_q <= scaled_valid;
       if (scaled_valid && mode_proj) begin
-        res_index <= last_chan ? 6'd0 : res_index + 6'd1;
+        residual_index <= last_channel ? 6'd0 : residual_index + 6'd1;
       end
     end
     fetch_q_q <= scaled;
-    fetch_res_q <= residual ? 9'(res_byte) - 9'(zp_in) : 9'sd0;
+    fetch_residual_q <= residual ? 9'(residual_byte) - 9'(zp_in) : 9'sd0;
   end
 
   // ACTIVATION
@@ -108,7 +108,7 @@ module anthurium_requantizer (
     if (mode_exp) begin
       act_q <= fetch_q_q * $signed({1'b0, swish_gate});
     end else if (mode_proj) begin
-      act_q <= 17'(fetch_q_q) + 17'(zp_out) + 17'(fetch_res_q);
+      act_q <= 17'(fetch_q_q) + 17'(zp_out) + 17'(fetch_residual_q);
     end else if (mode_fc1) begin
       act_q <= fetch_q_q[7] ? 17'sd0 : 17'(fetch_q_q);
     end else begin

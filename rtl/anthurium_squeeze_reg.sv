@@ -1,4 +1,4 @@
-// Squeeze register: the FC1 results, read back as FC2 activations.
+// Squeeze register that holds the FC1 results for use as FC2 activations.
 module anthurium_squeeze_reg (
   input  logic       clk,
   input  logic       rst_n,
