@@ -193,6 +193,7 @@ module anthurium_output_packer
     end
     if (!rst_n) begin
       act_out_tvalid_q <= 1'b0;
+      act_out_tlast <= 1'b0;
       proj_done <= 1'b0;
     end else begin
       if (load_out || load_held || reject_send) begin
@@ -201,16 +202,20 @@ module anthurium_output_packer
         act_out_tvalid_q <= 1'b0;
       end
       proj_done <= sent && act_out_tlast && run_proj;
+      if (load_out) begin
+        act_out_tlast <= frame_end;
+      end else if (load_held) begin
+        act_out_tlast <= held_last_q;
+      end else if (reject_send) begin
+        act_out_tlast <= reject_last;
+      end
     end
     if (load_out) begin
       act_out_tdata <= beat_value;
-      act_out_tlast <= frame_end;
     end else if (load_held) begin
       act_out_tdata <= held_q_data;
-      act_out_tlast <= held_last_q;
     end else if (reject_send) begin
       act_out_tdata <= reject_value;
-      act_out_tlast <= reject_last;
     end
   end
 
