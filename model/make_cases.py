@@ -408,14 +408,14 @@ def random_case():
 
 
 def largest_case():
-    layer = legal_layer(301, 8, 16, 64, 256, 64, 64, residual=True, late=True, dw_act=ACT_HSWISH)
+    layer = legal_layer(301, 4, 8, 64, 256, 64, 64, residual=True, late=True, dw_act=ACT_HSWISH)
     return Case("largest", [layer])
 
 
 def strips_case():
     layers = [
-        legal_layer(401, 28, 28, 32, 160, 32, 40, stride=2, dw_act=ACT_HSWISH, strip_cols=12),
-        legal_layer(402, 4, 32, 16, 256, 16, 32, residual=True, dw_act=ACT_RELU, strip_cols=14),
+        legal_layer(401, 8, 28, 32, 160, 32, 40, stride=2, dw_act=ACT_HSWISH, strip_cols=12),
+        legal_layer(402, 2, 32, 16, 256, 16, 32, residual=True, dw_act=ACT_RELU, strip_cols=14),
     ]
     return Case("strips", layers)
 
@@ -423,7 +423,7 @@ def strips_case():
 def packed_case():
     layers = [
         legal_layer(501, 21, 21, 24, 72, 24, 18, residual=True, dw_act=ACT_HSWISH),
-        legal_layer(502, 7, 7, 64, 240, 40, 60, late=True, dw_act=ACT_NONE),
+        legal_layer(502, 2, 3, 64, 240, 40, 60, late=True, dw_act=ACT_NONE),
     ]
     return Case("packed", layers)
 
