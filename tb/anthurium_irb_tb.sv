@@ -6,8 +6,8 @@ module anthurium_irb_tb;
   localparam int STREAM_DEPTH = 1 << 17;     // beats per stream file
   localparam int CASE_WORDS = 1024;
   localparam int LAYER_LIMIT = (CASE_WORDS - 5) / 5;
-  localparam int STALL_CYCLES = 50000;       // core cycles without a transfer on any port
-  localparam longint RUN_CYCLES = 4000000;
+  localparam int STALL_CYCLES = 20000;       // core cycles without a transfer on any port
+  localparam longint RUN_CYCLES = 1000000;
   localparam int LAYER_CYCLE_BUDGET = 68000;
   localparam int RESET_NOC_CYCLES = 8;
   localparam int DRAIN_CYCLES = 200;
