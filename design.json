@@ -12,6 +12,7 @@
     "rtl/anthurium_dw_issue.sv",
     "rtl/anthurium_dw_lane.sv",
     "rtl/anthurium_dw_pool.sv",
+    "rtl/anthurium_dw_requantizer.sv",
     "rtl/anthurium_frame_buffer.sv",
     "rtl/anthurium_gate_scaler.sv",
     "rtl/anthurium_gate_writer.sv",

@@ -100,14 +100,12 @@ module anthurium_depthwise
   logic        product_load;
   logic        accum_load;
   logic        operand_first;
-  logic        bias_load;
-  logic        scale_load;
-  logic        sum_load;
-  logic        shift_load;
-  logic        round_load;
-  logic        act_load;
-  logic        out_load;
-  logic        word_valid;
+  logic        hold_load;
+  logic        select_valid;
+  logic [2:0]  select_pair;
+  logic [7:0]  requant_load;
+  logic        pair_valid;
+  logic        pair_ahead;
   logic [3:0]  word_group;
   logic [4:0]  word_count;
   logic [15:0] word_byte;
@@ -150,15 +148,13 @@ module anthurium_depthwise
     .product_load    (product_load),
     .accum_load      (accum_load),
     .operand_first   (operand_first),
-    .bias_load       (bias_load),
-    .scale_load      (scale_load),
-    .sum_load        (sum_load),
-    .shift_load      (shift_load),
-    .round_load      (round_load),
-    .act_load        (act_load),
-    .out_load        (out_load),
+    .hold_load       (hold_load),
     .pipe_busy       (pipe_busy),
-    .word_valid      (word_valid),
+    .select_valid    (select_valid),
+    .select_pair     (select_pair),
+    .requant_load    (requant_load),
+    .pair_valid      (pair_valid),
+    .pair_ahead      (pair_ahead),
     .word_group      (word_group),
     .word_count      (word_count),
     .word_byte       (word_byte),
@@ -168,8 +164,8 @@ module anthurium_depthwise
 
   // PARAMETER WORDS
   // The six parameter words of a group stay here until the next group's
-  // words arrive 15 cycles later, after the lanes have taken bias and
-  // multiplier, so they need no second copy.
+  // words arrive. The requantizers select their last pair five cycles before
+  // the next group's first word is loaded.
   logic [767:0] params;
 
   for (genvar j = 0; j < 6; j++) begin : g_param
@@ -191,67 +187,133 @@ module anthurium_depthwise
   end
 
   // SHIFT SETTING
-  logic [5:0] shift_amount;
+  // Each requantizer has its own copy of the shift amount, because a shared
+  // register would drive both 48-bit shifters.
+  logic [5:0] shift_setting;
+  logic [5:0] shift_amount [2];
   logic       shift_zero;
+
+  always_comb begin
+    if (cfg.dw_shift == 6'd0) begin
+      shift_setting = 6'd0;
+    end else if (cfg.dw_shift > 6'd48) begin
+      shift_setting = 6'd47;
+    end else begin
+      shift_setting = cfg.dw_shift - 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (exp_start) begin
       shift_zero <= cfg.dw_shift == 6'd0;
-      if (cfg.dw_shift == 6'd0) begin
-        shift_amount <= 6'd0;
-      end else if (cfg.dw_shift > 6'd48) begin
-        shift_amount <= 6'd47;
-      end else begin
-        shift_amount <= cfg.dw_shift - 6'd1;
-      end
+      shift_amount[0] <= shift_setting;
+      shift_amount[1] <= shift_setting;
     end
   end
 
   // LANE STAGE CLOCKS
-  localparam int STAGES = 10;
+  logic [2:0] lane_enable;
+  logic [2:0] lane_clk;
 
-  logic [STAGES-1:0] stage_enable;
-  logic [STAGES-1:0] stage_clk;
+  assign lane_enable = {accum_load, product_load, operand_load};
 
-  assign stage_enable = {out_load, act_load, round_load, shift_load, sum_load,
-                         scale_load, bias_load, accum_load, product_load, operand_load};
-
-  for (genvar g = 0; g < STAGES; g++) begin : g_stage
+  for (genvar g = 0; g < 3; g++) begin : g_lane_stage
     anthurium_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_enable[g]),
+      .enable      (lane_enable[g]),
       .test_enable (scan_en),
-      .gated_clk   (stage_clk[g])
+      .gated_clk   (lane_clk[g])
     );
   end
 
   // LANES
-  logic [127:0] results;
+  logic [19:0] sums [DW_LANES];
 
   for (genvar i = 0; i < DW_LANES; i++) begin : g_lane
     anthurium_dw_lane u_lane (
-      .clk_operand   (stage_clk[0]),
-      .clk_product   (stage_clk[1]),
-      .clk_accum     (stage_clk[2]),
-      .clk_bias      (stage_clk[3]),
-      .clk_scale     (stage_clk[4]),
-      .clk_sum       (stage_clk[5]),
-      .clk_shift     (stage_clk[6]),
-      .clk_round     (stage_clk[7]),
-      .clk_act       (stage_clk[8]),
-      .clk_out       (stage_clk[9]),
+      .clk_operand   (lane_clk[0]),
+      .clk_product   (lane_clk[1]),
+      .clk_accum     (lane_clk[2]),
       .line_byte     (lb_rd_data[8*i +: 8]),
       .tap_byte      (prm_rd_data[8*i +: 8]),
       .pad           (operand_pad),
       .zp_exp        (cfg.zp_exp),
       .operand_first (operand_first),
-      .bias          (params[48*i +: 32]),
-      .mult          (params[48*i+32 +: 16]),
-      .shift_amount  (shift_amount),
-      .shift_zero    (shift_zero),
-      .dw_act        (cfg.dw_act),
-      .zp_dw         (cfg.zp_dw),
-      .result        (results[8*i +: 8])
+      .acc           (sums[i])
+    );
+  end
+
+  // HOLDING REGISTER
+  logic        hold_clk;
+  logic [19:0] held [DW_LANES];
+
+  anthurium_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held <= sums;
+  end
+
+  // PAIR SELECT
+  // Requantizer 0 takes the even channel of each pair and requantizer 1 the
+  // odd one. A channel's bias and multiplier sit at byte 6i of the words.
+  logic [95:0] pair_params [8];
+  logic [95:0] selected;
+  logic [19:0] pair_acc [2];
+  logic [31:0] pair_bias [2];
+  logic [15:0] pair_mult [2];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      pair_params[k] = params[96*k +: 96];
+    end
+    selected = pair_params[select_pair];
+    for (int r = 0; r < 2; r++) begin
+      pair_acc[r] = held[{select_pair, 1'(r)}];
+      pair_bias[r] = selected[48*r +: 32];
+      pair_mult[r] = selected[48*r + 32 +: 16];
+    end
+  end
+
+  // REQUANTIZER STAGE CLOCKS
+  localparam int STAGES = 8;
+
+  logic [STAGES-1:0] stage_clk;
+
+  for (genvar g = 0; g < STAGES; g++) begin : g_stage
+    anthurium_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (requant_load[g]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[g])
+    );
+  end
+
+  // REQUANTIZERS
+  logic [7:0] pair_bytes [2];
+
+  for (genvar r = 0; r < 2; r++) begin : g_requant
+    anthurium_dw_requantizer u_requant (
+      .clk_bias     (stage_clk[0]),
+      .clk_scale    (stage_clk[1]),
+      .clk_partial  (stage_clk[2]),
+      .clk_product  (stage_clk[3]),
+      .clk_shift    (stage_clk[4]),
+      .clk_round    (stage_clk[5]),
+      .clk_act      (stage_clk[6]),
+      .clk_out      (stage_clk[7]),
+      .acc          (pair_acc[r]),
+      .bias         (pair_bias[r]),
+      .mult         (pair_mult[r]),
+      .shift_amount (shift_amount[r]),
+      .shift_zero   (shift_zero),
+      .dw_act       (cfg.dw_act),
+      .zp_dw        (cfg.zp_dw),
+      .result       (pair_bytes[r])
     );
   end
 
@@ -261,11 +323,12 @@ module anthurium_depthwise
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .strip_edges  (geom.strips != 8'd1),
-    .word_valid   (word_valid),
+    .pair_valid   (pair_valid),
+    .pair_even    (pair_bytes[0]),
+    .pair_odd     (pair_bytes[1]),
     .word_count   (word_count),
     .word_byte    (word_byte),
     .word_run_end (word_run_end),
-    .word_data    (results),
     .busy         (writer_busy),
     .fb_en        (fb_en),
     .fb_we        (fb_we),
@@ -279,11 +342,12 @@ module anthurium_depthwise
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .word_valid   (word_valid),
+    .pair_ahead   (pair_ahead),
+    .pair_even    (pair_bytes[0]),
+    .pair_odd     (pair_bytes[1]),
     .word_group   (word_group),
     .word_count   (word_count),
     .word_first   (word_first),
-    .word_data    (results),
     .busy         (pool_busy),
     .pool_rd_en   (pool_rd_en),
     .pool_rd_addr (pool_rd_addr),
@@ -294,6 +358,10 @@ module anthurium_depthwise
   );
 
   // CHECKS
+  // The holding register and the parameter words are reloaded only after the
+  // last pair of the word before has been selected.
+  assert property (@(posedge clk) disable iff (!rst_n) hold_load |-> !select_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) param_load[0] |-> !select_valid);
   assert property (@(posedge clk) disable iff (!rst_n)
     fb_en |-> 24'(fb_addr) < (24'(geom.hout) * 24'(geom.wout) * 24'(cfg.cexp) + 24'd15) >> 4);
 

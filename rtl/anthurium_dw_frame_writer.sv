@@ -5,11 +5,12 @@ module anthurium_dw_frame_writer (
   input  logic         scan_en,
   input  logic         strip_edges,     // more than one strip, so run edges need read-modify-write
 
-  input  logic         word_valid,
+  input  logic         pair_valid,      // lanes 2k and 2k+1 of a word, k counting up from 0
+  input  logic [7:0]   pair_even,
+  input  logic [7:0]   pair_odd,
   input  logic [4:0]   word_count,
   input  logic [15:0]  word_byte,
   input  logic         word_run_end,
-  input  logic [127:0] word_data,
   output logic         busy,
 
   output logic         fb_en,
@@ -37,9 +38,44 @@ module anthurium_dw_frame_writer (
   // ALIGNMENT
   // Lane j of a word starting at byte offset o lands in position (o + j) mod
   // 16. Positions from o up belong to the word at word_byte / 16, those below
-  // o to the word after it.
+  // o to the word after it. Each position takes its byte straight from the
+  // pair that carries its lane.
+  logic [2:0]   pair;
+  logic         word_valid;
+  logic [127:0] rot_data;
+
+  assign word_valid = pair_valid && pair == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair <= '0;
+    end else if (pair_valid) begin
+      pair <= pair + 3'd1;
+    end
+  end
+
+  for (genvar p = 0; p < 16; p++) begin : g_position
+    logic [3:0] lane;
+    logic       position_clk;
+    logic [7:0] position_byte;
+
+    assign lane = 4'(p) - word_byte[3:0];
+
+    anthurium_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pair_valid && lane[3:1] == pair),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      position_byte <= lane[0] ? pair_odd : pair_even;
+    end
+
+    assign rot_data[8*p +: 8] = position_byte;
+  end
+
   logic [15:0]  lane_valid;
-  logic [127:0] aligned_data;
   logic [15:0]  aligned_mask;
 
   always_comb begin
@@ -50,12 +86,10 @@ module anthurium_dw_frame_writer (
       logic [3:0] lane;
       lane = 4'(p) - word_byte[3:0];
       aligned_mask[p] = lane_valid[lane];
-      aligned_data[8*p +: 8] = lane_valid[lane] ? word_data[8*lane +: 8] : 8'd0;
     end
   end
 
   logic         aligned_clk;
-  logic [127:0] rot_data;
   logic [15:0]  rot_mask;
   logic [15:0]  rot_lower;
   logic [4:0]   rot_end;
@@ -70,7 +104,6 @@ module anthurium_dw_frame_writer (
   );
 
   always_ff @(posedge aligned_clk) begin
-    rot_data <= aligned_data;
     rot_mask <= aligned_mask;
     rot_lower <= 16'hffff << word_byte[3:0];
     rot_end <= 5'(word_byte[3:0]) + word_count;
@@ -87,7 +120,9 @@ module anthurium_dw_frame_writer (
   logic         complete;
 
   assign joined_mask = merge_mask | (rot_mask & rot_lower);
-  assign joined_data = (merge_data & byte_mask(merge_mask)) | (rot_data & byte_mask(rot_lower));
+  // Bytes of lanes beyond word_count hold whatever the requantizers made of
+  // them, so they are masked here.
+  assign joined_data = (merge_data & byte_mask(merge_mask)) | (rot_data & byte_mask(rot_mask & rot_lower));
   assign complete = rot_end[4];
 
   // OPERATION LAUNCH
@@ -231,6 +266,7 @@ module anthurium_dw_frame_writer (
   // Words are at least 15 cycles apart and a run is contiguous, so a partial
   // word in the merge register is always the one the next word continues.
   assert property (@(posedge clk) disable iff (!rst_n) word_valid |-> state == IDLE);
+  assert property (@(posedge clk) disable iff (!rst_n) pair_valid |-> state != COMBINE);
   assert property (@(posedge clk) disable iff (!rst_n)
     state == COMBINE && merge_mask != '0 |-> merge_word == rot_word && (merge_mask & rot_lower) == '0);
 

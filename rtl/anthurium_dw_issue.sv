@@ -1,4 +1,4 @@
-// Issues the tap and parameter reads of each output pixel and times the lane pipeline behind them.
+// Issues the tap and parameter reads of each output pixel and times the lanes and requantizers behind them.
 module anthurium_dw_issue
   import anthurium_pkg::*;
 (
@@ -41,17 +41,17 @@ module anthurium_dw_issue
   output logic        product_load,
   output logic        accum_load,
   output logic        operand_first,
-  output logic        bias_load,
-  output logic        scale_load,
-  output logic        sum_load,
-  output logic        shift_load,
-  output logic        round_load,
-  output logic        act_load,
-  output logic        out_load,
+  output logic        hold_load,
   output logic        pipe_busy,
 
+  // REQUANTIZER TIMING
+  output logic        select_valid,
+  output logic [2:0]  select_pair,
+  output logic [7:0]  requant_load,     // bias stage first, output stage last
+  output logic        pair_valid,       // a channel pair on the requantizer outputs
+  output logic        pair_ahead,       // the same, four cycles earlier
+
   // FINISHED WORD
-  output logic        word_valid,
   output logic [3:0]  word_group,
   output logic [4:0]  word_count,
   output logic [15:0] word_byte,
@@ -61,6 +61,7 @@ module anthurium_dw_issue
 
   localparam logic [3:0] LAST_PHASE = 4'd14;
   localparam logic [3:0] TAP_PHASES = 4'd9;
+  localparam logic [3:0] HOLD_PHASE = 4'd10;
 
   // PIXEL REGISTERS
   logic       pixel_clk;
@@ -216,40 +217,54 @@ module anthurium_dw_issue
   end
 
   // LANE STAGE ENABLES
+  // The last tap reaches the accumulators two cycles after its data, so they
+  // move to the holding register in the cycle after phase 10's data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_load <= 1'b0;
       accum_load <= 1'b0;
-      bias_load <= 1'b0;
-      scale_load <= 1'b0;
-      sum_load <= 1'b0;
-      shift_load <= 1'b0;
-      round_load <= 1'b0;
-      act_load <= 1'b0;
-      out_load <= 1'b0;
-      word_valid <= 1'b0;
+      hold_load <= 1'b0;
     end else begin
       product_load <= operand_load;
       accum_load <= product_load;
-      bias_load <= data_valid[2] && data_phase[2] == LAST_PHASE;
-      scale_load <= bias_load;
-      sum_load <= scale_load;
-      shift_load <= sum_load;
-      round_load <= shift_load;
-      act_load <= round_load;
-      out_load <= act_load;
-      word_valid <= out_load;
+      hold_load <= data_valid[2] && data_phase[2] == HOLD_PHASE;
     end
     operand_first <= data_phase[2] == 4'd0;
   end
 
-  assign pipe_busy = prm_rd_en || (|data_valid) || product_load || accum_load || bias_load
-                  || scale_load || sum_load || shift_load || round_load || act_load
-                  || out_load || word_valid;
+  // REQUANTIZER SEQUENCE
+  // Both requantizers take one channel pair a cycle from the holding
+  // register, eight pairs a word.
+  logic [7:0] stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_pair <= '0;
+      stage_valid <= '0;
+    end else begin
+      if (hold_load) begin
+        select_valid <= 1'b1;
+      end else if (select_pair == 3'd7) begin
+        select_valid <= 1'b0;
+      end
+      if (select_valid) begin
+        select_pair <= select_pair + 3'd1;
+      end
+      stage_valid <= {stage_valid[6:0], select_valid};
+    end
+  end
+
+  assign requant_load = {stage_valid[6:0], select_valid};
+  assign pair_valid = stage_valid[7];
+  assign pair_ahead = stage_valid[3];
+
+  assign pipe_busy = prm_rd_en || (|data_valid) || product_load || accum_load || hold_load
+                  || select_valid || (|stage_valid);
 
   // WORD DESCRIPTOR
-  // Captured with the last parameter request and again with the output
-  // stage, since up to two words are in flight behind the requests.
+  // Captured with the last parameter request and again when the first pair
+  // is selected, since up to two words are in flight behind the requests.
   logic        middle_clk;
   logic        word_clk;
   logic [3:0]  middle_group;
@@ -275,7 +290,7 @@ module anthurium_dw_issue
 
   anthurium_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (select_valid && select_pair == 3'd0),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );

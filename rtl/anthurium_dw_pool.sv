@@ -4,11 +4,12 @@ module anthurium_dw_pool (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         word_valid,
+  input  logic         pair_ahead,      // lanes 2k and 2k+1 arrive on pair_* four cycles later
+  input  logic [7:0]   pair_even,
+  input  logic [7:0]   pair_odd,
   input  logic [3:0]   word_group,
   input  logic [4:0]   word_count,
   input  logic         word_first,      // first pixel of the layer, written instead of added
-  input  logic [127:0] word_data,
   output logic         busy,
 
   output logic         pool_rd_en,
@@ -20,34 +21,41 @@ module anthurium_dw_pool (
 );
 
   // PAIR COUNTER
+  // Every word brings eight pairs in consecutive cycles, and pairs past the
+  // word's channel count are skipped.
   logic       active;
+  logic       start;
   logic [2:0] pair;
   logic [2:0] last_pair;
   logic [3:0] group;
   logic [4:0] count;
   logic       first;
+  logic       used;
+
+  assign start = pair_ahead && !active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       pair <= '0;
-    end else if (word_valid) begin
-      active <= 1'b1;
-      pair <= '0;
-    end else if (active) begin
-      active <= pair != last_pair;
-      pair <= pair + 3'd1;
+    end else begin
+      active <= pair_ahead;
+      if (active) begin
+        pair <= pair + 3'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
+    if (start) begin
       group <= word_group;
       count <= word_count;
       last_pair <= 3'((word_count - 5'd1) >> 1);
       first <= word_first;
     end
   end
+
+  assign used = active && pair <= last_pair;
 
   // READ AND ALIGNMENT
   // Stage 0 is the cycle of the read request, stage 3 that of its data.
@@ -59,8 +67,8 @@ module anthurium_dw_pool (
       pool_rd_en <= 1'b0;
       stage_valid <= '0;
     end else begin
-      pool_rd_en <= active && !first;
-      stage_valid <= {stage_valid[2:0], active};
+      pool_rd_en <= used && !first;
+      stage_valid <= {stage_valid[2:0], used};
     end
     pool_rd_addr <= {group, pair};
     stage_pair[0] <= pair;
@@ -69,17 +77,11 @@ module anthurium_dw_pool (
     stage_pair[3] <= stage_pair[2];
   end
 
-  // PAIR SELECT
-  // The two bytes of a pair are picked a cycle ahead of the add, so that the
-  // byte multiplexer and the 32-bit adders take one cycle each.
-  logic [3:0] lane_even;
-  logic [3:0] lane_odd;
+  // PAIR BYTES
+  // The pair's bytes are on pair_* in stage 2 and are registered ahead of the add.
   logic [7:0] byte_even;
   logic [7:0] byte_odd;
   logic       pair_clk;
-
-  assign lane_even = {stage_pair[2], 1'b0};
-  assign lane_odd = {stage_pair[2], 1'b1};
 
   anthurium_clock_gate u_pair_gate (
     .clk         (clk),
@@ -89,8 +91,8 @@ module anthurium_dw_pool (
   );
 
   always_ff @(posedge pair_clk) begin
-    byte_even <= word_data[8*lane_even +: 8];
-    byte_odd <= (5'(lane_odd) < count) ? word_data[8*lane_odd +: 8] : 8'd0;
+    byte_even <= pair_even;
+    byte_odd <= (5'({stage_pair[2], 1'b1}) < count) ? pair_odd : 8'd0;
   end
 
   // ADD AND WRITE
@@ -125,8 +127,9 @@ module anthurium_dw_pool (
   assign busy = active || (|stage_valid) || pool_wr_en;
 
   // CHECKS
-  // A word's last write is issued 13 cycles after it arrives and words come
-  // 15 cycles apart, so no sum is ever in flight when its address is read again.
-  assert property (@(posedge clk) disable iff (!rst_n) word_valid |-> !busy);
+  // The last write of a word is presented 13 cycles after its first pair is
+  // announced and words come 15 cycles apart, so no sum is ever in flight
+  // when its address is read again.
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
 
 endmodule
