@@ -744,9 +744,10 @@ module anthurium_irb_tb;
     $display("test %s, case %s, seed %0d, core_clk %0.4f ns", test_name, case_name, seed, core_period_ns);
     load_case({case_root, "/", case_name});
 
-    // Both resets are driven high first, so that their assertion is an edge for every
-    // asynchronous reset in the design.
-    #2.0;
+    // Both resets start high and fall before the first clock edge, so that their
+    // assertion is an edge for every asynchronous reset and no edge finds the design
+    // unreset.
+    #0.1;
     drive_on = 1'b1;
     core_rst_n = 1'b0;
     noc_rst_n = 1'b0;
