@@ -99,7 +99,9 @@ beats are taken as zeros (a short packet), so the layer still completes.
 A layer's packets arrive as CONFIG, then WEIGHTS and DWPARAM in any order and
 number, then FC1, whose header starts the layer, then FC2 and, with the late load,
 one LATE packet. What each type does in each layer state is given in the
-specification, section Layer states.
+specification, section Layer states. The FC1 payload waits in the FIFO until the
+expansion has ended when the layer stages its SE weights, and until the SE phase
+otherwise.
 
 Every packet carries a sequence number, one more for every packet sent. The decoder
 discards a packet whose number lies behind the one it expects
@@ -186,7 +188,8 @@ After ``noc_rst_n`` alone, the FIFO loses whatever it held, for example the next
 layer's CONFIG, or the end of an FC1 packet that the NoC has finished sending while
 it sends FC2. The resent packets that were completed are discarded by sequence
 number. The cut packet is taken again, and the phase that was consuming it (FC1, FC2
-or the late load) restarts from its first step. Gates are written only in FC2, so
+or the late load) restarts from its first step. A cut FC packet of a staged layer is
+staged again from its first pair-word. Gates are written only in FC2, so
 FC1 can restart from the pooling sums. The activation ports carry on, and a layer
 that needs the resent packets waits for them.
 
@@ -232,9 +235,10 @@ frame buffer                   a strip edge inside a 16-byte word               
 weight banks                   the array's read and a parameter read in one      always on different pairs, since parameters
                                cycle                                             are read on a pair that the array is not
                                                                                  reading
-weight banks                   decoder writes                                    only while the array does not read, which
-                                                                                 means WEIGHTS in loading and LATE after
-                                                                                 expansion ends
+weight banks                   decoder writes                                    WEIGHTS in loading, staged FC1 and FC2 after
+                                                                                 expansion ends, LATE after FC2
+weight banks                   a decoder write and an array or parameter read    the read goes ahead, and the write waits for
+                               on one pair in one cycle                          the next cycle
 parameter store                DWPARAM writes                                    only in loading, before the depthwise unit
                                                                                  runs
 frame buffer, pooling store    depthwise and pointwise accesses                  each phase gives the memory to one unit

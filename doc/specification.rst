@@ -158,7 +158,8 @@ beat  bytes  field
 1     4-5    Cexp (bits 8:0)
 1     6      Csq
 1     7      flags: bit 0 stride 2, bit 1 residual, bit 2 late projection
-             load, bits 5:4 ``dw_act`` (0 none, 1 ReLU, 2 hard-swish)
+             load, bit 3 staged SE weights, bits 5:4 ``dw_act`` (0 none,
+             1 ReLU, 2 hard-swish)
 1     8      Ws (``strip_cols``)
 1     9      ``dw_shift`` (bits 5:0)
 1     10-11  ``pool_mult``
@@ -168,6 +169,7 @@ beat  bytes  field
 2     6-7    ``prj_w_base`` (bits 9:0)
 2     8-9    ``exp_p_base`` (bits 9:0)
 2     10-11  ``prj_p_base`` (bits 9:0)
+2     12-13  ``se_base`` (bits 9:0)
 ====  =====  ===============================================================
 
 Other bytes are reserved and ignored.
@@ -198,6 +200,11 @@ parameter format below). Columns beyond n_g carry zero weights.
 * FC1: groups over Csq, inputs Cexp. Length ``sum over g of 2*Cexp + ceil(n_g/2)``.
 * FC2: groups over Cexp, inputs Csq. Length ``sum over g of 2*Csq + ceil(m_g/2)``.
 
+Without the staging flag the payload goes straight to the array in the SE phase.
+With it, the decoder writes the payload into the weight banks once the array has
+finished the expansion, and the SE phase reads it from there (see Staged SE
+weights). The packet format is the same in both cases.
+
 Memory maps
 -----------
 
@@ -220,6 +227,23 @@ projection parameters  ``prj_p_base + k/4``, bytes 8(k mod 4) to +7
 Weights for channels beyond Cexp or Cout are zero. A parameter entry is 8 bytes:
 bias (4 bytes, little-endian, signed), multiplier (2 bytes, unsigned), shift (1
 byte, bits 5:0), one reserved byte.
+
+Staged SE weights
+~~~~~~~~~~~~~~~~~
+
+With the staging flag, the FC1 payload and then the FC2 payload are written from
+pair-word ``se_base`` on, in payload order, two beats a pair-word (the first to the
+even bank, the second to the odd bank). Each group of 32 outputs starts on a new
+pair-word. When a group has an odd number of parameter beats, the odd half of its
+last pair-word is skipped and keeps its old contents.
+
+A group then takes I + ceil(n/4) pair-words for I inputs and n outputs: its weights
+for input i at pair-word ``b + i``, byte j for output 32g+j, followed by its
+parameters at ``b + I + k/4``, bytes 8(k mod 4) to +7 for output 32g+k, where b is
+the group's first pair-word. FC1 takes ``Gsq*Cexp + ceil(Csq/4)`` pair-words from
+``se_base``, and FC2 follows at once with ``Gexp*Csq + ceil(Cexp/4)``. The
+benchmark stages 330 + 240 = 570 pair-words, which fit beside its 368 pair-words of
+expansion and projection data.
 
 Parameter store
 ~~~~~~~~~~~~~~~
@@ -294,10 +318,18 @@ rejected      Every packet but CONFIG is dropped without a further error. A
               CONFIG waits until the rejected layer has finished.
 ============  =================================================================
 
+With the staging flag, the decoder takes the FC1 and FC2 payloads into the banks as
+soon as the array has finished the expansion, while the depthwise unit is still
+working. The NoC stream therefore does not wait for the SE phase. The decoder keeps
+a count of the pair-words staged so far, and the SE phase never reads a pair-word
+beyond it.
+
 When a CONFIG arrives in running before the FC1, FC2 or LATE packet that the
 layer still needs, the missing packets count as empty (all zero) with an error, and
-the layer completes. A missing LATE packet writes nothing, and the projection reads
-the banks as they are. Unknown types are dropped with an error in every state.
+the layer completes. A missing FC packet of a staged layer is staged as zeros. A
+missing LATE packet writes nothing, and the projection reads the banks as they are.
+Unknown types are dropped with an error in every state. Short and long FC packets
+are handled alike whether they are staged or not.
 
 Configuration checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -310,12 +342,15 @@ A configuration is rejected when any of these fails:
 4. 1 <= Ws <= Wout, and min(W, s*(Ws-1) + 3) * Wd <= 256 (one line-buffer row).
 5. ``dw_act`` is not 3.
 6. Every bank region ends within the banks: ``exp_w_base + Cin*Gexp``,
-   ``prj_w_base + Cexp*Gout``, ``exp_p_base + ceil(Cexp/4)`` and
-   ``prj_p_base + ceil(Cout/4)`` are each at most 1024.
+   ``prj_w_base + Cexp*Gout``, ``exp_p_base + ceil(Cexp/4)``,
+   ``prj_p_base + ceil(Cout/4)`` and, with the staging flag,
+   ``se_base + Gsq*Cexp + ceil(Csq/4) + Gexp*Csq + ceil(Cexp/4)`` are each at most
+   1024.
 7. Without the late load, ``Cin*Gexp + Cexp*Gout + ceil(Cexp/4) + ceil(Cout/4)``
    is at most 1024.
 
-The compiler places the regions. Overlapping regions are not detected.
+The compiler places the regions, and the staged region must overlap no other region
+of the layer, including the late load. Overlapping regions are not detected.
 
 A rejected layer sets ``status_error`` and starts at once. It consumes ``act_in``
 through the first beat with ``act_in_tlast`` (through the second with the residual
@@ -339,8 +374,10 @@ The frame sequencer runs these phases in order.
 1. Expansion and depthwise. The layer starts at its FC1 header. The pointwise array
    expands every input pixel, strip by strip, into the line buffer, while the
    depthwise unit follows at least one pixel behind and writes the frame buffer and
-   the pooling sums.
-2. FC1 and FC2, with weights and parameters from the NoC stream.
+   the pooling sums. With the staging flag, the decoder stages the FC1 and FC2
+   payloads once the expansion has ended, while the depthwise unit finishes.
+2. FC1 and FC2, with weights and parameters from the NoC stream, or from the banks
+   when they are staged.
 3. With the late load, the LATE packet is written over the expansion region.
 4. Projection, reading the frame buffer, with the residual pass on ``act_in``.
 
@@ -362,7 +399,14 @@ are ready, and the array never stalls after issue:
 * projection: the frame-buffer bytes are read and gated, and the output packer has
   room for every result of the group; with the residual on, the last step of each
   group waits until the group's residual bytes are in the pixel buffer;
-* SE: two weight beats are in the decoder.
+* SE, streamed: two weight beats are in the decoder.
+* SE, staged: every pair-word of the group is staged. The weights are read one
+  pair-word a step, and the group's parameter words are read on the parameter port
+  after its last step, while the next group runs.
+
+A staged SE phase can overlap the staging of its own packets and the late load. A
+bank write of the decoder that meets an array or parameter read on the same pair in
+one cycle therefore waits for the next cycle.
 
 Line-buffer hand-over
 ~~~~~~~~~~~~~~~~~~~~~
@@ -394,6 +438,22 @@ runs from the first ``act_in`` transfer to the output beat with ``act_out_tlast`
 and must not exceed 68,000 core cycles. Both of these cycles are counted. The
 reference model counts it from this schedule, and the testbench measures it.
 
+The benchmark stages its SE weights. Its 1,140 FC beats arrive at the NoC rate in
+about 1,520 cycles, within the depthwise tail of 2,460, so the SE phase runs at one
+step a cycle. The model counts these phases:
+
+=======================  ========  ======
+phase                    streamed  staged
+=======================  ========  ======
+expansion                31,363    31,363
+depthwise tail           2,460     2,460
+squeeze-excitation       1,704     630
+projection               31,366    31,366
+output drain             45        45
+total                    66,938    65,864
+margin to 68,000         1.6%      3.1%
+=======================  ========  ======
+
 Resets
 ------
 
@@ -423,7 +483,10 @@ are bypassed.
   when no layer runs). Completed packets are discarded by sequence number. A phase
   that was consuming the cut packet (FC1, FC2 or the late load) restarts from that
   packet's first step. Gates are written only in FC2, so FC1 can always restart
-  from the pooling sums.
+  from the pooling sums. A staged packet that is cut returns the staged count to
+  the packet's first pair-word and is staged again when it is resent. An SE phase
+  that reads that packet's pair-words restarts from its first step, and an FC1
+  phase goes on when the cut packet is FC2.
 
 Units
 -----
@@ -443,7 +506,8 @@ u_fifo            anthurium_async_fifo        both       ingress FIFO from ``noc
                                                          ``core_clk``, beat and ``noc_tlast``
 u_decoder         anthurium_decoder           core_clk   packets, sequence numbers, layer states,
                                                          configuration checks, bank and
-                                                         parameter-store writes, ``status_error``
+                                                         parameter-store writes, SE staging,
+                                                         ``status_error``
 u_sequencer       anthurium_sequencer         core_clk   layer phases and memory ownership
 u_pointwise       anthurium_pointwise         core_clk   pixel buffer, 32-column MAC array,
                                                          requantizer, SE layers, gate scaler,

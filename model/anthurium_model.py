@@ -114,6 +114,7 @@ class LayerConfig:
     stride: int = 1
     residual: bool = False
     late_load: bool = False
+    stage_se: bool = False
     dw_act: int = ACT_HSWISH
     strip_cols: int = 0
     dw_shift: int = 0
@@ -127,6 +128,7 @@ class LayerConfig:
     prj_w_base: int = 0
     exp_p_base: int = 0
     prj_p_base: int = 0
+    se_base: int = 0
 
     @property
     def hout(self):
@@ -157,6 +159,10 @@ class LayerConfig:
         return ceil_div(self.cout, COLUMNS)
 
     @property
+    def gsq(self):
+        return ceil_div(self.csq, COLUMNS)
+
+    @property
     def strips(self):
         return ceil_div(self.wout, self.strip_cols)
 
@@ -185,6 +191,15 @@ class LayerConfig:
     def fc2_length(self):
         return sum(2 * self.csq + ceil_div(n, 2) for n in group_sizes(self.cexp))
 
+    def fc1_stage_words(self):
+        return self.gsq * self.cexp + ceil_div(self.csq, 4)
+
+    def fc2_stage_words(self):
+        return self.gexp * self.csq + ceil_div(self.cexp, 4)
+
+    def stage_words(self):
+        return self.fc1_stage_words() + self.fc2_stage_words()
+
 
 def config_check(cfg):
     """Number of the first configuration check that fails, or 0."""
@@ -200,12 +215,14 @@ def config_check(cfg):
         return 4
     if cfg.dw_act == 3:
         return 5
-    regions = (
+    regions = [
         cfg.exp_w_base + cfg.exp_weight_words(),
         cfg.prj_w_base + cfg.prj_weight_words(),
         cfg.exp_p_base + cfg.exp_param_words(),
         cfg.prj_p_base + cfg.prj_param_words(),
-    )
+    ]
+    if cfg.stage_se:
+        regions.append(cfg.se_base + cfg.stage_words())
     if max(regions) > BANK_PAIR_WORDS:
         return 6
     fit = (cfg.exp_weight_words() + cfg.prj_weight_words()
@@ -247,13 +264,14 @@ def decode_header(word):
 
 
 def encode_config(cfg):
-    flags = ((cfg.stride == 2) | cfg.residual << 1 | cfg.late_load << 2 | cfg.dw_act << 4)
+    flags = ((cfg.stride == 2) | cfg.residual << 1 | cfg.late_load << 2 | cfg.stage_se << 3 | cfg.dw_act << 4)
     first = ([cfg.height, cfg.width, cfg.cin, cfg.cout] + field_bytes(cfg.cexp, 2)
              + [cfg.csq, flags, cfg.strip_cols, cfg.dw_shift] + field_bytes(cfg.pool_mult, 2)
              + [cfg.pool_shift])
     second = ([cfg.zp_in, cfg.zp_exp, cfg.zp_dw, cfg.zp_out]
               + field_bytes(cfg.exp_w_base, 2) + field_bytes(cfg.prj_w_base, 2)
-              + field_bytes(cfg.exp_p_base, 2) + field_bytes(cfg.prj_p_base, 2))
+              + field_bytes(cfg.exp_p_base, 2) + field_bytes(cfg.prj_p_base, 2)
+              + field_bytes(cfg.se_base, 2))
     return [pack_bytes(first), pack_bytes(second)]
 
 
@@ -270,10 +288,11 @@ def decode_config(beats):
         height=first[0], width=first[1], cin=first[2], cout=first[3],
         cexp=(first[4] | first[5] << 8) & 0x1FF, csq=first[6],
         stride=2 if flags & 1 else 1, residual=bool(flags & 2), late_load=bool(flags & 4),
-        dw_act=(flags >> 4) & 3, strip_cols=first[8], dw_shift=first[9] & 63,
+        stage_se=bool(flags & 8), dw_act=(flags >> 4) & 3, strip_cols=first[8], dw_shift=first[9] & 63,
         pool_mult=first[10] | first[11] << 8, pool_shift=first[12] & 63,
         zp_in=signed[0], zp_exp=signed[1], zp_dw=signed[2], zp_out=signed[3],
-        exp_w_base=base(4), prj_w_base=base(6), exp_p_base=base(8), prj_p_base=base(10))
+        exp_w_base=base(4), prj_w_base=base(6), exp_p_base=base(8), prj_p_base=base(10),
+        se_base=base(12))
 
 
 def encode_param(param, reserved=0):
@@ -318,10 +337,6 @@ class LayerWeights:
     fc2_params: list = None           # [cexp]
     projection: list = None           # [cout][cexp]
     projection_params: list = None    # [cout]
-
-
-def empty_fc(outputs, inputs):
-    return [[0] * inputs for _ in range(outputs)], [Param(0, 0, 0)] * outputs
 
 
 # LAYER COMPUTATION
@@ -620,6 +635,35 @@ class Engine:
             if address + n < PARAM_WORDS:
                 self.param_store[address + n] = unpack_bytes(beat, signed=False)
 
+    def write_staged(self, start, payload, inputs):
+        """Stage an FC payload from pair-word start; returns the pair-word after it.
+
+        Each group takes whole pair-words: when its beat count is odd, the odd half
+        of its last pair-word is left as it was.
+        """
+        full = 2 * inputs + COLUMNS // 2
+        word, half = start, 0
+        group_left = min(len(payload), full)
+        for n, beat in enumerate(payload):
+            if word < BANK_PAIR_WORDS:
+                self.banks[word][16 * half:16 * half + 16] = unpack_bytes(beat, signed=False)
+            closes = half == 1 or group_left == 1
+            group_left = min(len(payload) - n - 1, full) if group_left == 1 else group_left - 1
+            word, half = (word + 1, 0) if closes else (word, 1)
+        return word
+
+    def read_staged(self, start, outputs, inputs):
+        matrix = [[0] * inputs for _ in range(outputs)]
+        params = []
+        word = start
+        for g, count in enumerate(group_sizes(outputs)):
+            for i in range(inputs):
+                for k in range(count):
+                    matrix[COLUMNS * g + k][i] = self.bank_byte(word + i, k)
+            params += [self.bank_param(word + inputs, k) for k in range(count)]
+            word += inputs + ceil_div(count, 4)
+        return matrix, params
+
     def bank_byte(self, address, byte):
         value = self.banks[address][byte]
         return value - 256 if value > 127 else value
@@ -764,14 +808,23 @@ class Engine:
 
         payload = self.used_payload(fc1_header, fc1_payload, cfg.fc1_length(), True)
         self.finish_packet(fc1_header)
-        weights.fc1, weights.fc1_params = decode_fc(payload, cfg.csq, cfg.cexp)
+        if cfg.stage_se:
+            fc2_base = self.write_staged(cfg.se_base, payload, cfg.cexp)
+            weights.fc1, weights.fc1_params = self.read_staged(cfg.se_base, cfg.csq, cfg.cexp)
+        else:
+            weights.fc1, weights.fc1_params = decode_fc(payload, cfg.csq, cfg.cexp)
 
+        # A missing FC2 packet is supplied as zero beats, which are staged like any other.
         header, payload = self.se_packet(FC2)
         if header is None:
-            weights.fc2, weights.fc2_params = empty_fc(cfg.cexp, cfg.csq)
+            payload = [0] * cfg.fc2_length()
         else:
             payload = self.used_payload(header, payload, cfg.fc2_length(), True)
             self.finish_packet(header)
+        if cfg.stage_se:
+            self.write_staged(fc2_base, payload, cfg.csq)
+            weights.fc2, weights.fc2_params = self.read_staged(fc2_base, cfg.cexp, cfg.csq)
+        else:
             weights.fc2, weights.fc2_params = decode_fc(payload, cfg.cexp, cfg.csq)
         gates = se_gates(cfg, weights, depthwise)
 
@@ -810,6 +863,12 @@ FIFO_WRITE_LATENCY = 4           # NoC-side write to a beat the decoder can read
 FIFO_FREE_LATENCY = 4            # decoder read to a free entry on the NoC side
 GATE_LATENCY = 6                 # frame-buffer read and gate scaling ahead of the first projection step
 OUTPUT_LATENCY = 2               # residual add and output packer
+STAGE_OPEN_LATENCY = 4           # expansion done to the first staged beat read
+STAGE_SEEN_LATENCY = 3           # staged beat read to the issue seeing its pair-word
+HEADER_CYCLES = 2                # FC2 header read to its first payload beat
+AVERAGE_LATENCY = 18             # depthwise done to the first staged FC1 step (phase start, settling, average)
+SQUEEZE_LATENCY = 9              # FC1 done to the first staged FC2 step
+STAGED_PARAM_LATENCY = 14        # staged group's last step to its first parameter at the drain
 
 
 class PointwiseArray:
@@ -832,7 +891,7 @@ def drain_done(last_step, channels):
 
 
 def expansion_depthwise_cycles(cfg, array):
-    """Times of the last expansion step and of the last depthwise write, from act_in beat 0."""
+    """Times of the last expansion step, its last line-buffer write and the last depthwise write."""
     beat_free = 0
     slot_free = [0, 0]
     dw_free = 0
@@ -871,7 +930,7 @@ def expansion_depthwise_cycles(cfg, array):
                 written[(row, column)] = drain_done(last_step, channels) + LINE_WRITE_LATENCY
         schedule_depthwise(cfg.hout)
         strip_gate = dw_free
-    return last_step, dw_free + DW_LATENCY
+    return last_step, written[(cfg.height - 1, ic1)], dw_free + DW_LATENCY
 
 
 class NocFifo:
@@ -918,6 +977,36 @@ def fc_cycles(fifo, array, inputs, outputs, earliest):
     return done
 
 
+def staging_cycles(cfg, start):
+    """Times at which each staged group of FC1 and of FC2 becomes visible to the array."""
+    fifo = NocFifo(start)
+    visible = []
+    beat = start
+    for packet, (inputs, outputs) in enumerate(((cfg.cexp, cfg.csq), (cfg.csq, cfg.cexp))):
+        if packet:
+            beat = fifo.read(beat + 1) + HEADER_CYCLES
+        for channels in group_sizes(outputs):
+            for _ in range(2 * inputs + ceil_div(channels, 2)):
+                beat = fifo.read(beat)
+            visible.append(beat + STAGE_SEEN_LATENCY)
+    return visible[:cfg.gsq], visible[cfg.gsq:]
+
+
+def staged_fc_cycles(array, inputs, outputs, earliest, visible):
+    """One staged FC layer through the array at one step a cycle; returns its last drain.
+
+    A group starts once all of its pair-words are staged, one cycle after the previous
+    group, and its parameters are fetched after its last step.
+    """
+    done = earliest
+    for channels, staged in zip(group_sizes(outputs), visible):
+        last_step = array.run_group(max(earliest, staged), inputs, channels)
+        params = last_step + STAGED_PARAM_LATENCY
+        done = max(drain_done(last_step, channels), params + channels + REQUANT_LATENCY)
+        earliest = last_step + 2
+    return done
+
+
 def projection_cycles(cfg, array, start):
     """Time of the last act_out beat; act_in residual beats arrive at full rate."""
     beat_free = start
@@ -944,19 +1033,27 @@ def layer_cycles(cfg, late_beats=0):
 
     On the benchmark the depthwise tail is 16 pixels of 150 cycles, 2,400 rather than
     the 1,320 to 2,250 of the throughput budget, because every 16-channel word costs 15
-    parameter-store reads. The SE phase also carries 100 parameter beats beside the
-    1,040 weight beats and waits for the 80 pooling reads of the averages.
+    parameter-store reads. Streamed, the SE phase also carries 100 parameter beats
+    beside the 1,040 weight beats and waits for the 80 pooling reads of the averages.
+    Staged, the NoC fills the banks during the depthwise tail, and the SE phase runs
+    at one step a cycle.
     """
     array = PointwiseArray()
-    expansion_end, depthwise_done = expansion_depthwise_cycles(cfg, array)
+    expansion_end, expansion_written, depthwise_done = expansion_depthwise_cycles(cfg, array)
 
     se_start = depthwise_done + 1
-    averages_done = se_start + ceil_div(cfg.cexp, 2) + POOL_READ_LATENCY
-    fifo = NocFifo(se_start)
     array = PointwiseArray()
-    fc1_done = fc_cycles(fifo, array, cfg.cexp, cfg.csq, averages_done)
-    fifo.read(se_start)
-    fc2_done = fc_cycles(fifo, array, cfg.csq, cfg.cexp, fc1_done + 1) + 1
+    if cfg.stage_se:
+        fc1_visible, fc2_visible = staging_cycles(cfg, expansion_written + STAGE_OPEN_LATENCY)
+        fc1_done = staged_fc_cycles(array, cfg.cexp, cfg.csq, se_start + AVERAGE_LATENCY, fc1_visible)
+        fc2_done = staged_fc_cycles(array, cfg.csq, cfg.cexp, fc1_done + SQUEEZE_LATENCY, fc2_visible)
+        fifo = NocFifo(fc2_done)
+    else:
+        averages_done = se_start + ceil_div(cfg.cexp, 2) + POOL_READ_LATENCY
+        fifo = NocFifo(se_start)
+        fc1_done = fc_cycles(fifo, array, cfg.cexp, cfg.csq, averages_done)
+        fifo.read(se_start)
+        fc2_done = fc_cycles(fifo, array, cfg.csq, cfg.cexp, fc1_done + 1) + 1
     se_done = fc2_done
     if cfg.late_load:
         fifo.read(fc2_done)
@@ -977,7 +1074,8 @@ def layer_cycles(cfg, late_beats=0):
 
 def benchmark_config():
     return LayerConfig(height=14, width=14, cin=32, cout=32, cexp=160, csq=40, stride=1,
-                       residual=True, dw_act=ACT_HSWISH, strip_cols=14)
+                       residual=True, stage_se=True, dw_act=ACT_HSWISH, strip_cols=14,
+                       exp_p_base=160, prj_w_base=200, prj_p_base=360, se_base=368)
 
 
 def main():

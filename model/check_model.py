@@ -2,6 +2,7 @@ import argparse
 import filecmp
 import sys
 import tempfile
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -64,7 +65,12 @@ def format_cases():
         ("FC1 length", benchmark.fc1_length(), 660),
         ("FC2 length", benchmark.fc2_length(), 480),
         ("header", encode_header(FC1, 0x1234, 660), 0x294123404),
-        ("config beat 1", encode_config(benchmark)[0], 0x0E222800A020200E0E),
+        ("config beat 1", encode_config(benchmark)[0], 0x0E2A2800A020200E0E),
+        ("config beat 2", encode_config(benchmark)[1], 0x170016800A000C8000000000000),
+        ("staged FC1 pair-words", benchmark.fc1_stage_words(), 330),
+        ("staged pair-words", benchmark.stage_words(), 570),
+        ("staged region ends at 1024", config_check(replace(benchmark, se_base=454)), 0),
+        ("staged region ends at 1025", config_check(replace(benchmark, se_base=455)), 6),
         ("256 line words", config_check(wide_row), 0),
         ("272 line words", config_check(too_wide), 4),
         ("1,062 pair-words", packed.exp_weight_words() + packed.prj_weight_words()
@@ -92,6 +98,12 @@ def decoder_cases():
     results.append(("stale packet", (engine.status_error, engine.banks[0][0], engine.expected), (0, 0, 11)))
     engine.handle_packet(model.Header(9, 11, 0, 0), [])
     results.append(("unknown type", engine.status_error, 1))
+
+    # Six FC1 outputs over two inputs: seven beats, the last parameter beat alone in its pair-word.
+    engine = model.Engine()
+    end = engine.write_staged(10, [0x0101 * (n + 1) for n in range(7)], 2)
+    results.append(("staged group end", end, 14))
+    results.append(("staged odd half left", (engine.banks[13][0], engine.banks[13][16]), (7, 0)))
     return results
 
 

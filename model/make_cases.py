@@ -158,10 +158,14 @@ def place_regions(cfg, rng=None):
         "exp_w": cfg.exp_weight_words(), "exp_p": cfg.exp_param_words(),
         "prj_w": cfg.prj_weight_words(), "prj_p": cfg.prj_param_words(),
     }
+    if cfg.stage_se:
+        sizes["se"] = cfg.stage_words()
     if cfg.late_load:
         bases = {"exp_w": 0, "exp_p": sizes["exp_w"], "prj_w": 0, "prj_p": sizes["prj_w"]}
+        if cfg.stage_se:
+            bases["se"] = max(sizes["exp_w"] + sizes["exp_p"], sizes["prj_w"] + sizes["prj_p"])
     else:
-        order = ["exp_w", "exp_p", "prj_w", "prj_p"]
+        order = [name for name in ("exp_w", "exp_p", "prj_w", "prj_p", "se") if name in sizes]
         spare = 1024 - sum(sizes.values())
         if rng is not None:
             rng.shuffle(order)
@@ -176,14 +180,15 @@ def place_regions(cfg, rng=None):
     cfg.exp_p_base = bases["exp_p"]
     cfg.prj_w_base = bases["prj_w"]
     cfg.prj_p_base = bases["prj_p"]
+    cfg.se_base = bases.get("se", 0)
 
 
 def legal_layer(seed, height, width, cin, cexp, cout, csq, stride=1, residual=False, late=False,
-                dw_act=ACT_HSWISH, strip_cols=None, wild=False, shuffle=False, **options):
+                staged=False, dw_act=ACT_HSWISH, strip_cols=None, wild=False, shuffle=False, **options):
     rng = random.Random(seed)
     wout = ceil_div(width, stride)
     cfg = LayerConfig(height=height, width=width, cin=cin, cout=cout, cexp=cexp, csq=csq,
-                      stride=stride, residual=residual, late_load=late, dw_act=dw_act,
+                      stride=stride, residual=residual, late_load=late, stage_se=staged, dw_act=dw_act,
                       strip_cols=strip_cols or wout, zp_in=rng.randint(-24, 24),
                       zp_exp=rng.randint(-12, 12), zp_dw=rng.randint(-12, 12), zp_out=rng.randint(-12, 12))
     place_regions(cfg, rng if shuffle else None)
@@ -234,13 +239,13 @@ def scramble_config(rng, beats):
     first = unpack_bytes(beats[0], signed=False)
     second = unpack_bytes(beats[1], signed=False)
     first[5] |= rng.randrange(128) << 1
-    first[7] |= rng.choice((0x08, 0x40, 0x80, 0xC8))
+    first[7] |= rng.choice((0x00, 0x40, 0x80, 0xC0))
     first[9] |= rng.randrange(4) << 6
     first[12] |= rng.randrange(4) << 6
     first[13:16] = junk_bytes(rng, 3)
-    for index in (5, 7, 9, 11):
+    for index in (5, 7, 9, 11, 13):
         second[index] |= rng.randrange(64) << 2
-    second[12:16] = junk_bytes(rng, 4)
+    second[14:16] = junk_bytes(rng, 2)
     return [pack_bytes(first), pack_bytes(second)]
 
 
@@ -389,18 +394,19 @@ def output_summary(case):
 
 
 def workload_case():
-    layer = legal_layer(101, 14, 14, 32, 160, 32, 40, residual=True, dw_act=ACT_HSWISH)
+    layer = legal_layer(101, 14, 14, 32, 160, 32, 40, residual=True, staged=True, dw_act=ACT_HSWISH)
     return Case("workload", [layer], benchmark=True)
 
 
 def random_case():
     layers = [
-        legal_layer(201, 6, 5, 20, 40, 20, 10, residual=True, dw_act=ACT_HSWISH, wild=True, shuffle=True, junk=True),
+        legal_layer(201, 6, 5, 20, 40, 20, 10, residual=True, staged=True, dw_act=ACT_HSWISH, wild=True,
+                    shuffle=True, junk=True),
         legal_layer(202, 7, 9, 13, 72, 24, 18, stride=2, dw_act=ACT_RELU, wild=True, shuffle=True, junk=True),
         legal_layer(203, 5, 12, 16, 50, 16, 12, residual=True, dw_act=ACT_NONE, strip_cols=5,
                     wild=True, shuffle=True, junk=True),
-        legal_layer(204, 4, 6, 40, 100, 36, 25, late=True, dw_act=ACT_HSWISH, wild=True, junk=True),
-        legal_layer(205, 9, 11, 8, 24, 8, 6, stride=2, dw_act=ACT_RELU, strip_cols=2,
+        legal_layer(204, 4, 6, 40, 100, 36, 25, late=True, staged=True, dw_act=ACT_HSWISH, wild=True, junk=True),
+        legal_layer(205, 9, 11, 8, 24, 8, 6, stride=2, staged=True, dw_act=ACT_RELU, strip_cols=2,
                     wild=True, shuffle=True, junk=True),
         legal_layer(206, 3, 3, 64, 200, 64, 50, residual=True, dw_act=ACT_NONE, wild=True, shuffle=True, junk=True),
     ]
@@ -414,7 +420,7 @@ def largest_case():
 
 def strips_case():
     layers = [
-        legal_layer(401, 8, 28, 32, 160, 32, 40, stride=2, dw_act=ACT_HSWISH, strip_cols=12),
+        legal_layer(401, 8, 28, 32, 160, 32, 40, stride=2, staged=True, dw_act=ACT_HSWISH, strip_cols=12),
         legal_layer(402, 2, 32, 16, 256, 16, 32, residual=True, dw_act=ACT_RELU, strip_cols=14),
     ]
     return Case("strips", layers)
@@ -429,7 +435,7 @@ def packed_case():
 
 
 def resets_case():
-    first = legal_layer(601, 8, 8, 32, 96, 32, 24, residual=True, dw_act=ACT_HSWISH)
+    first = legal_layer(601, 8, 8, 32, 96, 32, 24, residual=True, staged=True, dw_act=ACT_HSWISH)
     layers = [first]
     for seed in (602, 603):
         rng = random.Random(seed)
@@ -449,7 +455,7 @@ def filler_layer(seed):
 
 def errors_case():
     faulty = [
-        legal_layer(801, 4, 4, 16, 48, 16, 12, residual=True, fc1_cut=7),
+        legal_layer(801, 4, 4, 16, 48, 16, 12, residual=True, staged=True, fc1_cut=7),
         legal_layer(802, 4, 4, 16, 48, 16, 12, residual=True, weights_extra=5),
         legal_layer(803, 4, 4, 16, 48, 16, 12, residual=True, unknown_after_fc1=True),
         rejected_layer(804, cexp=300),
@@ -466,7 +472,7 @@ def errors_case():
         rejected_layer(815, height=4, width=4, cin=64, cexp=256, cout=64, csq=16, strip_cols=4,
                        exp_p_base=512, prj_w_base=512, prj_p_base=1000),
         legal_layer(816, 4, 4, 16, 48, 16, 12, residual=True, fc2_length_field=3),
-        legal_layer(817, 4, 4, 16, 48, 16, 12, residual=True, drop_fc2=True),
+        legal_layer(817, 4, 4, 16, 48, 16, 12, residual=True, staged=True, drop_fc2=True),
     ]
     layers = []
     for index, layer in enumerate(faulty):
