@@ -104,11 +104,19 @@ cts route finish:
 
 # CHECKS
 check: $(STAMPS)/place.done
-	python3 checks/check_layout.py --def $(PLACE_DEF) --config flow/config.mk --die $(DIE_MK)
+	python3 checks/check_layout.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
 
+# The check must fail on a layout that breaks the targets: a turned macro,
+# a pin on the wrong side and layer, an M7 strap, a plain flop, no chains.
+BAD_LAYOUT = tests/cases/bad_layout/bad_layout.def
 check-bad:
-	! python3 checks/check_layout.py --def tests/cases/bad_layout.def --config flow/config.mk \
-	  --die tests/cases/bad_layout.mk
+	@mkdir -p $(FLOW_BUILD)
+	@python3 checks/check_layout.py --def $(BAD_LAYOUT) --config flow/config.mk > $(FLOW_BUILD)/check_bad.log; \
+	  status=$$?; grep FAIL $(FLOW_BUILD)/check_bad.log; test $$status -eq 1
+	@for expected in "macros in R0 or MY only" "pins on their sides" "supplies on M7 only" \
+	  "every flop but the reset synchronizers" "32 chains run from scan_in"; do \
+	  grep -q "FAIL $$expected" $(FLOW_BUILD)/check_bad.log || { echo "check missed: $$expected"; exit 1; }; done
+	@echo "the layout check fails on the bad layout, as it must"
 
 early: $(STAMPS)/place.done
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)

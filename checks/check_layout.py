@@ -1,0 +1,513 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+LEF_DIR = os.path.join(FLOW_HOME, "platforms/asap7/lef")
+
+UTILIZATION = 0.50
+UTILIZATION_TOLERANCE = 0.02
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.02
+HALO = 1.0
+MIN_ROW = 14.0
+CHAINS = 32
+CHAIN_SPREAD = 8
+M7_PITCH = 0.064
+M7_RESERVED_EVERY = 3
+SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+ASYNC_PORTS = {"core_rst_n", "noc_rst_n"}
+MACROS = {"fakeram_256x128": 21, "fakeregfile_128x64": 1}
+
+failures = []
+
+
+def check(ok, what):
+    print(("PASS " if ok else "FAIL ") + what)
+    if not ok:
+        failures.append(what)
+
+
+# LEF
+def read_lefs(paths):
+    sizes, classes = {}, {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                elif name and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "CLASS":
+                    classes[name] = " ".join(w for w in words[1:] if w != ";")
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return sizes, classes
+
+
+# DEF
+SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "PROPERTYDEFINITIONS",
+            "NONDEFAULTRULES", "GROUPS", "REGIONS")
+
+
+def statements(path):
+    """Yields (section, words) for each statement; a statement ends at ';'."""
+    section = None
+    words = []
+    ending = False
+    with open(path) as text:
+        for word in text.read().split():
+            if ending:
+                section, ending = None, False
+            elif not words and word == "END":
+                ending = True
+            elif word == ";":
+                if len(words) == 2 and words[0] in SECTIONS:
+                    section = words[0]
+                elif words:
+                    yield section, words
+                words = []
+            else:
+                words.append(word)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special": [], "blockages": []}
+    for section, words in statements(path):
+        head = words[0]
+        if head == "UNITS":
+            design["dbu"] = float(words[3])
+        elif head == "DIEAREA":
+            numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+            design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+        elif head == "ROW":
+            design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
+        elif section == "COMPONENTS" and head == "-":
+            name, master = unescape(words[1]), words[2]
+            place = None
+            if "PLACED" in words or "FIXED" in words or "FIRM" in words:
+                at = next(i for i, w in enumerate(words) if w in ("PLACED", "FIXED", "FIRM"))
+                place = (words[at], float(words[at + 2]), float(words[at + 3]), words[at + 5])
+            design["components"][name] = (master, place)
+        elif section == "PINS" and head == "-":
+            pin = {"net": unescape(words[words.index("NET") + 1]) if "NET" in words else None}
+            if "LAYER" in words:
+                at = words.index("LAYER")
+                pin["layer"] = words[at + 1]
+            for key in ("PLACED", "FIXED"):
+                if key in words:
+                    at = words.index(key)
+                    pin["at"] = (float(words[at + 2]), float(words[at + 3]))
+            if "SPECIAL" not in words:
+                design["pins"][unescape(words[1])] = pin
+        elif section == "NETS" and head == "-":
+            net = unescape(words[1])
+            pins, wires = [], []
+            index = 2
+            while index < len(words) and words[index] == "(":
+                pins.append((unescape(words[index + 1]), words[index + 2]))
+                index += 4
+            layer = None
+            points = []
+            for word_index in range(index, len(words)):
+                word = words[word_index]
+                if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    if layer and points:
+                        wires.append((layer, points))
+                    layer = words[word_index + 1]
+                    points = []
+                elif layer and word == "(":
+                    x, y = words[word_index + 1], words[word_index + 2]
+                    points.append((x, y))
+            if layer and points:
+                wires.append((layer, points))
+            design["nets"][net] = (pins, wires)
+        elif section == "SPECIALNETS" and head == "-":
+            design["special"].append(words)
+        elif section == "BLOCKAGES" and head == "-" and "LAYER" in words:
+            layer = words[words.index("LAYER") + 1]
+            numbers = [float(w) for w in words[words.index("RECT") + 1:] if re.fullmatch(r"-?\d+", w)]
+            design["blockages"].append((layer, numbers))
+    return design
+
+
+def read_config(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# FLOORPLAN
+def check_floorplan(design, start, sizes, classes):
+    dbu = design["dbu"]
+    die = [v / dbu for v in design["die"]]
+    # The core is the die less its margin, which the first row shows.
+    margin = min(r[0] for r in design["rows"]) / dbu - die[0]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    width, height = core[2] - core[0], core[3] - core[1]
+    check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+          f"outline: core {width:.2f} x {height:.2f} um, {width / height:.3f}:1 (target {ASPECT}:1)")
+    if start:
+        cells, macros = cell_area(start, sizes, classes)
+        use = (cells + macros) / (width * height)
+        check(abs(use - UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"utilization at the floorplan {100 * use:.1f}% (cells {cells:.0f} um2 with scan flops, "
+              f"macros {macros:.0f} um2)")
+    cells, macros = cell_area(design, sizes, classes)
+    print(f"note: utilization after placement {100 * (cells + macros) / (width * height):.1f}%")
+    return core
+
+
+def cell_area(design, sizes, classes):
+    cells = macros = 0.0
+    for name, (master, place) in design["components"].items():
+        w, h = sizes[master]
+        kind = classes.get(master, "")
+        if kind.startswith("BLOCK"):
+            macros += w * h
+        elif "WELLTAP" not in kind and "ENDCAP" not in kind and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            cells += w * h
+    return cells, macros
+
+
+def box(place, size, dbu):
+    status, x, y, orient = place
+    w, h = size
+    if orient in ("E", "W", "FE", "FW"):
+        w, h = h, w
+    return (x / dbu, y / dbu, x / dbu + w, y / dbu + h)
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def grow(b, margin):
+    return (b[0] - margin, b[1] - margin, b[2] + margin, b[3] + margin)
+
+
+# MACROS AND KEEP-OUTS
+def check_macros(design, core, sizes, classes):
+    dbu = design["dbu"]
+    macros = {n: (m, p) for n, (m, p) in design["components"].items() if classes.get(m, "").startswith("BLOCK")}
+    counts = {master: sum(1 for m, p in macros.values() if m == master) for master in MACROS}
+    check(counts == MACROS, f"macros: {counts}")
+    boxes = {}
+    turned, outside, facing = [], [], []
+    for name, (master, place) in sorted(macros.items()):
+        if place is None:
+            outside.append(f"{name} unplaced")
+            continue
+        status, x, y, orient = place
+        if orient not in ("N", "FN"):
+            turned.append(f"{name} {orient}")
+        b = box(place, sizes[master], dbu)
+        if b[0] < core[0] - 1e-6 or b[1] < core[1] - 1e-6 or b[2] > core[2] + 1e-6 or b[3] > core[3] + 1e-6:
+            outside.append(name)
+        boxes[name] = b
+        bank = re.search(r"u_wbank\D*(\d+)", name)
+        if bank and orient != ("FN" if int(bank.group(1)) % 2 == 0 else "N"):
+            facing.append(f"{name} {orient}")
+    check(not turned, f"macros in R0 or MY only: {turned[:3]}")
+    check(not outside, f"macros placed inside the core: {outside[:3]}")
+    check(not facing, f"weight banks face the array, even ones MY and odd ones R0: {facing[:3]}")
+    names = sorted(boxes)
+    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlap(grow(boxes[a], HALO), boxes[b])]
+    check(not clashes, f"macros keep {2 * HALO:.0f} um apart (halos): {clashes[:3]}")
+
+    intruders = []
+    for name, (master, place) in design["components"].items():
+        if name in macros or place is None or master not in sizes:
+            continue
+        b = box(place, sizes[master], dbu)
+        for macro, mb in boxes.items():
+            if overlap(b, grow(mb, HALO)):
+                intruders.append(name)
+                break
+    check(not intruders, f"no cell within the {HALO:.0f} um halo of a macro: {intruders[:3]}")
+
+    short, covered = [], []
+    for x, y, count, step in design["rows"]:
+        rb = (x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + 0.27)
+        if rb[2] - rb[0] < MIN_ROW - 1e-6:
+            short.append((rb[0], rb[1]))
+        if any(overlap(rb, grow(mb, HALO)) for mb in boxes.values()):
+            covered.append((rb[0], rb[1]))
+    check(not short, f"no row piece under {MIN_ROW:.0f} um: {short[:3]}")
+    check(not covered, f"no row within the halo of a macro: {covered[:3]}")
+
+
+# PINS
+def check_pins(design, core):
+    dbu = design["dbu"]
+    die = [v / dbu for v in design["die"]]
+    width = die[2] - die[0]
+    wrong = []
+    for name, pin in sorted(design["pins"].items()):
+        if "at" not in pin:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y = pin["at"][0] / dbu, pin["at"][1] / dbu
+        sides = {"bottom": abs(y - die[1]) < 1, "top": abs(y - die[3]) < 1, "left": abs(x - die[0]) < 1,
+                 "right": abs(x - die[2]) < 1}
+        side = next((s for s, on in sides.items() if on), "inside")
+        if name.startswith("act_in_"):
+            wanted, layer, stretch = "bottom", "M5", (0, width / 2)
+        elif name.startswith("act_out_"):
+            wanted, layer, stretch = "bottom", "M5", (width / 2, width)
+        elif name.startswith("noc_t"):
+            wanted, layer, stretch = "left", "M4", None
+        else:
+            wanted, layer, stretch = "top", "M5", None
+        if side != wanted or pin.get("layer") != layer:
+            wrong.append(f"{name} on {side} {pin.get('layer')}")
+        elif stretch and not stretch[0] <= x - die[0] <= stretch[1]:
+            wrong.append(f"{name} at x {x:.1f} outside its stretch")
+    check(not wrong, f"pins on their sides and layers ({len(design['pins'])} pins): {wrong[:4]}")
+
+
+# LAYERS AND THE M7 RESERVATION
+def check_layers(design, settings, sizes):
+    dbu = design["dbu"]
+    die = [v / dbu for v in design["die"]]
+    check(settings.get("MAX_ROUTING_LAYER") == "M7", f"signal layers end at M7 ({settings.get('MAX_ROUTING_LAYER')})")
+    check(settings.get("MIN_ROUTING_LAYER", "M1") in SIGNAL_LAYERS, "signal layers start at M1 or above")
+    high = [n for n, p in design["pins"].items() if p.get("layer") not in SIGNAL_LAYERS]
+    check(not high, f"no signal pin above M7: {high[:3]}")
+    wires = [(n, layer) for n, (pins, routes) in design["nets"].items() for layer, points in routes
+             if layer not in SIGNAL_LAYERS and not layer.startswith("VIA")]
+    check(not wires, f"no signal wire above M7: {wires[:3]}")
+
+    reserved = sorted({round((b[0] + b[2]) / 2) for layer, b in design["blockages"] if layer == "M7"})
+    tracks = math.floor((die[2] - die[0] - 0.016) / M7_PITCH) + 1
+    expected = math.ceil(tracks / M7_RESERVED_EVERY)
+    steps = {b - a for a, b in zip(reserved, reserved[1:])}
+    pitch = round(M7_PITCH * M7_RESERVED_EVERY * dbu)
+    check(len(reserved) == expected and steps <= {pitch},
+          f"M7: {len(reserved)} of {tracks} tracks reserved every {pitch / dbu:.3f} um (wanted {expected})")
+    reserved_set = set(reserved)
+
+    step = round(M7_PITCH * dbu)
+    first = reserved[0] if reserved else 0
+
+    def reserved_at(x):
+        # A shape whose centre lies within a track of a reserved one.
+        near = first + round((x - first) / step) * step
+        return any(abs(x - r) < step for r in (near - step, near, near + step) if r in reserved_set)
+
+    landed = []
+    keywords = ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD")
+    for words in design["special"]:
+        starts = [i for i, w in enumerate(words) if w in keywords] + [len(words)]
+        for start, end in zip(starts, starts[1:]):
+            layer = words[start + 1]
+            points = [i for i in range(start, end) if words[i] == "("]
+            if len(points) >= 2 and layer == "M7":
+                landed.append(("M7 wire", words[1]))
+            elif len(points) == 1:
+                at = points[0]
+                x = float(words[at + 1])
+                via = words[at + 4] if at + 4 < end else ""
+                if (layer == "M7" or via.startswith(("VIA67", "VIA78"))) and reserved_at(x):
+                    landed.append((via, x / dbu))
+    check(not landed, f"supplies on M7 only as landings off the reserved tracks: {landed[:3]}")
+
+    on_track = []
+    for name, (pins, routes) in design["nets"].items():
+        for layer, points in routes:
+            if layer != "M7":
+                continue
+            for x, y in points:
+                if x != "*" and reserved_at(float(x)):
+                    on_track.append(name)
+    check(not on_track, f"no signal on a reserved M7 track: {on_track[:3]}")
+
+
+def previous_x(words, index):
+    for back in range(index - 1, max(index - 6, 0), -1):
+        if words[back] == ")" and re.fullmatch(r"-?\d+", words[back - 2]):
+            return float(words[back - 2])
+    return None
+
+
+# SCAN
+def check_scan(design):
+    comps = design["components"]
+    nets = design["nets"]
+    pin_net = {}
+    drivers = {}
+    loads = {}
+    outputs = {"QN", "Q", "Y", "GCLK", "H", "L", "CON", "SN"}
+    for net, (pins, routes) in nets.items():
+        for comp, pin in pins:
+            pin_net[(comp, pin)] = net
+            if comp == "PIN":
+                continue
+            if pin in outputs:
+                drivers[net] = (comp, pin)
+            else:
+                loads.setdefault(net, []).append((comp, pin))
+    port_of = {}
+    for net, (pins, routes) in nets.items():
+        for comp, pin in pins:
+            if comp == "PIN":
+                port_of[net] = pin
+    clocks = {}
+
+    def master(comp):
+        return comps[comp][0] if comp in comps else ""
+
+    def clock_of(net):
+        if net not in clocks:
+            clocks[net] = trace_clock(net)
+        return clocks[net]
+
+    def trace_clock(net):
+        for _ in range(64):
+            if net in port_of:
+                return port_of[net]
+            if net not in drivers:
+                return None
+            comp, pin = drivers[net]
+            m = master(comp)
+            if m.startswith("ICG"):
+                net = pin_net.get((comp, "CLK"))
+            elif re.match(r"(BUF|INV|CKINV|HB)", m):
+                net = pin_net.get((comp, "A"))
+            else:
+                return None
+        return None
+
+    def first_stage(flop):
+        clock = clock_of(pin_net.get((flop, "CLK")))
+        net = pin_net.get((flop, "D"))
+        for _ in range(16):
+            if net is None:
+                return False
+            if net in port_of:
+                return port_of[net] in ASYNC_PORTS
+            if net not in drivers:
+                return False
+            comp, pin = drivers[net]
+            m = master(comp)
+            if m.startswith(("SDFH", "DFF")):
+                return clock_of(pin_net.get((comp, "CLK"))) != clock
+            if not re.match(r"(BUF|INV|HB)", m):
+                return False
+            net = pin_net.get((comp, "A"))
+        return False
+
+    def next_link(net, chain):
+        """The next scan flop, lockup latch or the chain's scan output behind a
+        net, through the buffers and inverters that repair may have added."""
+        frontier, visited = [net], set()
+        while frontier:
+            net = frontier.pop(0)
+            if net is None or net in visited:
+                continue
+            visited.add(net)
+            if port_of.get(net) == f"scan_out[{chain}]":
+                return (None, None, "port")
+            for comp, pin in loads.get(net, []):
+                m = master(comp)
+                if m.startswith("SDFH") and pin == "SI":
+                    return (comp, "QN", "flop")
+                if m.startswith("DLL") and pin == "D":
+                    return (comp, "Q", "latch")
+            for comp, pin in loads.get(net, []):
+                if re.match(r"(BUF|INV|HB)", master(comp)) and pin == "A":
+                    frontier.append(pin_net.get((comp, "Y")))
+        return None
+
+    plain = [n for n, (m, p) in comps.items() if m.startswith(("DFFHQN", "DFFHQx", "DFFLQ"))]
+    check(not plain, f"every flop but the reset synchronizers is a scan flop: {plain[:3]}")
+    scan_flops = {n for n, (m, p) in comps.items() if m.startswith("SDFH")}
+
+    lengths, ends, clock_changes, seen, broken = [], [], [], set(), []
+    for chain in range(CHAINS):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        flops, previous_clock, previous_latch = [], None, False
+        for _ in range(len(scan_flops) + 100):
+            step = next_link(net, chain)
+            if step is None:
+                break
+            comp, out, kind = step
+            if kind == "port":
+                break
+            if kind == "flop":
+                clock = clock_of(pin_net.get((comp, "CLK")))
+                if previous_clock and clock != previous_clock and not previous_latch:
+                    clock_changes.append((chain, comp))
+                previous_clock, previous_latch = clock, False
+                if comp in seen:
+                    break
+                seen.add(comp)
+                flops.append(comp)
+            else:
+                previous_latch = True
+            net = pin_net.get((comp, out))
+        reached = step is not None and step[2] == "port"
+        if not reached:
+            broken.append(chain)
+        lengths.append(len(flops))
+        if flops:
+            ends += [flops[0], flops[-1]]
+    check(not broken, f"{CHAINS} chains run from scan_in to scan_out; broken: {broken[:8]}")
+    if lengths and max(lengths):
+        check(max(lengths) - min(lengths) <= CHAIN_SPREAD,
+              f"chain lengths {min(lengths)} to {max(lengths)} (within {CHAIN_SPREAD})")
+        check(seen == scan_flops, f"every scan flop is in a chain ({len(seen)} of {len(scan_flops)})")
+        check(not clock_changes, f"a lockup latch wherever a chain changes clock: {clock_changes[:3]}")
+        synchronizer_ends = [f for f in ends if first_stage(f)]
+        check(not synchronizer_ends, f"no chain starts or ends on a synchronizer's first stage: {synchronizer_ends[:3]}")
+    else:
+        check(False, "scan chains stitched")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--lef", nargs="*", default=None)
+    args = parser.parse_args()
+
+    lefs = args.lef or [os.path.join(LEF_DIR, "asap7_tech_1x_201209.lef")] + \
+        sorted(glob.glob(os.path.join(LEF_DIR, "asap7sc7p5t_28_*_1x_220121a.lef"))) + \
+        [os.path.join(LEF_DIR, f"{m}.lef") for m in MACROS]
+    sizes, classes = read_lefs(lefs)
+    settings = read_config(args.config)
+    halo = settings.get("MACRO_PLACE_HALO", "").split()
+    check(halo == ["1", "1"], f"macro halo setting 1 um ({settings.get('MACRO_PLACE_HALO')})")
+
+    design = read_def(args.placed)
+    start = read_def(args.floorplan) if args.floorplan else None
+    core = check_floorplan(design, start, sizes, classes)
+    check_macros(design, core, sizes, classes)
+    check_pins(design, core)
+    check_layers(design, settings, sizes)
+    check_scan(design)
+
+    print(f"{len(failures)} failed" if failures else "layout check passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
