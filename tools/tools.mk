@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One layout script in a fresh session of the router.
 run_layout_tcl = $(LAYPNR) -exit -no_splash
 # Pictures need the GUI build of OpenROAD, which reads DEF only.
-run_picture_tcl = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -gui
+run_picture_tcl = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash
 
 # EQUIVALENCE
 # Reference from the RTL without the scan outputs, which only the netlist
@@ -41,8 +41,8 @@ run_picture_tcl = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -gui
 # it runs in the real folder with its inputs one level below.
 define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top $(DESIGN) --lib '$(SLOW_CELL_LIBS)' --blackbox fakeram_256x128 \
-	  --blackbox fakeregfile_128x64 $(foreach port,scan_out,--remove-port $(port)) \
+	@$(GATESYN) ref --top $(DESIGN) --lib '$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
+	  $(foreach port,scan_out,--remove-port $(port)) \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	tclsh tools/eq_netlist.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
@@ -53,7 +53,7 @@ define run_equivalence
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(DESIGN)'" \
 	  "verilog_design2_top: '$(DESIGN)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_CELL_LIBS)))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_CELL_LIBS) $(MACRO_LIBS)))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
@@ -65,6 +65,6 @@ define run_equivalence
 	  "budget_wall_s: 1200" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
-	cd $(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
 endef
