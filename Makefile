@@ -41,7 +41,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan place timing cts route finish ci-flow check check-bad early eqcheck picture FORCE
+.PHONY: all synth floorplan place timing cts route finish ci ci-flow verify check check-bad early eqcheck picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -94,8 +94,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	DB=$(ORFS_RESULTS)/3_place.odb DEF=$(PLACE_DEF) NETLIST=$(EQ_NETLIST) $(run_layout_tcl) flow/export.tcl
 	touch $@
 
-picture: runs/anthurium_irb_placed.png
-runs/anthurium_irb_placed.png: $(STAMPS)/place.done
+picture: doc/anthurium_irb_placed.png
+doc/anthurium_irb_placed.png: $(STAMPS)/place.done
 	DEF=$(PLACE_DEF) PNG=$@ $(run_picture_tcl) flow/picture.tcl
 
 # LATER STAGES
@@ -124,14 +124,24 @@ early: $(STAMPS)/place.done
 eqcheck: $(STAMPS)/place.done
 	$(run_equivalence)
 
+verify: $(STAMPS)/place.done
+	DB=$(ORFS_RESULTS)/3_place.odb $(run_layout_tcl) flow/verify.tcl
+
 # CI
-# Synthesis, floorplan and placement, then equivalence of the placed netlist,
-# the early sign-off and the layout check.
+# Synthesis, floorplan and placement; legality and supplies of the placed
+# design; equivalence of its netlist with the RTL; the early sign-off, which
+# fails on an unconstrained endpoint or a constraint that matches nothing;
+# then the layout check and its bad case.
 ci-flow: place
-	grep -q "unconstrained" $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/*check_setup* 2>/dev/null && exit 1 || true
+	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory check-bad
+
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
 
 # TIMING AT PLACEMENT
 MODES = func scan_shift scan_capture

@@ -89,9 +89,11 @@ set_false_path -hold -from $flush -to $flush_sync
 # from then on.
 set lockups [get_pins -quiet scan_lockup_*/Q]
 if {$mode ne "scan_shift" && [llength $lockups]} {
-  # The lockup latches between noc_clk and core_clk flops pass data only
-  # while scan_en is high, and scan_shift times them with both clocks from
-  # the shift clock. In the other modes the clocks are asynchronous and the
-  # scan inputs idle.
-  set_false_path -through $lockups
+  # A lockup latch joins a noc_clk flop to a core_clk flop or the other way
+  # round. It passes data only while shifting, where scan_shift times it with
+  # both clocks from the shift clock; with asynchronous clocks it is bounded
+  # like a crossing.
+  set_max_delay 937.5 -ignore_clock_latency -through $lockups
+  # No hold relation between the asynchronous clocks (see above).
+  set_false_path -hold -through $lockups
 }

@@ -44,9 +44,10 @@ foreach {role list count} [list u_fbuf $frame_banks 8 u_lbuf $line_banks 4 u_wba
   }
 }
 
-# Positions snap to 0.432 um in x (sites and M5 pitch) and 0.048 um in y
-# (M4 pitch), so the macro pins and supply pins sit on tracks.
-proc snap {value step} { expr {round($value / $step) * $step} }
+# Positions snap down to 0.432 um in x (sites and M5 pitch) and 0.048 um in
+# y (M4 pitch), so the macro pins and supply pins sit on tracks and macros at
+# the east and north edges stay inside the core.
+proc snap {value step} { expr {floor($value / $step + 1e-6) * $step} }
 proc place {name x y orient} {
   place_macro -macro_name $name -location [list [snap $x 0.432] [snap $y 0.048]] -orientation $orient
 }
@@ -96,7 +97,8 @@ foreach {west east} $north_row {
 set free_height [expr {$core_y1 - $core_y0 - 2 * $ram_height}]
 set bank_y [expr {$core_y0 + 0.55 * $free_height}]
 set noc_width 30.0
-set bank_channel $min_channel
+# A little over the narrowest channel, so snapping keeps 14 um of rows.
+set bank_channel [expr {$min_channel + 1.0}]
 set west_banks [lmap {even odd} $weight_banks { set even }]
 set east_banks [lmap {even odd} $weight_banks { set odd }]
 

@@ -1,15 +1,18 @@
 # Layout picture from a DEF
-set platform $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $platform/asap7_tech_1x_201209.lef
-foreach lef [glob $platform/asap7sc7p5t_28_*_1x_220121a.lef] {
+set lefs $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lefs/asap7_tech_1x_201209.lef
+foreach lef [lsort [glob $lefs/asap7sc7p5t_28_*_1x_220121a.lef]] {
   read_lef $lef
 }
-read_lef $platform/fakeram_256x128.lef
-read_lef $platform/fakeregfile_128x64.lef
+read_lef $lefs/fakeram_256x128.lef
+read_lef $lefs/fakeregfile_128x64.lef
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $::env(PNG)
+# Cells, macros and pins; the supply grid and the M7 blockages would hide them.
+save_image -width 1200 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Blockages/* false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {{Heat Maps/Placement Density} true} \
+  $::env(PNG)
