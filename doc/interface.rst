@@ -237,8 +237,8 @@ weight banks                   the array's read and a parameter read in one     
                                                                                  reading
 weight banks                   decoder writes                                    WEIGHTS in loading, staged FC1 and FC2 after
                                                                                  expansion ends, LATE after FC2
-weight banks                   a decoder write and an array or parameter read    the read goes ahead, and the write waits for
-                               on one pair in one cycle                          the next cycle
+weight banks                   a decoder write and an array or parameter read    the read goes ahead, and the write waits
+                               on one pair in one cycle                          until the pair is free
 parameter store                DWPARAM writes                                    only in loading, before the depthwise unit
                                                                                  runs
 frame buffer, pooling store    depthwise and pointwise accesses                  each phase gives the memory to one unit

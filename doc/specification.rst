@@ -402,11 +402,12 @@ are ready, and the array never stalls after issue:
 * SE, streamed: two weight beats are in the decoder.
 * SE, staged: every pair-word of the group is staged. The weights are read one
   pair-word a step, and the group's parameter words are read on the parameter port
-  after its last step, while the next group runs.
+  after its last step, while the next group runs. The array skips a cycle when
+  such a parameter read wants the pair of its next step.
 
 A staged SE phase can overlap the staging of its own packets and the late load. A
-bank write of the decoder that meets an array or parameter read on the same pair in
-one cycle therefore waits for the next cycle.
+bank write of the decoder that meets an array or parameter read on the same pair
+therefore waits until the pair is free, which takes a few cycles at most.
 
 Line-buffer hand-over
 ~~~~~~~~~~~~~~~~~~~~~

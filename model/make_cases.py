@@ -473,6 +473,7 @@ def errors_case():
                        exp_p_base=512, prj_w_base=512, prj_p_base=1000),
         legal_layer(816, 4, 4, 16, 48, 16, 12, residual=True, fc2_length_field=3),
         legal_layer(817, 4, 4, 16, 48, 16, 12, residual=True, staged=True, drop_fc2=True),
+        rejected_layer(818, stage_se=True, se_base=1000),
     ]
     layers = []
     for index, layer in enumerate(faulty):

@@ -17,11 +17,17 @@ module anthurium_decoder
   output logic         layer_reject,
   input  logic         layer_done,
   output logic         late_done,
+  input  logic         stage_open,     // the array has finished the expansion
 
   output logic         wb_wr_en,
   output logic [9:0]   wb_wr_addr,
   output logic         wb_wr_half,
   output logic [127:0] wb_wr_data,
+  input  logic         wb_rd_en,
+  input  logic [1:0]   wb_rd_pair,
+  input  logic         wb_prd_en,
+  input  logic [1:0]   wb_prd_pair,
+  output logic [10:0]  stage_end,      // first pair-word not yet staged
   output logic         prm_wr_en,
   output logic [7:0]   prm_wr_addr,
   output logic [127:0] prm_wr_data,
@@ -53,7 +59,8 @@ module anthurium_decoder
     SINK_CONFIG,
     SINK_BANK,
     SINK_PARAM,
-    SINK_SE
+    SINK_SE,
+    SINK_STAGE
   } sink_t;
 
   localparam logic [3:0] CHECK_LAST = 4'd11;
@@ -85,9 +92,16 @@ module anthurium_decoder
   // Lengths from the accepted configuration
   logic [10:0] fc1_length;
   logic [10:0] fc2_length;
+  logic [9:0]  fc1_group;          // staged beats of a full FC1 group
+  logic [7:0]  fc2_group;
+  logic [10:0] stage_words;
 
   // BEAT HANDSHAKE
+  // A packet that writes a memory ends only once its last write has gone out,
+  // so that a NoC reset can never drop a write of a delivered packet.
   logic         left_zero;
+  logic [1:0]   queue_count;       // writes waiting to go out
+  logic         stage_open_q;
   logic         sink_ready;
   logic         beat_take;
   logic         tail_beat;
@@ -96,11 +110,31 @@ module anthurium_decoder
   logic [127:0] beat_data;
 
   assign left_zero = left == '0;
-  assign sink_ready = sink != SINK_SE || se_ready;
+
+  // The sequencer's flag is registered again here, to keep the path from the
+  // sequencer out of the beat handshake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_open_q <= 1'b0;
+    end else begin
+      stage_open_q <= stage_open;
+    end
+  end
+
+  always_comb begin
+    case (sink)
+      SINK_SE: sink_ready = se_ready;
+      SINK_STAGE: sink_ready = stage_open_q && !queue_count[1];
+      SINK_BANK,
+      SINK_PARAM: sink_ready = !queue_count[1];
+      default: sink_ready = 1'b1;
+    endcase
+  end
+
   assign beat_take = noc_rst_n && step == PAYLOAD && !left_zero && sink_ready && (ended || fifo_valid);
   assign tail_beat = noc_rst_n && step == PAYLOAD && left_zero && !ended && fifo_valid;
-  assign payload_done = noc_rst_n && step == PAYLOAD && left_zero && ended;
-  assign delivered = noc_rst_n && step == PAYLOAD && left_zero && se_packet;
+  assign payload_done = noc_rst_n && step == PAYLOAD && left_zero && ended && queue_count == '0;
+  assign delivered = noc_rst_n && step == PAYLOAD && left_zero && se_packet && queue_count == '0;
   assign beat_data = ended ? '0 : fifo_data[127:0];
 
   always_comb begin
@@ -121,6 +155,8 @@ module anthurium_decoder
   logic        se_match;
   logic [15:0] se_length;
   logic [15:0] fill_length;
+  sink_t       se_sink;
+  logic [9:0]  group_full;
   sink_t       decide_sink;
   logic [15:0] decide_length;
   logic        decide_checked;
@@ -144,6 +180,10 @@ module anthurium_decoder
       default: se_length = header_length;
     endcase
   end
+
+  // Staged packets always match se_wanted, except the FC1 that starts the layer.
+  assign se_sink = cfg.stage_se ? SINK_STAGE : SINK_SE;
+  assign group_full = se_wanted == PKT_FC2[2:0] ? 10'(fc2_group) : fc1_group;
 
   always_comb begin
     case (se_wanted)
@@ -172,7 +212,7 @@ module anthurium_decoder
             decide_checked = 1'b1;
           end else if (layer == LAYER_RUNNING && se_wanted != '0) begin
             // Missing SE packets count as empty, so the layer can finish
-            decide_sink = se_wanted == PKT_LATE[2:0] ? SINK_BANK : SINK_SE;
+            decide_sink = se_wanted == PKT_LATE[2:0] ? SINK_BANK : se_sink;
             decide_length = fill_length;
             decide_taken = 1'b0;
             decide_se = 1'b1;
@@ -196,7 +236,7 @@ module anthurium_decoder
         PKT_FC2,
         PKT_LATE: begin
           if ((layer == LAYER_LOADING || layer == LAYER_RUNNING) && se_match) begin
-            decide_sink = header_type == PKT_LATE ? SINK_BANK : SINK_SE;
+            decide_sink = header_type == PKT_LATE ? SINK_BANK : se_sink;
             decide_length = se_length;
             decide_checked = 1'b1;
             decide_se = 1'b1;
@@ -375,7 +415,8 @@ module anthurium_decoder
       layer_go <= decide_apply && decide_go;
       layer_reject <= check_end && check_fail;
       late_done <= delivered && se_wanted == PKT_LATE[2:0];
-      se_abort <= !noc_rst_n && step == PAYLOAD && sink == SINK_SE && se_packet && started;
+      se_abort <= !noc_rst_n && step == PAYLOAD && (sink == SINK_SE || sink == SINK_STAGE) && se_packet &&
+                  started;
     end
   end
 
@@ -407,64 +448,152 @@ module anthurium_decoder
   end
 
   // BANK AND PARAMETER-STORE WRITES
+  // Staged packets are written from stage_mark on, group after group. A group
+  // with an odd number of beats leaves the odd half of its last pair-word
+  // unwritten, so that every group starts on a pair-word. Only the last group
+  // of a packet can be short, and it ends with the packet.
   logic [16:0]  write_word;        // pair-word or parameter word of the next beat
   logic         write_half;
-  logic         bank_write;
-  logic         param_write;
-  logic [9:0]   write_address;
-  logic [127:0] write_data;
-  logic         data_clk;
+  logic [9:0]   group_left;        // beats of the staged group still to come
+  logic         group_last;
+  logic         closes;
+  logic [10:0]  stage_mark;        // first pair-word of the staged packet in progress
+  logic [9:0]   stage_start;
+
+  assign group_last = group_left == 10'd1 || left == 16'd1;
+  assign closes = write_half || sink == SINK_PARAM || sink == SINK_STAGE && group_last;
+  assign stage_start = decide_go ? cfg.se_base : stage_mark[9:0];
 
   always_ff @(posedge clk) begin
     if (decide_apply) begin
-      write_word <= {1'b0, header_address};
+      write_word <= decide_sink == SINK_STAGE ? 17'(stage_start) : {1'b0, header_address};
       write_half <= 1'b0;
+      group_left <= group_full;
     end else if (beat_take) begin
-      write_word <= write_word + 17'(sink == SINK_PARAM || write_half);
-      write_half <= ~write_half;
+      write_word <= write_word + 17'(closes);
+      write_half <= !closes;
+      group_left <= group_left == 10'd1 ? group_full : group_left - 10'd1;
     end
   end
 
+  // WRITE QUEUE
+  // A bank write that meets an array or parameter read on its pair waits. The
+  // queue has a second entry for the beat taken meanwhile, so that the beat
+  // handshake depends only on registers. Both reads move on to the next
+  // pair-word each time, so a held write goes out within a few cycles.
+  logic         enqueue;
+  logic         dequeue;
+  logic         tail_slot;
+  logic         head_slot;
+  logic         head_bank;
+  logic         head_stage;
+  logic         head_closes;
+  logic [9:0]   head_address;
+  logic [127:0] head_data;
+  logic         conflict;
+
+  assign enqueue = beat_take && ((sink == SINK_BANK || sink == SINK_STAGE) && write_word[16:10] == '0 ||
+                                 sink == SINK_PARAM && write_word[16:8] == '0);
+
+  logic         entry_bank [2];
+  logic         entry_stage [2];
+  logic         entry_closes [2];
+  logic         entry_half [2];
+  logic [9:0]   entry_address [2];
+  logic [127:0] entry_data [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic         entry_clk;
+    logic         bank_q;
+    logic         stage_q;
+    logic         closes_q;
+    logic         half_q;
+    logic [9:0]   address_q;
+    logic [127:0] data_q;
+
+    anthurium_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (enqueue && tail_slot == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bank_q <= sink != SINK_PARAM;
+      stage_q <= sink == SINK_STAGE;
+      closes_q <= closes;
+      half_q <= write_half;
+      address_q <= write_word[9:0];
+      data_q <= beat_data;
+    end
+
+    assign entry_bank[e] = bank_q;
+    assign entry_stage[e] = stage_q;
+    assign entry_closes[e] = closes_q;
+    assign entry_half[e] = half_q;
+    assign entry_address[e] = address_q;
+    assign entry_data[e] = data_q;
+  end
+
+  assign head_bank = entry_bank[head_slot];
+  assign head_stage = entry_stage[head_slot];
+  assign head_closes = entry_closes[head_slot];
+  assign head_address = entry_address[head_slot];
+  assign head_data = entry_data[head_slot];
+  assign conflict = wb_rd_en && wb_rd_pair == head_address[1:0] ||
+                    wb_prd_en && wb_prd_pair == head_address[1:0];
+
+  // Writes still queued when the NoC reset reaches this domain are dropped,
+  // so that no bank or parameter word changes while that reset is seen here.
+  assign wb_wr_en = queue_count != '0 && head_bank && noc_rst_n && !conflict;
+  assign wb_wr_addr = head_address;
+  assign wb_wr_half = entry_half[head_slot];
+  assign wb_wr_data = head_data;
+  assign prm_wr_en = queue_count != '0 && !head_bank && noc_rst_n;
+  assign prm_wr_addr = head_address[7:0];
+  assign prm_wr_data = head_data;
+  assign dequeue = wb_wr_en || prm_wr_en;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !noc_rst_n) begin
+      queue_count <= '0;
+      tail_slot <= 1'b0;
+      head_slot <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(enqueue) - 2'(dequeue);
+      if (enqueue) begin
+        tail_slot <= !tail_slot;
+      end
+      if (dequeue) begin
+        head_slot <= !head_slot;
+      end
+    end
+  end
+
+  // STAGED PAIR-WORDS
+  // A cut packet is staged again from its start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_write <= 1'b0;
-      param_write <= 1'b0;
+      stage_mark <= '0;
+      stage_end <= '0;
+    end else if (decide_apply && decide_go) begin
+      stage_mark <= {1'b0, cfg.se_base};
+      stage_end <= {1'b0, cfg.se_base};
+    end else if (!noc_rst_n) begin
+      stage_end <= stage_mark;
     end else begin
-      bank_write <= beat_take && sink == SINK_BANK && write_word[16:10] == '0;
-      param_write <= beat_take && sink == SINK_PARAM && write_word[16:8] == '0;
+      if (delivered && sink == SINK_STAGE) begin
+        stage_mark <= write_word[10:0];
+      end
+      if (wb_wr_en && head_stage && head_closes) begin
+        stage_end <= 11'(head_address) + 11'd1;
+      end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      write_address <= write_word[9:0];
-      wb_wr_half <= write_half;
-    end
-  end
-
-  anthurium_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (beat_take && (sink == SINK_BANK || sink == SINK_PARAM)),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    write_data <= beat_data;
-  end
-
-  // A write issued just before the NoC reset reaches this domain is held back,
-  // so that no bank or parameter word changes while that reset is seen here.
-  assign wb_wr_en = bank_write && noc_rst_n;
-  assign wb_wr_addr = write_address;
-  assign wb_wr_data = write_data;
-  assign prm_wr_en = param_write && noc_rst_n;
-  assign prm_wr_addr = write_address[7:0];
-  assign prm_wr_data = write_data;
 
   // CONFIGURATION PAYLOAD
-  logic [89:0] config_first;       // beat 1, H to pool_shift
-  logic [71:0] config_second;      // beat 2, zero points and bases
+  logic [90:0] config_first;       // beat 1, H to pool_shift
+  logic [81:0] config_second;      // beat 2, zero points and bases
   logic        first_clk;
   logic        second_clk;
   logic        config_clk;
@@ -487,13 +616,14 @@ module anthurium_decoder
   always_ff @(posedge first_clk) begin
     config_first <= {beat_data[7:0], beat_data[15:8], beat_data[23:16], beat_data[31:24],
                      beat_data[40:32], beat_data[55:48], beat_data[56], beat_data[57],
-                     beat_data[58], beat_data[61:60], beat_data[71:64], beat_data[77:72],
+                     beat_data[58], beat_data[59], beat_data[61:60], beat_data[71:64], beat_data[77:72],
                      beat_data[95:80], beat_data[101:96]};
   end
 
   always_ff @(posedge second_clk) begin
     config_second <= {beat_data[7:0], beat_data[15:8], beat_data[23:16], beat_data[31:24],
-                      beat_data[41:32], beat_data[57:48], beat_data[73:64], beat_data[89:80]};
+                      beat_data[41:32], beat_data[57:48], beat_data[73:64], beat_data[89:80],
+                      beat_data[105:96]};
   end
 
   assign config_commit = payload_done && sink == SINK_CONFIG;
@@ -611,6 +741,8 @@ module anthurium_decoder
   logic        residual_fail;
   logic        strip_fail;
   logic        bank_fail;
+  logic        stage_fail;
+  logic        stage_fail_q;
 
   assign strip_span = cfg.stride2 ? {cfg.strip_cols, 1'b1} : 9'(cfg.strip_cols) + 9'd2;
   assign line_columns = {1'b0, cfg.width} < strip_span ? cfg.width : strip_span[7:0];
@@ -638,6 +770,8 @@ module anthurium_decoder
     bank_fail = bank_fail || (!cfg.late_load && total_words > 12'(BANK_PAIR_WORDS));
   end
 
+  assign stage_fail = cfg.stage_se && 12'(cfg.se_base) + 12'(stage_words) > 12'(BANK_PAIR_WORDS);
+
   always_ff @(posedge clk) begin
     if (check_count == 4'd1) begin
       frame_pixels <= hout * wout;
@@ -646,6 +780,8 @@ module anthurium_decoder
       prj_w_words <= out_groups[1] ? {cfg.cexp, 1'b0} : {1'b0, cfg.cexp};
       fc1_length <= fc1_weights + ((11'(cfg.csq) + 11'd1) >> 1);
       fc2_length <= fc2_weights + ((11'(cfg.cexp) + 11'd1) >> 1);
+      fc1_group <= {cfg.cexp, 1'b0} + 10'd16;
+      fc2_group <= {cfg.csq[6:0], 1'b0} + 8'd16;
       dividend <= 9'(wout) + 9'(cfg.strip_cols) - 9'd1;
       remainder <= '0;
       strips <= '0;
@@ -668,6 +804,18 @@ module anthurium_decoder
     end
   end
 
-  assign check_fail = rule_fail || frame_over;
+  // The staged size is summed over two cycles and checked in a third.
+  always_ff @(posedge clk) begin
+    if (check_count == 4'd1) begin
+      stage_words <= 11'(fc1_weights[10:1]) + 11'(fc2_weights[10:1]);
+    end else if (check_count == 4'd2) begin
+      stage_words <= stage_words + 11'(exp_p_words) + ((11'(cfg.csq) + 11'd3) >> 2);
+    end
+    if (check_count == 4'd3) begin
+      stage_fail_q <= stage_fail;
+    end
+  end
+
+  assign check_fail = rule_fail || stage_fail_q || frame_over;
 
 endmodule

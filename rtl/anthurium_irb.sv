@@ -121,6 +121,12 @@ module anthurium_irb
   logic [127:0] se_data;
   logic         se_ready;
   logic         se_abort;
+  logic [10:0]  stage_end;
+  logic         stage_open;
+  logic         wb_rd_en;
+  logic [9:0]   wb_rd_addr;
+  logic         wb_prd_en;
+  logic [9:0]   wb_prd_addr;
 
   anthurium_decoder u_decoder (
     .clk          (core_clk),
@@ -136,10 +142,16 @@ module anthurium_irb
     .layer_reject (layer_reject),
     .layer_done   (layer_done),
     .late_done    (late_done),
+    .stage_open   (stage_open),
     .wb_wr_en     (wb_wr_en),
     .wb_wr_addr   (wb_wr_addr),
     .wb_wr_half   (wb_wr_half),
     .wb_wr_data   (wb_wr_data),
+    .wb_rd_en     (wb_rd_en),
+    .wb_rd_pair   (wb_rd_addr[1:0]),
+    .wb_prd_en    (wb_prd_en),
+    .wb_prd_pair  (wb_prd_addr[1:0]),
+    .stage_end    (stage_end),
     .prm_wr_en    (prm_wr_en),
     .prm_wr_addr  (prm_wr_addr),
     .prm_wr_data  (prm_wr_data),
@@ -183,17 +195,14 @@ module anthurium_irb
     .fc2_done     (fc2_done),
     .proj_done    (proj_done),
     .reject_done  (reject_done),
-    .pw_owns_mem  (pw_owns_mem)
+    .pw_owns_mem  (pw_owns_mem),
+    .stage_open   (stage_open)
   );
 
   // POINTWISE PATH
   logic         act_in_tready_q;
   logic         act_out_tvalid_q;
-  logic         wb_rd_en;
-  logic [9:0]   wb_rd_addr;
   logic [255:0] wb_rd_data;
-  logic         wb_prd_en;
-  logic [9:0]   wb_prd_addr;
   logic [255:0] wb_prd_data;
   logic         lb_wr_valid;
   logic [1:0]   lb_wr_row;
@@ -249,6 +258,7 @@ module anthurium_irb
     .se_data         (se_data),
     .se_ready        (se_ready),
     .se_abort        (se_abort),
+    .stage_end       (stage_end),
     .lb_wr_valid     (lb_wr_valid),
     .lb_wr_row       (lb_wr_row),
     .lb_wr_addr      (lb_wr_addr),

@@ -22,6 +22,11 @@ module anthurium_param_fetch (
   input  logic [3:0]   commit_words,
   output logic         param_ready,
 
+  // STAGED SE PARAMETERS
+  input  logic         stage_load,
+  input  logic [9:0]   stage_addr,     // first parameter word of the group
+  input  logic [5:0]   stage_channels,
+
   // SE BEATS
   input  logic         se_push,
   input  logic [127:0] se_data,
@@ -56,7 +61,11 @@ module anthurium_param_fetch (
   logic       push;
   logic       pop;
 
-  assign want = fetch_on && reserved_q < 3'(DEPTH);
+  logic [5:0] stage_left_q;    // staged channels still to fetch
+  logic       stage_want;
+
+  assign stage_want = stage_left_q != 6'd0;
+  assign want = (fetch_on || stage_want) && reserved_q < 3'(DEPTH);
   assign se_room = reserved_q < 3'(DEPTH);
   assign param_available = count_q != 3'd0;
   // The next group's first word only has to be requested, because it arrives
@@ -67,29 +76,51 @@ module anthurium_param_fetch (
   // Parameter words of a pixel are consecutive, group after group. A read may
   // not use the pair that the array reads in the same cycle. After one lost
   // cycle the fetcher takes priority and the array yields, so a wanted word is
-  // read within two cycles and every drain finds its parameters in time.
+  // read within two cycles and every drain finds its parameters in time. A
+  // staged SE group's words follow its weights and are fetched after its last
+  // step, always with priority, to keep the array's issue off this path.
   logic [5:0] word_q;
+  logic [9:0] stage_addr_q;
   logic       blocked_q;
   logic       conflict;
+  logic [2:0] fetch_channels;
 
-  assign fetch_pair = base[1:0] + word_q[1:0];
+  assign fetch_pair = stage_want ? stage_addr_q[1:0] : base[1:0] + word_q[1:0];
   assign conflict = rd_go_next && rd_pair_next == fetch_pair;
   assign fetch_go = want && !conflict;
-  assign fetch_priority = blocked_q && want;
+  assign fetch_priority = (blocked_q || stage_want) && want;
+
+  always_comb begin
+    if (stage_want) begin
+      fetch_channels = stage_left_q > 6'd4 ? 3'(CHANNELS) : stage_left_q[2:0];
+    end else begin
+      fetch_channels = word_q == words_m1 ? last_channels : 3'(CHANNELS);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || init) begin
+    if (!rst_n || init || flush) begin
       word_q <= '0;
+      stage_left_q <= '0;
       blocked_q <= 1'b0;
       prd_en <= 1'b0;
     end else begin
-      if (fetch_go) begin
+      if (stage_load) begin
+        stage_left_q <= stage_channels;
+      end else if (fetch_go && stage_want) begin
+        stage_left_q <= stage_left_q - 6'(fetch_channels);
+      end else if (fetch_go) begin
         word_q <= word_q == words_m1 ? 6'd0 : word_q + 6'd1;
       end
       blocked_q <= want && conflict;
       prd_en <= fetch_go;
     end
-    prd_addr <= base + 10'(word_q);
+    if (stage_load) begin
+      stage_addr_q <= stage_addr;
+    end else if (fetch_go && stage_want) begin
+      stage_addr_q <= stage_addr_q + 10'd1;
+    end
+    prd_addr <= stage_want ? stage_addr_q : base + 10'(word_q);
   end
 
   // READ RETURN
@@ -99,12 +130,12 @@ module anthurium_param_fetch (
   logic [2:0]         return_channels_q [LATENCY+1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || init) begin
+    if (!rst_n || init || flush) begin
       return_valid_q <= '0;
     end else begin
       return_valid_q <= {return_valid_q[LATENCY-2:0], prd_en};
     end
-    return_channels_q[0] <= word_q == words_m1 ? last_channels : 3'(CHANNELS);
+    return_channels_q[0] <= fetch_channels;
     for (int s = 1; s <= LATENCY; s++) begin
       return_channels_q[s] <= return_channels_q[s-1];
     end
@@ -195,5 +226,7 @@ module anthurium_param_fetch (
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) consume |-> param_available);
   assert property (@(posedge clk) disable iff (!rst_n) !(arrive && se_push));
+  assert property (@(posedge clk) disable iff (!rst_n) stage_load |-> !stage_want);
+  assert property (@(posedge clk) disable iff (!rst_n) stage_want |-> !rd_go_next);
 
 endmodule

@@ -36,6 +36,7 @@ package anthurium_pkg;
     logic        stride2;
     logic        residual;
     logic        late_load;
+    logic        stage_se;            // SE weights staged in the banks
     logic [1:0]  dw_act;
     logic [7:0]  strip_cols;          // output columns per strip
     logic [5:0]  dw_shift;
@@ -49,6 +50,7 @@ package anthurium_pkg;
     logic [9:0]  prj_w_base;
     logic [9:0]  exp_p_base;
     logic [9:0]  prj_p_base;
+    logic [9:0]  se_base;
   } layer_cfg_t;
 
   typedef struct packed {

@@ -39,6 +39,7 @@ module anthurium_pointwise
   input  logic [127:0] se_data,
   output logic         se_ready,
   input  logic         se_abort,
+  input  logic [10:0]  stage_end,
 
   output logic         lb_wr_valid,
   output logic [1:0]   lb_wr_row,
@@ -109,7 +110,20 @@ module anthurium_pointwise
   assign run_fc2 = fc2_q && settle_q == 3'd0;
   assign run_se = run_fc1 || run_fc2;
   assign run_proj = proj_q && settle_q == 3'd0;
-  assign flush = se_abort && run_se;
+
+  // With staged weights, a cut FC2 packet leaves FC1 running, because FC1
+  // reads only pair-words that are already staged.
+  logic [9:0] fc1_words_q;
+  logic [9:0] fc2_base_q;
+  logic       fc1_staged_q;
+
+  always_ff @(posedge clk) begin
+    fc1_words_q <= (geom.sq_groups[1] ? {cfg.cexp, 1'b0} : {1'b0, cfg.cexp}) + 10'((10'(cfg.csq) + 10'd3) >> 2);
+    fc2_base_q <= cfg.se_base + fc1_words_q;
+    fc1_staged_q <= stage_end >= {1'b0, fc2_base_q};
+  end
+
+  assign flush = se_abort && run_se && (!cfg.stage_se || run_fc2 || !fc1_staged_q);
 
   // DERIVED SIZES
   // The first strip starts at column 0, inner strips carry one overlap column
@@ -181,7 +195,7 @@ module anthurium_pointwise
                      proj_q ? 3'(geom.out_groups - 2'd1) : 3'(geom.exp_groups - 4'd1);
       slots_last_q <= fc1_q ? sq_last_channels : proj_q ? out_last_channels : exp_last_channels;
       real_last_q <= fc1_q ? sq_last_channels : proj_q ? out_last_channels : exp_last_channels;
-      weight_base_q <= cfg.prj_w_base;
+      weight_base_q <= fc1_q ? cfg.se_base : fc2_q ? fc2_base_q : cfg.prj_w_base;
       param_base_q <= cfg.prj_p_base;
       param_words_m1_q <= 6'((cfg.cout - 8'd1) >> 2);
       param_last_channels_q <= 3'((cfg.cout - 8'd1) & 8'd3) + 3'd1;
@@ -293,68 +307,78 @@ module anthurium_pointwise
   logic [7:0]   step_act;
   logic [255:0] se_weights;
   logic         strip_start;
+  logic         stage_fetch;
+  logic [9:0]   stage_fetch_addr;
+  logic [5:0]   stage_fetch_channels;
+  logic         last_in_flight;
 
   anthurium_pw_issue u_issue (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .init              (init),
-    .flush             (flush),
-    .run_exp           (run_exp),
-    .run_proj          (run_proj),
-    .run_se            (run_se),
-    .residual          (cfg.residual),
-    .steps_m1          (steps_m1_q),
-    .groups_m1         (groups_m1_q),
-    .slots_last        (slots_last_q),
-    .channels_last     (real_last_q),
-    .words_last        (words_last_q),
-    .beats_last        (beats_last_q),
-    .weight_base       (weight_base_q),
-    .pin               (geom.in_words),
-    .rows              (rows_q),
-    .strips            (strips_q),
-    .width_first       (walk_first_q),
-    .width_mid         (width_mid_q),
-    .width_last        (width_last_q),
-    .dw_strip          (dw_strip),
-    .dw_min_row        (dw_min_row),
-    .strip_start       (strip_start),
-    .slot_beats        (slot_beats),
-    .slot_busy         (slot_busy),
-    .pixel_slot        (pixel_slot),
-    .pixel_index       (pixel_index),
-    .pixel_byte        (pixel_byte),
-    .pixel_release     (pixel_release),
-    .pixel_retain      (pixel_retain),
-    .act_available     (act_available),
-    .act_head          (act_head),
-    .act_pop           (act_pop),
-    .param_ready       (param_ready),
-    .fetch_priority    (fetch_priority),
-    .fetch_pair        (fetch_pair),
-    .commit            (commit),
-    .commit_words      (commit_words),
-    .rd_go_next        (rd_go_next),
-    .rd_pair_next      (rd_pair_next),
-    .out_free          (out_free),
-    .reserve           (reserve),
-    .reserve_beats     (reserve_beats),
-    .se_valid          (se_valid),
-    .se_data           (se_data),
-    .se_ready          (se_ready),
-    .se_drain_ok       (se_drain_ok),
-    .se_param_room     (se_param_room),
-    .se_param_push     (se_param_push),
-    .se_param_channels (se_param_channels),
-    .wb_rd_en          (wb_rd_en),
-    .wb_rd_addr        (wb_rd_addr),
-    .step_valid        (step_valid),
-    .step_first        (step_first),
-    .step_last         (step_last),
-    .step_last_group   (step_last_group),
-    .step_act          (step_act),
-    .se_weights        (se_weights)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .init                 (init),
+    .flush                (flush),
+    .run_exp              (run_exp),
+    .run_proj             (run_proj),
+    .run_se               (run_se),
+    .staged               (cfg.stage_se),
+    .residual             (cfg.residual),
+    .steps_m1             (steps_m1_q),
+    .groups_m1            (groups_m1_q),
+    .slots_last           (slots_last_q),
+    .channels_last        (real_last_q),
+    .words_last           (words_last_q),
+    .beats_last           (beats_last_q),
+    .weight_base          (weight_base_q),
+    .pin                  (geom.in_words),
+    .rows                 (rows_q),
+    .strips               (strips_q),
+    .width_first          (walk_first_q),
+    .width_mid            (width_mid_q),
+    .width_last           (width_last_q),
+    .dw_strip             (dw_strip),
+    .dw_min_row           (dw_min_row),
+    .strip_start          (strip_start),
+    .slot_beats           (slot_beats),
+    .slot_busy            (slot_busy),
+    .pixel_slot           (pixel_slot),
+    .pixel_index          (pixel_index),
+    .pixel_byte           (pixel_byte),
+    .pixel_release        (pixel_release),
+    .pixel_retain         (pixel_retain),
+    .act_available        (act_available),
+    .act_head             (act_head),
+    .act_pop              (act_pop),
+    .param_ready          (param_ready),
+    .fetch_priority       (fetch_priority),
+    .fetch_pair           (fetch_pair),
+    .commit               (commit),
+    .commit_words         (commit_words),
+    .rd_go_next           (rd_go_next),
+    .rd_pair_next         (rd_pair_next),
+    .out_free             (out_free),
+    .reserve              (reserve),
+    .reserve_beats        (reserve_beats),
+    .se_valid             (se_valid),
+    .se_data              (se_data),
+    .se_ready             (se_ready),
+    .se_drain_ok          (se_drain_ok),
+    .se_param_room        (se_param_room),
+    .se_param_push        (se_param_push),
+    .se_param_channels    (se_param_channels),
+    .stage_end            (stage_end),
+    .stage_fetch          (stage_fetch),
+    .stage_fetch_addr     (stage_fetch_addr),
+    .stage_fetch_channels (stage_fetch_channels),
+    .last_in_flight       (last_in_flight),
+    .wb_rd_en             (wb_rd_en),
+    .wb_rd_addr           (wb_rd_addr),
+    .step_valid           (step_valid),
+    .step_first           (step_first),
+    .step_last            (step_last),
+    .step_last_group      (step_last_group),
+    .step_act             (step_act),
+    .se_weights           (se_weights)
   );
 
   // MAC ARRAY
@@ -379,7 +403,7 @@ module anthurium_pointwise
     .step_act        (step_act),
     .bank_weights    (wb_rd_data),
     .se_weights      (se_weights),
-    .se_mode         (run_se),
+    .se_mode         (run_se && !cfg.stage_se),
     .slots_last      (slots_last_q),
     .real_last       (real_last_q),
     .drain_hold      (run_se && !param_available),
@@ -391,15 +415,18 @@ module anthurium_pointwise
     .out_acc         (sum)
   );
 
-  // In the SE phases the drain waits for parameter beats, so a group's last
+  // In the SE phases the drain waits for its parameters, so a group's last
   // step goes only when the previous drain can finish before the capture. The
-  // check is registered to keep it off the decoder's ready path. A cycle late
-  // it still holds, since a new capture needs a parameter beat first.
+  // check is registered to keep it off the decoder's ready path. Staged steps
+  // can follow each other in consecutive cycles, so a last step issued in the
+  // same cycle or still on its way to the array counts as pending. A streamed
+  // last step needs a parameter beat before the next one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       se_drain_ok <= 1'b0;
     end else begin
-      se_drain_ok <= !capture_pending && drain_left <= 6'd5 && drain_left <= {1'b0, channels_available};
+      se_drain_ok <= !capture_pending && !last_in_flight && drain_left <= 6'd5 &&
+                     drain_left <= {1'b0, channels_available};
     end
   end
 
@@ -428,6 +455,9 @@ module anthurium_pointwise
     .commit             (commit),
     .commit_words       (commit_words),
     .param_ready        (param_ready),
+    .stage_load         (stage_fetch),
+    .stage_addr         (stage_fetch_addr),
+    .stage_channels     (stage_fetch_channels),
     .se_push            (se_param_push),
     .se_data            (se_data),
     .se_channels        (se_param_channels),

@@ -8,13 +8,14 @@ module anthurium_pw_issue (
   input  logic         run_exp,
   input  logic         run_proj,
   input  logic         run_se,
+  input  logic         staged,          // SE weights come from the banks
   input  logic         residual,
 
   // PHASE CONSTANTS
   input  logic [7:0]   steps_m1,        // inputs of a group, less one
   input  logic [2:0]   groups_m1,
   input  logic [5:0]   slots_last,      // drain slots of the last group
-  input  logic [5:0]   channels_last,      // channels of the last group
+  input  logic [5:0]   channels_last,   // channels of the last group
   input  logic [3:0]   words_last,      // parameter words of the last group
   input  logic [1:0]   beats_last,      // output beats of the last group
   input  logic [9:0]   weight_base,
@@ -66,6 +67,13 @@ module anthurium_pw_issue (
   input  logic         se_param_room,
   output logic         se_param_push,
   output logic [1:0]   se_param_channels,
+
+  // STAGED SE
+  input  logic [10:0]  stage_end,
+  output logic         stage_fetch,
+  output logic [9:0]   stage_fetch_addr,
+  output logic [5:0]   stage_fetch_channels,
+  output logic         last_in_flight,
 
   // ARRAY
   output logic         wb_rd_en,
@@ -134,6 +142,55 @@ module anthurium_pw_issue (
   assign last_ok = !step_last_q || hold_q == 6'd0 && param_ready && (run_exp || credit_ok && residual_ok);
   assign operand_ok = run_exp ? beats == pin && (!pixel_first_q || handover_ok) : act_available;
   assign yield = fetch_priority && addr_q[1:0] == fetch_pair;
+
+  // STAGED SE STEPS
+  // A group issues once all of its pair-words are staged, its weights one a
+  // step. Its parameter words are then fetched on the parameter port while
+  // the next group runs, and the array yields whenever that fetch wants its
+  // pair. The check is made while the group waits at its first step, where
+  // addr_q is the group's first pair-word.
+  logic        stage_mode;
+  logic        direct;
+  logic [8:0]  span_full_q;      // pair-words of a full group
+  logic [8:0]  span_last_q;
+  logic [10:0] group_limit;      // one past the group's last pair-word
+  logic        group_staged_q;
+  logic        stage_done_q;
+  logic        stage_go;
+  logic [3:0]  group_words;
+
+  assign stage_mode = run_se && staged;
+  assign direct = run_se && !staged;
+  assign group_words = group_last_q ? words_last : 4'd8;
+  assign group_limit = 11'(addr_q) + 11'(group_last_q ? span_last_q : span_full_q);
+  assign stage_go = stage_mode && !stage_done_q && group_staged_q && act_available &&
+                    (!step_last_q || se_drain_ok) && !yield;
+
+  always_ff @(posedge clk) begin
+    span_full_q <= 9'(steps_m1) + 9'd9;
+    span_last_q <= 9'(steps_m1) + 9'd1 + 9'(words_last);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init || flush) begin
+      group_staged_q <= 1'b0;
+      stage_done_q <= 1'b0;
+    end else begin
+      if (stage_go && step_last_q) begin
+        group_staged_q <= 1'b0;
+      end else if (stage_mode && step_q == 8'd0) begin
+        group_staged_q <= stage_end >= group_limit;
+      end
+      if (stage_go && step_last_q && group_last_q) begin
+        stage_done_q <= 1'b1;
+      end
+    end
+  end
+
+  assign stage_fetch = stage_go && step_last_q;
+  assign stage_fetch_addr = addr_q + 10'd1;
+  assign stage_fetch_channels = group_last_q ? channels_last : 6'd32;
+
   assign go = (run_exp || run_proj) && !walk_done && operand_ok && last_ok && !yield;
 
   // SE BEAT ORDER
@@ -153,7 +210,7 @@ module anthurium_pw_issue (
   logic       se_step_ok;
 
   assign se_step_ok = act_available && (!step_last_q || se_drain_ok);
-  assign se_ready = run_se && (se_state_q == SE_EVEN || se_state_q == SE_ODD && se_step_ok ||
+  assign se_ready = direct && (se_state_q == SE_EVEN || se_state_q == SE_ODD && se_step_ok ||
                                se_state_q == SE_PARAM && se_param_room);
   assign se_fire = se_valid && se_ready;
   assign se_go = se_fire && se_state_q == SE_ODD;
@@ -211,9 +268,9 @@ module anthurium_pw_issue (
   assign se_weights = {se_half[1], se_half[0]};
 
   // ADVANCE
-  // In the SE phases the group index moves on only after the parameter beats,
-  // so that the beat order above still sees the finished group.
-  assign advance = go || se_go;
+  // In the streamed SE phases the group index moves on only after the
+  // parameter beats, so that the beat order above still sees the finished group.
+  assign advance = go || se_go || stage_go;
   assign group_end = advance && step_last_q;
   assign pixel_end = group_end && group_last_q;
 
@@ -230,10 +287,16 @@ module anthurium_pw_issue (
       if (advance) begin
         step_q <= step_last_q ? 8'd0 : step_q + 8'd1;
         step_last_q <= step_last_q ? steps_m1 == 8'd0 : step_q + 8'd1 == steps_m1;
-        addr_q <= pixel_end ? weight_base : addr_q + 10'd1;
+        if (pixel_end && !run_se) begin
+          addr_q <= weight_base;
+        end else if (stage_mode && step_last_q) begin
+          addr_q <= addr_q + 10'd1 + 10'(group_words);
+        end else begin
+          addr_q <= addr_q + 10'd1;
+        end
         pixel_first_q <= pixel_end;
       end
-      if (group_end && !run_se || se_param_push && se_channels_q <= 6'd2) begin
+      if (group_end && !direct || se_param_push && se_channels_q <= 6'd2) begin
         group_q <= group_last_q ? 3'd0 : group_q + 3'd1;
         group_last_q <= group_last_q ? groups_m1 == 3'd0 : group_q + 3'd1 == groups_m1;
       end
@@ -259,7 +322,7 @@ module anthurium_pw_issue (
   assign pixel_index = step_q[5:0];
   assign pixel_release = pixel_end && run_exp;
   assign pixel_retain = pixel_end && run_proj && residual;
-  assign act_pop = go && run_proj || se_go;
+  assign act_pop = go && run_proj || se_go || stage_go;
   assign commit = group_end && !run_se;
   assign commit_words = group_last_q ? words_last : 4'd8;
   assign reserve = group_end && run_proj;
@@ -279,13 +342,16 @@ module anthurium_pw_issue (
   logic [7:0]       delay_act_q [DELAY];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       delay_valid_q <= '0;
+    end else begin
+      delay_valid_q <= {delay_valid_q[DELAY-2:0], go || stage_go};
+    end
+    if (!rst_n) begin
       wb_rd_en <= 1'b0;
       strip_start <= 1'b0;
     end else begin
-      delay_valid_q <= {delay_valid_q[DELAY-2:0], go};
-      wb_rd_en <= go;
+      wb_rd_en <= go || stage_go;
       strip_start <= go && run_exp && pixel_first_q && walk_col == 8'd0 && walk_row == 8'd0 &&
                      walk_strip != 8'd0;
     end
@@ -302,11 +368,23 @@ module anthurium_pw_issue (
     end
   end
 
-  // SE steps enter the root directly, level with their staged weights.
-  assign step_valid = run_se ? se_go : delay_valid_q[DELAY-1];
-  assign step_first = run_se ? step_q == 8'd0 : delay_first_q[DELAY-1];
-  assign step_last = run_se ? step_last_q : delay_last_q[DELAY-1];
-  assign step_last_group = run_se ? group_last_q : delay_group_q[DELAY-1];
-  assign step_act = run_se ? act_head : delay_act_q[DELAY-1];
+  // Streamed SE steps enter the root directly, level with their weight beats.
+  assign step_valid = direct ? se_go : delay_valid_q[DELAY-1];
+  assign step_first = direct ? step_q == 8'd0 : delay_first_q[DELAY-1];
+  assign step_last = direct ? step_last_q : delay_last_q[DELAY-1];
+  assign step_last_group = direct ? group_last_q : delay_group_q[DELAY-1];
+  assign step_act = direct ? act_head : delay_act_q[DELAY-1];
+
+  // A last step still on its way to the array
+  logic delay_last_valid;
+
+  always_comb begin
+    delay_last_valid = 1'b0;
+    for (int s = 0; s < DELAY; s++) begin
+      delay_last_valid = delay_last_valid || delay_valid_q[s] && delay_last_q[s];
+    end
+  end
+
+  assign last_in_flight = stage_go && step_last_q || delay_last_valid;
 
 endmodule

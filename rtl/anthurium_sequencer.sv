@@ -23,7 +23,8 @@ module anthurium_sequencer
   input  logic       proj_done,
   input  logic       reject_done,
 
-  output logic       pw_owns_mem
+  output logic       pw_owns_mem,
+  output logic       stage_open
 );
 
   typedef enum logic [2:0] {
@@ -104,6 +105,7 @@ module anthurium_sequencer
       reject_start <= 1'b0;
       layer_done <= 1'b0;
       pw_owns_mem <= 1'b1;
+      stage_open <= 1'b0;
     end else begin
       exp_start <= phase != EXPAND && phase_next == EXPAND;
       fc1_start <= phase != FC1 && phase_next == FC1;
@@ -112,6 +114,7 @@ module anthurium_sequencer
       reject_start <= phase != REJECT && phase_next == REJECT;
       layer_done <= phase != IDLE && phase_next == IDLE;
       pw_owns_mem <= phase_next != EXPAND;
+      stage_open <= phase_next == EXPAND && exp_seen || phase_next == FC1 || phase_next == FC2;
     end
   end
 
