@@ -12,6 +12,11 @@ foreach lef $::env(SYNTH_LEF_FILES) {
 }
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Figures of the layout that synthesis aims at, beyond the constraints.
+if {$::env(SYNTH_FIGURES) ne ""} {
+  set_layout_estimate -figures $::env(SYNTH_FIGURES)
+}
+
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 

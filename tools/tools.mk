@@ -8,10 +8,12 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # SYNTHESIS
 # tools/synth.tcl reads everything from the environment.
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
+SYNTH_FIGURES ?=
 define run_synthesis
 	DESIGN_NAME='$(DESIGN)' RTL_FILES='$(RTL_FILES)' SDC_FILE='$(FLOW_SDC)' \
 	SYNTH_DIR='$(SYNTH_DIR)' NUM_CORES='$(NUM_CORES)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	SYNTH_FIGURES='$(SYNTH_FIGURES)' \
 	SYNTH_LIB_FILES='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' SYNTH_LEF_FILES='$(CELL_LEFS) $(MACRO_LEFS)' \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
