@@ -24,7 +24,7 @@ SYNTH_DONT_USE = $(FLOW_DONT_USE)
 
 # BUILD FOLDERS
 FLOW_ROOT  = $(CURDIR)
-FLOW_BUILD = $(CURDIR)/build/flow
+FLOW_BUILD ?= $(CURDIR)/build/flow
 SYNTH_DIR  = $(FLOW_BUILD)/synth
 ORFS_WORK  = $(FLOW_BUILD)/orfs
 STAMPS     = $(FLOW_BUILD)/stamps
@@ -56,10 +56,10 @@ endef
 SYNTH_INPUTS     = $(RTL_FILES) $(MODE_SDCS) tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(MODE_SDCS) flow/config.mk flow/die_size.tcl flow/pins.tcl flow/scan_replace.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/reserve_m7.tcl flow/pdn.tcl flow/pdn_landings.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/place_repair.tcl
 
 $(STAMPS)/synth.hash: FORCE
-	$(call content_stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(VT),$(SYNTH_INPUTS))
+	$(call content_stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_FIGURES) $(VT),$(SYNTH_INPUTS))
 
 $(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(FLOW_DONT_USE),$(FLOORPLAN_INPUTS))

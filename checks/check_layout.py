@@ -23,6 +23,7 @@ M7_RESERVED_EVERY = 3
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 ASYNC_PORTS = {"core_rst_n", "noc_rst_n"}
 MACROS = {"fakeram_256x128": 21, "fakeregfile_128x64": 1}
+SLVT_SHARE = 0.35
 
 failures = []
 
@@ -172,6 +173,11 @@ def check_floorplan(design, start, sizes, classes):
               f"macros {macros:.0f} um2)")
     cells, macros = cell_area(design, sizes, classes)
     print(f"note: utilization after placement {100 * (cells + macros) / (width * height):.1f}%")
+    logic = [m for m, p in design["components"].values()
+             if m.endswith(("_R", "_L", "_SL")) and not m.startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for m in logic if m.endswith("_SL"))
+    check(slvt <= SLVT_SHARE * len(logic),
+          f"SLVT {100 * slvt / max(1, len(logic)):.1f}% of {len(logic)} cells (at most {100 * SLVT_SHARE:.0f}%)")
     return core
 
 

@@ -20,7 +20,5 @@ source constraints/interfaces.sdc
 # SCAN ENABLE
 # scan_en changes only between shift and capture, on the slow shift clock,
 # and each sign-off mode holds it or times it at 10 ns: here its buffer tree
-# gets ten core cycles.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-# Hold stays at the launch edge, as for a single-cycle path.
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# gets ten core cycles, into either clock's flops.
+set_max_delay [expr {10 * $core_period}] -from [get_ports scan_en]
