@@ -409,6 +409,15 @@ def random_case():
         legal_layer(205, 9, 11, 8, 24, 8, 6, stride=2, staged=True, dw_act=ACT_RELU, strip_cols=2,
                     wild=True, shuffle=True, junk=True),
         legal_layer(206, 3, 3, 64, 200, 64, 50, residual=True, dw_act=ACT_NONE, wild=True, shuffle=True, junk=True),
+
+        # An odd Cexp starts every other output pixel on an odd frame-buffer byte.
+        legal_layer(207, 5, 7, 11, 37, 11, 9, residual=True, staged=True, dw_act=ACT_RELU, wild=True,
+                    shuffle=True, junk=True),
+
+        # One strip 129 input columns wide. Only stride 2 with an odd width gives the last output
+        # column an input column that the column before it does not need, and 40 input channels
+        # keep that column's expansion well behind the depthwise unit.
+        legal_layer(208, 2, 129, 40, 13, 8, 5, stride=2, dw_act=ACT_HSWISH, wild=True, shuffle=True, junk=True),
     ]
     return Case("random", layers)
 
@@ -441,6 +450,10 @@ def resets_case():
         rng = random.Random(seed)
         frame = make_frame(rng, 8, 8, 32, first.cfg.zp_in)
         layers.append(replace(first, frame=frame, seed=seed))
+
+    # The last layer streams its SE weights, so that a NoC reset can cut a packet that the
+    # array is reading.
+    layers[2] = replace(layers[2], cfg=replace(first.cfg, stage_se=False, se_base=0))
     return Case("resets", layers)
 
 

@@ -163,6 +163,25 @@ module anthurium_irb_tb;
     return head + (packet_end(head) - head + 1) / 2;
   endfunction
 
+  function automatic int packet_head(input int beat);
+    int i;
+    i = beat;
+    while (i > 0 && !noc_head[i]) i--;
+    return i;
+  endfunction
+
+  function automatic string packet_name(input logic [3:0] kind);
+    case (kind)
+      TYPE_CONFIG: return "CONFIG";
+      TYPE_WEIGHTS: return "WEIGHTS";
+      TYPE_DWPARAM: return "DWPARAM";
+      TYPE_FC1: return "FC1";
+      TYPE_FC2: return "FC2";
+      TYPE_LATE: return "LATE";
+      default: return $sformatf("type %0d", kind);
+    endcase
+  endfunction
+
   function automatic int layer_of_noc_beat(input int beat);
     int layer;
     layer = 0;
@@ -594,13 +613,17 @@ module anthurium_irb_tb;
   // A reset is asserted when the handshake outputs that it gates are high, where that
   // happens within a few cycles, so that a missing gate completes a transfer.
   task automatic pulse_noc_reset(input string where);
+    int head;
     for (int i = 0; i < 32 && noc_tready !== 1'b1; i++) begin
       @(posedge noc_clk);
       #(RESET_DELAY_NS);
     end
     noc_resend = cfg_beat[out_layer];
-    $display("noc_rst_n asserted at %0.3f ns (%s): last NoC beat accepted %0d, packet %0s, resend from beat %0d",
-             $realtime, where, noc_last, noc_open ? "is open" : "is closed", noc_resend);
+    head = packet_head(noc_last < 0 ? 0 : noc_last);
+    $display("noc_rst_n asserted at %0.3f ns (%s): layer %0d running, last NoC beat accepted %0d (beat %0d of %0d of a %s packet, which %0s), act_in beat %0d of %0d of the layer, resend from beat %0d",
+             $realtime, where, out_layer, noc_last, noc_last - head, packet_end(head) - head + 1, packet_name(noc_kind[head]),
+             noc_open ? "is open" : "is closed", in_next - in_first[out_layer], in_first[out_layer + 1] - in_first[out_layer],
+             noc_resend);
     noc_rst_n = 1'b0;
     repeat (RESET_NOC_CYCLES) @(posedge noc_clk);
     #(RESET_DELAY_NS);
@@ -642,6 +665,37 @@ module anthurium_irb_tb;
     return cfg_beat[layer];
   endfunction
 
+  // first packet of a type in a layer, -1 if there is none
+  function automatic int packet_in_layer(input int layer, input logic [3:0] kind);
+    int limit;
+    limit = layer + 1 < layer_count ? cfg_beat[layer + 1] : noc_total;
+    for (int i = cfg_beat[layer]; i < limit; i++)
+      if (noc_head[i] && noc_kind[i] == kind) return i;
+    return -1;
+  endfunction
+
+  // first act_in beat of a layer's residual pass, or its end without one
+  function automatic int first_pass_end(input int layer);
+    int i;
+    i = in_first[layer];
+    while (i < in_first[layer + 1] && !in_residual[i]) i++;
+    return i;
+  endfunction
+
+  // A streamed FC packet is accepted only as fast as the array reads it, so the middle of
+  // its payload falls in the SE phase. The act_in position shows that the expansion has
+  // ended and the projection has not started.
+  task automatic cut_streamed_fc(input int layer, input logic [3:0] kind);
+    int head;
+    head = packet_in_layer(layer, kind);
+    if (head < 0) fail($sformatf("case has no %s packet in layer %0d", packet_name(kind), layer));
+    wait_noc_accepted(packet_middle(head));
+    if (out_layer != layer || in_next != first_pass_end(layer))
+      fail($sformatf("bench: the %s cut of layer %0d missed the SE phase (layer %0d running, act_in beat %0d, first pass ends at %0d)",
+                     packet_name(kind), layer, out_layer, in_next, first_pass_end(layer)));
+    pulse_noc_reset($sformatf("streamed %s payload of layer %0d, SE phase", packet_name(kind), layer));
+  endtask
+
   task automatic noc_reset_test();
     int target;
     int limit;
@@ -664,6 +718,10 @@ module anthurium_irb_tb;
     if (target < 0) fail("bench: no weight beat of layer 1 left to cut after layer 0 ended");
     wait_noc_accepted(target);
     pulse_noc_reset("weights of layer 1");
+
+    // in the FC2 payload of layer 2, while the array reads it from the stream
+    if (layer_count < 3) fail("case has two layers, the noc_reset test needs three");
+    cut_streamed_fc(2, TYPE_FC2);
   endtask
 
   task automatic core_reset_test();
@@ -689,6 +747,8 @@ module anthurium_irb_tb;
 
   task automatic largest_test();
     int head;
+    cut_streamed_fc(0, TYPE_FC1);
+
     head = -1;
     for (int i = 0; i < noc_total && head < 0; i++)
       if (noc_head[i] && noc_kind[i] == TYPE_LATE) head = i;
