@@ -138,26 +138,15 @@ module anthurium_act_source (
   );
 
   // POOLED AVERAGE
-  logic               sum_valid_q;
-  logic signed [31:0] sum_q;
-  logic               average_valid;
-  logic signed [7:0]  average;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || init || flush) begin
-      sum_valid_q <= 1'b0;
-    end else begin
-      sum_valid_q <= tag_valid_q[LATENCY] && run_fc1;
-    end
-    sum_q <= tag_high_q[LATENCY] ? pool_rd_data[63:32] : pool_rd_data[31:0];
-  end
+  logic              average_valid;
+  logic signed [7:0] average;
 
   anthurium_scale u_average (
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (init || flush),
-    .in_valid  (sum_valid_q),
-    .value     (sum_q),
+    .in_valid  (tag_valid_q[LATENCY] && run_fc1),
+    .value     (tag_high_q[LATENCY] ? pool_rd_data[63:32] : pool_rd_data[31:0]),
     .mult      (pool_mult),
     .shift     (pool_shift),
     .out_valid (average_valid),

@@ -11,6 +11,23 @@ module anthurium_gate_scaler (
   output logic signed [7:0] result
 );
 
+  // INPUT
+  // The byte and gate are selected from wide memory words, so they are
+  // registered before any arithmetic.
+  logic              input_valid_q;
+  logic signed [7:0] input_data_q;
+  logic [7:0]        input_gate_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      input_valid_q <= 1'b0;
+    end else begin
+      input_valid_q <= in_valid;
+    end
+    input_data_q <= data;
+    input_gate_q <= gate;
+  end
+
   // OFFSET
   logic              offset_valid_q;
   logic signed [8:0] offset_q;
@@ -20,10 +37,10 @@ module anthurium_gate_scaler (
     if (!rst_n || flush) begin
       offset_valid_q <= 1'b0;
     end else begin
-      offset_valid_q <= in_valid;
+      offset_valid_q <= input_valid_q;
     end
-    offset_q <= 9'(data) - 9'(zp_dw);
-    offset_gate_q <= gate;
+    offset_q <= 9'(input_data_q) - 9'(zp_dw);
+    offset_gate_q <= input_gate_q;
   end
 
   // PRODUCT

@@ -140,6 +140,7 @@ module anthurium_pointwise
   logic [7:0]  wout_q;
   logic [15:0] pool_mult_q;
   logic [5:0]  pool_shift_q;
+  logic [7:0]  zp_dw_q;
   logic [5:0]  exp_last_channels;
   logic [5:0]  out_last_channels;
   logic [5:0]  sq_last_channels;
@@ -159,6 +160,7 @@ module anthurium_pointwise
     pixels_q <= hout_q * wout_q;
     pool_mult_q <= cfg.pool_mult;
     pool_shift_q <= cfg.pool_shift;
+    zp_dw_q <= cfg.zp_dw;
   end
 
   // PHASE CONSTANTS
@@ -271,7 +273,7 @@ module anthurium_pointwise
     .pixels        (pixels_q),
     .pool_mult     (pool_mult_q),
     .pool_shift    (pool_shift_q),
-    .zp_dw         (cfg.zp_dw),
+    .zp_dw         (zp_dw_q),
     .fb_rd_en      (fb_rd_en),
     .fb_rd_addr    (fb_rd_addr),
     .fb_rd_data    (fb_rd_data),

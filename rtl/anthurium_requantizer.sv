@@ -29,24 +29,12 @@ module anthurium_requantizer (
 );
 
   // BIAS
-  logic               bias_valid_q;
-  logic signed [31:0] bias_sum_q;
-  logic [15:0]        bias_mult_q;
-  logic [5:0]         bias_shift_q;
+  // The saturated sum goes straight into the scale's operand registers.
   logic signed [32:0] bias_sum;
+  logic signed [31:0] biased;
 
   assign bias_sum = 33'(acc) + 33'(bias);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      bias_valid_q <= 1'b0;
-    end else begin
-      bias_valid_q <= in_valid;
-    end
-    bias_sum_q <= bias_sum[32] != bias_sum[31] ? {bias_sum[32], {31{!bias_sum[32]}}} : bias_sum[31:0];
-    bias_mult_q <= mult;
-    bias_shift_q <= shift;
-  end
+  assign biased = bias_sum[32] != bias_sum[31] ? {bias_sum[32], {31{!bias_sum[32]}}} : bias_sum[31:0];
 
   // SCALE
   logic              scaled_valid;
@@ -56,10 +44,10 @@ module anthurium_requantizer (
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (flush),
-    .in_valid  (bias_valid_q),
-    .value     (bias_sum_q),
-    .mult      (bias_mult_q),
-    .shift     (bias_shift_q),
+    .in_valid  (in_valid),
+    .value     (biased),
+    .mult      (mult),
+    .shift     (shift),
     .out_valid (scaled_valid),
     .result    (scaled)
   );

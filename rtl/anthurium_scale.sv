@@ -11,78 +11,178 @@ module anthurium_scale (
   output logic signed [7:0]  result
 );
 
+  // OPERANDS
+  // Each 16x8 product below has its own copy of its operand halves, so that
+  // no register drives more than one partial-product array.
+  logic               input_valid_q;
+  logic [15:0]        value_low_q [2];    // for the low and high factor byte
+  logic signed [15:0] value_high_q [2];
+  logic [7:0]         mult_low_q [2];     // for the low and high value half
+  logic [7:0]         mult_high_q [2];
+  logic [5:0]         input_shift_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      input_valid_q <= 1'b0;
+    end else begin
+      input_valid_q <= in_valid;
+    end
+    for (int c = 0; c < 2; c++) begin
+      value_low_q[c] <= value[15:0];
+      value_high_q[c] <= value[31:16];
+      mult_low_q[c] <= mult[7:0];
+      mult_high_q[c] <= mult[15:8];
+    end
+    input_shift_q <= shift;
+  end
+
   // PARTIAL PRODUCTS
-  // The 32x16 multiply is split into two 32x8 halves that are summed in the
-  // next stage, so that neither stage holds a full multiplier.
+  // The 32x16 product is built from four 16x8 products, which are added in
+  // two more stages, so that no stage carries a full 32x8 multiply.
   logic               partial_valid_q;
-  logic signed [40:0] partial_low_q;
-  logic signed [40:0] partial_high_q;
-  logic [5:0]         partial_shift_q;
+  logic [23:0]        low_by_low_q;
+  logic [23:0]        low_by_high_q;
+  logic signed [23:0] high_by_low_q;
+  logic signed [23:0] high_by_high_q;
+  logic [5:0]         partial_amount_q;
+  logic               partial_zero_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       partial_valid_q <= 1'b0;
     end else begin
-      partial_valid_q <= in_valid;
+      partial_valid_q <= input_valid_q;
     end
-    partial_low_q <= value * $signed({1'b0, mult[7:0]});
-    partial_high_q <= value * $signed({1'b0, mult[15:8]});
-    partial_shift_q <= shift;
+    low_by_low_q <= value_low_q[0] * mult_low_q[0];
+    low_by_high_q <= value_low_q[1] * mult_high_q[0];
+    high_by_low_q <= value_high_q[0] * $signed({1'b0, mult_low_q[1]});
+    high_by_high_q <= value_high_q[1] * $signed({1'b0, mult_high_q[1]});
+  end
+
+  // Shifts above 48 give the same zero result as 48, because the product
+  // magnitude stays below 2^47. The product is shifted by one less than the
+  // shift, and the last bit left is used for rounding.
+  always_ff @(posedge clk) begin
+    partial_zero_q <= input_shift_q == 6'd0;
+    if (input_shift_q == 6'd0) begin
+      partial_amount_q <= 6'd0;
+    end else if (input_shift_q > 6'd48) begin
+      partial_amount_q <= 6'd47;
+    end else begin
+      partial_amount_q <= input_shift_q - 6'd1;
+    end
+  end
+
+  // HALF SUMS
+  logic               sum_valid_q;
+  logic [31:0]        sum_low_q;
+  logic signed [31:0] sum_high_q;
+  logic [5:0]         sum_amount_q;
+  logic               sum_zero_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      sum_valid_q <= 1'b0;
+    end else begin
+      sum_valid_q <= partial_valid_q;
+    end
+    sum_low_q <= 32'(low_by_low_q) + {low_by_high_q, 8'd0};
+    sum_high_q <= 32'(high_by_low_q) + {high_by_high_q, 8'd0};
+    sum_amount_q <= partial_amount_q;
+    sum_zero_q <= partial_zero_q;
   end
 
   // PRODUCT
   logic               product_valid_q;
-  logic signed [48:0] product_q;
-  logic [5:0]         product_shift_q;
+  logic signed [47:0] product_q;
+  logic [5:0]         product_bytes_q;    // whole bytes of the shift, one-hot
+  logic [2:0]         product_bits_q;
+  logic               product_zero_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       product_valid_q <= 1'b0;
     end else begin
-      product_valid_q <= partial_valid_q;
+      product_valid_q <= sum_valid_q;
     end
-    product_q <= 49'(partial_low_q) + (49'(partial_high_q) <<< 8);
-    product_shift_q <= partial_shift_q;
+    product_q <= {sum_high_q, 16'd0} + 48'(sum_low_q);
+    product_bytes_q <= 6'd1 << sum_amount_q[5:3];
+    product_bits_q <= sum_amount_q[2:0];
+    product_zero_q <= sum_zero_q;
   end
 
-  // ROUNDING
-  // Shifts above 48 are clamped to 48, which gives the same zero result
-  // because the product magnitude stays below 2^47.
-  logic               round_valid_q;
-  logic signed [48:0] round_q;
-  logic [5:0]         round_shift_q;
-  logic [5:0]         shift_clamped;
-  logic [48:0]        round_bit;
+  // COARSE SHIFT
+  // The shift by whole bytes keeps 18 bits and a flag that the rest is only
+  // sign. A value beyond 18 bits saturates after any fine shift of 0 to 7.
+  logic [17:0]  byte_shifted [6];
+  logic [5:0]   byte_fits;
+  logic [17:0]  coarse;
 
-  assign shift_clamped = product_shift_q > 6'd48 ? 6'd48 : product_shift_q;
-  assign round_bit = shift_clamped == 6'd0 ? 49'd0 : 49'd1 << (shift_clamped - 6'd1);
+  // From four bytes on, the shifted product always fits in 18 bits.
+  for (genvar k = 0; k < 6; k++) begin : g_byte
+    assign byte_shifted[k] = 18'(product_q >>> (8 * k));
+    if (17 + 8 * k < 47) begin : g_check
+      assign byte_fits[k] = &product_q[47:17+8*k] || !(|product_q[47:17+8*k]);
+    end else begin : g_short
+      assign byte_fits[k] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    coarse = '0;
+    for (int k = 0; k < 6; k++) begin
+      coarse = coarse | (byte_shifted[k] & {18{product_bytes_q[k]}});
+    end
+  end
+
+  logic               coarse_valid_q;
+  logic signed [17:0] coarse_q;
+  logic               coarse_fits_q;
+  logic               coarse_sign_q;
+  logic [2:0]         coarse_bits_q;
+  logic               coarse_zero_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      round_valid_q <= 1'b0;
+      coarse_valid_q <= 1'b0;
     end else begin
-      round_valid_q <= product_valid_q;
+      coarse_valid_q <= product_valid_q;
     end
-    round_q <= product_q + $signed(round_bit);
-    round_shift_q <= shift_clamped;
+    coarse_q <= coarse;
+    coarse_fits_q <= |(byte_fits & product_bytes_q);
+    coarse_sign_q <= product_q[47];
+    coarse_bits_q <= product_bits_q;
+    coarse_zero_q <= product_zero_q;
   end
 
-  // SHIFT AND SATURATION
-  logic signed [48:0] shifted;
-  logic               above;
-  logic               below;
+  // FINE SHIFT, ROUNDING AND SATURATION
+  // Adding one and dropping the last bit of the product shifted by one less
+  // equals adding half a step before the full shift.
+  logic signed [17:0] fine;
+  logic signed [9:0]  fine_low;
+  logic               over_high;
+  logic               over_low;
+  logic signed [10:0] rounded;
 
-  assign shifted = round_q >>> round_shift_q;
-  assign above = !shifted[48] && shifted[47:7] != '0;
-  assign below = shifted[48] && shifted[47:7] != '1;
+  assign fine = coarse_q >>> coarse_bits_q;
+  assign fine_low = fine[9:0];
+  assign over_high = coarse_fits_q ? !fine[17] && (|fine[16:9]) : !coarse_sign_q;
+  assign over_low = coarse_fits_q ? fine[17] && !(&fine[16:9]) : coarse_sign_q;
+  assign rounded = coarse_zero_q ? 11'(fine_low) : (11'(fine_low) + 11'sd1) >>> 1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= round_valid_q;
+      out_valid <= coarse_valid_q;
     end
-    result <= above ? 8'sd127 : below ? -8'sd128 : shifted[7:0];
+    if (over_high || !over_low && rounded > 11'sd127) begin
+      result <= 8'sd127;
+    end else if (over_low || rounded < -11'sd128) begin
+      result <= -8'sd128;
+    end else begin
+      result <= rounded[7:0];
+    end
   end
 
 endmodule
