@@ -45,6 +45,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_ROOT)/flow/place_repair.tcl
+# Setup slack that repair after placement aims at (ps): 5% of the period, which
+# multiplier and broadcast paths must keep at sign-off for the kit update.
+export PLACE_SETUP_MARGIN    ?= 47
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100

@@ -9,7 +9,7 @@ read_lef $lefs/fakeregfile_128x64.lef
 read_def $::env(DEF)
 
 # Cells, macros and pins; the supply grid and the M7 blockages would hide them.
-save_image -width 1200 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Blockages/* false} \

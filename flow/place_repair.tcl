@@ -5,6 +5,6 @@ read_sdc $::env(FLOW_ROOT)/constraints/flow.sdc
 
 # SETUP REPAIR
 # Sizing, buffering and threshold swaps on the placed netlist, ahead of the
-# detailed placement that legalizes them.
+# detailed placement that legalizes them, aiming at the flow's setup margin.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
