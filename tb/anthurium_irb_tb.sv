@@ -753,6 +753,14 @@ module anthurium_irb_tb;
     for (int i = 0; i < noc_total && head < 0; i++)
       if (noc_head[i] && noc_kind[i] == TYPE_LATE) head = i;
     if (head < 0) fail("case has no LATE packet");
+
+    // Beat 9 at the port reaches the decoder while the array still drains the last FC2
+    // group, so this cut must restart the late load and leave FC2 alone. The window is
+    // about three beats wide at the case's present timing.
+    wait_noc_accepted(head + 9);
+    if (out_layer != layer_of_noc_beat(head)) fail("bench: the late load's layer is not running at the reset");
+    pulse_noc_reset("start of the late projection load, FC2 draining");
+
     wait_noc_accepted(packet_middle(head));
     if (out_layer != layer_of_noc_beat(head)) fail("bench: the late load's layer is not running at the reset");
     pulse_noc_reset("late projection load");
