@@ -1,0 +1,7 @@
+run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+r01,00b1072 working tree,placement,-5.5,-11.1,-4.3,0.10,,,first full RTL; synthesis at medium effort; 66329 cells and 20424 flops after synthesis; die 374.5 x 235.4 um
+r02,a106753 working tree,placement,-87.8,-1322.5,-6.7,0.0986,,12742,pooling average multiply in one stage (u_act_source.u_average)
+r03,a106753 working tree,placement,-43.8,-230.2,-9.0,0.10,,12660,synthesis at high effort; column multipliers product_q[14] worst
+r04,a106753 working tree,placement,-63.8,-528.4,-5.5,0.10,,12654,high effort with a 5% synthesis derate; rejected
+r05,c283728 working tree,placement,60.0,0.0,-5.2,0.0991,,12683,setup repair after placement aiming at 47 ps
+r06,dbe0cab,placement,60.0,0.0,-5.2,0.0991,,12683,clean checkout; CI flow passes; scan_shift WNS 481.3 ps
