@@ -75,7 +75,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	$(run_synthesis)
 
 # FLOORPLAN
-# The die follows from the synthesized netlist with scan flops (die_size.tcl).
+# die_size.tcl prints the outline that this netlist would get at 50%, for
+# comparison with the fixed one in flow/config.mk.
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	rm -rf $(ORFS_WORK) && mkdir -p $(ORFS_RESULTS)

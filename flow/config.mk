@@ -28,8 +28,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* DFFASRHQN*
 
 # FLOORPLAN
-# Die and core come from the synthesized cell area after scan (die_size.tcl).
--include $(FLOW_BUILD)/die.mk
+# Fixed from the first synthesis of the full RTL (runs/r01): 12,188 um2 of
+# standard cells with scan flops and 29,775 um2 of macros at 50% of the core,
+# 1.6 times as wide as high, on a grid of 8 rows and 8 sites, with a 2.16 um
+# margin (die_size.tcl prints the figure for every synthesis).
+export DIE_AREA  = 0 0 374.544 235.440
+export CORE_AREA = 2.160 2.160 372.384 233.280
 export FOOTPRINT_TCL       = $(FLOW_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
