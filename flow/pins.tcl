@@ -48,9 +48,10 @@ spread [ports act_in_tdata* act_in_tlast act_in_tvalid act_in_tready] bottom \
 spread [ports act_out_tdata* act_out_tlast act_out_tvalid act_out_tready] bottom \
   [expr {0.53 * $width}] [expr {0.95 * $width}]
 
-# WEST: NoC ingress, beside the weight banks
+# WEST: NoC ingress, west of the weight banks, which stand from 16% to 51%
+# of the height (macros.tcl)
 spread [ports noc_tdata* noc_tlast noc_tvalid noc_tready] left \
-  [expr {0.20 * $height}] [expr {0.60 * $height}]
+  [expr {0.16 * $height}] [expr {0.51 * $height}]
 
 # NORTH
 # Chain i starts and ends in slot i, as the chains are stitched in strips
