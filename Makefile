@@ -41,7 +41,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan place timing cts route finish ci ci-flow verify check check-bad early eqcheck picture FORCE
+.PHONY: all synth floorplan place timing timing-cts cts route finish ci ci-flow verify check check-bad early eqcheck picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -99,8 +99,18 @@ picture: doc/anthurium_irb_placed.png
 doc/anthurium_irb_placed.png: $(STAMPS)/place.done
 	DEF=$(PLACE_DEF) PNG=$@ $(run_picture_tcl) flow/picture.tcl
 
+# CLOCK TREE
+CTS_DEF = $(FLOW_BUILD)/4_cts.def
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
+	$(call content_stamp,,$(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl)
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+	DB=$(ORFS_RESULTS)/4_cts.odb DEF=$(CTS_DEF) $(run_layout_tcl) flow/export.tcl
+	touch $@
+
 # LATER STAGES
-cts route finish:
+route finish:
 	@echo "$@: not part of this flow yet"; exit 1
 
 # CHECKS
@@ -144,13 +154,26 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
 	$(MAKE) --no-print-directory ci-flow
 
-# TIMING AT PLACEMENT
+# TIMING
+# Each mode at the slow corner after placement; each mode at both corners
+# behind the clock tree.
 MODES = func scan_shift scan_capture
 TIMING_DIR = $(FLOW_BUILD)/timing
+FAST_CELL_LIBS = $(call cell_libs,FF)
+MODE_SDC_FILES = constraints/clocks.sdc constraints/interfaces.sdc
 timing: $(foreach mode,$(MODES),$(TIMING_DIR)/$(mode).rpt)
-$(TIMING_DIR)/%.rpt: $(STAMPS)/place.done constraints/%.sdc constraints/clocks.sdc constraints/interfaces.sdc
+timing-cts: $(foreach mode,$(MODES),$(foreach corner,slow fast,$(TIMING_DIR)/cts_$(mode)_$(corner).rpt))
+
+define report_timing
 	@mkdir -p $(@D)
-	@MODE=$* SDC=constraints/$*.sdc DB=$(ORFS_RESULTS)/3_place.odb REPORT=$@ \
-	LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	@MODE=$(1) SDC=constraints/$(1).sdc DB=$(2) REPORT=$@ CLOCK_TREE_BUILT=$(3) \
+	LIBS='$(4) $(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(run_layout_tcl) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep "^timing" $@.log
+endef
+$(TIMING_DIR)/%.rpt: $(STAMPS)/place.done constraints/%.sdc $(MODE_SDC_FILES)
+	$(call report_timing,$*,$(ORFS_RESULTS)/3_place.odb,0,$(SLOW_CELL_LIBS))
+$(TIMING_DIR)/cts_%_slow.rpt: $(STAMPS)/cts.done constraints/%.sdc $(MODE_SDC_FILES)
+	$(call report_timing,$*,$(ORFS_RESULTS)/4_cts.odb,1,$(SLOW_CELL_LIBS))
+$(TIMING_DIR)/cts_%_fast.rpt: $(STAMPS)/cts.done constraints/%.sdc $(MODE_SDC_FILES)
+	$(call report_timing,$*,$(ORFS_RESULTS)/4_cts.odb,1,$(FAST_CELL_LIBS))

@@ -49,11 +49,12 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_ROOT)/flow/place_repair.tcl
-# Setup slack that repair after placement aims at (ps): 5% of the period, which
+# Setup slack that timing repair aims at (ps): 5% of the period, which
 # multiplier and broadcast paths must keep at sign-off for the kit update.
-export PLACE_SETUP_MARGIN    ?= 47
+export SETUP_SLACK_MARGIN     = 47
 export HOLD_SLACK_MARGIN      = 20
-export SETUP_SLACK_MARGIN     = 0
+# The flow drops SETUP_SLACK_MARGIN during placement, so the hook gets its own.
+export PLACE_SETUP_MARGIN     = $(SETUP_SLACK_MARGIN)
 export TNS_END_PERCENT        = 100
 
 # ROUTING LAYERS
@@ -61,6 +62,7 @@ export TNS_END_PERCENT        = 100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# CLOCK TREE (later stages)
+# CLOCK TREE
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl

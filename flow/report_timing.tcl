@@ -1,9 +1,11 @@
-# Timing of a placed stage in one mode at the slow corner, as sign-off sets
-# it up: the mode's SDC, 5% derates and ideal clocks before the tree.
+# Timing of a saved stage in one mode at one corner, as sign-off sets it up:
+# the mode's SDC and 5% derates, ideal clocks before the tree and propagated
+# ones behind it.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(DB)
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

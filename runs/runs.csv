@@ -5,3 +5,4 @@ r03,a106753 working tree,placement,-43.8,-230.2,-9.0,0.10,,12660,synthesis at hi
 r04,a106753 working tree,placement,-63.8,-528.4,-5.5,0.10,,12654,high effort with a 5% synthesis derate; rejected
 r05,c283728 working tree,placement,60.0,0.0,-5.2,0.0991,,12683,setup repair after placement aiming at 47 ps
 r06,dbe0cab,placement,60.0,0.0,-5.2,0.0991,,12683,clean checkout; CI flow passes; scan_shift WNS 481.3 ps
+r07,d8771b1 working tree,clock tree,62.8,0.0,20.0,0.10,,14197,first clock tree; hold at the fast corner; 15889 hold buffers
