@@ -41,7 +41,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan place timing timing-cts cts route finish ci ci-flow verify check check-bad early eqcheck picture FORCE
+.PHONY: sim model-check all synth floorplan place timing timing-cts cts route finish ci ci-flow verify check check-bad early eqcheck picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -150,9 +150,31 @@ ci-flow: place
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad
 
+# SIMULATION
+# Every bench run of design.json, in four-state simulation with assertions.
+SIM_DIR  = $(CURDIR)/build/sim
+SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(a.lstrip("+").replace("=", "-") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+sim:
+	@rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
+	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(SIM_DIR)/files.f
+	@for run in $(SIM_RUNS); do \
+	  printf '%s: ' $$run; \
+	  $(call run_simulation,$(SIM_DIR)/files.f,+$$(echo $$run | sed 's/-/=/'),$(SIM_DIR)/$$run.log) || exit 1; \
+	done
+
+model-check:
+	python3 model/check_model.py
+
+# CI
+# The model's self-check, the bench in four-state simulation, the sign-off
+# command's function checks with mutants, then the flow through placement with
+# its checks. The last line counts the steps.
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory sim
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
+	@echo "4 passed, 0 failed"
 
 # TIMING
 # Each mode at the slow corner after placement; each mode at both corners
