@@ -447,6 +447,7 @@ def check_scan(design):
     scan_flops = {n for n, (m, p) in comps.items() if m.startswith("SDFH")}
 
     lengths, ends, clock_changes, seen, broken = [], [], [], set(), []
+    before_latches = []
     for chain in range(CHAINS):
         net = pin_net.get(("PIN", f"scan_in[{chain}]"))
         flops, previous_clock, previous_latch = [], None, False
@@ -468,6 +469,8 @@ def check_scan(design):
                 flops.append(comp)
             else:
                 previous_latch = True
+                if flops:
+                    before_latches.append(flops[-1])
             net = pin_net.get((comp, out))
         reached = step is not None and step[2] == "port"
         if not reached:
@@ -481,8 +484,10 @@ def check_scan(design):
               f"chain lengths {min(lengths)} to {max(lengths)} (within {CHAIN_SPREAD})")
         check(seen == scan_flops, f"every scan flop is in a chain ({len(seen)} of {len(scan_flops)})")
         check(not clock_changes, f"a lockup latch wherever a chain changes clock: {clock_changes[:3]}")
-        synchronizer_ends = [f for f in ends if first_stage(f)]
-        check(not synchronizer_ends, f"no chain starts or ends on a synchronizer's first stage: {synchronizer_ends[:3]}")
+        synchronizer_ends = [f for f in ends + before_latches if first_stage(f)]
+        check(not synchronizer_ends,
+              f"no chain starts or ends on a synchronizer's first stage, nor feeds a lockup latch from one: "
+              f"{synchronizer_ends[:3]}")
     else:
         check(False, "scan chains stitched")
 

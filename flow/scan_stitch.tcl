@@ -62,11 +62,13 @@ proc first_stage {flop clock} {
 set core_flops {}
 set noc_flops {}
 set synchronizers {}
+set clock_of_flop {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock [clock_of [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y
   set entry [list $x $y $inst]
+  dict set clock_of_flop $inst $clock
   switch $clock {
     core_clk { lappend core_flops $entry }
     noc_clk  { lappend noc_flops $entry }
@@ -108,11 +110,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set middle [by_y [lrange $noc_flops 0 [expr {$count - 1}]] increasing]
   set noc_flops [lrange $noc_flops $count end]
   set order [lmap entry [concat $down $middle $up] { lindex $entry 2 }]
-  # A synchronizer's first stage must not end a chain (nor start one): swap
-  # it with the nearest flop inward that is none.
-  foreach end [list 0 [expr {[llength $order] - 1}]] inward {1 -1} {
+  # A synchronizer's first stage must feed its second stage and nothing
+  # else: it may neither end a chain, where the scan output buffer would read
+  # it, nor stand before a lockup latch. Such a flop changes places with the
+  # nearest flop inward of the same clock that is no first stage. Chains do
+  # not start on one either.
+  set last [expr {[llength $order] - 1}]
+  set ends [list 0 1 $last -1]
+  for {set at 0} {$at < $last} {incr at} {
+    set here [dict get $clock_of_flop [lindex $order $at]]
+    set next [dict get $clock_of_flop [lindex $order [expr {$at + 1}]]]
+    if {$here ne $next} { lappend ends $at -1 }
+  }
+  foreach {end inward} $ends {
+    set clock [dict get $clock_of_flop [lindex $order $end]]
     set other $end
-    while {[dict exists $synchronizers [lindex $order $other]]} { incr other $inward }
+    while {[dict exists $synchronizers [lindex $order $other]]
+           || [dict get $clock_of_flop [lindex $order $other]] ne $clock} {
+      incr other $inward
+    }
     set swap [list [lindex $order $other] [lindex $order $end]]
     set order [lreplace $order $end $end [lindex $swap 0]]
     set order [lreplace $order $other $other [lindex $swap 1]]

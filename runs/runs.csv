@@ -6,3 +6,4 @@ r04,a106753 working tree,placement,-63.8,-528.4,-5.5,0.10,,12654,high effort wit
 r05,c283728 working tree,placement,60.0,0.0,-5.2,0.0991,,12683,setup repair after placement aiming at 47 ps
 r06,dbe0cab,placement,60.0,0.0,-5.2,0.0991,,12683,clean checkout; CI flow passes; scan_shift WNS 481.3 ps
 r07,d8771b1 working tree,clock tree,62.8,0.0,20.0,0.10,,14197,first clock tree; hold at the fast corner; 15889 hold buffers
+r08,f8738c3 working tree,placement,60.7,0.0,-4.2,0.10,,12696,no synchronizer first stage before a lockup latch; crossings check run on the placed netlist
