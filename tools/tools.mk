@@ -81,3 +81,8 @@ define run_simulation
 	  $(2) +period_ns=0.9375 > $(3) 2>&1; status=$$?; \
 	  tail -1 $(3); test $$status -eq 0 && test "$$(tail -1 $(3))" = "BENCH PASS"
 endef
+
+# SCAN SHIFT SIMULATION
+# The kit's cell models have zero delays, so their specify blocks are left
+# out and the netlist starts from X. The file list is the last argument.
+SCAN_SIMULATOR = $(POPPY) sim -nospecify --timescale 1ns/1ps --top scan_flush_tb -f
