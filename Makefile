@@ -199,3 +199,37 @@ $(TIMING_DIR)/cts_%_slow.rpt: $(STAMPS)/cts.done constraints/%.sdc $(MODE_SDC_FI
 	$(call report_timing,$*,$(ORFS_RESULTS)/4_cts.odb,1,$(SLOW_CELL_LIBS))
 $(TIMING_DIR)/cts_%_fast.rpt: $(STAMPS)/cts.done constraints/%.sdc $(MODE_SDC_FILES)
 	$(call report_timing,$*,$(ORFS_RESULTS)/4_cts.odb,1,$(FAST_CELL_LIBS))
+
+# SCAN SHIFT
+# Every chain is traced in the netlist from scan_in to scan_out and shifted
+# in the simulator at the shift period. SCAN_NETLIST can name a routed
+# netlist in place of the placed one. The check runs on a copy, because the
+# flow may rewrite the original meanwhile.
+SCAN_DIR     = $(CURDIR)/build/scan
+SCAN_NETLIST ?= $(EQ_NETLIST)
+SCAN_CELLS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+               $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SCAN_MACROS  = tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
+scan_flush = python3 checks/scan_flush.py --netlist $(1) --work $(2) --cells '$(SCAN_CELLS)' \
+	--macros '$(SCAN_MACROS)' --simulator '$(SCAN_SIMULATOR)'
+
+.PHONY: scan-flush scan-flush-bad
+scan-flush: $(STAMPS)/place.done
+	@mkdir -p $(SCAN_DIR)
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	$(call scan_flush,$(SCAN_DIR)/netlist.v,$(SCAN_DIR)/run)
+
+# The check must fail on a copy of the netlist whose chain 5 is cut in the
+# middle: the chain does not reach its scan output, the flops behind the cut
+# are on no chain, and scan_out[5] does not repeat its pattern. No other
+# chain may fail.
+scan-flush-bad: $(STAMPS)/place.done
+	@mkdir -p $(SCAN_DIR)
+	python3 checks/break_scan_chain.py $(SCAN_NETLIST) $(SCAN_DIR)/broken.v --chain 5
+	@$(call scan_flush,$(SCAN_DIR)/broken.v,$(SCAN_DIR)/broken) > $(SCAN_DIR)/broken.log; \
+	  status=$$?; grep FAIL $(SCAN_DIR)/broken.log; test $$status -eq 1
+	@for expected in "chain 5 reaches nothing after" "scan flops on no chain" \
+	  "scan_out\[5\] never repeats its pattern"; do \
+	  grep -q "FAIL $$expected" $(SCAN_DIR)/broken.log || { echo "check missed: $$expected"; exit 1; }; done
+	@test $$(grep -c "^FAIL" $(SCAN_DIR)/broken.log) -eq 3 || { echo "check failed on more than chain 5"; exit 1; }
+	@echo "the scan flush fails on the broken chain, as it must"
