@@ -1,4 +1,3 @@
-# gatesyn script; tools.mk sets the environment it reads
 set out $::env(SYNTH_DIR)
 file mkdir $out
 
