@@ -1,4 +1,3 @@
-# Clocks of every mode; the mode file sets the periods (ps) first.
 source /opt/signoff/sdc.tcl
 
 # CLOCKS

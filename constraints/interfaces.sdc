@@ -1,6 +1,3 @@
-# Ports, crossings and exceptions of every mode, after the clocks and the
-# mode's case analysis; the mode file sets the budgets (ps).
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

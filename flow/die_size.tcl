@@ -1,5 +1,3 @@
-# Die and core from the synthesized netlist: standard cells after the swap to
-# scan flops, plus the macros, at 50% of the core, 1.6 times as wide as high.
 read_db $::env(DB)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,4 +1,3 @@
-# DEF (and a netlist) of a saved stage, for the tools that read no database
 read_db $::env(DB)
 write_def $::env(DEF)
 if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {

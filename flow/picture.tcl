@@ -1,4 +1,4 @@
-# Layout picture from a DEF
+# VIEWS
 set lefs $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lefs/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $lefs/asap7sc7p5t_28_*_1x_220121a.lef]] {

@@ -1,6 +1,4 @@
-# Timing of a saved stage in one mode at one corner, as sign-off sets it up:
-# the mode's SDC and 5% derates, ideal clocks before the tree and propagated
-# ones behind it.
+# DESIGN
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }

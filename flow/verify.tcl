@@ -1,4 +1,3 @@
-# Legality and supplies of a placed stage; an error stops the run.
 read_db $::env(DB)
 
 # LEGALITY
