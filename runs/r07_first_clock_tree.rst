@@ -29,3 +29,8 @@ direct scan paths between neighbouring flops, and standard-cell area grew
 from 12,696 to 14,197 um2 (89,023 cells, SLVT 7.3%). The count is the next
 thing to bring down: a smaller hold margin, or the SRAMs' clock pins moved
 onto the register tree as the closing notes suggest. Nothing was routed.
+
+The same tree with a hold margin of 5 ps took 8,384 hold buffers and left
+6.4 ps of hold at the fast corner (func setup 57.4 ps at the slow corner).
+The margin stays at 20 ps until routed parasitics show how much of it hold
+needs.

@@ -8,3 +8,4 @@ r06,dbe0cab,placement,60.0,0.0,-5.2,0.0991,,12683,clean checkout; CI flow passes
 r07,d8771b1 working tree,clock tree,62.8,0.0,20.0,0.10,,14197,first clock tree; hold at the fast corner; 15889 hold buffers
 r08,f8738c3 working tree,placement,60.7,0.0,-4.2,0.10,,12696,no synchronizer first stage before a lockup latch; crossings check run on the placed netlist
 r09,0bf2b8b,placement,62.8,0.0,-4.0,0.0994,,12671,clean checkout with the outline fixed at r01; 71857 cells; SLVT 6.2%; scan_shift WNS 481.9 ps; CI flow passes in 10 min
+r07b,628835d working tree,clock tree,57.4,0.0,6.4,0.10,,,hold margin 5 ps: 8384 hold buffers
