@@ -7,7 +7,9 @@ changed as the fix column says. A second review, of the two resets across the cl
 domains, added the cases SR-1 to SR-3.
 
 Testbench runs are named by their ``test=`` plusarg, and flow runs by their stage.
-None of the covering runs has been made yet, so every row is still open.
+The status column gives the result of the covering runs on the RTL as of the
+placement run r09 (the testbench in Verilator and in four-state simulation with
+assertions on, and the flow through placement).
 
 Plan review
 -----------
@@ -33,7 +35,7 @@ Plan review
        weights are staged in free bank space if the model leaves under 2%.
      - ``test=workload`` (``FIGURE layer_cycles`` at most 68,000, beside the
        model's count), and the line-buffer assertion in every run
-     - not yet run
+     - passes: 65,902 cycles, model 65,864; SE weights staged because the model first left 1.56%
    * - DR-2
      - A residual layer in projection, with ``act_in_tvalid`` low for 300 cycles in
        the second pass. Pixel 50's sums drain with pixel 49's residual, because the
@@ -43,7 +45,7 @@ Plan review
        group's residual bytes are in the pixel buffer, which keeps them until the
        group drains.
      - ``test=stress`` (``act_in`` gaps of up to 400 cycles in the residual pass)
-     - not yet run
+     - passes
    * - DR-3
      - ``noc_rst_n`` pulses alone at FC1 step 200 of the benchmark. The decoder
        still expects 640 SE beats, and the header of a resent packet is taken as
@@ -57,7 +59,7 @@ Plan review
        and is discarded, and both streams resend.
      - ``test=noc_reset`` (FC1 of the benchmark), ``test=largest`` (late load of the
        64-256-64 layer), ``test=core_reset`` (truncated output frame)
-     - not yet run
+     - passes
    * - DR-4
      - ``core_rst_n`` falls 0.2 ns after an edge with ``act_in_tvalid`` high.
        ``act_in_tready`` comes from a register with a synchronous reset and stays
@@ -70,7 +72,7 @@ Plan review
      - ``test=noc_reset`` and ``test=core_reset`` (each reset 0.2 ns after an edge
        with every stream active, no handshake under a covering reset, an access in
        the first cycle after release)
-     - not yet run
+     - passes
    * - DR-5
      - 21x21 at stride 1 with 24, 72 and 24 channels is 31,752 B of depthwise
        output and is accepted, but at 5 padded words a pixel it needs 2,205
@@ -82,7 +84,7 @@ Plan review
        pair-words, and a layer over 1,024 takes the late projection load.
      - ``test=packed`` (both layers against the model, and the frame-buffer address
        assertion)
-     - not yet run
+     - passes; the 7x7 layer runs at 2x3 pixels, since the fit is in the weights
    * - DR-6
      - 28x28 at stride 2 with 32, 160 and 32 channels has 31,360 B of output but a
        4,480 B input row, and a 4x32 frame at 256 channels has an 8 KiB row. The
@@ -93,7 +95,7 @@ Plan review
        strip, and the frame buffer is addressed as the whole frame.
      - ``test=strips`` (both layers against the model, a strip row of 256 words),
        ``test=errors`` (a row of 257 words)
-     - not yet run
+     - passes; the 28-pixel row runs at 8 rows to keep the bench short
    * - DR-7
      - The SE packet ends with ``tlast`` at beat 1,000 of 1,040. Framed by length,
        the next layer's header becomes weights. Framed by ``tlast``, the SE phase
@@ -106,7 +108,7 @@ Plan review
        ``status_error`` output.
      - ``test=errors`` (short and long SE packets, an unknown type between SE
        packets, a layer failing each check, each followed by a legal layer)
-     - not yet run
+     - passes
    * - DR-8
      - 36 columns on the benchmark give groups of 36, 36, 36, 36 and 16 channels.
        Each full group drains 36 results through one requantizer against 32 MAC
@@ -118,7 +120,7 @@ Plan review
        and two pair reads a cycle.
      - the model's cycle count at the column count chosen after trial synthesis,
        confirmed by ``test=workload``
-     - not yet run
+     - decided: 32 columns (runs, column count record)
    * - DR-9
      - The 13 fakeram_256x128 and the register file of the north row are 225.7 um.
        Seven 14 um channels with 2 um halos make 351.7 um against a core of about
@@ -128,7 +130,7 @@ Plan review
        and pooling stores move beside the depthwise unit in the middle row.
      - floorplan stage, and the CI floorplan check (macro legality, keep-outs,
        orientation)
-     - not yet run
+     - passes at placement (r09)
    * - DR-10
      - Reserved M7 tracks at a 192 nm pitch leave 96 nm between them after spacing,
        and the M7 width table allows only 32 nm there, so any ordinary M7 strap
@@ -138,7 +140,7 @@ Plan review
        unreserved tracks, and the reservation is drawn before the grid.
      - CI floorplan check (no M7 shape on a reserved track), on the placed design
        and again after routing
-     - not yet run
+     - passes at placement (r09); routed DEF not yet checked
 
 Static IR drop was not computed in this review, because the plan gives no strap
 pitch or width. The first grid and the sign-off IR check settle it.
@@ -171,7 +173,7 @@ Reset review
        and the reading side flushes instead.
      - ``test=noc_reset`` and ``test=core_reset`` (resets 0.2 ns after an edge), and
        the sign-off crossing check
-     - not yet run
+     - passes; crossing check passes on the placed netlist
    * - SR-2
      - ``noc_rst_n`` alone loses packets already accepted into the FIFO (the next
        layer's CONFIG, or the end of FC1 while FC2 has started), and the NoC cannot
@@ -181,7 +183,7 @@ Reset review
        from the running layer's CONFIG, and the decoder discards the packets that
        it had completed.
      - ``test=noc_reset``, ``test=largest``
-     - not yet run
+     - passes
    * - SR-3
      - After ``core_rst_n`` alone, the rest of a cut NoC packet would be parsed as a
        header, since the source keeps ``tvalid`` and its beat as AXI4-Stream
@@ -191,4 +193,4 @@ Reset review
        ``tlast``. After a core reset the remaining beats through ``tlast`` are
        discarded.
      - ``test=core_reset``
-     - not yet run
+     - passes

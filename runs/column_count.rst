@@ -25,5 +25,4 @@ columns  benchmark effect (32-160-32, Cout = 32)        outcome
 
 We keep 32 columns. The gap to the estimate comes from parts that the estimate
 did not count: the input and output registers beside the 22 macros (about
-5,600 flops), the 8 x 129 flop FIFO and the full-scan swap, which the RTL needs
-as they are. No function was added or removed to move the count.
+5,600 flops) and the 8 x 129 flop FIFO, which the RTL needs as they are. No function was added or removed to move the count.
