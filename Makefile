@@ -41,7 +41,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: sim model-check all synth floorplan place timing timing-cts cts route finish ci ci-flow verify check check-bad early eqcheck picture FORCE
+.PHONY: sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad early eqcheck picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -103,15 +103,44 @@ doc/anthurium_irb_placed.png: $(STAMPS)/place.done
 CTS_DEF = $(FLOW_BUILD)/4_cts.def
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
-	$(call content_stamp,,$(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl)
+	$(call content_stamp,,$(STAMPS)/place.hash flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	$(ORFS) do-cts
 	DB=$(ORFS_RESULTS)/4_cts.odb DEF=$(CTS_DEF) $(run_layout_tcl) flow/export.tcl
 	touch $@
 
-# LATER STAGES
-route finish:
-	@echo "$@: not part of this flow yet"; exit 1
+# ROUTING
+# Global route with its repair and antenna repair, detailed route and filler
+# cells; a database after each step stays in the flow's results.
+ROUTE_DEF = $(FLOW_BUILD)/5_route.def
+route: $(STAMPS)/route.done
+$(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
+	$(call content_stamp,,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl)
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	$(ORFS) do-route
+	DB=$(ORFS_RESULTS)/5_route.odb DEF=$(ROUTE_DEF) $(run_layout_tcl) flow/export.tcl
+	touch $@
+
+# FINISH
+# Metal fill, the final report and the GDS merge. The routed netlist leaves
+# out taps and fillers, so that the scan flush and equivalence read logic only.
+FINAL_DEF     = $(FLOW_BUILD)/6_final.def
+FINAL_GDS     = $(FLOW_BUILD)/6_final.gds
+FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
+finish: $(STAMPS)/finish.done
+$(STAMPS)/finish.hash: $(STAMPS)/route.done FORCE
+	$(call content_stamp,,$(STAMPS)/route.hash flow/pre_final_report.tcl)
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	DB=$(ORFS_RESULTS)/6_final.odb DEF=$(FINAL_DEF) NETLIST=$(FINAL_NETLIST) $(run_layout_tcl) flow/export.tcl
+	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_BUILD)/6_final.odb
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	touch $@
+
+routed-picture: doc/anthurium_irb_routed.png
+doc/anthurium_irb_routed.png: $(STAMPS)/finish.done
+	DEF=$(FINAL_DEF) PNG=$@ $(run_picture_tcl) flow/picture_routed.tcl
 
 # CHECKS
 check: $(STAMPS)/place.done
@@ -167,14 +196,17 @@ model-check:
 
 # CI
 # The model's self-check, the bench in four-state simulation, the sign-off
-# command's function checks with mutants, then the flow through placement with
-# its checks. The last line counts the steps.
+# command's function checks with mutants, the flow through placement with its
+# checks, and the scan shift simulation of the placed netlist with its bad case.
+# The last line counts the steps.
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory sim
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
-	@echo "4 passed, 0 failed"
+	$(MAKE) --no-print-directory scan-flush
+	$(MAKE) --no-print-directory scan-flush-bad
+	@echo "6 passed, 0 failed"
 
 # TIMING
 # Each mode at the slow corner after placement; each mode at both corners
