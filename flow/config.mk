@@ -52,7 +52,6 @@ export POST_RESIZE_TCL        = $(FLOW_ROOT)/flow/place_repair.tcl
 # Setup slack that timing repair aims at (ps): 5% of the period, which
 # multiplier and broadcast paths must keep at sign-off for the kit update.
 export SETUP_SLACK_MARGIN     = 47
-export HOLD_SLACK_MARGIN      = 20
 # The flow drops SETUP_SLACK_MARGIN during placement, so the hook gets its own.
 export PLACE_SETUP_MARGIN     = $(SETUP_SLACK_MARGIN)
 export TNS_END_PERCENT        = 100
@@ -62,7 +61,8 @@ export TNS_END_PERCENT        = 100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# CLOCK TREE
-export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/pre_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl
+# LATER STAGES
+# The clock tree and routing stages keep their settings in files of their own,
+# so that a change there leaves the floorplan and placement as they are.
+include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))route.mk

@@ -123,6 +123,14 @@ foreach bank [lreverse $east_banks] {
   set x [expr {$x - $bank_channel - $ram_width}]
 }
 
+# POOLING STORE PIN ROOM
+# The register file's 212 pins stand 0.144 um apart on its west edge, three
+# M4 tracks, and with no more than the halo in front of them the router left
+# spacing faults and shorts there (runs/r10). Cells keep 4 um clear of that edge.
+set pool_box [[$block findInst [lindex $pooling_store 0]] getBBox]
+odb::dbBlockage_create $block [expr {[$pool_box xMin] - round(4.0 * $dbu)}] [$pool_box yMin] \
+  [$pool_box xMin] [$pool_box yMax]
+
 # LOCK
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -3,6 +3,8 @@
 # VIA78 joins them through a single 32 nm M7 landing. Landings stand on the
 # first free track after each reserved one, and on every third of those, so
 # their cuts keep the V6 and V7 spacing and nothing lands on a reserved track.
+# The two vias alone leave 0.032 x 0.054 um of M7, under the layer's minimum
+# area of 0.0022 um2, so each landing gets an M7 bar 0.072 um long on its track.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
@@ -10,6 +12,9 @@ set m7 [$tech findLayer M7]
 set m8 [$tech findLayer M8]
 set via67 [$tech findVia VIA67]
 set via78 [$tech findVia VIA78]
+set dbu [$block getDbUnitsPerMicron]
+set half_width [expr {round(0.016 * $dbu)}]
+set half_length [expr {round(0.036 * $dbu)}]
 set tracks [[$block findTrackGrid $m7] getGridX]
 set columns [lmap {reserved free other} $tracks { set free }]
 set columns [lmap {first second third} $columns { set first }]
@@ -39,6 +44,8 @@ foreach name {VDD VSS} {
         if {$x < $x0 || $x > $x1} continue
         odb::dbSBox_create $swire $via67 $x $y STRIPE
         odb::dbSBox_create $swire $via78 $x $y STRIPE
+        odb::dbSBox_create $swire $m7 [expr {$x - $half_width}] [expr {$y - $half_length}] \
+          [expr {$x + $half_width}] [expr {$y + $half_length}] STRIPE
         incr landings
       }
     }
