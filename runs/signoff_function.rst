@@ -31,6 +31,7 @@ synchronizers (1,120 crossings in func). The reset lasts at least four cycles,
 so a register caught in its setup window settles before the synchronized
 release.
 
-The bench runs in the sign-off command do not enable the RTL assertions. They
-are checked by the four-state simulation of the same nine runs (make sim),
-which CI runs.
+The sign-off command builds the bench without the simulator's assertion option
+(its build command line in build/signoff/NAME/bench), so the RTL assertions are
+checked by the four-state simulation of the same nine runs (make sim), which CI
+runs.
