@@ -48,9 +48,17 @@ foreach {role list count} [list u_fbuf $frame_banks 8 u_lbuf $line_banks 4 u_wba
 # y (M4 pitch), so the macro pins and supply pins sit on tracks and macros at
 # the east and north edges stay inside the core.
 proc snap {value step} { expr {floor($value / $step + 1e-6) * $step} }
-proc place {name x y orient} {
-  place_macro -macro_name $name -location [list [snap $x 0.432] [snap $y 0.048]] -orientation $orient
+proc place {name x y orient {shift 0.0}} {
+  place_macro -macro_name $name -location [list [expr {[snap $x 0.432] + $shift}] [snap $y 0.048]] \
+    -orientation $orient
 }
+
+# The register file's 212 pins stand 0.144 um apart on its west edge, closer
+# than the SRAMs'. Centred on M5 tracks, they drew vias straight up from the
+# pins, whose M5 ends and M4 patches the router could not space (runs/r11).
+# The pooling store sits half an M5 pitch west of the grid, so that its pins
+# lie between M5 tracks and are reached on M4.
+set pool_shift -0.024
 
 set ram_width 16.72
 set ram_height 84.0
@@ -87,7 +95,7 @@ foreach {west east} $north_row {
   if {$east in $pooling_store} {
     set x [expr {$core_x1 - $width}]
   }
-  place $east $x [expr {$core_y1 - $height}] R0
+  place $east $x [expr {$core_y1 - $height}] R0 [expr {$east in $pooling_store ? $pool_shift : 0.0}]
   set x [expr {$x + $width + $back_to_back}]
 }
 
@@ -115,21 +123,13 @@ if {!$stores_in_north_row} {
   # Parameter and pooling stores at the east end, pins facing the depthwise unit.
   place [lindex $parameter_store 0] $x $bank_y R0
   place [lindex $pooling_store 0] [expr {$x - $bank_channel - $regfile_width}] \
-    [expr {$bank_y + $ram_height - $regfile_height}] R0
+    [expr {$bank_y + $ram_height - $regfile_height}] R0 $pool_shift
   set x [expr {$x - 2 * $bank_channel - $regfile_width - $ram_width}]
 }
 foreach bank [lreverse $east_banks] {
   place $bank $x $bank_y R0
   set x [expr {$x - $bank_channel - $ram_width}]
 }
-
-# POOLING STORE PIN ROOM
-# The register file's 212 pins stand 0.144 um apart on its west edge, three
-# M4 tracks, and with no more than the halo in front of them the router left
-# spacing faults and shorts there (runs/r10). Cells keep 4 um clear of that edge.
-set pool_box [[$block findInst [lindex $pooling_store 0]] getBBox]
-odb::dbBlockage_create $block [expr {[$pool_box xMin] - round(4.0 * $dbu)}] [$pool_box yMin] \
-  [$pool_box xMin] [$pool_box yMax]
 
 # LOCK
 foreach inst [$block getInsts] {
