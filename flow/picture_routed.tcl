@@ -10,7 +10,7 @@ read_def $::env(DEF)
 
 # Signal and clock wires over the macros; the M8 and M9 straps and the
 # filler cells would cover them.
-save_image -width 800 \
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Blockages/* false} \
