@@ -4,7 +4,8 @@
 # first free track after each reserved one, and on every third of those, so
 # their cuts keep the V6 and V7 spacing and nothing lands on a reserved track.
 # The two vias alone leave 0.032 x 0.054 um of M7, under the layer's minimum
-# area of 0.0022 um2, so each landing gets an M7 bar 0.072 um long on its track.
+# area of 0.0022 um2, so the lower via of each landing is a copy of VIA67 whose
+# M7 pad is 0.072 um long.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
@@ -15,6 +16,21 @@ set via78 [$tech findVia VIA78]
 set dbu [$block getDbUnitsPerMicron]
 set half_width [expr {round(0.016 * $dbu)}]
 set half_length [expr {round(0.036 * $dbu)}]
+set landing_via [odb::dbVia_create $block VIA67_LANDING]
+foreach box [$via67 getBoxes] {
+  set layer [$box getTechLayer]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  if {$layer eq $m7} {
+    set x0 [expr {min($x0, -$half_width)}]
+    set x1 [expr {max($x1, $half_width)}]
+    set y0 [expr {min($y0, -$half_length)}]
+    set y1 [expr {max($y1, $half_length)}]
+  }
+  odb::dbBox_create $landing_via $layer $x0 $y0 $x1 $y1
+}
 set tracks [[$block findTrackGrid $m7] getGridX]
 set columns [lmap {reserved free other} $tracks { set free }]
 set columns [lmap {first second third} $columns { set first }]
@@ -42,10 +58,8 @@ foreach name {VDD VSS} {
       set x1 [expr {min([$lower xMax], [$upper xMax]) - 100}]
       foreach x $columns {
         if {$x < $x0 || $x > $x1} continue
-        odb::dbSBox_create $swire $via67 $x $y STRIPE
+        odb::dbSBox_create $swire $landing_via $x $y STRIPE
         odb::dbSBox_create $swire $via78 $x $y STRIPE
-        odb::dbSBox_create $swire $m7 [expr {$x - $half_width}] [expr {$y - $half_length}] \
-          [expr {$x + $half_width}] [expr {$y + $half_length}] STRIPE
         incr landings
       }
     }
