@@ -12,3 +12,4 @@ r07b,628835d working tree,clock tree,57.4,0.0,6.4,0.10,,,hold margin 5 ps: 8384 
 r10,0bf2b8b placed database,detailed route,62.9,0.0,10.3,142,13604,,SRAM clocks on the register tree; skew 12.2 ps; 15609 hold buffers at a 10 ps margin; Min Area on every M7 supply landing and 360 markers at the pooling store's pins
 r11,be733a4,detailed route,86.4,0.0,11.5,54,370,,M7 bars under the landings; layer adjustments 0.15 on M4 and M6; markers left at the pooling store's pins; extraction stopped on the shorts
 r12,e8f7c9a,sign-off,81.6,0.0,1.7,27,0,14259,first clean route; 89061 cells; SLVT 11.9%; 15911 hold buffers; sign-off clocks fails on SRAM-loaded leaves (slew 124.7 ps; port skew 49.5 ps) and ir did not run on misplaced sources
+r13,f94b843,detailed route,61.5,0.0,11.6,23,0,14100,a clock buffer for each SRAM; 86906 cells; SLVT 12.9%; 13682 hold buffers; own check: one clock pin at 64.6 ps at TT; not signed off
