@@ -4,7 +4,9 @@ r12: first routed layout and its sign-off
 The flow at e8f7c9a from synthesis to GDS, with the pooling store half an M5
 pitch off the grid. Detailed routing finished with no violation and the GDS
 was merged. The whole sign-off command then ran on 6_final.def and
-6_final.gds with eight jobs (about 50 minutes, under 20 GB).
+6_final.gds with eight jobs, in 64 minutes and under 20 GB, and ended
+``SIGNOFF FAIL``: 26 checks passed, and clocks, ir and record failed
+(excerpt in r12_signoff.txt).
 
 Layout
 ------
@@ -78,5 +80,9 @@ x = 6.96 + 21.6k um for VDD and 17.76 + 21.6k um for VSS, which lie on no
 strap. The routed DEF has the M9 straps centred at 16.96 + 21.6k um for VDD
 and 6.16 + 21.6k um for VSS. The configuration now has the sources there.
 
-Every other check passed, drc aside, which was still running when this
-record was written (see signoff/pending).
+record failed because runs/signoff.csv has no row yet: the run was made
+without ``--record``. Every other check passed, drc, lvs, routing, gatesim,
+equivalence and mutants included. Power came to 170.7 mW in the workload run
+(65,902 cycles for the layer, against at most 68,000).
+
+What stays open is listed in signoff/pending. r13 carries the clock fix.
