@@ -196,13 +196,13 @@ model-check:
 
 # CI
 # The model's self-check, the bench in four-state simulation, the sign-off
-# command's function checks with mutants, the flow through placement with its
+# command's function checks with coverage and mutants, the flow through placement with its
 # checks, and the scan shift simulation of the placed netlist with its bad case.
 # The last line counts the steps.
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory sim
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-flush
 	$(MAKE) --no-print-directory scan-flush-bad
