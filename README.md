@@ -10,29 +10,42 @@ INT8. The block is implemented flat on ASAP7 at 1,066.7 MHz with 21
 activations on the core clock, weights and configuration packets from the NoC
 on an asynchronous 800 MHz clock.
 
-![Placed design](doc/anthurium_irb_placed.png)
+![Routed layout](doc/anthurium_irb_routed.png)
 
 ## Targets and results
+
+Figures come from the first whole sign-off run of the routed layout (runs/r12,
+flow at e8f7c9a, RTL at c283728) unless the run column names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | benchmark layer, 14x14, 32-160-32 | at most 68,000 core cycles | 65,902 (model 65,864) | testbench `test=workload` |
-| setup at SS, placement, func and scan_capture | within 5% of 0.9375 ns | +62.8 ps (func and scan_capture) | runs/r09 |
-| setup at SS, routed, every mode | no violation | not yet routed | |
-| hold at FF, every mode | no violation | not yet routed | |
-| SLVT share | at most 35% of cells | 6.2% at placement | runs/r09 |
-| static IR drop | at most 2.5% per rail | not yet run | |
-| scan chains | 32, lengths within 8 | 32 at placement | layout check |
-| cells | about 52,000 (estimate) | 71,857 placed (20,691 scan flops) | runs/r09 |
+| setup, every mode, slow corner | no violation | +81.6 ps (func, scan_capture), +488.7 ps (scan_shift) | r12 |
+| hold, every mode, fast corner | no violation | +1.7 ps | r12 |
+| setup at placement, func and scan_capture | within 5% of 0.9375 ns | +62.8 ps | r09 |
+| clock slew at the typical corner | at most 60 ps | 124.7 ps at 171 SRAM-loaded sinks (open) | r12 |
+| register skew at the ports | at most 46.9 ps | 49.5 ps at one register (open) | r12 |
+| static IR drop | at most 2.5% per rail | not computed: sources off the straps (open) | r12 |
+| SLVT share | at most 35% of cells | 11.9% | r12 |
+| router violations, DRC, LVS | none | 0, pass, pass | r12 |
+| scan chains | 32, lengths within 8 | 32 of 646 to 647 flops, flushed | r12 |
+| utilization | 50% at the start | 49.0% at the floorplan, 51.9% routed | r09, r12 |
+| cells | about 52,000 (estimate) | 64,944 synthesized, 89,061 routed | r12 |
+| power, workload at 1,066.7 MHz | | 170.7 mW (144.6 mW of it macros, typical views) | r12 |
+
+Figures that rest on the typical-only SRAM views (macro power, SRAM timing
+with its 10% derate) are estimates.
 
 ## Use
 
 The test command is `make ci`. It runs the model's self-check, the testbench in
 four-state simulation with the RTL assertions, the sign-off command's lock,
-design, bench and mutant checks, and the flow through placement with its checks
-(legality and supplies, equivalence of the placed netlist with the RTL, the early
-sign-off of the constraints and taps, and the floorplan and scan check).
-`.ci/run` installs what it needs and calls it.
+design, bench, coverage and mutant checks, the flow through placement with its
+checks (legality and supplies, equivalence of the placed netlist with the RTL,
+the early sign-off of the constraints and taps, and the floorplan and scan
+check), and the scan shift simulation of the placed netlist. `.ci/run` installs
+what it needs and calls it. `make finish` builds the routed database and the
+GDS, and `signoff run signoff/anthurium_irb.toml` judges them.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
@@ -55,4 +68,16 @@ only) and Python 3.
 
 ## Status
 
-This design is not signed off.
+This design is not signed off. The RTL is frozen at c283728 (runs/rtl_freeze.rst).
+The first whole sign-off run ended SIGNOFF FAIL with 26 checks passed and three
+open, each listed in signoff/pending with its figure:
+
+- clocks: the leaf buffers that also drive SRAM clock pins are slow at the
+  typical corner. The committed flow now gives each SRAM a clock buffer of its
+  own (runs/r13), which has been routed but not yet signed off.
+- ir: the supply sources in the configuration lay beside the M9 straps, so the
+  drop was not computed. They now sit on the strap centres.
+- record: runs/signoff.csv is written by a passing run with `--record`.
+
+The late kit update (its ECO and the `anthurium_irb_eco` level) has not been
+started.
