@@ -41,7 +41,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad early eqcheck picture FORCE
+.PHONY: signoff sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad early eqcheck picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -265,3 +265,13 @@ scan-flush-bad: $(STAMPS)/place.done
 	  grep -q "FAIL $$expected" $(SCAN_DIR)/broken.log || { echo "check missed: $$expected"; exit 1; }; done
 	@test $$(grep -c "^FAIL" $(SCAN_DIR)/broken.log) -eq 3 || { echo "check failed on more than chain 5"; exit 1; }
 	@echo "the scan flush fails on the broken chain, as it must"
+
+# SIGN-OFF
+# From a clean checkout: every stage to the GDS, the layout check and the scan
+# shift simulation on the routed layout, the four-state simulation, then the
+# whole sign-off run. Runs outside CI.
+signoff: $(STAMPS)/finish.done
+	python3 checks/check_layout.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory sim
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_CORES)

@@ -130,7 +130,8 @@ def read_def(path):
                         wires.append((layer, points))
                     layer = words[word_index + 1]
                     points = []
-                elif layer and word == "(":
+                elif layer and word == "(" and words[word_index - 1] != "RECT":
+                    # A patch's RECT holds offsets from the point before it, not a point.
                     x, y = words[word_index + 1], words[word_index + 2]
                     points.append((x, y))
             if layer and points:
