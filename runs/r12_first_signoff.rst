@@ -86,3 +86,17 @@ equivalence and mutants included. Power came to 170.7 mW in the workload run
 (65,902 cycles for the layer, against at most 68,000).
 
 What stays open is listed in signoff/pending. r13 carries the clock fix.
+
+IR drop, run again
+------------------
+
+With the sources moved onto the M9 strap centres, ``signoff run --only
+power,ir`` on the same r12 layout (its own output folder) computed the drop::
+
+  PASS  power        4 of 4 items passed, 708 s
+  OPEN  ir           0 of 2 items passed, 1286 s
+        fail drop/VDD: 4.9851 % (at most 2.5), 34.9 mV at u_pool.u_sram.u_macro (367.9, 216.624)
+        fail drop/VSS: 8.3979 % (at most 2.5), 58.8 mV at u_pool.u_sram.u_macro (367.9, 216.24)
+
+Both worst points are the pins of the pooling store, the register file in the
+north-east corner. The grid has not been changed for it yet.

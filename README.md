@@ -25,7 +25,7 @@ flow at e8f7c9a, RTL at c283728) unless the run column names another.
 | setup at placement, func and scan_capture | within 5% of 0.9375 ns | +62.8 ps | r09 |
 | clock slew at the typical corner | at most 60 ps | 124.7 ps at 171 SRAM-loaded sinks (open) | r12 |
 | register skew at the ports | at most 46.9 ps | 49.5 ps at one register (open) | r12 |
-| static IR drop | at most 2.5% per rail | not computed: sources off the straps (open) | r12 |
+| static IR drop | at most 2.5% per rail | 4.99% VDD, 8.40% VSS at the pooling store (open) | r12 layout, sources on the straps |
 | SLVT share | at most 35% of cells | 11.9% | r12 |
 | router violations, DRC, LVS | none | 0, pass, pass | r12 |
 | scan chains | 32, lengths within 8 | 32 of 646 to 647 flops, flushed | r12 |
@@ -75,8 +75,10 @@ open, each listed in signoff/pending with its figure:
 - clocks: the leaf buffers that also drive SRAM clock pins are slow at the
   typical corner. The committed flow now gives each SRAM a clock buffer of its
   own (runs/r13), which has been routed but not yet signed off.
-- ir: the supply sources in the configuration lay beside the M9 straps, so the
-  drop was not computed. They now sit on the strap centres.
+- ir: with the supply sources on the M9 strap centres, the static drop reaches
+  4.99% on VDD and 8.40% on VSS, both at the pooling store in the north-east
+  corner, against 2.5%. Straps of its own over the register file are the next
+  fix to try.
 - record: runs/signoff.csv is written by a passing run with `--record`.
 
 The late kit update (its ECO and the `anthurium_irb_eco` level) has not been
