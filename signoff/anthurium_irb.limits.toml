@@ -62,3 +62,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_layer_cycles"      # FIGURE layer_cycles from the workload run
 max = 68000
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 374.544 x 235.440 um, 50% starting utilization
+min = 86000
+max = 88200
