@@ -28,7 +28,7 @@ FLOW_BUILD ?= $(CURDIR)/build/flow
 SYNTH_DIR  = $(FLOW_BUILD)/synth
 ORFS_WORK  = $(FLOW_BUILD)/orfs
 STAMPS     = $(FLOW_BUILD)/stamps
-EQ_DIR     = $(FLOW_BUILD)/eqcheck
+EQ_DIR     = $(FLOW_BUILD)/equivalence
 EQ_NETLIST = $(FLOW_BUILD)/3_place.v
 export FLOW_ROOT FLOW_BUILD
 
@@ -41,7 +41,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: signoff sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad early eqcheck picture FORCE
+.PHONY: signoff sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad early equivalence picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -161,7 +161,7 @@ check-bad:
 early: $(STAMPS)/place.done
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
 
-eqcheck: $(STAMPS)/place.done
+equivalence: $(STAMPS)/place.done
 	$(run_equivalence)
 
 verify: $(STAMPS)/place.done
@@ -174,7 +174,7 @@ verify: $(STAMPS)/place.done
 # then the layout check and its bad case.
 ci-flow: place
 	$(MAKE) --no-print-directory verify
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad
