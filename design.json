@@ -87,7 +87,9 @@
       "+test=noc_reset",
       "+test=core_reset",
       "+test=stress",
-      "+test=errors"
+      "+test=errors",
+      "+test=fbuf_full",
+      "+test=lbuf_row"
     ]
   },
   "spec": "doc/specification.rst",

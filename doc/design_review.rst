@@ -9,7 +9,9 @@ domains, added the cases SR-1 to SR-3.
 Testbench runs are named by their ``test=`` plusarg, and flow runs by their stage.
 The status column gives the result of the covering runs on the RTL as of the
 placement run r09 (the testbench in Verilator and in four-state simulation with
-assertions on, and the flow through placement).
+assertions on, and the flow through placement). The runs ``test=fbuf_full``,
+``test=lbuf_row``, ``test=missing`` and ``test=staged_late`` were added after the RTL
+freeze, and their status is from four-state simulation of the frozen RTL only.
 
 Plan review
 -----------
@@ -83,7 +85,9 @@ Plan review
        register and read-modify-write at strip edges. The bank fit is counted in
        pair-words, and a layer over 1,024 takes the late projection load.
      - ``test=packed`` (both layers against the model, and the frame-buffer address
-       assertion)
+       assertion), ``test=fbuf_full`` (seed 901, 16x16 at 128 expansion channels,
+       exactly 32,768 B in all 2,048 frame-buffer words, and seed 902, 5x29 at 226
+       channels, 32,770 B and rejected)
      - passes; the 7x7 layer runs at 2x3 pixels, since the fit is in the weights
    * - DR-6
      - 28x28 at stride 2 with 32, 160 and 32 channels has 31,360 B of output but a
@@ -94,8 +98,11 @@ Plan review
        strips, with the overlap columns computed again. The input arrives strip by
        strip, and the frame buffer is addressed as the whole frame.
      - ``test=strips`` (both layers against the model, a strip row of 256 words),
-       ``test=errors`` (a row of 257 words)
-     - passes; the 28-pixel row runs at 8 rows to keep the bench short
+       ``test=errors`` (a row of 512 words), ``test=lbuf_row`` (single-strip rows
+       of exactly 256 words in seeds 1001 to 1003, and rows of 258 and 272 words
+       rejected in seeds 1004 and 1005)
+     - passes; the 28-pixel row runs at 8 rows to keep the bench short. No row of
+       257 words can be configured, because 257 is prime
    * - DR-7
      - The SE packet ends with ``tlast`` at beat 1,000 of 1,040. Framed by length,
        the next layer's header becomes weights. Framed by ``tlast``, the SE phase
@@ -194,3 +201,79 @@ Reset review
        discarded.
      - ``test=core_reset``
      - passes
+
+Cases settled by the specification
+----------------------------------
+
+The cases SR-4 to SR-6 need no change to the plan, because the specification
+already settles them. The fix column names the section that does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SR-4
+     - A 5x12 layer with 16, 50 and 16 channels needs 48 line-buffer words a row
+       and fits one strip, but the compiler sends it in strips of 5 output columns
+       (6, 7 and 3 input columns). An engine that derived the strip width from the
+       row fit would take these pixels as whole rows. A width of 0, or one above
+       Wout, gives no strip count at all.
+     - medium
+     - None needed. Ws is byte 8 of the first CONFIG beat and is used as sent
+       (Anthurium-IRB specification, CONFIG payload and Strips). Check 4 rejects
+       Ws = 0, Ws above Wout and a strip row over 256 words (Anthurium-IRB
+       specification, Configuration checks).
+     - ``test=random`` (seed 203 at Ws = 5 on a layer that fits one row, 205 at
+       Ws = 2 with stride 2), ``test=strips`` (401 at Ws = 12, 402 at Ws = 14),
+       ``test=lbuf_row`` (1005 at Ws = 15, a 272-word row, rejected),
+       ``test=errors`` (810 at Ws = 0, 812 at Ws = 4 with Wout = 3, 811 at a
+       512-word row)
+     - passes
+   * - SR-5
+     - The NoC sends the next layer's CONFIG after FC1 and leaves out FC2. The SE
+       phase waits for FC2 beats while the CONFIG waits for the layer to finish,
+       a deadlock. A late-load layer without its LATE packet waits the same way
+       before the projection.
+     - medium
+     - None needed. A CONFIG that arrives in running before a packet that the
+       layer still needs makes the missing packets count as empty with an error,
+       and the layer completes. A missing FC packet of a staged layer is staged as
+       zeros, and a missing LATE packet writes nothing (Anthurium-IRB
+       specification, Layer states).
+     - ``test=errors`` (817, staged FC2 left out), ``test=missing`` (1101,
+       streamed FC2 left out; 1103, LATE left out with streamed SE weights; 1105,
+       FC2 and LATE left out of a staged late-load layer), ``test=staged_late``
+       (1201, a legal staged late-load layer)
+     - open: 1105 and 1201 hang in the late-load wait (below); 817, 1101 and 1103
+       pass
+   * - SR-6
+     - A 5x5 layer at stride 2 with the residual flag set fails check 3. If the
+       rejected layer took one ``act_in`` pass, its residual pass would become the
+       next layer's input. Its FC1 packet must not start a layer.
+     - medium
+     - None needed. A rejected layer consumes ``act_in`` through the second beat
+       with ``act_in_tlast`` when the residual flag is set, and sends a frame of
+       ``zp_out`` (Anthurium-IRB specification, Configuration checks). In the
+       rejected state every packet but CONFIG is dropped without a further error
+       (Anthurium-IRB specification, Layer states).
+     - ``test=errors`` (808, 5x5 at stride 2 with the residual flag; 809, 16 input
+       and 24 output channels with the residual flag; each sent with WEIGHTS,
+       DWPARAM, FC1 and FC2 packets and followed by a legal layer)
+     - passes
+
+The sequencer clears its record of the late load (``late_seen``) for as long as the
+FC1 phase lasts. In a staged layer the decoder takes the LATE packet as soon as FC2
+is staged, which can be before the FC1 phase ends. The completion pulse is then
+lost, and the sequencer stays in its late-load wait until the testbench watchdog
+fires. Seed 1105 loses the pulse of its empty LATE packet during the expansion, and
+seed 1201 loses that of its 72-beat LATE packet during FC1, although its traffic is
+legal. Streamed late-load layers (``test=largest``, ``test=missing`` seed 1103) end
+their LATE packet in the FC2 phase or later and pass, as does seed 204 of
+``test=random``, whose 418-beat LATE packet ends after FC2. The fault is in the RTL,
+which is frozen, so both runs stay out of the sign-off bench until it is fixed.

@@ -89,6 +89,7 @@ class Layer:
     unknown_after_fc1: bool = False
     fc2_length_field: int = 0             # added to the FC2 header length field
     drop_fc2: bool = False
+    drop_late: bool = False
     junk: bool = False                    # reserved bits and unused act_in bytes filled at random
     late_beats: int = 0
 
@@ -291,7 +292,7 @@ def send_legal(noc, layer):
     if not layer.drop_fc2:
         fc2 = fc_payload(layer.weights.fc2, layer.weights.fc2_params, cfg.cexp, cfg.csq)
         noc.send(FC2, fc2, length=len(fc2) + layer.fc2_length_field)
-    if cfg.late_load:
+    if cfg.late_load and not layer.drop_late:
         words = [late_image[address] for address in sorted(late_image)]
         assert sorted(late_image) == list(range(cfg.prj_w_base, cfg.prj_w_base + len(words)))
         layer.late_beats = 2 * len(words)
@@ -494,6 +495,58 @@ def errors_case():
     return Case("errors", layers)
 
 
+def fbuf_full_case():
+    layers = [
+        legal_layer(901, 16, 16, 24, 128, 24, 20, residual=True, staged=True, dw_act=ACT_HSWISH),
+
+        # 5 x 29 x 226 = 32,770 bytes is the smallest frame above the limit. 32,769 cannot
+        # be configured, since its factor 331 exceeds every layer dimension.
+        rejected_layer(902, height=5, width=29, cexp=226, strip_cols=15),
+        filler_layer(903),
+    ]
+    return Case("fbuf_full", layers)
+
+
+def lbuf_row_case():
+    layers = [
+        legal_layer(1001, 3, 16, 16, 256, 16, 16, residual=True, dw_act=ACT_HSWISH),
+        legal_layer(1002, 3, 32, 16, 128, 24, 16, stride=2, dw_act=ACT_RELU),
+        legal_layer(1003, 2, 128, 8, 19, 8, 6, staged=True, dw_act=ACT_NONE),
+
+        # No row of 257 words can be configured. 258 words is the nearest rejected row, and
+        # 272 the nearest at 256 channels.
+        rejected_layer(1004, height=2, width=129, cexp=32, strip_cols=129),
+        rejected_layer(1005, height=2, width=32, cexp=256, strip_cols=15),
+        filler_layer(1006),
+    ]
+    return Case("lbuf_row", layers)
+
+
+def missing_case():
+    # Each layer's SE or late packet is left out, so the next layer's CONFIG finds the
+    # layer still waiting for it. The late layers keep the projection region inside the
+    # expansion region, so that the banks read without the LATE packet hold known data.
+    faulty = [
+        legal_layer(1101, 4, 4, 16, 48, 16, 12, residual=True, drop_fc2=True),
+        legal_layer(1103, 4, 4, 64, 64, 16, 16, late=True, drop_late=True),
+        legal_layer(1105, 4, 4, 64, 64, 16, 16, late=True, staged=True, drop_fc2=True, drop_late=True),
+    ]
+    layers = []
+    for layer in faulty:
+        layers += [layer, filler_layer(layer.seed + 1)]
+    return Case("missing", layers)
+
+
+def staged_late_case():
+    # The 72-beat LATE packet follows the staged FC2 at once and is written before the
+    # FC1 phase ends.
+    layers = [
+        legal_layer(1201, 4, 4, 64, 32, 16, 8, late=True, staged=True, dw_act=ACT_HSWISH),
+        filler_layer(1202),
+    ]
+    return Case("staged_late", layers)
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "random": random_case,
@@ -503,6 +556,10 @@ CASE_BUILDERS = {
     "resets": resets_case,
     "stress": stress_case,
     "errors": errors_case,
+    "fbuf_full": fbuf_full_case,
+    "lbuf_row": lbuf_row_case,
+    "missing": missing_case,
+    "staged_late": staged_late_case,
 }
 
 

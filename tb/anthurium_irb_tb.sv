@@ -791,7 +791,8 @@ module anthurium_irb_tb;
         in_residual_gap_rate = 200; in_residual_gap_max = 24;
         out_stall_rate = 250; out_stall_max = 16;
       end
-      "largest", "strips", "packed", "noc_reset", "core_reset", "errors": begin
+      "largest", "strips", "packed", "noc_reset", "core_reset", "errors", "fbuf_full", "lbuf_row",
+      "missing", "staged_late": begin
         case_name = test_name == "noc_reset" || test_name == "core_reset" ? "resets" : test_name;
         noc_idle_rate = 50; noc_idle_max = 4;
         noc_se_idle_rate = 50; noc_se_idle_max = 4;
