@@ -89,7 +89,9 @@
       "+test=stress",
       "+test=errors",
       "+test=fbuf_full",
-      "+test=lbuf_row"
+      "+test=lbuf_row",
+      "+test=missing",
+      "+test=staged_late"
     ]
   },
   "spec": "doc/specification.rst",

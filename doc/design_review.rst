@@ -10,8 +10,9 @@ Testbench runs are named by their ``test=`` plusarg, and flow runs by their stag
 The status column gives the result of the covering runs on the RTL as of the
 placement run r09 (the testbench in Verilator and in four-state simulation with
 assertions on, and the flow through placement). The runs ``test=fbuf_full``,
-``test=lbuf_row``, ``test=missing`` and ``test=staged_late`` were added after the RTL
-freeze, and their status is from four-state simulation of the frozen RTL only.
+``test=lbuf_row``, ``test=missing`` and ``test=staged_late`` were added after the first
+RTL freeze, and their status is from four-state simulation of the RTL with the
+sequencer fix that ``test=staged_late`` called for.
 
 Plan review
 -----------
@@ -250,8 +251,8 @@ already settles them. The fix column names the section that does.
        streamed FC2 left out; 1103, LATE left out with streamed SE weights; 1105,
        FC2 and LATE left out of a staged late-load layer), ``test=staged_late``
        (1201, a legal staged late-load layer)
-     - open: 1105 and 1201 hang in the late-load wait (below); 817, 1101 and 1103
-       pass
+     - passes since the sequencer fix (below); 1105 and 1201 hung on the RTL
+       frozen at c283728
    * - SR-6
      - A 5x5 layer at stride 2 with the residual flag set fails check 3. If the
        rejected layer took one ``act_in`` pass, its residual pass would become the
@@ -267,13 +268,14 @@ already settles them. The fix column names the section that does.
        DWPARAM, FC1 and FC2 packets and followed by a legal layer)
      - passes
 
-The sequencer clears its record of the late load (``late_seen``) for as long as the
-FC1 phase lasts. In a staged layer the decoder takes the LATE packet as soon as FC2
-is staged, which can be before the FC1 phase ends. The completion pulse is then
-lost, and the sequencer stays in its late-load wait until the testbench watchdog
-fires. Seed 1105 loses the pulse of its empty LATE packet during the expansion, and
-seed 1201 loses that of its 72-beat LATE packet during FC1, although its traffic is
-legal. Streamed late-load layers (``test=largest``, ``test=missing`` seed 1103) end
-their LATE packet in the FC2 phase or later and pass, as does seed 204 of
-``test=random``, whose 418-beat LATE packet ends after FC2. The fault is in the RTL,
-which is frozen, so both runs stay out of the sign-off bench until it is fixed.
+The sequencer at c283728 cleared its record of the late load (``late_seen``) for as
+long as the FC1 phase lasted. In a staged layer the decoder takes the LATE packet as
+soon as FC2 is staged, which can be before the FC1 phase ends. The completion pulse
+was then lost, and the sequencer stayed in its late-load wait until the testbench
+watchdog fired. Seed 1105 lost the pulse of its empty LATE packet during the
+expansion, and seed 1201 lost that of its 72-beat LATE packet during FC1, although
+its traffic is legal. Streamed late-load layers (``test=largest``, ``test=missing``
+seed 1103) end their LATE packet in the FC2 phase or later and passed, as did seed
+204 of ``test=random``, whose 418-beat LATE packet ends after FC2. The record is now
+cleared only while the sequencer is idle, so it holds from the layer start to the
+projection, and both runs joined the sign-off bench with the fix.

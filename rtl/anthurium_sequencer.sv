@@ -119,8 +119,9 @@ module anthurium_sequencer
   end
 
   // COMPLETION FLAGS
-  // The expansion ends when both units have reported. The late load may end at
-  // any time after fc2_start, so its pulse is kept until the FC2 phase is over.
+  // The expansion ends when both units have reported. With staged SE weights
+  // the late load can end during FC1 or even during the expansion, so its pulse
+  // is kept from the layer start until the projection.
   always_ff @(posedge clk) begin
     if (!rst_n || phase == IDLE) begin
       exp_seen <= 1'b0;
@@ -132,7 +133,7 @@ module anthurium_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || phase == FC1) begin
+    if (!rst_n || phase == IDLE) begin
       late_seen <= 1'b0;
     end else begin
       late_seen <= late_seen | late_done;
