@@ -90,8 +90,7 @@
       "+test=errors",
       "+test=fbuf_full",
       "+test=lbuf_row",
-      "+test=missing",
-      "+test=staged_late"
+      "+test=missing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,9 +10,9 @@ Testbench runs are named by their ``test=`` plusarg, and flow runs by their stag
 The status column gives the result of the covering runs on the RTL as of the
 placement run r09 (the testbench in Verilator and in four-state simulation with
 assertions on, and the flow through placement). The runs ``test=fbuf_full``,
-``test=lbuf_row``, ``test=missing`` and ``test=staged_late`` were added after the first
-RTL freeze, and their status is from four-state simulation of the RTL with the
-sequencer fix that ``test=staged_late`` called for.
+``test=lbuf_row`` and ``test=missing`` were added after the first RTL freeze, and
+their status is from four-state simulation of the RTL with the sequencer fix that
+``test=missing`` called for.
 
 Plan review
 -----------
@@ -249,8 +249,8 @@ already settles them. The fix column names the section that does.
        specification, Layer states).
      - ``test=errors`` (817, staged FC2 left out), ``test=missing`` (1101,
        streamed FC2 left out; 1103, LATE left out with streamed SE weights; 1105,
-       FC2 and LATE left out of a staged late-load layer), ``test=staged_late``
-       (1201, a legal staged late-load layer)
+       FC2 and LATE left out of a staged late-load layer; 1201, a legal staged
+       late-load layer)
      - passes since the sequencer fix (below); 1105 and 1201 hung on the RTL
        frozen at c283728
    * - SR-6
@@ -278,4 +278,4 @@ its traffic is legal. Streamed late-load layers (``test=largest``, ``test=missin
 seed 1103) end their LATE packet in the FC2 phase or later and passed, as did seed
 204 of ``test=random``, whose 418-beat LATE packet ends after FC2. The record is now
 cleared only while the sequencer is idle, so it holds from the layer start to the
-projection, and both runs joined the sign-off bench with the fix.
+projection, and ``test=missing`` joined the sign-off bench with the fix.

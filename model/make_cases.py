@@ -526,7 +526,10 @@ def missing_case():
     # Each layer's SE or late packet is left out, so the next layer's CONFIG finds the
     # layer still waiting for it. The late layers keep the projection region inside the
     # expansion region, so that the banks read without the LATE packet hold known data.
+    # The first layer is legal: its 72-beat LATE packet follows the staged FC2 at once
+    # and is written before the FC1 phase ends.
     faulty = [
+        legal_layer(1201, 4, 4, 64, 32, 16, 8, late=True, staged=True, dw_act=ACT_HSWISH),
         legal_layer(1101, 4, 4, 16, 48, 16, 12, residual=True, drop_fc2=True),
         legal_layer(1103, 4, 4, 64, 64, 16, 16, late=True, drop_late=True),
         legal_layer(1105, 4, 4, 64, 64, 16, 16, late=True, staged=True, drop_fc2=True, drop_late=True),
@@ -535,16 +538,6 @@ def missing_case():
     for layer in faulty:
         layers += [layer, filler_layer(layer.seed + 1)]
     return Case("missing", layers)
-
-
-def staged_late_case():
-    # The 72-beat LATE packet follows the staged FC2 at once and is written before the
-    # FC1 phase ends.
-    layers = [
-        legal_layer(1201, 4, 4, 64, 32, 16, 8, late=True, staged=True, dw_act=ACT_HSWISH),
-        filler_layer(1202),
-    ]
-    return Case("staged_late", layers)
 
 
 CASE_BUILDERS = {
@@ -559,7 +552,6 @@ CASE_BUILDERS = {
     "fbuf_full": fbuf_full_case,
     "lbuf_row": lbuf_row_case,
     "missing": missing_case,
-    "staged_late": staged_late_case,
 }
 
 

@@ -792,7 +792,7 @@ module anthurium_irb_tb;
         out_stall_rate = 250; out_stall_max = 16;
       end
       "largest", "strips", "packed", "noc_reset", "core_reset", "errors", "fbuf_full", "lbuf_row",
-      "missing", "staged_late": begin
+      "missing": begin
         case_name = test_name == "noc_reset" || test_name == "core_reset" ? "resets" : test_name;
         noc_idle_rate = 50; noc_idle_max = 4;
         noc_se_idle_rate = 50; noc_se_idle_max = 4;
