@@ -103,7 +103,7 @@ doc/anthurium_irb_placed.png: $(STAMPS)/place.done
 CTS_DEF = $(FLOW_BUILD)/4_cts.def
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
-	$(call content_stamp,,$(STAMPS)/place.hash flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
+	$(call content_stamp,,$(STAMPS)/place.hash flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/hold_classes.tcl)
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	$(ORFS) do-cts
 	DB=$(ORFS_RESULTS)/4_cts.odb DEF=$(CTS_DEF) $(run_layout_tcl) flow/export.tcl
@@ -275,3 +275,6 @@ signoff: $(STAMPS)/finish.done
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory sim
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_CORES)
+
+# HAND-OFF
+include flow/handoff/handoff.mk

@@ -2,11 +2,11 @@ Anthurium-IRB integration notes
 ===============================
 
 Anthurium-IRB is one squeeze-excitation inverted-residual engine of the NPU, and the
-NPU carries four of them, one per compute cluster. Each is a hard block of about
-345 x 215 um with 21 fakeram_256x128 macros and one fakeregfile_128x64, placed
-flat. The size is an estimate until the first synthesis (specification, section
-Floorplan and clocking). The block talks to its tile buffer through two activation
-streams on the south edge and to the NoC through one packet stream on the west edge.
+NPU carries four of them, one per compute cluster. Each is a hard block of
+374.544 x 235.440 um with 21 fakeram_256x128 macros and one fakeregfile_128x64,
+placed flat. The block talks to its tile buffer through two activation streams on
+the south edge and to the NoC through one packet stream on the west edge. Clocks,
+resets and scan enter on the north edge.
 
 Clocks
 ------
@@ -31,12 +31,21 @@ reset synchronously.
 Resets
 ------
 
-``core_rst_n`` and ``noc_rst_n`` are active low. Each can be asserted and released
-at any time, without reference to a clock, and the block synchronizes the release in
-its own domain and brings each reset into the other domain. A pulse must last at
-least four ``noc_clk`` cycles (5 ns). When both resets are asserted together, they
-must overlap for at least four ``noc_clk`` cycles, in either order.
+``core_rst_n`` and ``noc_rst_n`` are active low. The chip must keep to these rules:
 
+* Either reset can be asserted and released at any time, without reference to a
+  clock. The block synchronizes the release in its own domain and brings each reset
+  into the other domain.
+* A pulse lasts at least four ``noc_clk`` cycles (5 ns).
+* When both resets are asserted together, they overlap for at least four
+  ``noc_clk`` cycles, in either order.
+* In functional mode the path from each reset pin to its synchronizers is held
+  under 0.9375 ns, and no hold check applies. In scan shift and scan capture the
+  tester holds both resets high, and the synchronizers are bypassed.
+
+No handshake completes at a port while the logic behind it is in reset.
+``act_in_tready`` and ``act_out_tvalid`` fall as soon as ``core_rst_n`` asserts,
+and ``noc_tready`` falls as soon as ``noc_rst_n`` asserts, without a clock edge.
 Each reset alone needs the chip to resend traffic:
 
 * After ``core_rst_n`` alone, the NoC resends from the layer's CONFIG packet, and
@@ -46,8 +55,8 @@ Each reset alone needs the chip to resend traffic:
   CONFIG on, or from the last CONFIG when no layer runs, with the original sequence
   numbers. The block discards the packets that it had completed.
 
-In ``scan_mode`` the synchronizers are bypassed, and the tester drives the reset
-pins directly.
+The state of each port after each reset alone is tabulated in the interface notes
+(section Resets).
 
 Streams
 -------
@@ -66,13 +75,15 @@ next layer can be sent while a layer runs. They wait in the ingress FIFO, and
 ``noc_tready`` stays low while it is full. Neither stream uses byte enables. The
 interface notes give the full contracts.
 
-Port budgets
-------------
+Port timing
+-----------
 
-The budgets are the specification's limits. They are counted from the mean clock
-arrival at the block's port registers, not from the clock pin, so the chip balances
-the registers at the far end of each stream to that arrival. Every minimum delay is
-0.
+The budgets below are the locked limits of the block, and the mode SDCs set exactly
+these delays. They are counted from the mean clock arrival at the block's port
+registers, not from the clock pin, so the chip balances the registers at the far
+end of each stream to that arrival. In the hand-off SDC each clock's mean is
+represented by one register clock pin named with ``-reference_pin``, the one
+nearest the mean at all three corners. Every minimum delay is 0.
 
 ==========================  ============  ===========  ===========  ================
 ports                       clock         input delay  output       left inside the
@@ -85,17 +96,10 @@ ports                       clock         input delay  output       left inside 
 every port in scan shift    shift clock   50%          50%          5 ns
 ==========================  ============  ===========  ===========  ================
 
-The activation delays are short because the tile buffer abuts the south edge. In the
-scan modes the resets are also timed, at half the period. In functional mode they
-are asynchronous, and the path from each reset pin to its synchronizers is held
-under 0.9375 ns.
-
-Drivers and loads
------------------
-
-Timing assumes that a BUFx2_ASAP7_75t_R drives every input, and that every output
+The activation delays are short because the tile buffer abuts the south edge.
+Timing assumes that a BUFx2_ASAP7_75t_R drives every input and that every output
 sees 4 fF, except ``noc_tready`` at 8 fF. A weaker driver or a larger load must be
-checked against the block's Liberty model.
+checked against the block's Liberty views.
 
 Pins and layers
 ---------------
@@ -108,31 +112,72 @@ west   M4     ``noc_*``                                              131
 north  M5     clocks, resets, ``scan_*``, ``status_error``           71
 =====  =====  =====================================================  =====
 
-Supply pins are on M9. Signals inside the block use M1 to M7, and M8 and M9 carry
-power only.
+Supply pins are the M9 straps. Signals inside the block use M1 to M7, and M8 and M9
+carry power only.
 
-One M7 track in three, every 192 nm on the 64 nm M7 grid, is kept free across the
-whole block for top-level routes. Nothing of the block, power included, lands on
-these tracks, and the chip may route over the block on them. Other M7 tracks and
-every layer below belong to the block.
+Reserved M7 tracks
+------------------
+
+M7 runs vertically on a 64 nm pitch, with 5,852 tracks at x = 0.016 + 0.064 k um
+across the block. Every third track, starting with the first, is reserved for the
+chip, which gives 1,951 tracks at x = 0.016 + 0.192 n um (n = 0 to 1,950). The block
+has no metal on them, power included, and the floorplan draws a routing blockage on
+each before the power grid.
+
+In the LEF abstract each reserved track is free over 96 nm, which is a 32 nm wire
+with the 32 nm minimum spacing on both sides, and the two tracks between reserved
+ones are obstructed over the full height. The chip may therefore route over the
+block on M7 with minimum-width wires on the reserved tracks only. Every other M7
+track and every layer from M1 to M6, and M8, belong to the block. The abstract check
+holds the LEF to exactly this grid.
 
 Power
 -----
 
-The block's grid runs M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, and
-the chip connects to the block pins on M9. Static IR drop inside the block stays at
-or under 2.5% per rail, with 3.5 mW for each fakeram_256x128 and 2 mW for the
-register file, 75.5 mW of macro power in all. The chip's own drop down to those M9
-pins adds to the block's, so the chip's grid budget has to leave room for the
-block's 2.5%.
+The block's grid runs M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps. The
+M9 straps are the supply pins, with centres at x = 16.96 um for VDD and 6.16 um for
+VSS, every 21.6 um.
+
+The static IR figures of the sign-off runs assume this bump map, and the chip must
+place its bumps so:
+
+====  ==============================  ==============================  ============
+rail  bump columns (strap centres)    bump rows (pad centres)         bumps
+====  ==============================  ==============================  ============
+VDD   every second VDD strap from     y = 25.2 um and every 50.4 um   9 x 5 = 45
+      x = 16.96 um (16.96 to          (25.2 to 226.8 um)
+      362.56 um, every 43.2 um)
+VSS   every second VSS strap from     half a pitch higher, y =        8 x 4 = 32
+      x = 27.76 um (27.76 to          50.4 um and every 50.4 um
+      330.16 um, every 43.2 um)       (50.4 to 201.6 um)
+====  ==============================  ==============================  ============
+
+M9 is thin, so each bump feeds its strap at three points over the 16 um of its pad,
+at the pad centre and 7.2 um above and below it. The top VDD row has only the centre
+and the point below it, because the straps end at y = 233.289 um.
+
+Static IR drop inside the block must stay at or under 2.5% per rail, with 3.5 mW for
+each fakeram_256x128 and 2 mW for the register file, 75.5 mW of macro power in all.
+The chip's own drop down to the M9 pins adds to the block's, so the chip's grid
+budget has to leave room for the block's 2.5%.
 
 Scan
 ----
 
-The block has 32 chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths
-differ by at most 8 flops. The chip's test controller wraps them in its decompressor
-and X-tolerant compactor. SRAM outputs are X in capture, so the compactor must
-accept X on the chains that capture them.
+The block has 32 chains, each from ``scan_in[i]`` to ``scan_out[i]``, whose lengths
+differ by at most 8 flops. The chip's test controller wraps them in its
+decompressor and X-tolerant compactor.
+
+===============  =====  =========  ============  =====================================
+port             width  direction  clock         use
+===============  =====  =========  ============  =====================================
+``scan_in``      32     in         ``core_clk``  chain inputs, one a chain
+``scan_out``     32     out        ``core_clk``  chain outputs, one a chain
+``scan_en``      1      in         ``core_clk``  shift enable, test enable of every
+                                                 clock gate
+``scan_mode``    1      in         ``core_clk``  test mode, bypasses the reset
+                                                 synchronizers
+===============  =====  =========  ============  =====================================
 
 =============  =========  =======  ==================================
 mode           scan_mode  scan_en  clocks
@@ -143,21 +188,109 @@ scan capture   1          0        functional periods
 =============  =========  =======  ==================================
 
 In functional mode the test controller ties ``scan_mode`` and ``scan_en`` low.
-``scan_en`` has its own buffer tree in the block and is also the test enable of
-every clock gate. The chain lengths are known only after the chains are stitched in
-placement.
+``scan_en`` has its own buffer tree in the block. Every flop but the reset
+synchronizers is a scan flop, and a chain that passes from a ``noc_clk`` flop to a
+``core_clk`` flop has a lockup latch at that point. The scan flops shift through
+their inverting output, so the data changes polarity from stage to stage, and the
+chip's test tools must take the polarity from the netlist. SRAM outputs are X in
+capture, so the compactor must accept X on the chains that capture them. On the
+routed layout of run r12 the chains hold 646 to 647 flops each.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the final routed database:
+``make handoff`` builds the views of the frozen database (``build/flow``) into
+``build/handoff/frozen`` and those of the ECO database (``build/eco``) into
+``build/handoff/eco``. ``make handoff-frozen`` and ``make handoff-eco`` build one
+of them. ``HANDOFF_FROZEN``, ``HANDOFF_ECO`` and ``HANDOFF_DIR`` name other folders.
+The ECO part fails, rather than being skipped, until the updated extraction rules
+(``build/kit/rcx_patterns.rules``, from ``make kit-update``) and the ECO database
+exist.
 
-* ``make gds``: layout, merged with the SRAM layouts
-* ``make lef``: abstract with pins, obstructions and the M7 reservation
-* ``make lib``: Liberty timing model at the slow and fast corners
-* ``make netlist``: Verilog netlist with the scan chains
-* ``make spef``: parasitics at the slow and fast corners
-* ``make sdc``: constraints for the func, scan_shift and scan_capture modes
+==============================  =================================================
+file                            content
+==============================  =================================================
+``anthurium_irb.gds``           layout, merged with the SRAM layouts
+``anthurium_irb.lef``           abstract with pins and obstructions, reserved M7
+                                tracks left free
+``anthurium_irb.v``             routed netlist with the scan chains, without taps
+                                and fillers
+``lib/anthurium_irb_SS.lib``    timing view at SS (0.63 V, 100 C)
+``lib/anthurium_irb_TT.lib``    timing view at TT (0.70 V, 25 C)
+``lib/anthurium_irb_FF.lib``    timing view at FF (0.77 V, 0 C)
+``spef/anthurium_irb_SS.spef``  parasitics for each corner, extracted from the
+``spef/anthurium_irb_TT.spef``  routed layout
+``spef/anthurium_irb_FF.spef``
+``sdc/func.sdc``                constraints of each mode, for the block alone
+``sdc/scan_shift.sdc``
+``sdc/scan_capture.sdc``
+==============================  =================================================
+
+Each timing view is written in a session with its corner alone, from the
+functional constraints without ``set_driving_cell``, so that the clock-to-output of
+one corner and the driver of the clock port do not leak into the arcs. The views
+hold the functional mode only. They carry none of the derates of the constraints
+(the 5% OCV and the 10% on the SRAMs): a TT view of the r13 layout written without
+those lines gave the same value on every clock-to-output arc. The chip therefore
+applies its own derates to the block's arcs. The timing model leaves out the
+exceptions given with ``-through`` or ``-to`` (the FIFO crossing and the lockup
+latches), which makes it tighter than the block's own constraints on those paths.
+The scan modes are timed from the netlist, the SPEF and the mode SDCs.
+
+The frozen database is extracted with the kit's rules and the ECO database with the
+updated ones. The kit's rules hold one model, so the three SPEF files of a database
+carry the same RC, and they are named by corner so that the chip reads them beside
+the matching views.
+
+The mode SDCs are written out from the block's constraints after the clock tree,
+with propagated clocks, and need no helper script. They are read back in a plain
+timing session at the FF corner before they are kept. They name only the block's
+own ports and pins, so at the chip they apply to the block run alone, with its
+SPEF.
+
+The build checks the views before it keeps them, and ``make handoff-check-bad``
+shows each check failing on a spoiled copy:
+
+* the abstract's size is the die, the layout's M7 blockages lie on every third
+  track, each reserved track is free over 96 nm, and every other track is obstructed
+  over the full height (bad case: an abstract with a full M7 obstruction)
+* the three views have distinct names and operating points, the same pins and
+  arcs, and a clock-to-output that is ordered SS > TT > FF on every output arc (bad
+  case: the SS view given as the TT view)
+* each mode SDC has no ``source`` command, no call of the helper and no library
+  named on a driver, and plain sta reads it back without an error or warning and
+  finds both clocks (bad case: ``constraints/func.sdc`` itself)
+
+The views of the r13 layout, built as above, gave these clock-to-output figures for
+``act_out_tvalid`` (the largest entry of each table):
+
+======  ===============  ====================================
+corner  operating point  ``act_out_tvalid`` from ``core_clk``
+======  ===============  ====================================
+SS      0.63 V, 100 C    734.7 ps
+TT      0.70 V, 25 C     551.8 ps
+FF      0.77 V, 0 C      455.6 ps
+======  ===============  ====================================
 
 Figures in these views that involve a macro rest on the typical-only SRAM timing
-views, derated by 10%, and are estimates.
+views and are estimates.
+
+Kit update
+----------
+
+After sign-off on the current kit, a characterization release makes two changes,
+and the build applies both by script from the installed kit:
+
+* It bans every full-adder and half-adder cell in all Vt flavors, and every SLVT
+  flip-flop.
+* It raises wire capacitance by 10% on M2 to M5 and by 6% on M6 and M7.
+
+The update is taken as an ECO on the frozen database, which make still rebuilds
+from the frozen RTL and scripts. The ECO removes every banned cell and closes the
+same targets on the new RC, and it must leave macro placement, pins and the power
+grid exactly as in the frozen database. The ports, pins, reserved M7 tracks, bump
+map and port timing above therefore hold for both databases. The ECO's Liberty and
+SPEF rest on the updated extraction rules, so the chip takes the ECO's views as one
+set and never mixes them with the frozen database's files.
+
+The ECO results are in the run records.
