@@ -276,5 +276,8 @@ signoff: $(STAMPS)/finish.done
 	$(MAKE) --no-print-directory sim
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_CORES)
 
+# KIT UPDATE AND ECO CHECKS
+include flow/kit/kit.mk
+
 # HAND-OFF
 include flow/handoff/handoff.mk
