@@ -41,7 +41,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: signoff sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad early equivalence picture FORCE
+.PHONY: signoff sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad early early-eco equivalence picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -161,6 +161,10 @@ check-bad:
 early: $(STAMPS)/place.done
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
 
+# The ECO level's corners read the updated extraction rules of make kit-update.
+early-eco: $(STAMPS)/place.done kit-update
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --early $(PLACE_DEF) --out build/signoff/$(DESIGN)_eco.early
+
 equivalence: $(STAMPS)/place.done
 	$(run_equivalence)
 
@@ -169,13 +173,14 @@ verify: $(STAMPS)/place.done
 
 # CI
 # Synthesis, floorplan and placement; legality and supplies of the placed
-# design; equivalence of its netlist with the RTL; the early sign-off, which
-# fails on an unconstrained endpoint or a constraint that matches nothing;
-# then the layout check and its bad case.
+# design; equivalence of its netlist with the RTL; the early sign-off of both
+# levels, which fails on an unconstrained endpoint or a constraint that
+# matches nothing; then the layout check and its bad case.
 ci-flow: place
 	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory early-eco
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad
 
@@ -196,17 +201,19 @@ model-check:
 
 # CI
 # The model's self-check, the bench in four-state simulation, the sign-off
-# command's function checks with coverage and mutants, the flow through placement with its
-# checks, and the scan shift simulation of the placed netlist with its bad case.
+# command's function checks with coverage and mutants, the kit update's
+# comparison with its bad cases, the flow through placement with its checks,
+# and the scan shift simulation of the placed netlist with its bad case.
 # The last line counts the steps.
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory sim
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+	$(MAKE) --no-print-directory kit-update-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-flush
 	$(MAKE) --no-print-directory scan-flush-bad
-	@echo "6 passed, 0 failed"
+	@echo "7 passed, 0 failed"
 
 # TIMING
 # Each mode at the slow corner after placement; each mode at both corners
