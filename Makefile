@@ -220,7 +220,8 @@ ci:
 # behind the clock tree.
 MODES = func scan_shift scan_capture
 TIMING_DIR = $(FLOW_BUILD)/timing
-FAST_CELL_LIBS = $(call cell_libs,FF)
+# The fast corner ships a second RVT SIMPLE view (250407), which the flow does not read.
+FAST_CELL_LIBS = $(filter-out %_250407.lib.gz,$(call cell_libs,FF))
 MODE_SDC_FILES = constraints/clocks.sdc constraints/interfaces.sdc
 timing: $(foreach mode,$(MODES),$(TIMING_DIR)/$(mode).rpt)
 timing-cts: $(foreach mode,$(MODES),$(foreach corner,slow fast,$(TIMING_DIR)/cts_$(mode)_$(corner).rpt))

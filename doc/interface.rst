@@ -274,4 +274,6 @@ scan capture   1          0        ``core_clk`` and ``noc_clk`` at their periods
 
 ``scan_en`` is also the test enable of every clock gate. In ``scan_mode`` all four
 reset synchronizers are bypassed, so ``core_rst_n`` and ``noc_rst_n`` drive the
-synchronous resets of the registers directly and are timed against the clocks.
+synchronous resets of the registers directly. The tester holds both resets high
+through shift and capture, so the scan modes' constraints hold them at 1 and
+their paths are timed in the functional mode only, behind the synchronizers.
