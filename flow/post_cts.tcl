@@ -1,80 +1,59 @@
-# SRAM CLOCK PINS
-# Each SRAM gets a clock buffer of its own, fed from the net that feeds the
-# leaf buffer of the register tree nearest to its clock pin, so that it sits
-# at the registers' depth. Only buffers and pairs of inverters are followed
-# from the clock net, so the pin keeps the clock's phase and sits behind no
-# clock gate. A macro clock pin loads 25 fF: hung on a leaf net directly, it
-# slowed that leaf's edges past the 60 ps limit (runs/r12).
-proc clock_leaves {net inverted} {
-  set leaves {}
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
-      set flip [expr {[regexp {^INV} $master] ? !$inverted : $inverted}]
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[clock_leaves [$output getNet] $flip]
-        }
-      }
-    } else {
-      incr sinks
-    }
-  }
-  if {$sinks > 0 && !$inverted} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
+# SRAM CLOCK TREE
+# The SRAMs get a tree of their own, fed from the root of the register tree
+# through a short chain of buffers, so that they are clocked ahead of the
+# registers by a set lead. Their inputs need 50 ps of hold at every corner,
+# more than a register's clock-to-output and wire give at the fast corner.
+# Their reads take 218 ps, so too long a lead breaks the hold of the read
+# registers: with no chain it was 170 ps at the slow corner, and 2,561 of them
+# missed (runs/r23). Taps on the register tree at the registers' depth needed
+# two or three hold buffers an input (runs/r14), and taps higher up put that
+# tree out of balance.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set pins_of {}
+set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set pins_of_root {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
-  dict lappend pins_of [[$iterm getInst] getName] $entry
+  dict lappend pins_of_root $root_name $iterm
 }
 
+set sram_nets {}
 set index 0
-dict for {sram entries} $pins_of {
-  lassign [lindex $entries 0] iterm root_name
-  lassign [$iterm getAvgXY] found pin_x pin_y
+dict for {root_name iterms} $pins_of_root {
   set root [$block findNet $root_name]
-  set leaf_driver ""
-  set best_distance 1e18
-  foreach leaf [clock_leaves $root 0] {
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set leaf_driver [$driver getInst]
-      }
+  set anchor ""
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      set anchor [$iterm getInst]
+      break
     }
   }
   set feed $root
-  if {$leaf_driver ne "" && [regexp {^(BUF|HB)} [[$leaf_driver getMaster] getName]]} {
-    set feed [[$leaf_driver findITerm A] getNet]
+  for {set stage 0} {$stage < $::env(SRAM_CLOCK_DELAY_STAGES)} {incr stage} {
+    set delay [odb::dbInst_create $block $root_master clkbuf_sram_delay_${index}_$stage]
+    set delay_net [odb::dbNet_create $block clknet_sram_delay_${index}_$stage]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation {*}[$anchor getLocation]
+    $delay setPlacementStatus PLACED
+    set feed $delay_net
   }
 
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
+  set buffer [odb::dbInst_create $block $root_master clkbuf_sram_root_$index]
+  set net [odb::dbNet_create $block clknet_sram_root_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  foreach entry $entries {
-    [lindex $entry 0] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
   }
-  set side [expr {$leaf_driver ne "" && [lindex [$leaf_driver getLocation] 0] < $pin_x ? -1 : 1}]
-  $buffer setLocation [expr {$pin_x + $side * round(2.0 * $dbu)}] $pin_y
+  $buffer setLocation {*}[$anchor getLocation]
   $buffer setPlacementStatus PLACED
-  puts "$sram on [$net getName], fed from [$feed getName]"
+  puts "SRAM clock pins: [llength $iterms] on [$net getName], beside [$anchor getName]"
+  lappend sram_nets [$net getName]
   incr index
 }
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $sram_nets
 detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE
@@ -87,5 +66,6 @@ read_sdc $::env(FLOW_ROOT)/constraints/flow.sdc
 # Setup at the slow corner and hold at the fast one, with the flow's margins.
 estimate_parasitics -placement
 report_clock_skew
+source $::env(FLOW_ROOT)/flow/hold_classes.tcl
 repair_timing_helper
 detailed_placement
