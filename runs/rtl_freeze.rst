@@ -1,9 +1,13 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit c283728, the three-stage pointwise scale. Every
-later commit leaves rtl/ as it is, and every change from here on needs a
-reason from a report, a review or a failing test.
+The RTL was first frozen at commit c283728, the three-stage pointwise scale.
+One change followed, with its reason from a failing test: ab7247f keeps the
+sequencer's record of a finished late load from the layer start, since a
+staged layer can finish its LATE packet during FC1 and then hung (test=missing,
+a listed miss in the design review until the fix). The RTL is frozen again at
+ab7247f. Every later commit leaves rtl/ as it is, and every change from here on
+needs a reason from a report, a review or a failing test.
 
 The reports behind the freeze:
 
@@ -20,3 +24,7 @@ The reports behind the freeze:
 The multiplier and broadcast paths keep 5% of the period in setup slack at
 placement (+62.8 ps in r09) as the plan asks for the kit update. At sign-off
 the worst setup path, a depthwise product, has +81.6 ps.
+
+The database frozen for the kit update is r27: the flow at 1d55fff and the RTL
+at ab7247f, signed off whole with SIGNOFF PASS (``runs/r27_frozen_database.rst``).
+Its worst setup path, a column product, has +65.3 ps at the slow corner.

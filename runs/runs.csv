@@ -13,3 +13,10 @@ r10,0bf2b8b placed database,detailed route,62.9,0.0,10.3,142,13604,,SRAM clocks 
 r11,be733a4,detailed route,86.4,0.0,11.5,54,370,,M7 bars under the landings; layer adjustments 0.15 on M4 and M6; markers left at the pooling store's pins; extraction stopped on the shorts
 r12,e8f7c9a,sign-off,81.6,0.0,1.7,27,0,14259,first clean route; 89061 cells; SLVT 11.9%; 15911 hold buffers; sign-off clocks fails on SRAM-loaded leaves (slew 124.7 ps; port skew 49.5 ps) and ir did not run on misplaced sources
 r13,f94b843,detailed route,61.5,0.0,11.6,23,0,14100,a clock buffer for each SRAM; 86906 cells; SLVT 12.9%; 13682 hold buffers; own check: one clock pin at 64.6 ps at TT; not signed off
+r14,ab7247f^ working tree,detailed route,,,,,0,,grid with M8 to the core edge and a second M9 set; tree slew aim 50 ps; IR 0.85% VDD and 2.27% VSS; worst TT clock-pin slew 43.6 ps; 15313 hold buffers
+r15,ab7247f working tree,detailed route,,,,,0,,SRAM clock buffers fed 50 ps above the leaves; 9339 hold buffers
+r19,832c286 working tree,sign-off slack,,,-0.36,,0,13644,SRAM tree of its own beside the root buffer; 8460 hold buffers; 81584 cells; hold fails by 0.36 ps at act_in_tdata[15] at the fast corner
+r23,832c286 working tree,sign-off slack,65.3,0.0,1.1,,0,13342,three buffers ahead of the SRAM tree; 5994 hold buffers; 79047 cells; SLVT 9.3%; slack clocks electrical IR pass
+r25,832c286 working tree,detailed route,,,,,0,,five buffers ahead of the SRAM tree; 188 SRAM inputs under the hold margin; 6978 hold buffers
+r26,832c286 working tree,detailed route,,,,,0,13355,r23 with the chains regrouped by leaf clock net; 5897 hold buffers; not kept
+r27,1d55fff (RTL ab7247f),sign-off,65.3,0.0,1.1,,0,13342,frozen database from a clean clone; SIGNOFF PASS with --record; IR 0.82% VDD and 2.27% VSS; clock-pin slew 36.1 ps at TT; 5994 hold buffers; 4211 FAx1; 56 SLVT flops

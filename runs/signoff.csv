@@ -1,0 +1,16 @@
+name,figure,value
+anthurium_irb,bench_cycles,67125
+anthurium_irb,bench_layer_cycles,65902
+anthurium_irb,cell_area_um2,13341.9
+anthurium_irb,core_area_um2,85566.2
+anthurium_irb,die_area_um2,88182.6
+anthurium_irb,excepted_endpoints,9370
+anthurium_irb,exceptions,22
+anthurium_irb,hold_slack_ns,0.001135
+anthurium_irb,max_delays_ns,0.9375
+anthurium_irb,period_ns,0.9375
+anthurium_irb,power_mw,170.057
+anthurium_irb,setup_slack_ns,0.065315
+anthurium_irb,synth_cells,64757
+anthurium_irb,timed_endpoints,134325
+anthurium_irb,wire_length_um,829569

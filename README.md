@@ -14,24 +14,29 @@ on an asynchronous 800 MHz clock.
 
 ## Targets and results
 
-Figures come from the first whole sign-off run of the routed layout (runs/r12,
-flow at e8f7c9a, RTL at c283728) unless the run column names another.
+Figures come from the whole sign-off run of the frozen routed database (r27:
+flow at 1d55fff, RTL at ab7247f, rebuilt from a clean clone), which gave
+SIGNOFF PASS, unless the run column names another. An excerpt of its report is
+in runs/r27_signoff.txt, and its figures are recorded in runs/signoff.csv. The
+picture above is the routed layout of r27.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| benchmark layer, 14x14, 32-160-32 | at most 68,000 core cycles | 65,902 (model 65,864) | testbench `test=workload` |
-| setup, every mode, slow corner | no violation | +81.6 ps (func, scan_capture), +488.7 ps (scan_shift) | r12 |
-| hold, every mode, fast corner | no violation | +1.7 ps | r12 |
+| benchmark layer, 14x14, 32-160-32 | at most 68,000 core cycles | 65,902 (model 65,864) | r27, testbench `test=workload` |
+| setup, every mode, slow corner | no violation | +65.3 ps (func, scan_capture), +473.0 ps (scan_shift) | r27 |
+| hold, every mode, fast corner | no violation | +1.1 ps | r27 |
 | setup at placement, func and scan_capture | within 5% of 0.9375 ns | +62.8 ps | r09 |
-| clock slew at the typical corner | at most 60 ps | 124.7 ps at 171 SRAM-loaded sinks (open) | r12 |
-| register skew at the ports | at most 46.9 ps | 49.5 ps at one register (open) | r12 |
-| static IR drop | at most 2.5% per rail | 4.99% VDD, 8.40% VSS at the pooling store (open) | r12 layout, sources on the straps |
-| SLVT share | at most 35% of cells | 11.9% | r12 |
-| router violations, DRC, LVS | none | 0, pass, pass | r12 |
-| scan chains | 32, lengths within 8 | 32 of 646 to 647 flops, flushed | r12 |
-| utilization | 50% at the start | 49.0% at the floorplan, 51.9% routed | r09, r12 |
-| cells | about 52,000 (estimate) | 64,944 synthesized, 89,061 routed | r12 |
-| power, workload at 1,066.7 MHz | | 170.7 mW (144.6 mW of it macros, typical views) | r12 |
+| clock slew at the typical corner | at most 60 ps | 36.1 ps over 20,701 sinks | r27 |
+| register skew at the ports | at most 46.9 ps | 7.8 ps (core_clk), 2.8 ps (noc_clk) | r27 |
+| static IR drop | at most 2.5% per rail | 0.82% VDD, 2.27% VSS, at the pooling store | r27, sources at the bumps |
+| die area | 86,000 to 88,200 um2 | 88,183 um2 | r27 |
+| SLVT share | at most 35% of cells | 9.3% | r27 |
+| router violations, DRC, LVS | none | 0, pass, pass | r27 |
+| scan chains | 32, lengths within 8 | 32 of 646 to 647 flops, flushed on the routed netlist | r27 |
+| utilization | 50% at the start | 49.0% at the floorplan | r09 |
+| cells | about 52,000 (estimate) | 64,757 synthesized, 79,047 routed | r27 |
+| hold buffers | | 5,994 (13,682 in r13) | r27 |
+| power, workload at 1,066.7 MHz | | 170.1 mW, the macros at their stated power | r27 |
 
 Figures that rest on the typical-only SRAM views (macro power, SRAM timing
 with its 10% derate) are estimates.
@@ -68,18 +73,20 @@ only) and Python 3.
 
 ## Status
 
-This design is not signed off. The RTL is frozen at c283728 (runs/rtl_freeze.rst).
-The first whole sign-off run ended SIGNOFF FAIL with 26 checks passed and three
-open, each listed in signoff/pending with its figure:
+The block is signed off: the whole run on r27 ended SIGNOFF PASS, and
+signoff/pending is empty for it. The RTL is frozen at ab7247f
+(runs/rtl_freeze.rst), and r27 is the frozen database that the kit update
+starts from. The run records behind closure are r14 (power grid), r23 (SRAM
+clock lead and hold by class) and r27 (the frozen database).
 
-- clocks: the leaf buffers that also drive SRAM clock pins are slow at the
-  typical corner. The committed flow now gives each SRAM a clock buffer of its
-  own (runs/r13), which has been routed but not yet signed off.
-- ir: with the supply sources on the M9 strap centres, the static drop reaches
-  4.99% on VDD and 8.40% on VSS, both at the pooling store in the north-east
-  corner, against 2.5%. Straps of its own over the register file are the next
-  fix to try.
-- record: runs/signoff.csv is written by a passing run with `--record`.
+What is left open or only estimated:
 
-The late kit update (its ECO and the `anthurium_irb_eco` level) has not been
-started.
+- One mutant survivor remains in control logic: the reset of the activation
+  source's entry count, which no input sequence can show (the sign-off
+  function record in runs/).
+- The cell count is above the 52,000 estimate. We keep 32 columns because 24,
+  28 and 33 to 39 miss the cycle budget (runs/column_count.rst).
+- Hold at the fast corner is +1.1 ps at a scan input port path, and the VSS
+  drop leaves 0.23 points to the limit, both at sign-off of r27.
+- Power for the regrouping of scan chains by leaf clock net (r26) was not
+  measured; the change saved 97 hold buffers and was not kept.
