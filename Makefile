@@ -175,12 +175,14 @@ verify: $(STAMPS)/place.done
 # Synthesis, floorplan and placement; legality and supplies of the placed
 # design; equivalence of its netlist with the RTL; the early sign-off of both
 # levels, which fails on an unconstrained endpoint or a constraint that
-# matches nothing; then the layout check and its bad case.
+# matches nothing; the ECO result check on planted faults in the placed
+# layout; then the layout check and its bad case.
 ci-flow: place
 	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory early-eco
+	$(MAKE) --no-print-directory eco-check-bad ECO_FROZEN_DEF=$(PLACE_DEF)
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad
 
@@ -286,6 +288,7 @@ signoff: $(STAMPS)/finish.done
 
 # KIT UPDATE AND ECO CHECKS
 include flow/kit/kit.mk
+include flow/eco/eco.mk
 
 # HAND-OFF
 include flow/handoff/handoff.mk

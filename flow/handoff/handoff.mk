@@ -5,8 +5,8 @@
 HANDOFF_FROZEN ?= $(CURDIR)/build/flow
 HANDOFF_ECO    ?= $(CURDIR)/build/eco
 HANDOFF_DIR    ?= $(CURDIR)/build/handoff
-KIT_RULES      ?= $(PLATFORM_DIR)/rcx_patterns.rules
-ECO_RULES      ?= $(CURDIR)/build/kit/rcx_patterns.rules
+FROZEN_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
+ECO_RULES      ?= $(KIT_RULES)
 STA            ?= sta
 TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -131,7 +131,7 @@ $$($(1)_out)/work/views.checked: $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_ou
 	touch $$@
 endef
 
-$(eval $(call handoff_views,frozen,$(HANDOFF_FROZEN),$(KIT_RULES)))
+$(eval $(call handoff_views,frozen,$(HANDOFF_FROZEN),$(FROZEN_RULES)))
 $(eval $(call handoff_views,eco,$(HANDOFF_ECO),$(ECO_RULES)))
 
 # BAD CASES
