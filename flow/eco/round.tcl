@@ -182,7 +182,7 @@ foreach inst $adders {
   set sum [dict get $nets SN]
   if {$full} {
     set half [odb::dbNet_create $block ${name}_half]
-    set gate [add_gate $block XOR2x1_ASAP7_75t_$vt ${name}_half [list $x $y] $orient]
+    set gate [add_gate $block XOR2x1_ASAP7_75t_$vt ${name}_xor [list $x $y] $orient]
     [$gate findITerm A] connect [dict get $nets earliest]
     [$gate findITerm B] connect [dict get $nets early]
     [$gate findITerm Y] connect $half
