@@ -29,7 +29,12 @@ eco: $(ECO_BUILD)/6_final.gds eco-timing
 # ROUNDS
 # Round 1 starts from the frozen database and each later round from the one
 # before. Every round logs its run time and peak memory beside its database.
-$(ECO_DB): $(ECO_START) $(KIT_FILES) $(ECO_SCRIPTS)
+# The rounds rerun when the content of the start database, the kit files or
+# the scripts changes, since make kit-update rewrites its files every time.
+$(ECO_BUILD)/inputs.hash: FORCE
+	$(call content_stamp,$(ECO_ROUNDS),$(ECO_START) $(KIT_FILES) $(ECO_SCRIPTS))
+
+$(ECO_DB): $(ECO_BUILD)/inputs.hash
 	@mkdir -p $(@D)
 	@for file in $(KIT_FILES); do test -s $$file || { echo "missing kit file $$file"; exit 1; }; done
 	@start=$(ECO_START); \
