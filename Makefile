@@ -278,13 +278,22 @@ scan-flush-bad: $(STAMPS)/place.done
 
 # SIGN-OFF
 # From a clean checkout: every stage to the GDS, the layout check and the scan
-# shift simulation on the routed layout, the four-state simulation, then the
-# whole sign-off run. Runs outside CI.
+# shift simulation on the routed layout, the four-state simulation and the
+# whole sign-off run of the frozen database; then the kit update, the ECO with
+# its result checks and scan shift simulation, the whole sign-off run of the
+# ECO level, and the hand-off views of both databases. Runs outside CI.
 signoff: $(STAMPS)/finish.done
 	python3 checks/check_layout.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory sim
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory kit-update
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-check
+	python3 checks/check_layout.py --def $(ECO_BUILD)/6_final.def --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_BUILD)/6_final.v
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory handoff
 
 # KIT UPDATE AND ECO CHECKS
 include flow/kit/kit.mk

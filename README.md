@@ -45,12 +45,25 @@ with its 10% derate) are estimates.
 
 The test command is `make ci`. It runs the model's self-check, the testbench in
 four-state simulation with the RTL assertions, the sign-off command's lock,
-design, bench, coverage and mutant checks, the flow through placement with its
-checks (legality and supplies, equivalence of the placed netlist with the RTL,
-the early sign-off of the constraints and taps, and the floorplan and scan
-check), and the scan shift simulation of the placed netlist. `.ci/run` installs
-what it needs and calls it. `make finish` builds the routed database and the
-GDS, and `signoff run signoff/anthurium_irb.toml` judges them.
+design, bench, coverage and mutant checks, and the kit update's RC comparison
+with its bad cases. It then runs the flow through placement with its checks
+(legality and supplies, equivalence of the placed netlist with the RTL, the
+early sign-off of both levels, the ECO result check on planted faults, and the
+floorplan and scan check), and the scan shift simulation of the placed netlist
+with its bad case. `.ci/run` installs what it needs and calls it; on a clean
+clone at ab73b88 with an empty HOME it passed in 16 min 44 s.
+
+| command | result |
+|---|---|
+| `make finish` | the frozen routed database and GDS in build/flow |
+| `make kit-update` | the banned cells and the updated RC rules in build/kit |
+| `make eco` | the ECO database, GDS and timing reports in build/eco |
+| `make eco-check` | the ECO result check against the frozen database |
+| `make handoff` | GDS, abstract, netlist, SPEF and Liberty per corner, and mode SDCs of both databases in build/handoff |
+| `make signoff` | all of the above from a clean checkout, with the layout checks, scan flushes, four-state simulation and both whole sign-off runs |
+
+`signoff run signoff/anthurium_irb.toml` judges the frozen database and
+`signoff run signoff/anthurium_irb_eco.toml` the ECO database.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
@@ -66,7 +79,7 @@ only) and Python 3.
 | constraints/ | the SDC of each mode and of the flow |
 | flow/ | the layout scripts and settings |
 | tools/ | everything that names the tools |
-| checks/ | the project's own layout check |
+| checks/ | the project's own layout, scan, ECO and hand-off checks |
 | signoff/ | the sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
