@@ -293,4 +293,24 @@ map and port timing above therefore hold for both databases. The ECO's Liberty a
 SPEF rest on the updated extraction rules, so the chip takes the ECO's views as one
 set and never mixes them with the frozen database's files.
 
-The ECO results are in the run records.
+The ECO (``make kit-update``, then ``make eco``) swaps each of the 56 SLVT flops
+for its LVT twin of the same footprint in place, and replaces each of the 4,211
+full adders by an XOR2, an AOI22 and an XNOR2 of the adder's own Vt at its site.
+Repair at the new RC then moves and resizes only new cells. Registers keep their
+names and places, and the clock tree is unchanged. ``make eco-check`` compares
+the ECO database with the frozen one and fails on any banned cell, and on any
+difference in macro placement, block pins or VDD and VSS special wiring.
+
+The two databases differ at the block's boundary only in timing:
+
+==========================  =============  =============
+Figure                      Frozen (r27)   ECO (r28)
+==========================  =============  =============
+Setup, slow corner          +65.3 ps       +57.2 ps
+Hold, fast corner           +1.1 ps        +9.8 ps
+Cells                       79,047         89,170
+==========================  =============  =============
+
+``make handoff-eco`` writes the ECO's views with the updated extraction rules
+into ``build/handoff/eco``. Both view sets were built and checked from the
+same clean clone as the two sign-off runs.

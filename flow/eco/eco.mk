@@ -23,7 +23,7 @@ ECO_CLOCK_SLEW_LIMIT = 60
 ECO_SLVT_LIMIT       = 35
 ECO_FILL_CELLS  = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
-.PHONY: eco eco-timing
+.PHONY: eco eco-timing eco-picture
 eco: $(ECO_BUILD)/6_final.gds eco-timing
 
 # ROUNDS
@@ -95,3 +95,8 @@ $(ECO_BUILD)/timing/%_typical.rpt: $(ECO_BUILD)/6_final.spef flow/eco/report.tcl
 
 eco-timing: $(ECO_TIMING)
 	@cat $(addsuffix .summary,$(ECO_TIMING))
+
+# PICTURE
+eco-picture: doc/anthurium_irb_eco_routed.png
+doc/anthurium_irb_eco_routed.png: $(ECO_BUILD)/6_final.def
+	DEF=$< PNG=$@ $(run_picture_tcl) flow/picture_routed.tcl

@@ -86,11 +86,27 @@ only) and Python 3.
 
 ## Status
 
-The block is signed off: the whole run on r27 ended SIGNOFF PASS, and
-signoff/pending is empty for it. The RTL is frozen at ab7247f
-(runs/rtl_freeze.rst), and r27 is the frozen database that the kit update
-starts from. The run records behind closure are r14 (power grid), r23 (SRAM
-clock lead and hold by class) and r27 (the frozen database).
+Release 1.0 is the pair of databases below, each signed off whole with SIGNOFF
+PASS from one clean clone, with signoff/pending empty:
+
+| database | level | flow and RTL | sign-off | excerpt |
+|---|---|---|---|---|
+| r27, frozen, current kit | `anthurium_irb` | 1d55fff, RTL ab7247f | PASS, 28 checks, setup +65.3 ps, hold +1.1 ps | runs/r27_signoff.txt |
+| r28, ECO for the kit update | `anthurium_irb_eco` | d454d05 on r27 | PASS, 29 checks, setup +57.2 ps, hold +9.8 ps | runs/r28_signoff.txt |
+
+The kit update bans every full and half adder and every SLVT flop, and raises
+wire capacitance by 10% on M2 to M5 and 6% on M6 and M7. The ECO replaced the
+4,211 full adders and 56 SLVT flops on r27, repaired at the new RC and rerouted
+the touched nets, and left macros, pins and the power grid exactly as frozen
+(`make eco-check`). Chip integration takes the ECO database and its views from
+`make handoff`, as the integration notes describe. The picture below is the
+ECO's routed layout.
+
+![ECO routed layout](doc/anthurium_irb_eco_routed.png)
+
+The RTL is frozen at ab7247f (runs/rtl_freeze.rst). The run records behind
+closure and the ECO are r14 (power grid), r23 (SRAM clock lead and hold by
+class), r27 (the frozen database) and r28 (the ECO).
 
 What is left open or only estimated:
 
@@ -99,7 +115,11 @@ What is left open or only estimated:
   function record in runs/).
 - The cell count is above the 52,000 estimate. We keep 32 columns because 24,
   28 and 33 to 39 miss the cycle budget (runs/column_count.rst).
-- Hold at the fast corner is +1.1 ps at a scan input port path, and the VSS
-  drop leaves 0.23 points to the limit, both at sign-off of r27.
+- Hold at the fast corner of r27 is +1.1 ps at a scan input port path, and the
+  VSS drop leaves 0.23 points to the limit in both databases.
 - Power for the regrouping of scan chains by leaf clock net (r26) was not
   measured; the change saved 97 hold buffers and was not kept.
+- The ECO's hold repair pads beyond the missed endpoints: it added 1,553 hold
+  buffers where a repair limited to them added under 100 in a trial (r28).
+- The timing views are written from the functional SDC with its derates, but
+  whether their arcs include those derates was not checked.
