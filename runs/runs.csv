@@ -20,3 +20,4 @@ r23,832c286 working tree,sign-off slack,65.3,0.0,1.1,,0,13342,three buffers ahea
 r25,832c286 working tree,detailed route,,,,,0,,five buffers ahead of the SRAM tree; 188 SRAM inputs under the hold margin; 6978 hold buffers
 r26,832c286 working tree,detailed route,,,,,0,13355,r23 with the chains regrouped by leaf clock net; 5897 hold buffers; not kept
 r27,1d55fff (RTL ab7247f),sign-off,65.3,0.0,1.1,,0,13342,frozen database from a clean clone; SIGNOFF PASS with --record; IR 0.82% VDD and 2.27% VSS; clock-pin slew 36.1 ps at TT; 5994 hold buffers; 4211 FAx1; 56 SLVT flops
+r28,d454d05 on r27,sign-off,57.2,0.0,9.8,,0,14696,kit-update ECO; SIGNOFF PASS with --record at the new RC; 4211 FAx1 to 12630 gates; 56 SLVT flops to LVT; 1553 hold buffers; 89170 cells; SLVT 10.2%; IR 0.82%/2.27%
