@@ -51,7 +51,7 @@ with its bad cases. It then runs the flow through placement with its checks
 early sign-off of both levels, the ECO result check on planted faults, and the
 floorplan and scan check), and the scan shift simulation of the placed netlist
 with its bad case. `.ci/run` installs what it needs and calls it; on a clean
-clone at ab73b88 with an empty HOME it passed in 16 min 44 s.
+clone at 836b33e with an empty HOME it passed in 16 min 51 s.
 
 | command | result |
 |---|---|
@@ -87,7 +87,9 @@ only) and Python 3.
 ## Status
 
 Release 1.0 is the pair of databases below, each signed off whole with SIGNOFF
-PASS from one clean clone, with signoff/pending empty:
+PASS from one clean clone, with signoff/pending empty. Each level then passed
+`signoff run --release` as well, whose record check found the figures within
+2% of runs/signoff.csv:
 
 | database | level | flow and RTL | sign-off | excerpt |
 |---|---|---|---|---|
