@@ -41,7 +41,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: signoff sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad early early-eco equivalence picture FORCE
+.PHONY: signoff sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad check-bad-spares early early-eco equivalence picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -56,7 +56,8 @@ endef
 SYNTH_INPUTS     = $(RTL_FILES) $(MODE_SDCS) tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(MODE_SDCS) flow/config.mk flow/die_size.tcl flow/pins.tcl flow/scan_replace.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/reserve_m7.tcl flow/pdn.tcl flow/pdn_landings.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
+                   flow/place_repair.tcl
 
 $(STAMPS)/synth.hash: FORCE
 	$(call content_stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_FIGURES) $(VT),$(SYNTH_INPUTS))
@@ -158,6 +159,18 @@ check-bad:
 	  grep -q "FAIL $$expected" $(FLOW_BUILD)/check_bad.log || { echo "check missed: $$expected"; exit 1; }; done
 	@echo "the layout check fails on the bad layout, as it must"
 
+# The check must also fail on a copy of the placed layout without the spare
+# cluster that is nearest to the most logic cells.
+check-bad-spares: $(STAMPS)/place.done
+	@mkdir -p $(FLOW_BUILD)
+	python3 checks/remove_spare_cluster.py $(PLACE_DEF) $(FLOW_BUILD)/no_cluster.def
+	@python3 checks/check_layout.py --def $(FLOW_BUILD)/no_cluster.def --config flow/config.mk \
+	  > $(FLOW_BUILD)/check_bad_spares.log; status=$$?; grep FAIL $(FLOW_BUILD)/check_bad_spares.log; test $$status -eq 1
+	@grep -q "FAIL every logic cell within 30 um of a spare cluster" $(FLOW_BUILD)/check_bad_spares.log \
+	  || { echo "check missed: a spare cluster removed"; exit 1; }
+	@test $$(grep -c "^FAIL" $(FLOW_BUILD)/check_bad_spares.log) -eq 1 || { echo "check failed on more than the cluster"; exit 1; }
+	@echo "the layout check fails without a spare cluster, as it must"
+
 early: $(STAMPS)/place.done
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
 
@@ -176,7 +189,7 @@ verify: $(STAMPS)/place.done
 # design; equivalence of its netlist with the RTL; the early sign-off of both
 # levels, which fails on an unconstrained endpoint or a constraint that
 # matches nothing; the ECO result check on planted faults in the placed
-# layout; then the layout check and its bad case.
+# layout; then the layout check and its bad cases.
 ci-flow: place
 	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory equivalence
@@ -185,6 +198,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory eco-check-bad ECO_FROZEN_DEF=$(PLACE_DEF)
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad
+	$(MAKE) --no-print-directory check-bad-spares
 
 # SIMULATION
 # Every bench run of design.json, in four-state simulation with assertions.

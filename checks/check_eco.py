@@ -184,7 +184,7 @@ def read_special_net(tokens):
 
 
 def read_def(path, banned, macros):
-    layout = {"banned": Counter(), "banned_names": [], "components": 0, "macros": {}, "pins": {},
+    layout = {"banned": Counter(), "banned_names": [], "components": 0, "macros": {}, "spares": {}, "pins": {},
               "special": {}, "vias": {}}
     for section, tokens in statements(path, ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS")):
         if tokens[0] != "-":
@@ -199,6 +199,8 @@ def read_def(path, banned, macros):
                     layout["banned_names"].append(f"{name} {master}")
             if master in macros:
                 layout["macros"][name] = (master,) + placement(tokens)
+            if name.startswith("spare_"):
+                layout["spares"][name] = (master,) + placement(tokens)
         elif section == "PINS":
             layout["pins"][name] = read_pin(tokens[2:])
         elif section == "SPECIALNETS":
@@ -275,6 +277,11 @@ def main():
           f"macro placement equals the frozen database ({len(frozen['macros'])} macros)",
           compare_dicts(frozen["macros"], eco["macros"], " ".join))
 
+    # Spares
+    check(frozen["spares"] and frozen["spares"] == eco["spares"],
+          f"spare cells equal the frozen database, master and place ({len(frozen['spares'])} spares)",
+          compare_dicts(frozen["spares"], eco["spares"], " ".join))
+
     # Pins
     check(frozen["pins"] and frozen["pins"] == eco["pins"],
           f"block pins equal the frozen database ({len(frozen['pins'])} pins)",
@@ -302,8 +309,8 @@ def main():
 
 # BAD COPIES
 # Each copy of the frozen DEF gets one fault: a banned cell that the frozen
-# DEF lacks, a macro moved by 1.08 um, a pin shape 10 nm wider, a VSS wire
-# moved by 36 nm. The list of the absent banned cells goes with them, so that
+# DEF lacks, a macro moved by 1.08 um, a spare cell moved by one site, a pin
+# shape 10 nm wider, a VSS wire moved by 36 nm. The list of the absent banned cells goes with them, so that
 # the frozen DEF itself passes against it.
 def plant(frozen, banned, macros, folder):
     present = {tokens[2] for section, tokens in statements(frozen, ("COMPONENTS",))}
@@ -314,7 +321,7 @@ def plant(frozen, banned, macros, folder):
     with open(os.path.join(folder, "banned_absent.txt"), "w") as listing:
         listing.write("".join(name + "\n" for name in absent))
 
-    kinds = ("banned", "macro", "pin", "vss")
+    kinds = ("banned", "macro", "spare", "pin", "vss")
     copies = {kind: open(os.path.join(folder, kind + ".def"), "w") for kind in kinds}
     done = set()
     section = None
@@ -328,8 +335,13 @@ def plant(frozen, banned, macros, folder):
             elif words[:1] == ["END"]:
                 section = None
             elif section == "COMPONENTS" and words[:1] == ["-"]:
-                if "banned" not in done and words[2] not in macros and not words[2].startswith(("FILLER", "DECAP", "TAPCELL")):
+                if "banned" not in done and words[2] not in macros and not words[2].startswith(("FILLER", "DECAP", "TAPCELL")) \
+                        and not words[1].startswith("spare_"):
                     changed["banned"] = line.replace(f" {words[2]} ", f" {absent[0]} ", 1)
+                elif "spare" not in done and words[1].startswith("spare_") and "(" in words:
+                    at = words.index("(")
+                    changed["spare"] = line.replace(f"( {words[at + 1]} {words[at + 2]} )",
+                                                    f"( {int(words[at + 1]) + 54} {words[at + 2]} )", 1)
                 elif "macro" not in done and words[2] in macros and "(" in words:
                     at = words.index("(")
                     changed["macro"] = line.replace(f"( {words[at + 1]} {words[at + 2]} )",

@@ -24,6 +24,14 @@ SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 ASYNC_PORTS = {"core_rst_n", "noc_rst_n"}
 MACROS = {"fakeram_256x128": 21, "fakeregfile_128x64": 1}
 SLVT_SHARE = 0.35
+SPARE_KINDS = {"inv": ("INVx2_ASAP7_75t_R", 3), "buf": ("BUFx2_ASAP7_75t_R", 2), "nand": ("NAND2x1_ASAP7_75t_R", 2),
+               "nor": ("NOR2x1_ASAP7_75t_R", 2), "aoi": ("AOI22x1_ASAP7_75t_R", 1), "oai": ("OAI22x1_ASAP7_75t_R", 1),
+               "ao": ("AO22x1_ASAP7_75t_R", 1), "xor": ("XOR2x1_ASAP7_75t_R", 1), "xnor": ("XNOR2x1_ASAP7_75t_R", 1),
+               "flop": ("SDFHx1_ASAP7_75t_R", 2)}
+SPARE_TIE = "TIELOx1_ASAP7_75t_R"
+SPARE_REACH = 30.0
+SPARE_SHARE = (0.01, 0.02)
+CLOCK_PORTS = {"core_clk", "noc_clk"}
 
 failures = []
 
@@ -445,7 +453,7 @@ def check_scan(design):
 
     plain = [n for n, (m, p) in comps.items() if m.startswith(("DFFHQN", "DFFHQx", "DFFLQ"))]
     check(not plain, f"every flop but the reset synchronizers is a scan flop: {plain[:3]}")
-    scan_flops = {n for n, (m, p) in comps.items() if m.startswith("SDFH")}
+    scan_flops = {n for n, (m, p) in comps.items() if m.startswith("SDFH") and not n.startswith("spare_")}
 
     lengths, ends, clock_changes, seen, broken = [], [], [], set(), []
     before_latches = []
@@ -493,6 +501,133 @@ def check_scan(design):
         check(False, "scan chains stitched")
 
 
+# SPARE CELLS
+def check_spares(design, sizes, classes):
+    dbu = design["dbu"]
+    comps = design["components"]
+    clusters = {}
+    strays = []
+    for name, (master, place) in comps.items():
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_(\d+)_(tie|([a-z]+)(\d+))", name)
+        if not match or place is None:
+            strays.append(name)
+            continue
+        clusters.setdefault(match.group(1), {})[name] = master
+    check(clusters and not strays, f"spare cells named spare_CLUSTER_KIND and placed: {len(clusters)} clusters, "
+          f"strays {strays[:3]}")
+    if not clusters:
+        return
+
+    wanted = {f"{kind}{index}": master for kind, (master, count) in SPARE_KINDS.items() for index in range(count)}
+    wanted["tie"] = SPARE_TIE
+    incomplete = [f"spare_{c}: {sorted(set(wanted.items()) ^ set((n[len(c) + 7:], m) for n, m in cells.items()))[:2]}"
+                  for c, cells in sorted(clusters.items())
+                  if {n[len(c) + 7:]: m for n, m in cells.items()} != wanted]
+    check(not incomplete, f"every cluster holds the full mix of {len(wanted) - 1} spares and a tie cell: "
+          f"{incomplete[:3]}")
+    counts = {}
+    for cells in clusters.values():
+        for name, master in cells.items():
+            counts[master] = counts.get(master, 0) + 1
+    for master in sorted(counts):
+        print(f"note: spare {master}: {counts[master]}")
+    banned = sorted(m for m in counts if re.match(r"(FA|HA)", m) or (m.startswith(("SDF", "DFF")) and m.endswith("_SL")))
+    check(not banned, f"no spare is an adder or an SLVT flop: {banned}")
+
+    # Ties and clocks
+    pin_net, drivers, port_of, spare_pins = {}, {}, {}, {}
+    for net, (pins, routes) in design["nets"].items():
+        for comp, pin in pins:
+            pin_net[(comp, pin)] = net
+            if comp.startswith("spare_"):
+                spare_pins.setdefault(comp, {})[pin] = net
+            if comp == "PIN":
+                port_of[net] = pin
+            elif pin in ("Y", "QN", "L", "H", "GCLK"):
+                drivers[net] = (comp, pin)
+
+    def clock_port(net):
+        for _ in range(64):
+            if net in port_of:
+                return port_of[net]
+            comp, pin = drivers.get(net, (None, None))
+            if comp is None:
+                return None
+            master = comps[comp][0]
+            if master.startswith("ICG"):
+                net = pin_net.get((comp, "CLK"))
+            elif re.match(r"(BUF|INV|CKINV|HB)", master):
+                net = pin_net.get((comp, "A"))
+            else:
+                return None
+        return None
+
+    untied, driven, unclocked = [], [], []
+    for cluster, cells in sorted(clusters.items()):
+        low = pin_net.get((f"spare_{cluster}_tie", "L"))
+        for name, master in cells.items():
+            if name.endswith("_tie"):
+                continue
+            for pin, net in spare_pins.get(name, {}).items():
+                if pin in ("Y", "QN"):
+                    driven.append(f"{name}/{pin}")
+                elif pin == "CLK":
+                    if clock_port(net) not in CLOCK_PORTS:
+                        unclocked.append(name)
+                elif net != low or low is None:
+                    untied.append(f"{name}/{pin}")
+            inputs = {"INV": 1, "BUF": 1, "NAN": 2, "NOR": 2, "AOI": 4, "OAI": 4, "AO2": 4, "XOR": 2, "XNO": 2,
+                      "SDF": 3}[master[:3]]
+            connected = sum(1 for pin in spare_pins.get(name, {}) if pin not in ("Y", "QN", "CLK"))
+            if connected != inputs:
+                untied.append(f"{name}: {connected} of {inputs} inputs")
+    check(not untied, f"every spare input on its cluster's tie cell: {untied[:3]}")
+    check(not driven, f"no spare output connected: {driven[:3]}")
+    check(not unclocked, f"every spare flop on the clock tree of a clock port: {unclocked[:3]}")
+
+    # Share and reach
+    logic = []
+    for name, (master, place) in comps.items():
+        kind = classes.get(master, "")
+        if name.startswith("spare_") or place is None or not kind.startswith("CORE") or "WELLTAP" in kind \
+                or "SPACER" in kind or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        b = box(place, sizes[master], dbu)
+        logic.append(((b[0] + b[2]) / 2, (b[1] + b[3]) / 2))
+    spares = sum(len(cells) - 1 for cells in clusters.values())
+    share = spares / max(1, len(logic))
+    check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1], f"{spares} spares, {100 * share:.2f}% of {len(logic)} logic cells "
+          f"({100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}%)")
+    centers = []
+    for cluster, cells in sorted(clusters.items()):
+        boxes = [box(comps[name][1], sizes[comps[name][0]], dbu) for name in cells]
+        centers.append((cluster, sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)),
+                        sum(b[1] + b[3] for b in boxes) / (2 * len(boxes))))
+    farthest, where = 0.0, None
+    cell = max(SPARE_REACH, 1.0)
+    grid = {}
+    for cluster, x, y in centers:
+        grid.setdefault((int(x // cell), int(y // cell)), []).append((x, y))
+    for x, y in logic:
+        best = None
+        ring = 1
+        while best is None or best > (ring - 1) * cell:
+            gx, gy = int(x // cell), int(y // cell)
+            near = [c for i in range(gx - ring, gx + ring + 1) for j in range(gy - ring, gy + ring + 1)
+                    for c in grid.get((i, j), [])]
+            if near:
+                best = min(math.hypot(x - cx, y - cy) for cx, cy in near)
+            ring += 1
+            if ring > 64:
+                break
+        if best is None or best > farthest:
+            farthest, where = (best if best is not None else float("inf")), (x, y)
+    check(farthest <= SPARE_REACH, f"every logic cell within {SPARE_REACH:.0f} um of a spare cluster's center "
+          f"(farthest {farthest:.1f} um, at {where[0]:.1f} {where[1]:.1f})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
@@ -516,6 +651,7 @@ def main():
     check_pins(design, core)
     check_layers(design, settings, sizes)
     check_scan(design)
+    check_spares(design, sizes, classes)
 
     print(f"{len(failures)} failed" if failures else "layout check passed")
     return 1 if failures else 0

@@ -249,8 +249,12 @@ def main():
             fail(broken)
         traced.append((len(flops), len(latches), inversions % 2, broken is None))
         seen.update(flops)
+    # Unused spare flops join a chain only when a fix puts them to use.
     scan_flops = {name for name, (master, _) in cells.items() if master.startswith("SDFH")}
-    outside = sorted(scan_flops - seen)
+    spares = {name for name in scan_flops - seen if name.startswith("spare_")}
+    if spares:
+        print(f"note: {len(spares)} spare flops on no chain")
+    outside = sorted(scan_flops - seen - spares)
     if outside:
         fail(f"scan flops on no chain: {len(outside)} of {len(scan_flops)}, such as {outside[0]}")
 

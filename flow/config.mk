@@ -47,7 +47,7 @@ export POST_PDN_TCL        = $(FLOW_ROOT)/flow/pdn_landings.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_ROOT)/flow/place_repair.tcl
 # Setup slack that timing repair aims at (ps): 5% of the period, which
 # multiplier and broadcast paths must keep at sign-off for the kit update.
@@ -55,6 +55,16 @@ export SETUP_SLACK_MARGIN     = 47
 # The flow drops SETUP_SLACK_MARGIN during placement, so the hook gets its own.
 export PLACE_SETUP_MARGIN     = $(SETUP_SLACK_MARGIN)
 export TNS_END_PERCENT        = 100
+
+# SPARE CELLS
+# Clusters of 16 spares after global placement (spare_cells.tcl), seeded on a
+# 9 x 6 grid of bins with at least 50 logic cells and added until every logic
+# cell has one within 27 um, which leaves 3 um of the 30 um reach for the
+# legalizer.
+export SPARE_SEED_COLUMNS   = 9
+export SPARE_SEED_ROWS      = 6
+export SPARE_SEED_MIN_CELLS = 50
+export SPARE_REACH          = 27
 
 # ROUTING LAYERS
 # Signals on M2 to M7, one M7 track in three kept for the chip (reserve_m7.tcl).

@@ -33,8 +33,8 @@ kit-update-bad:
 	@echo "the RC comparison fails on a wrong factor and on a wrong layer, as it must"
 
 # ECO CHECKS
-# No banned cell in the ECO database, and its macros, pins and supply wiring
-# equal the frozen database's.
+# No banned cell in the ECO database, and its macros, spare cells, pins and
+# supply wiring equal the frozen database's.
 ECO_FROZEN_DEF ?= $(FINAL_DEF)
 ECO_DEF        ?= $(CURDIR)/build/eco/6_final.def
 ECO_BANNED     ?= $(BANNED_CELLS)
@@ -44,8 +44,9 @@ check_eco = python3 checks/check_eco.py --frozen $(1) --eco $(2) --banned $(3) -
 eco-check:
 	$(call check_eco,$(ECO_FROZEN_DEF),$(ECO_DEF),$(ECO_BANNED))
 
-# Four copies of the frozen DEF, each with one fault: a banned cell that the
-# frozen DEF lacks, a moved macro, a wider pin and a moved VSS wire. The frozen
+# Five copies of the frozen DEF, each with one fault: a banned cell that the
+# frozen DEF lacks, a moved macro, a moved spare cell, a wider pin and a moved
+# VSS wire. The frozen
 # DEF must pass against the list of absent banned cells, and each copy must
 # fail that one check alone.
 eco-check-bad:
@@ -55,6 +56,7 @@ eco-check-bad:
 	@$(call check_eco,$(ECO_FROZEN_DEF),$(ECO_FROZEN_DEF),$(ECO_CHECK_DIR)/banned_absent.txt) \
 	  > $(ECO_CHECK_DIR)/frozen.log || { cat $(ECO_CHECK_DIR)/frozen.log; exit 1; }
 	@for case in "banned:no banned cell remains" "macro:macro placement equals the frozen database" \
+	  "spare:spare cells equal the frozen database" \
 	  "pin:block pins equal the frozen database" "vss:VSS special wiring equals the frozen database"; do \
 	  name=$${case%%:*}; expected=$${case#*:}; log=$(ECO_CHECK_DIR)/$$name.log; \
 	  $(call check_eco,$(ECO_FROZEN_DEF),$(ECO_CHECK_DIR)/$$name.def,$(ECO_CHECK_DIR)/banned_absent.txt) > $$log; \
