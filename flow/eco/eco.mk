@@ -21,6 +21,10 @@ ECO_TYPICAL_LIBS = $(call cell_libs,TT) $(MACRO_LIBS)
 # Clock-pin slew limit at the typical corner (ps) and SLVT share of the cells (%).
 ECO_CLOCK_SLEW_LIMIT = 60
 ECO_SLVT_LIMIT       = 35
+# Hold slack that the ECO's repair aims at (ps). The constraints already hold
+# 8 ps of uncertainty, and sign-off asks for no more than a slack of zero, so
+# the ECO adds hold buffers only where an endpoint misses that.
+ECO_HOLD_MARGIN      = 0
 ECO_FILL_CELLS  = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 .PHONY: eco eco-timing eco-picture
@@ -43,7 +47,7 @@ $(ECO_DB): $(ECO_BUILD)/inputs.hash
 	  START_DB=$$start OUT_DB=$$stem.odb ROUND_SPEF=$$stem.spef ROUTE_DRC=$${stem}_drc.rpt KIT_DIR=$(KIT_BUILD) \
 	  SLOW_LIBS='$(ECO_SLOW_LIBS)' FAST_LIBS='$(ECO_FAST_LIBS)' DONT_USE='$(FLOW_DONT_USE)' \
 	  TYPICAL_LIBS='$(ECO_TYPICAL_LIBS)' CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) SLVT_LIMIT=$(ECO_SLVT_LIMIT) \
-	  FILL_CELLS='$(ECO_FILL_CELLS)' SETUP_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_MARGIN=$(HOLD_SLACK_MARGIN) \
+	  FILL_CELLS='$(ECO_FILL_CELLS)' SETUP_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  NUM_CORES=$(NUM_CORES) /usr/bin/time -f '%e s, %M KB' -o $$stem.time \
 	    $(run_layout_tcl) flow/eco/round.tcl > $$stem.log 2>&1 \
 	    || { tail -20 $$stem.log; exit 1; }; \

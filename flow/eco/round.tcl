@@ -272,10 +272,10 @@ legalize $block $instances_before
 global_route -end_incremental
 
 # REPAIR
-# Slew and load limits first, then setup at the slow corner and hold at the
-# fast one with the flow's margins. A round with kit edits times its new nets
-# by global-route estimates, and a later round keeps the extracted wires, on
-# which the margins hold as the sign-off sees them. Setup repair only sizes,
+# Slew and load limits first, then setup at the slow corner with the flow's
+# margin and hold at the fast one with the ECO's own. A round with kit edits
+# times its new nets by global-route estimates, and a later round keeps the
+# extracted wires, on which the margins hold as the sign-off sees them. Setup repair only sizes,
 # buffers and swaps Vt, so no logic cone is rebuilt.
 set estimated [expr {$swapped + $replaced > 0}]
 if {$estimated} {
