@@ -52,6 +52,8 @@ def parse(path):
                 if stream[index] == "{":
                     index += 1
                     inner_attributes, inner_groups = group()
+                    if index >= len(stream):
+                        raise SystemExit(f"FAIL {path}: group {name}({', '.join(arguments)}) is not closed")
                     index += 1
                     subgroups.append((name, arguments, inner_attributes, inner_groups))
                 else:
@@ -62,7 +64,13 @@ def parse(path):
                 raise SystemExit(f"FAIL {path}: unexpected {stream[index]!r} after {name!r}")
         return attributes, subgroups
 
-    attributes, groups = group()
+    # A file cut short ends inside a statement.
+    try:
+        attributes, groups = group()
+    except (IndexError, ValueError):
+        raise SystemExit(f"FAIL {path}: ends inside a statement")
+    if index != len(stream):
+        raise SystemExit(f"FAIL {path}: unmatched '}}' at token {index} of {len(stream)}")
     if len(groups) != 1 or groups[0][0] != "library":
         raise SystemExit(f"FAIL {path} holds no single library group")
     return groups[0]

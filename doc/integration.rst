@@ -229,13 +229,20 @@ file                            content
 Each timing view is written in a session with its corner alone, from the
 functional constraints without ``set_driving_cell``, so that the clock-to-output of
 one corner and the driver of the clock port do not leak into the arcs. The views
-hold the functional mode only. They carry none of the derates of the constraints
-(the 5% OCV and the 10% on the SRAMs): a TT view of the r13 layout written without
-those lines gave the same value on every clock-to-output arc. The chip therefore
-applies its own derates to the block's arcs. The timing model leaves out the
-exceptions given with ``-through`` or ``-to`` (the FIFO crossing and the lockup
-latches), which makes it tighter than the block's own constraints on those paths.
-The scan modes are timed from the netlist, the SPEF and the mode SDCs.
+hold the functional mode only. The derates of the constraints (the 5% OCV and the
+10% on the SRAMs) reach the timing checks of the views and none of their delay
+arcs. We wrote each corner's view a second time without the ``set_timing_derate``
+lines, for the release 1.0 views of the frozen and ECO databases, and compared the
+two value by value. At every corner the clock-to-output, input-to-output and clock
+tree arcs were the same, as the earlier test of the r13 layout found for the
+clock-to-output arcs. Every setup, hold, pulse width and period value was larger
+with the derates, by 6.7 to 54.7 ps. The chip therefore applies its own derates to
+the block's delay arcs and must not derate its checks again. ``make handoff-derates``
+repeats the comparison, and ``make handoff`` runs it on every build of the views.
+The timing model leaves out the exceptions given with ``-through`` or ``-to`` (the
+FIFO crossing and the lockup latches), which makes it tighter than the block's own
+constraints on those paths. The scan modes are timed from the netlist, the SPEF and
+the mode SDCs.
 
 The frozen database is extracted with the kit's rules and the ECO database with the
 updated ones. The kit's rules hold one model, so the three SPEF files of a database

@@ -18,7 +18,7 @@ HANDOFF_CLOCKS  = core_clk noc_clk
 # corner list takes the 211120 one, so the views do too.
 handoff_libs = $(filter-out %_nldm_250407.lib.gz,$(call cell_libs,$(1))) $(MACRO_LIBS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-check-bad
+.PHONY: handoff handoff-frozen handoff-eco handoff-check-bad handoff-derates
 
 handoff: handoff-frozen handoff-eco
 
@@ -48,7 +48,7 @@ $(1)_out = $(HANDOFF_DIR)/$(1)
 handoff-views-$(1): $$($(1)_out)/$(DESIGN).gds $$($(1)_out)/$(DESIGN).v $$($(1)_out)/$(DESIGN).lef \
   $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_out)/lib/$(DESIGN)_$$(corner).lib $$($(1)_out)/spef/$(DESIGN)_$$(corner).spef) \
   $$(foreach mode,$(HANDOFF_MODES),$$($(1)_out)/sdc/$$(mode).sdc) \
-  $$($(1)_out)/work/views.checked
+  $$($(1)_out)/work/views.checked $$($(1)_out)/work/derates.checked
 	@echo "hand-off views of $(2) in $$($(1)_out)"
 
 $$($(1)_out)/$(DESIGN).gds: $(2)/6_final.gds
@@ -129,15 +129,50 @@ $$($(1)_out)/work/views.checked: $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_ou
 	  || { cat $$@.log; exit 1; }
 	cat $$@.log
 	touch $$@
+
+# DERATES
+# A second view of each corner is written from view.sdc without its
+# set_timing_derate lines and compared value by value with the shipped one.
+# In the release 1.0 views the derates move every setup, hold, pulse width
+# and period check and no delay arc, and the check holds the views to that.
+.PHONY: handoff-derates-$(1)
+handoff-derates-$(1): $$($(1)_out)/work/derates.checked
+
+$$($(1)_out)/work/no_derate.sdc: $$($(1)_out)/work/view.sdc
+	grep -v '^set_timing_derate' $$< > $$@
+	! grep -q set_timing_derate $$@
+
+$$($(1)_out)/work/no_derate/$(DESIGN)_%.lib: $$($(1)_out)/spef/$(DESIGN)_%.spef $$($(1)_out)/work/no_derate.sdc \
+  $(2)/6_final.odb flow/handoff/timing_model.tcl
+	@mkdir -p $$(@D)
+	@echo "timing model of $(2) at $$* without the derates"
+	@DB=$(2)/6_final.odb SPEF=$$< SDC=$$($(1)_out)/work/no_derate.sdc LIBS='$$(call handoff_libs,$$*)' \
+	  DESIGN=$(DESIGN) LIBRARY=$(DESIGN)_$$* LIB=$$@.part \
+	  $(run_layout_tcl) flow/handoff/timing_model.tcl > $$($(1)_out)/work/no_derate_lib_$$*.log 2>&1 \
+	  || { tail -20 $$($(1)_out)/work/no_derate_lib_$$*.log; exit 1; }
+	mv $$@.part $$@
+
+$$($(1)_out)/work/derates.checked: \
+  $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_out)/lib/$(DESIGN)_$$(corner).lib $$($(1)_out)/work/no_derate/$(DESIGN)_$$(corner).lib) \
+  checks/compare_views.py checks/check_views.py
+	python3 checks/compare_views.py --delays none --checks derated --sdc $$($(1)_out)/work/view.sdc \
+	  --bare-sdc $$($(1)_out)/work/no_derate.sdc \
+	  $$(foreach corner,$(HANDOFF_CORNERS),--corner $$(corner) $$($(1)_out)/lib/$(DESIGN)_$$(corner).lib \
+	  $$($(1)_out)/work/no_derate/$(DESIGN)_$$(corner).lib) > $$@.log || { cat $$@.log; exit 1; }
+	cat $$@.log
+	touch $$@
 endef
 
 $(eval $(call handoff_views,frozen,$(HANDOFF_FROZEN),$(FROZEN_RULES)))
 $(eval $(call handoff_views,eco,$(HANDOFF_ECO),$(ECO_RULES)))
 
+handoff-derates: handoff-derates-frozen handoff-derates-eco
+
 # BAD CASES
 # Each check must fail on a spoiled copy of the frozen views: an abstract
 # whose M7 obstruction covers the reserved tracks, the slow view given in
-# place of the typical one, and a mode SDC that still sources the helper.
+# place of the typical one, a slow view with every table scaled by 1.05 as a
+# derate would, and a mode SDC that still sources the helper.
 handoff-check-bad: handoff-frozen
 	@mkdir -p $(frozen_out)/bad
 	@python3 checks/fill_m7_obstruction.py $(frozen_out)/$(DESIGN).lef $(frozen_out)/bad/$(DESIGN).lef
@@ -151,6 +186,13 @@ handoff-check-bad: handoff-frozen
 	  status=$$?; grep FAIL $(frozen_out)/bad/views.log; test $$status -eq 1
 	@grep -q "FAIL clock-to-output ordered" $(frozen_out)/bad/views.log \
 	  || { echo "check missed: slow view given twice"; exit 1; }
+	@python3 checks/compare_views.py --scale 1.05 $(frozen_out)/lib/$(DESIGN)_SS.lib $(frozen_out)/bad/$(DESIGN)_SS.lib
+	@python3 checks/compare_views.py --delays none --checks derated --sdc $(frozen_out)/work/view.sdc \
+	  --bare-sdc $(frozen_out)/work/no_derate.sdc --corner SS $(frozen_out)/bad/$(DESIGN)_SS.lib \
+	  $(frozen_out)/work/no_derate/$(DESIGN)_SS.lib > $(frozen_out)/bad/derates.log; \
+	  status=$$?; grep FAIL $(frozen_out)/bad/derates.log; test $$status -eq 1
+	@grep -q "FAIL SS: the delay arcs carry the derates" $(frozen_out)/bad/derates.log \
+	  || { echo "check missed: slow view scaled by 1.05"; exit 1; }
 	@python3 checks/check_sdc.py --sdc constraints/func.sdc --netlist $(HANDOFF_FROZEN)/6_final.v --design $(DESIGN) \
 	  --libs '$(call handoff_libs,FF)' --clocks $(HANDOFF_CLOCKS) --sta $(STA) \
 	  --log $(frozen_out)/bad/read_back.log > $(frozen_out)/bad/sdc.log; \
