@@ -293,21 +293,31 @@ scan-flush-bad: $(STAMPS)/place.done
 # SIGN-OFF
 # From a clean checkout: every stage to the GDS, the layout check and the scan
 # shift simulation on the routed layout, the four-state simulation and the
-# whole sign-off run of the frozen database; then the kit update, the ECO with
-# its result checks and scan shift simulation, the whole sign-off run of the
-# ECO level, and the hand-off views of both databases. Runs outside CI.
-signoff: $(STAMPS)/finish.done
+# whole sign-off run of the frozen database; beside it the kit update, the ECO
+# with its result checks and scan shift simulation, and the whole sign-off run
+# of the ECO level; then the hand-off views of both databases. The two levels
+# share nothing but the frozen database, so make -j 2 runs them side by side.
+# Runs outside CI. SIGNOFF_ARGS passes options to both sign-off runs (--record
+# for a release).
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(NUM_CORES)
+.PHONY: signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco
+	$(MAKE) --no-print-directory handoff
+
+signoff-frozen: $(STAMPS)/finish.done
 	python3 checks/check_layout.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory sim
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-eco: $(STAMPS)/finish.done
 	$(MAKE) --no-print-directory kit-update
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco-check
 	python3 checks/check_layout.py --def $(ECO_BUILD)/6_final.def --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
-	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_BUILD)/6_final.v
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_eco
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # KIT UPDATE AND ECO CHECKS
 include flow/kit/kit.mk
