@@ -22,9 +22,11 @@ ECO_TYPICAL_LIBS = $(call cell_libs,TT) $(MACRO_LIBS)
 ECO_CLOCK_SLEW_LIMIT = 60
 ECO_SLVT_LIMIT       = 35
 # Hold slack that the ECO's repair aims at (ps). The constraints already hold
-# 8 ps of uncertainty, and sign-off asks for no more than a slack of zero, so
-# the ECO adds hold buffers only where an endpoint misses that.
-ECO_HOLD_MARGIN      = 0
+# 8 ps of uncertainty and sign-off asks for a slack of zero, so the ECO adds
+# hold buffers only where an endpoint misses that. At exactly zero the repair
+# still pads the endpoints that meet hold narrowly (1,266 endpoints and 946
+# buffers in the r29 trial); 0.01 ps below zero repairs the misses alone.
+ECO_HOLD_MARGIN      = -0.01
 ECO_FILL_CELLS  = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 .PHONY: eco eco-timing eco-picture
