@@ -41,7 +41,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: signoff sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture ci ci-flow verify check check-bad check-bad-spares early early-eco equivalence picture FORCE
+.PHONY: signoff sim model-check all synth floorplan place timing timing-cts cts route finish routed-picture floorplan-picture ci ci-flow verify check check-bad check-bad-spares early early-eco equivalence picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -142,6 +142,10 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash
 routed-picture: doc/anthurium_irb_routed.png
 doc/anthurium_irb_routed.png: $(STAMPS)/finish.done
 	DEF=$(FINAL_DEF) PNG=$@ $(run_picture_tcl) flow/picture_routed.tcl
+
+floorplan-picture: doc/anthurium_irb_floorplan.png
+doc/anthurium_irb_floorplan.png: $(STAMPS)/finish.done flow/picture_floorplan.tcl
+	DEF=$(FINAL_DEF) PNG=$@ $(run_picture_tcl) flow/picture_floorplan.tcl
 
 # CHECKS
 check: $(STAMPS)/place.done
