@@ -7,12 +7,13 @@ changed as the fix column says. A second review, of the two resets across the cl
 domains, added the cases SR-1 to SR-3.
 
 Testbench runs are named by their ``test=`` plusarg, and flow runs by their stage.
-The status column gives the result of the covering runs on the RTL as of the
-placement run r09 (the testbench in Verilator and in four-state simulation with
-assertions on, and the flow through placement). The runs ``test=fbuf_full``,
-``test=lbuf_row`` and ``test=missing`` were added after the first RTL freeze, and
-their status is from four-state simulation of the RTL with the sequencer fix that
-``test=missing`` called for.
+The status column gives the result of the covering runs in release 1.1, from the
+make signoff run that built the frozen database r29 and its ECO r30 on the RTL
+frozen at ab7247f. There the testbench passed on the
+RTL in four-state simulation with assertions on and in the sign-off command's bench
+and gate-level checks, on the routed netlists of the frozen and ECO databases. The
+layout check passed on the placed and routed layouts of both databases, and the
+crossing check of both sign-off runs passed.
 
 Plan review
 -----------
@@ -138,7 +139,8 @@ Plan review
        and pooling stores move beside the depthwise unit in the middle row.
      - floorplan stage, and the CI floorplan check (macro legality, keep-outs,
        orientation)
-     - passes at placement (r09)
+     - passes on the placed layout and on the routed layouts of both databases
+       (r29, r30)
    * - DR-10
      - Reserved M7 tracks at a 192 nm pitch leave 96 nm between them after spacing,
        and the M7 width table allows only 32 nm there, so any ordinary M7 strap
@@ -148,10 +150,12 @@ Plan review
        unreserved tracks, and the reservation is drawn before the grid.
      - CI floorplan check (no M7 shape on a reserved track), on the placed design
        and again after routing
-     - passes at placement (r09); routed DEF not yet checked
+     - passes on the placed layout and on the routed layouts of both databases
+       (r29, r30)
 
 Static IR drop was not computed in this review, because the plan gives no strap
-pitch or width. The first grid and the sign-off IR check settle it.
+pitch or width. The sign-off IR check settles it: 0.82% on VDD and 2.27% on VSS
+in r29, and 0.82% and 2.28% in r30, against 2.5%.
 
 Reset review
 ------------
@@ -181,7 +185,8 @@ Reset review
        and the reading side flushes instead.
      - ``test=noc_reset`` and ``test=core_reset`` (resets 0.2 ns after an edge), and
        the sign-off crossing check
-     - passes; crossing check passes on the placed netlist
+     - passes; the crossing check passes on the routed netlists of both levels
+       (r29, r30)
    * - SR-2
      - ``noc_rst_n`` alone loses packets already accepted into the FIFO (the next
        layer's CONFIG, or the end of FC1 while FC2 has started), and the NoC cannot
@@ -251,8 +256,8 @@ already settles them. The fix column names the section that does.
        streamed FC2 left out; 1103, LATE left out with streamed SE weights; 1105,
        FC2 and LATE left out of a staged late-load layer; 1201, a legal staged
        late-load layer)
-     - passes since the sequencer fix (below); 1105 and 1201 hung on the RTL
-       frozen at c283728
+     - passes since the sequencer fix (below), which the RTL frozen at ab7247f
+       holds; 1105 and 1201 hung on the RTL frozen at c283728
    * - SR-6
      - A 5x5 layer at stride 2 with the residual flag set fails check 3. If the
        rejected layer took one ``act_in`` pass, its residual pass would become the

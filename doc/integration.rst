@@ -268,16 +268,20 @@ shows each check failing on a spoiled copy:
   named on a driver, and plain sta reads it back without an error or warning and
   finds both clocks (bad case: ``constraints/func.sdc`` itself)
 
-The views of the r13 layout, built as above, gave these clock-to-output figures for
-``act_out_tvalid`` (the largest entry of each table):
+* each view's delay arcs equal those of a view written without the derates, and
+  each timing check is larger (bad case: the SS view with every table scaled by
+  1.05)
 
-======  ===============  ====================================
-corner  operating point  ``act_out_tvalid`` from ``core_clk``
-======  ===============  ====================================
-SS      0.63 V, 100 C    734.7 ps
-TT      0.70 V, 25 C     551.8 ps
-FF      0.77 V, 0 C      455.6 ps
-======  ===============  ====================================
+The views of the release 1.1 databases, built as above, gave these
+clock-to-output figures for ``act_out_tvalid`` (the largest entry of each table):
+
+======  ===============  ==================  ==================
+corner  operating point  frozen (r29)        ECO (r30)
+======  ===============  ==================  ==================
+SS      0.63 V, 100 C    813.3 ps            826.1 ps
+TT      0.70 V, 25 C     595.9 ps            605.6 ps
+FF      0.77 V, 0 C      474.8 ps            482.5 ps
+======  ===============  ==================  ==================
 
 Figures in these views that involve a macro rest on the typical-only SRAM timing
 views and are estimates.
@@ -303,20 +307,27 @@ set and never mixes them with the frozen database's files.
 The ECO (``make kit-update``, then ``make eco``) swaps each of the 56 SLVT flops
 for its LVT twin of the same footprint in place, and replaces each of the 4,211
 full adders by an XOR2, an AOI22 and an XNOR2 of the adder's own Vt at its site.
-Repair at the new RC then moves and resizes only new cells. Registers keep their
-names and places, and the clock tree is unchanged. ``make eco-check`` compares
-the ECO database with the frozen one and fails on any banned cell, and on any
-difference in macro placement, block pins or VDD and VSS special wiring.
+Repair at the new RC then moves and resizes only new cells, and adds hold
+buffers only where an endpoint misses hold. Registers keep their names and
+places, and the clock tree is unchanged. ``make eco-check`` compares the ECO
+database with the frozen one and fails on any banned cell, and on any difference
+in macro placement, spare cells, block pins or VDD and VSS special wiring.
 
 The two databases differ at the block's boundary only in timing:
 
 ==========================  =============  =============
-Figure                      Frozen (r27)   ECO (r28)
+Figure                      Frozen (r29)   ECO (r30)
 ==========================  =============  =============
-Setup, slow corner          +65.3 ps       +57.2 ps
-Hold, fast corner           +1.1 ps        +9.8 ps
-Cells                       79,047         89,170
+Setup, slow corner          +71.6 ps       +61.0 ps
+Hold, fast corner           +7.8 ps        +4.5 ps
+Cells                       82,898         91,328
 ==========================  =============  =============
+
+Both databases hold the same 74 clusters of spare cells, placed so that every
+logic cell has one within 30 um (Anthurium-IRB specification, Spare cells). A
+later fix that uses them changes only the block's metal and vias, so its
+outline, pins, power grid and base layers stay as delivered, and the block's
+views are written again with the fix.
 
 ``make handoff-eco`` writes the ECO's views with the updated extraction rules
 into ``build/handoff/eco``. Both view sets were built and checked from the

@@ -604,6 +604,68 @@ Routing layers and power grid
 * Static IR drop stays at or under 2.5% per rail, with 3.5 mW for each
   fakeram_256x128 and 2 mW for the register file.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix after tape-out should change metal only, so the placement keeps clusters of
+spare cells beside the logic. The mix follows the logic that a late fix is most
+likely to touch:
+
+* sequencer and decoder control, where a fix adds a term to a state decode, an
+  enable or a count, and may need a register
+* the requantizers, where rounding and saturation terms need XOR2 and XNOR2 and a
+  two-way select
+* the handshakes at the ports, where a fix gates ``tready`` or ``tvalid`` with one
+  more term or adds a register stage
+* the column datapath, where a fix corrects one bit of a sum or a select
+
+The 7.5-track library has no mux cell, so a two-way select is an AO22 with one of
+the inverters. Every spare is RVT, for leakage, and none is an adder or an SLVT
+flop, so the kit update keeps each one where it stands.
+
+============  =====  ==============================================
+cell          count  use
+============  =====  ==============================================
+INVx2         3      polarity, the select of a two-way select
+BUFx2         2      a repeater on a rerouted net, a hold delay
+NAND2x1       2      control terms
+NOR2x1        2      control terms
+AOI22x1       1      a two-term decode
+OAI22x1       1      a two-term decode
+AO22x1        1      a two-way select
+XOR2x1        1      a sum bit, a rounding term
+XNOR2x1       1      a compare bit
+SDFHx1        2      a register stage or a state bit
+TIELOx1       1      holds every spare input of the cluster low
+============  =====  ==============================================
+
+Every cluster holds this mix, 16 spares and a tie cell. Every placed logic cell
+must have the center of a cluster within 30 um, so that a fix never needs a long
+route to its spares. The clusters are placed after global placement. The first ones
+go to the logic cell nearest the centroid of each bin of a 9 x 6 grid over the core
+that holds 50 logic cells or more. The logic cell farthest from every cluster then
+gets a cluster of its own until none is left beyond 27 um. The last 3 um are left
+for the legalizer. The release 1.1 layout has 74 clusters and 1,184 spares, 1.8%
+of the synthesized cells and 1.45% of the routed logic cells.
+
+A cluster ``spare_NN`` contains the cells ``spare_NN_inv0`` to ``spare_NN_flop1``
+and the tie cell ``spare_NN_tie``, which drives the net ``spare_NN_low``. Spare
+outputs are left open. The gates and the tie cell are kept from every repair step.
+The layout check counts the spares by type and measures the reach, and the ECO
+check compares each spare with the frozen database.
+
+A spare flop is a sink of the clock tree from the start. It takes the ungated
+clock of the nearest functional flop (``core_clk`` or ``noc_clk``), so a fix uses
+it without a change to the tree. Its D, SI and SE inputs are tied low, so an
+unused spare flop holds 0 and is on no chain. A fix that uses a spare flop also
+puts it on the chain that passes nearest. The SI of the spare takes the QN of the
+chain flop before it, the next flop's SI takes the QN of the spare, and SE joins
+the scan enable of that chain. The chain grows by one flop. Chains are 646 and 647
+flops long and may differ by at most 8, so a chain can take used spare flops until
+it is 654 flops long, while the shortest chain holds 646. The scan shift
+simulation then traces and flushes the longer chain, and the chip's test patterns
+must be generated again for the new length.
+
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
