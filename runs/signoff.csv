@@ -1,31 +1,31 @@
 name,figure,value
 anthurium_irb,bench_cycles,67125
 anthurium_irb,bench_layer_cycles,65902
-anthurium_irb,cell_area_um2,13341.9
+anthurium_irb,cell_area_um2,13775.1
 anthurium_irb,core_area_um2,85566.2
 anthurium_irb,die_area_um2,88182.6
 anthurium_irb,excepted_endpoints,9370
 anthurium_irb,exceptions,22
-anthurium_irb,hold_slack_ns,0.001135
+anthurium_irb,hold_slack_ns,0.007844
 anthurium_irb,max_delays_ns,0.9375
 anthurium_irb,period_ns,0.9375
-anthurium_irb,power_mw,170.057
-anthurium_irb,setup_slack_ns,0.065315
+anthurium_irb,power_mw,171.909
+anthurium_irb,setup_slack_ns,0.071636
 anthurium_irb,synth_cells,64757
 anthurium_irb,timed_endpoints,134325
-anthurium_irb,wire_length_um,829569
+anthurium_irb,wire_length_um,840070
 anthurium_irb_eco,bench_cycles,67125
 anthurium_irb_eco,bench_layer_cycles,65902
-anthurium_irb_eco,cell_area_um2,14695.8
+anthurium_irb_eco,cell_area_um2,15003.6
 anthurium_irb_eco,core_area_um2,85566.2
 anthurium_irb_eco,die_area_um2,88182.6
 anthurium_irb_eco,excepted_endpoints,9370
 anthurium_irb_eco,exceptions,22
-anthurium_irb_eco,hold_slack_ns,0.009832
+anthurium_irb_eco,hold_slack_ns,0.00454
 anthurium_irb_eco,max_delays_ns,0.9375
 anthurium_irb_eco,period_ns,0.9375
-anthurium_irb_eco,power_mw,173.251
-anthurium_irb_eco,setup_slack_ns,0.057227
+anthurium_irb_eco,power_mw,175.203
+anthurium_irb_eco,setup_slack_ns,0.060996
 anthurium_irb_eco,synth_cells,64757
 anthurium_irb_eco,timed_endpoints,134325
-anthurium_irb_eco,wire_length_um,863845
+anthurium_irb_eco,wire_length_um,873746

@@ -1,0 +1,128 @@
+r29 and r30: spare cells in both databases, and the ECO's hold margin
+======================================================================
+
+r29 is the frozen database rebuilt with spare cells, and r30 is the kit-update
+ECO on it. Both come from one ``make -j 2 signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=7`` in a clean clone at 6fb6458 (RTL ab7247f), which took 42 min
+and gave SIGNOFF PASS at both levels. Release 1.0 is r27 and r28 on the same RTL.
+
+Spare cells
+-----------
+
+``flow/spare_cells.tcl`` runs in the global placement hook after the scan
+stitching. It seeded 49 clusters on the 9 x 6 grid and added 25 more where a
+logic cell was still over 27 um from every cluster::
+
+  [INFO FLW-0941] spares: 74 clusters (49 seeds, 25 for cover), farthest logic cell 26.7 um from a cluster before legalization
+  [INFO FLW-0942] spares: 1258 cells in 74 clusters, one tie cell each
+
+After legalization and routing the layout check finds the same 74 complete
+clusters in both databases, 1,184 spares (1.83% of the 64,757 synthesized
+cells, 1.45% of the routed frozen layout's logic cells), and the farthest logic
+cell 28.1 um from the center of a cluster::
+
+  PASS every cluster holds the full mix of 16 spares and a tie cell: []
+  PASS no spare is an adder or an SLVT flop: []
+  PASS every spare input on its cluster's tie cell: []
+  PASS no spare output connected: []
+  PASS every spare flop on the clock tree of a clock port: []
+  PASS 1184 spares, 1.45% of 81640 logic cells (1 to 2%)
+  PASS every logic cell within 30 um of a spare cluster's center (farthest 28.1 um, at 253.0 158.9)
+
+On the placed layout without the cluster that is nearest to the most logic
+cells (spare_08, 4,180 of them), the farthest logic cell is 35.5 um from a
+cluster and the check fails, as ``make check-bad-spares`` requires. ``make
+eco-check`` found all 1,258 spare and tie cells of r30 with the master and
+place that they have in r29, and it fails on a copy with one spare moved by a
+site.
+
+Cost
+----
+
+Figures are from the whole sign-off runs of each database. Hold buffers are the
+repair's own counts, and power is the sign-off's workload power with the macros
+at their stated power.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      r27         r29         r28 (ECO)   r30 (ECO)
+==========================  ==========  ==========  ==========  ==========
+spare cells and ties        0           1,258       0           1,258
+placed cells                79,047      82,898      89,170      91,328
+cell area (um2)             13,342      13,775      14,696      15,004
+hold buffers                5,994       7,809       7,547       7,810
+SLVT share of cells         9.3%        13.0%       10.2%       15.5%
+setup, SS                   +65.3 ps    +71.6 ps    +57.2 ps    +61.0 ps
+hold, FF                    +1.1 ps     +7.8 ps     +9.8 ps     +4.5 ps
+clock-pin slew, TT          36.1 ps     37.1 ps     37.3 ps     39.0 ps
+port register skew          8.4 ps      19.3 ps     8.5 ps      20.6 ps
+power                       170.1 mW    171.9 mW    173.3 mW    175.2 mW
+IR drop, VDD and VSS        0.82/2.27%  0.82/2.27%  0.82/2.27%  0.82/2.28%
+==========================  ==========  ==========  ==========  ==========
+
+The spares themselves take 164 um2 and 0.19 mW. Most of the rest comes from
+hold repair. The clusters go in after global placement, so the legalizer
+displaces the logic around each one, and the tree and the hold repair are
+built on that placement. Scan hold before repair grew from 1,620 endpoints and
+6,297 ps to add (r27) to 2,507 endpoints and 15,725 ps (r29)::
+
+  [INFO FLW-0931] hold under 10 ps: scan         2507 endpoints,   15724.9 ps to add
+  [INFO FLW-0931] hold under 10 ps: functional   1108 endpoints,   16613.8 ps to add
+
+A trial through the clock tree with the spare flops' clock pins tied low
+added 3,625 hold buffers at the tree step against 3,802 with them on the tree,
+so the 148 spare flops account for about 180 buffers and the displaced
+placement for the rest. The clock network rose from 6.0 to 7.3 mW. The tree
+has 148 more sinks, scattered over 74 clusters, and 45,400 um of wire on
+``core_clk`` against 39,600 um. We keep the spare flops on the tree, so that a
+fix uses one without rebuilding a leaf.
+
+Setup and hold both gained at the frozen level. The worst port register skew
+rose from 8.4 to 19.3 ps (a frame-buffer read register at FF, against a limit
+of 46.9 ps). The rebuilt tree puts that leaf earlier, and we did not trace it
+further. The SLVT share rose with the setup repair after the tree, which
+started from 43 violating endpoints against 3 in r27. The IR drop is unchanged
+at the pooling store.
+
+ECO hold margin
+---------------
+
+r28's hold repair aimed at the flow's 10 ps margin, although no endpoint
+missed hold after the kit edits (+6.2 ps at FF). The constraints already carry
+8 ps of hold uncertainty and sign-off asks for a slack of zero, so the ECO now
+aims at zero. At exactly zero the repair still padded the 1,266 endpoints that
+met hold narrowly, with 946 buffers. The ECO therefore aims at 0.01 ps under
+zero, which repairs only endpoints that miss. We ran ``make eco`` on r29 with
+each margin and read what the ECO added, removed, resized and moved from the
+sign-off command's frozen check (``--only frozen``):
+
+==============================  ===============  ===============
+Figure                          margin 10 ps     margin -0.01 ps
+                                (as r28)         (r30)
+==============================  ===============  ===============
+cells added                     13,600           12,641
+cells removed                   4,211            4,211
+cells resized                   56               56
+cells moved                     0                0
+nets rerouted                   24,038           22,193
+hold buffers added              960              1
+hold at FF, ECO's extraction    +11.5 ps         +5.3 ps
+==============================  ===============  ===============
+
+The 12,633 gates that replace the 4,211 full adders are in both, and so are
+7 buffers of the slew repair. The resized cells are the 56 SLVT flops. Setup
+repair also swapped the Vt of 914 of the new gates, since setup after the kit
+edits was +30.5 ps by the ECO's estimate, under the flow's 47 ps margin. At
+sign-off r30 has +4.5 ps of hold at FF, against +9.8 ps in r28, which is the
+intended result of the lower margin.
+
+Checks and what was not run
+---------------------------
+
+In the same clone ``signoff run --release`` then passed on both levels, with
+29 checks for r29 and 30 for r30, and a record of 17 figures of 17 within 2% of
+runs/signoff.csv for each. The layout check and the scan flush passed on r29 and r30,
+the four-state simulation passed its 12 runs, ``make eco-check`` passed, and
+the hand-off views of both databases were built and checked, including the
+comparison of the views with views written without the derates. Power and IR
+drop rest on the typical-only SRAM views and the stated macro power, so they
+are estimates. The trial ECOs were judged by the frozen check alone.
