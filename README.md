@@ -68,8 +68,8 @@ with its bad cases. It then runs the flow through placement with its checks
 early sign-off of both levels, the ECO result check on planted faults, and the
 floorplan, scan and spare-cell check with its bad cases), and the scan shift
 simulation of the placed netlist with its bad case. `.ci/run` installs what it
-needs and calls it; on a clean clone at 836b33e with an empty HOME it passed in
-16 min 51 s.
+needs and calls it; on a clean clone at ece91fb with an empty HOME and no other
+environment it passed in 9 min 49 s.
 
 | command | result |
 |---|---|
@@ -153,6 +153,8 @@ Closed in release 1.1:
   repeats it on every build of the views.
 - The power figure is split into its parts above, and the design review's
   statuses are those of release 1.1.
+- `make handoff-check-bad` passed on the r29 views in the same clone, with the
+  new bad case of a view scaled as a derate would.
 
 What is left open or only estimated:
 
