@@ -123,6 +123,15 @@ In the same clone ``signoff run --release`` then passed on both levels, with
 runs/signoff.csv for each. The layout check and the scan flush passed on r29 and r30,
 the four-state simulation passed its 12 runs, ``make eco-check`` passed, and
 the hand-off views of both databases were built and checked, including the
-comparison of the views with views written without the derates. Power and IR
+comparison of the views with views written without the derates.
+
+On a second machine, ``make -j 2 signoff SIGNOFF_JOBS=7 NUM_CORES=8`` without
+``--record``, from a clean clone at 7eea501 (the flow of 6fb6458 with the
+documents of this release), rebuilt r29 and r30 in 41 min and gave SIGNOFF
+PASS with 29 and 30 checks. Its record check compared the 17 figures of each
+level with runs/signoff.csv and passed; setup (+71.6 and +61.0 ps), hold (+7.8
+and +4.5 ps), cell area (13,775 and 15,004 um2) and power (171.91 and 175.2 mW)
+came out as in the table above, and the hand-off views of both were built and
+checked again. Power and IR
 drop rest on the typical-only SRAM views and the stated macro power, so they
 are estimates. The trial ECOs were judged by the frozen check alone.

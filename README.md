@@ -69,7 +69,8 @@ early sign-off of both levels, the ECO result check on planted faults, and the
 floorplan, scan and spare-cell check with its bad cases), and the scan shift
 simulation of the placed netlist with its bad case. `.ci/run` installs what it
 needs and calls it; on a clean clone at ece91fb with an empty HOME and no other
-environment it passed in 9 min 49 s.
+environment it passed in 9 min 49 s, and on a clean clone at 7eea501 on a
+second machine in 9 min 46 s.
 
 | command | result |
 |---|---|
@@ -110,7 +111,12 @@ Release 1.1 is the pair of databases below, built and signed off whole with
 SIGNOFF PASS by one `make -j 2 signoff SIGNOFF_ARGS=--record` from a clean
 clone at 6fb6458 (RTL ab7247f), with signoff/pending empty. Each level then
 passed `signoff run --release` as well, whose record check found the figures
-within 2% of runs/signoff.csv. Release 1.1 adds spare cells to both databases
+within 2% of runs/signoff.csv. On a second machine, a plain `make -j 2
+signoff` from a clean clone at 7eea501 (the same flow and RTL, documents
+added) rebuilt both databases and passed both levels again in 41 min, with 29
+and 30 checks, the record check finding 17 of 17 figures of each level as
+recorded, and the same setup, hold, cell area and power as above.
+Release 1.1 adds spare cells to both databases
 and takes the kit update again as an ECO on the frozen database with them.
 
 | database | level | flow and RTL | sign-off | excerpt |
