@@ -180,13 +180,14 @@ Weight-bank packets (WEIGHTS, LATE)
 Payload beat n is written to pair-word ``address + n/2`` (integer division), the
 even bank for even n and the odd bank for odd n. A pair-word is 32 bytes: bytes 0 to
 15 in the even bank, 16 to 31 in the odd bank. Writes beyond pair-word 1023 are
-dropped.
+dropped (from revision 1.2 with an error, see Revision 1.2 under Packet handling).
 
 DWPARAM packets
 ~~~~~~~~~~~~~~~
 
 Payload beat n is written to parameter-store word ``address + n``. Writes beyond
-word 255 are dropped.
+word 255 are dropped (from revision 1.2 with an error, see Revision 1.2 under
+Packet handling).
 
 FC1 and FC2 packets
 ~~~~~~~~~~~~~~~~~~~
@@ -365,6 +366,49 @@ follow from the stride, and Pout' = ceil(Cout'/16).
 ``status_error`` is sticky. It is set by each error above and cleared when a CONFIG
 packet ends, unless that packet or its layer check has an error itself. It is 0
 after ``core_rst_n``.
+
+Revision 1.2: lost packets and writes past the end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 drops two kinds of data without an error, so a layer can run on a
+corrupted load while ``status_error`` stays low. Revision 1.2 reports both. It
+changes no port, clock, memory or cycle count, and no packet is handled otherwise
+than in release 1.1: only ``status_error`` differs.
+
+=======================  ==================================  ==================================
+event                    release 1.1                         revision 1.2
+=======================  ==================================  ==================================
+header ahead of the      taken, no error                     taken as in release 1.1, and sets
+expected number                                              ``status_error``
+header behind it         discarded, no error                 unchanged
+first header after       taken, no error                     unchanged (nothing is expected)
+``core_rst_n``
+WEIGHTS or LATE beat     dropped, no error                   dropped, and sets ``status_error``
+beyond pair-word 1023
+DWPARAM beat beyond      dropped, no error                   dropped, and sets ``status_error``
+parameter-store word 255
+=======================  ==================================  ==================================
+
+A header lies ahead of the expected number when a number is expected and
+``(expected - seq) mod 65536`` is from 32768 to 65535: one packet or more was sent
+and never arrived. A header with the expected number, and so the step from 65535 to
+0, is no error. After ``noc_rst_n`` the NoC resends from the running layer's
+CONFIG: the packets that the decoder completed lie behind and are discarded, and
+the resend reaches the expected number without a gap, so a resend is no error.
+
+The error is set when the decoder decides the packet, as for a length error. A
+header that waits in the decision step (a CONFIG while a layer runs or a rejected
+layer finishes) sets it once it is decided. A packet that is dropped for its state
+sets it as well; in the rejected state ``status_error`` is already set.
+
+A bank or parameter-store write past the end sets the error with the beat that is
+dropped. A packet that starts inside the banks or the store and ends beyond them
+writes the beats inside, as in release 1.1, and sets the error with its first beat
+beyond.
+
+The clearing rule stays: a CONFIG packet that lies ahead of the expected number
+does not clear ``status_error`` when it ends, whatever its layer check gives. A
+CONFIG writes no bank or parameter word, so the second error does not arise for it.
 
 Layer schedule
 --------------
