@@ -4,12 +4,17 @@ Anthurium-IRB design review
 The plan was reviewed against the requirements before any design work. Every finding
 below is a concrete case worked through the plan step by step, and the plan was
 changed as the fix column says. A second review, of the two resets across the clock
-domains, added the cases SR-1 to SR-3.
+domains, added the cases SR-1 to SR-3. A third review read revision 1.2, in which a
+gap in the sequence numbers and a bank or parameter-store write past the end set
+``status_error``, against the revised specification and the decoder with its planned
+patch, and added RV-1 to RV-15. That review was a reading only. Its fix column
+gives the change proposed to the specification or the patch, and its rows stay open
+until the runs that they name have been run on the patched RTL.
 
 Testbench runs are named by their ``test=`` plusarg, and flow runs by their stage.
-The status column gives the result of the covering runs in release 1.1, from the
-make signoff run that built the frozen database r29 and its ECO r30 on the RTL
-frozen at ab7247f. There the testbench passed on the
+In the plan and reset reviews, the status column gives the result of the covering
+runs in release 1.1, from the make signoff run that built the frozen database r29 and
+its ECO r30 on the RTL frozen at ab7247f. There the testbench passed on the
 RTL in four-state simulation with assertions on and in the sign-off command's bench
 and gate-level checks, on the routed netlists of the frozen and ECO databases. The
 layout check passed on the placed and routed layouts of both databases, and the
@@ -284,3 +289,259 @@ seed 1103) end their LATE packet in the FC2 phase or later and passed, as did se
 204 of ``test=random``, whose 418-beat LATE packet ends after FC2. The record is now
 cleared only while the sequencer is idle, so it holds from the layer start to the
 projection, and ``test=missing`` joined the sign-off bench with the fix.
+
+Revision 1.2 review
+-------------------
+
+Revision 1.2 changes only ``status_error``. A header ahead of the expected sequence
+number sets it, and so does a WEIGHTS, LATE or DWPARAM beat that is dropped past
+pair-word 1023 or parameter-store word 255. We worked each case below through the
+Packet handling section of the specification and through the decoder with the patch,
+cycle by cycle where the decision step matters. A fix of "none needed" names the rule
+that settles the case. A scan of the eleven committed case streams found no sequence
+gap and no beat past the end, so every existing layer keeps its expected status in
+revision 1.2. The runs below gain the new cases as further layers or cuts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - RV-1
+     - Distances at the wrap. Expected 65535 and a header numbered 65535 give
+       distance 0, and the 16-bit add then expects 0. A copy of packet 65535 at
+       expected 0 has distance 1 and is discarded, as is a stale header at distance
+       exactly 32767. A header at expected + 32768 (distance 32768) and a header
+       numbered 0 at expected 65535 (distance 65535, one packet lost) are taken with
+       the error. The patch takes bit 15 of ``seq_distance`` as ``ahead`` and a
+       non-zero distance with bit 15 clear as ``behind``, so each non-zero distance
+       falls in exactly one range, as in the specification.
+     - low
+     - None needed. Both ranges are given in Sequence numbers and in the Revision
+       1.2 subsection. A header 32768 away cannot be told from one 32768 behind, and
+       the specification takes it as ahead.
+     - ``test=stress`` (its stream already crosses the wrap in order; new layers add
+       the copy of packet 65535, distances 32767 and 32768, and packet 65535 lost)
+     - open
+   * - RV-2
+     - ``noc_rst_n`` in a layer after the decoder has completed its CONFIG (number
+       c) and 32767 further packets, for example many one-beat WEIGHTS packets. The
+       decoder expects c + 32768, so the resent CONFIG lies 32768 away and is taken
+       again as a new CONFIG, which replaces the configuration in loading or waits
+       or fills in running. Release 1.1 does this without an error, revision 1.2
+       with one. The statement that a resend is no error rests on an unstated bound.
+     - low
+     - Specification text in Sequence numbers: from a layer's CONFIG to the end of
+       that layer, the NoC sends at most 32767 packets, the CONFIG included. The
+       patch needs no change.
+     - no run. The case generator should assert the bound on every stream that it
+       writes.
+     - open
+   * - RV-3
+     - Layer N fails its check, and its FC2 and the CONFIG of layer N+1 are in the
+       ingress FIFO when ``noc_rst_n`` asserts. The decoder is in the rejected state,
+       which the Layer states table does not call running. Read as "no layer runs",
+       the NoC resends from the last CONFIG, that of N+1, and N's FC2 is never
+       decided. The CONFIG of N+1 then lies one ahead, and revision 1.2 reports an
+       error for layer N+1, whose packets all arrived. Release 1.1 drops the FC2
+       without an error in either reading.
+     - medium
+     - Specification text in Resets and in the Revision 1.2 subsection, and the same
+       in the interface notes: after ``noc_rst_n`` the NoC resends from the CONFIG
+       of the layer that is running or rejected (the oldest layer whose output frame
+       has not ended), and from the last CONFIG only when the engine is idle or
+       loading. The testbench already resends this way.
+     - ``test=noc_reset`` (rejected layer 606 whose FC2 is held back from the first
+       pass, the reset while the CONFIG of 607 waits for the rejected frame, 0 for
+       607 in both releases)
+     - open
+   * - RV-4
+     - The first header after ``core_rst_n``. The reset clears ``expected_valid``,
+       and the patch gates ``ahead`` with it, so that header is never ahead. In
+       ``test=core_reset`` the resent CONFIG lies behind the number expected before
+       the reset and is taken. A resend numbered ahead of that number is taken in
+       the same way. The reset also clears ``status_error``, so the resent layer
+       reports only its own errors.
+     - low
+     - None needed. After ``core_rst_n`` nothing is expected and the first header is
+       taken (Anthurium-IRB specification, Sequence numbers and the Revision 1.2
+       table).
+     - ``test=core_reset`` (the NoC source adds 32768 to every sequence number after
+       the first reset and 16384 more after the second, 0 for both layers in both
+       releases)
+     - open
+   * - RV-5
+     - ``noc_rst_n``, as seen on ``core_clk``, in each decoder step, then the resend.
+       HEADER: no packet is open, and the resent completed packets are behind.
+       DECIDE: ``decide_apply`` is gated by the reset, so the header is dropped
+       undecided and sets nothing. PAYLOAD: the cut packet has not moved the
+       expected number, and its resend carries exactly that number. CHECK: the step
+       ignores the reset and runs to ``check_end``, which advances the expected
+       number, so the resent CONFIG is behind. An FC or LATE packet cut in the
+       discarded tail of a long packet has already advanced ``se_wanted``, and its
+       resend is dropped as out of order with an error, which that long packet
+       sets in release 1.1 as well.
+     - low
+     - None needed. No step lets a resend from the running layer's CONFIG look
+       ahead, so the Revision 1.2 subsection is exact for sequence numbers.
+     - ``test=noc_reset`` (the three existing cuts in PAYLOAD stay 0, and new cuts
+       after the last beat of the CONFIG of layer 605 land in PAYLOAD, CHECK and
+       HEADER, 0 in both releases)
+     - open
+   * - RV-6
+     - Layer N runs with every packet taken, a packet after its FC2 is lost, and the
+       CONFIG of N+1, one ahead, waits in DECIDE with ``decide_hold``. The expected
+       number changes only at ``check_end`` or ``payload_done``, never in DECIDE, so
+       the header is judged when it is decided after ``layer_done``. Because
+       ``proj_done`` and ``layer_done`` are registered, the flag rises two cycles
+       after the testbench checks layer N, and ``packet_error`` keeps it through
+       ``check_end``. N reports 0 and N+1 reports 1. A ``noc_rst_n`` while the
+       CONFIG waits drops it undecided, and a resend that holds the lost packet
+       leaves no error.
+     - low
+     - None needed. The Revision 1.2 subsection says that a waiting header sets the
+       error once it is decided.
+     - ``test=missing`` (1113 and its filler, 0 and 1 in revision 1.2, 0 and 0 in
+       release 1.1), ``test=noc_reset`` (RV-3's case)
+     - open
+   * - RV-7
+     - A streamed layer's FC2, numbered n, is lost, and the next CONFIG (n + 1)
+       arrives in running. The first decision is a fill, with ``decide_error`` and
+       ``ahead`` both set. The fill leaves the expected number at n, and with the
+       late load a second fill follows for LATE. After ``layer_done`` the CONFIG is
+       decided again, still ahead, so ``check_end`` keeps the flag. Layer N reports
+       1 in both releases, and N+1 reports 0 in release 1.1 and 1 in revision 1.2
+       although its own packets arrived. An FC2 left out without using a number
+       gives 0 for N+1 in both.
+     - low
+     - None needed for the behaviour, which the clearing rule settles. The Revision
+       1.2 subsection should say in one sentence that a packet lost just before a
+       CONFIG is also reported on the layer of that CONFIG.
+     - ``test=missing`` (1109, streamed FC2 lost, and 1111, LATE of a staged
+       late-load layer lost, each with its filler)
+     - open
+   * - RV-8
+     - A clean CONFIG clears the flag before the layer that the loss affects has
+       run. (a) In loading a WEIGHTS packet is lost, the next WEIGHTS is ahead, and
+       a second CONFIG, which the interface notes allow, replaces the configuration
+       and clears the flag. The layer runs on banks without the lost words and
+       reports 0. A WEIGHTS beat past the end followed by a second CONFIG ends the
+       same way. (b) The FC1 of layer N is lost. FC2 arrives ahead in loading and is
+       dropped with the error, and the CONFIG of N+1 replaces N's configuration and
+       clears it. N never runs, and N+1 takes N's input frame and reports 0. (c) The
+       CONFIG of N is lost, its other packets are dropped in idle with the error,
+       and the CONFIG of N+1 clears it before N+1 takes N's input frame. Only a loss
+       just before a CONFIG survives, because the first packet after a gap moves
+       the expected number on.
+     - high
+     - Specification text and patch. A revision 1.2 error set in idle or loading is
+       held until the next layer starts or is rejected, and a CONFIG that ends
+       before then keeps ``status_error`` set. In the patch, a flag set by ``ahead``
+       at ``decide_apply`` or by ``past_end_error`` in idle or loading, and cleared
+       at ``decide_go``, at ``check_end`` with ``check_fail`` and by ``core_rst_n``,
+       joins ``packet_error`` and ``check_fail`` at ``check_end``. The specification
+       should also say that after a lost CONFIG or FC1 every later layer takes the
+       previous layer's input frame, and that only ``core_rst_n`` with both streams
+       resent corrects this.
+     - ``test=missing`` (1115 lost FC1, 1117 lost CONFIG, 1119 lost WEIGHTS before
+       a second CONFIG), ``test=errors`` (831, a beat past the end before a second
+       CONFIG)
+     - open
+   * - RV-9
+     - A CONFIG one ahead in idle passes its check. ``packet_error`` is
+       ``length_error`` or ``ahead``, so ``check_end`` writes 1, and the layer
+       loads and runs with the flag set. The same CONFIG failing check 1 gives a
+       rejected layer, as in release 1.1. In the rejected state an ahead packet of
+       any type sets the flag, which ``check_end`` of the rejected CONFIG has
+       already set, and only the next CONFIG or ``core_rst_n`` clears it.
+     - low
+     - None needed. The clearing rule in ``status_error`` and in the Revision 1.2
+       subsection covers both results of the check.
+     - ``test=missing`` (1121, a rejected layer with its FC2 lost, then a legal
+       layer whose CONFIG is ahead, 0 in release 1.1 and 1 in revision 1.2; a
+       second ahead CONFIG that fails check 1)
+     - open
+   * - RV-10
+     - Staged FC packets, and fills staged as zeros, go to ``SINK_STAGE``, which
+       ``past_end_error`` does not test. Check 6 keeps ``se_base`` plus the staged
+       words within 1024, and the used length bounds the staged beats (extra beats
+       of a long packet are not taken, a short one is padded up to L), so the last
+       staged beat is written at pair-word 1023 at most. A lost staged FC1 or FC2
+       behaves as in RV-7 and RV-8.
+     - low
+     - None needed. Configuration checks (check 6) and Used length.
+     - ``test=errors`` (832, a staged region that ends at exactly pair-word 1023, 0
+       in both releases)
+     - open
+   * - RV-11
+     - Write addresses at the ends. ``write_word`` has 17 bits and rises at most by
+       32767 (banks) or 65534 (parameter store) from the 16-bit header address, so
+       it never wraps. The patch tests bits 16:10 and 16:8, the terms that keep the
+       beat out of the write queue in release 1.1, so the error marks exactly the
+       dropped beats. WEIGHTS at 1023 with 2 beats fills both halves of 1023, and a
+       third beat goes to 1024 with the error. At 1020, 8 beats end on 1023 and a
+       ninth is dropped. An address of 1024 or 0xFFFF drops every beat. DWPARAM at
+       255 with 1 beat and at 240 with 16 beats end on 255, and one more beat is
+       dropped. WEIGHTS or DWPARAM dropped for its state writes nothing, so only the
+       error of release 1.1 applies.
+     - low
+     - None needed. Weight-bank packets, DWPARAM packets and the Revision 1.2 table.
+     - ``test=errors`` (819 to 826, one case a layer, written outside the layer's
+       own regions; 827, a rejected layer with WEIGHTS at 1023)
+     - open
+   * - RV-12
+     - Short and long packets that also overflow. A WEIGHTS header at 1022 with
+       length 6 and ``noc_tlast`` after 2 payload beats supplies 4 zero beats, and
+       the two at pair-word 1024 are dropped with the error beside the short error.
+       At 1022 with length 4 and 3 extra beats, the extra beats are discarded as a
+       long packet and never addressed. A header at 1024 or 0xFFFF with length 0
+       has no beat to drop.
+     - low
+     - None needed. Used length decides which beats are written. The short and long
+       packets give 1 in both releases, the empty one 0.
+     - ``test=errors`` (828 short, 829 long, 830 empty)
+     - open
+   * - RV-13
+     - The new error against ``check_end`` and the write queue. ``check_end``
+       assigns the flag from ``packet_error`` and ``check_fail``, so an error in
+       the same cycle would be lost, but ``past_end_error`` needs ``beat_take``,
+       which only the PAYLOAD step gives. The error is raised as the beat is taken,
+       not as the queue writes, so the reset of the queue by ``noc_rst_n`` cannot
+       lose it. A dropped beat still waits for a free queue slot, as in release
+       1.1, so no cycle count changes. The flag survives ``noc_rst_n``, and the
+       resent packet raises it again at the same beat.
+     - low
+     - None needed.
+     - ``test=noc_reset`` (layer 604, a WEIGHTS packet from 1020 with 12 beats, cut
+       before and after its first beat beyond, 0 in release 1.1 and 1 in revision
+       1.2)
+     - open
+   * - RV-14
+     - A testbench written from Sequence numbers alone takes an ahead header without
+       an error, since that subsection says that any other number is taken and,
+       unlike the Weight-bank and DWPARAM subsections, does not point to the
+       Revision 1.2 subsection. The ``status_error`` subsection sets the flag for
+       "each error above", and the revision 1.2 errors are defined below it.
+     - low
+     - Specification text: a pointer to the Revision 1.2 subsection in Sequence
+       numbers, and "each error of this section" in ``status_error``.
+     - reading only
+     - open
+   * - RV-15
+     - The reference model discards behind packets, takes the rest without an error
+       and drops beats past the end silently. The case generator would therefore
+       expect 0 for every revision 1.2 case above (WEIGHTS at 1023 with 3 beats, for
+       example), and the bench would fail on the patched RTL. The interface notes'
+       ``status_error`` table lacks both new events.
+     - medium
+     - The model gains both errors with the patch, and the flag of RV-8 if it is
+       taken, with a release setting so that cases can be written for both. The
+       interface notes gain two rows that set the flag: a header ahead of the
+       expected number, and a bank or parameter-store beat past the end.
+     - every case above. The existing streams keep their expected status.
+     - open
