@@ -1,3 +1,4 @@
+import itertools
 import math
 import operator
 from dataclasses import dataclass
@@ -25,6 +26,13 @@ PARAM_WORDS = 256
 LINE_WORDS = 256
 FRAME_BYTES = 32768
 CYCLE_BUDGET = 68000
+SEQ_MODULUS = 65536
+
+# REVISIONS
+# Revision 1.2 differs from release 1.1 in status_error alone.
+RELEASE_1_1 = "1.1"
+REVISION_1_2 = "1.2"
+REVISIONS = (RELEASE_1_1, REVISION_1_2)
 
 
 # ARITHMETIC
@@ -318,6 +326,11 @@ def split_packets(beats):
     return packets
 
 
+def length_error(header, payload, used, check_field):
+    """A short or long packet, or a length field that differs from the used length."""
+    return len(payload) != used or (check_field and header.length != used)
+
+
 def frame_packet(words):
     return [(int(index == len(words) - 1), word) for index, word in enumerate(words)]
 
@@ -586,39 +599,86 @@ class LayerRecord:
 
 
 class Engine:
-    """Decoder, memories and layer sequencing, packet by packet."""
+    """Decoder, memories and layer sequencing, packet by packet.
 
-    def __init__(self):
+    status_trace lists each change of status_error with the NoC beat that caused
+    it: the header for a decision, the beat that is dropped for a write past the
+    end, and the last beat of a CONFIG for its clearing.
+    """
+
+    def __init__(self, revision=RELEASE_1_1):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.banks = [[0] * 32 for _ in range(BANK_PAIR_WORDS)]
         self.param_store = [[0] * 16 for _ in range(PARAM_WORDS)]
         self.state = "idle"
         self.config = None
         self.expected = None
+        self.ahead = False
         self.status_error = 0
+        self.status_trace = []
         self.records = []
         self.record_open = False
         self.act_out = []
 
     # PACKET INPUT
 
+    def load(self, noc_beats):
+        self.packets = split_packets(noc_beats)
+        self.heads = list(itertools.accumulate([0] + [len(words) for words in self.packets[:-1]]))
+        self.position = 0
+
     def next_packet(self):
         """Next packet whose sequence number is taken; stale packets are discarded."""
         while self.position < len(self.packets):
             words = self.packets[self.position]
             header = decode_header(words[0])
-            if self.expected is not None and 1 <= (self.expected - header.seq) % 65536 <= 32767:
+            distance = 0 if self.expected is None else (self.expected - header.seq) % SEQ_MODULUS
+            if 1 <= distance < SEQ_MODULUS // 2:
                 self.position += 1
                 continue
+            self.ahead = distance >= SEQ_MODULUS // 2
             return header, words[1:]
         return None, None
 
     def finish_packet(self, header):
         self.position += 1
-        self.expected = (header.seq + 1) % 65536
+        self.expected = (header.seq + 1) % SEQ_MODULUS
+
+    def head_beat(self):
+        if self.position < len(self.packets):
+            return self.heads[self.position]
+        return self.heads[-1] + len(self.packets[-1]) - 1 if self.packets else 0
+
+    def payload_beat(self, n):
+        """NoC beat of payload beat n of the current packet; a padded beat counts at tlast."""
+        last = len(self.packets[self.position]) - 1
+        return self.heads[self.position] + min(1 + n, last)
+
+    # STATUS
+
+    def set_status(self, value, beat):
+        if value != self.status_error:
+            assert not self.status_trace or beat >= self.status_trace[-1][0], "status events out of NoC order"
+            self.status_error = value
+            self.status_trace.append((beat, value))
+
+    def flag_error(self, beat=None):
+        self.set_status(1, self.head_beat() if beat is None else beat)
+
+    def flag_gap(self):
+        """A header ahead of the expected number is an error from revision 1.2."""
+        if self.revision == REVISION_1_2 and self.ahead:
+            self.flag_error()
+
+    def flag_past_end(self, n):
+        if self.revision == REVISION_1_2:
+            self.flag_error(self.payload_beat(n))
 
     def used_payload(self, header, payload, used, check_field):
-        if len(payload) != used or (check_field and header.length != used):
-            self.status_error = 1
+        if length_error(header, payload, used, check_field):
+            self.flag_error()
         return (payload + [0] * used)[:used]
 
     # MEMORY WRITES
@@ -629,11 +689,15 @@ class Engine:
             if word < BANK_PAIR_WORDS:
                 half = 16 * (n % 2)
                 self.banks[word][half:half + 16] = unpack_bytes(beat, signed=False)
+            else:
+                self.flag_past_end(n)
 
     def write_param_store(self, address, payload):
         for n, beat in enumerate(payload):
             if address + n < PARAM_WORDS:
                 self.param_store[address + n] = unpack_bytes(beat, signed=False)
+            else:
+                self.flag_past_end(n)
 
     def write_staged(self, start, payload, inputs):
         """Stage an FC payload from pair-word start; returns the pair-word after it.
@@ -725,8 +789,7 @@ class Engine:
     # LAYERS
 
     def run(self, noc_beats, act_in_beats):
-        self.packets = split_packets(noc_beats)
-        self.position = 0
+        self.load(noc_beats)
         self.act_in = act_in_beats
         self.act_in_position = 0
         while True:
@@ -748,8 +811,10 @@ class Engine:
 
     def handle_packet(self, header, payload):
         kind = header.kind
+        if kind != CONFIG:
+            self.flag_gap()
         if kind not in KNOWN_TYPES:
-            self.status_error = 1
+            self.flag_error()
         elif kind == CONFIG:
             self.apply_config(header, payload)
         elif self.state == "loading" and kind == WEIGHTS:
@@ -760,16 +825,20 @@ class Engine:
             self.run_layer(header, payload)
             return
         elif self.state != "rejected":
-            self.status_error = 1
+            self.flag_error()
         self.finish_packet(header)
 
     def apply_config(self, header, payload):
+        """The flag ends as the CONFIG's own errors and its layer check give it."""
         self.close_record()
-        self.status_error = 0
+        self.flag_gap()
+        own_error = (self.revision == REVISION_1_2 and self.ahead) or length_error(header, payload, 2, True)
         cfg = decode_config(self.used_payload(header, payload, 2, True))
         self.config = cfg
-        if config_check(cfg):
-            self.status_error = 1
+        rejected = bool(config_check(cfg))
+        last_beat = self.heads[self.position] + len(self.packets[self.position]) - 1
+        self.set_status(int(own_error or rejected), last_beat)
+        if rejected:
             self.state = "rejected"
             self.open_record(cfg, True)
             self.skip_act_in_pass()
@@ -784,11 +853,12 @@ class Engine:
         while True:
             header, payload = self.next_packet()
             if header is None or header.kind == CONFIG:
-                self.status_error = 1
+                self.flag_error()
                 return None, None
+            self.flag_gap()
             if header.kind == kind:
                 return header, payload
-            self.status_error = 1
+            self.flag_error()
             self.finish_packet(header)
 
     def run_layer(self, fc1_header, fc1_payload):
@@ -844,8 +914,18 @@ class Engine:
         self.state = "idle"
 
 
-def run_engine(noc_beats, act_in_beats):
-    return Engine().run(noc_beats, act_in_beats)
+def run_engine(noc_beats, act_in_beats, revision=RELEASE_1_1):
+    return Engine(revision).run(noc_beats, act_in_beats)
+
+
+def status_before(trace, beat):
+    """status_error once the decoder has handled every NoC beat before this one."""
+    value = 0
+    for at, changed in trace:
+        if at >= beat:
+            break
+        value = changed
+    return value
 
 
 # CYCLE MODEL

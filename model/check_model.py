@@ -10,8 +10,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import anthurium_model as model  # noqa: E402
 import make_cases  # noqa: E402
 from anthurium_model import (  # noqa: E402
-    CONFIG, FC1, WEIGHTS, LayerConfig, Param, config_check, encode_config, encode_header,
-    gate_value, hsigmoid, hswish, pool_average, requant, sat8, sat32,
+    CONFIG, DWPARAM, FC1, RELEASE_1_1, REVISION_1_2, REVISIONS, WEIGHTS, LayerConfig, Param,
+    config_check, encode_config, encode_header, gate_value, hsigmoid, hswish, pool_average, requant,
+    sat8, sat32,
 )
 
 
@@ -87,8 +88,7 @@ def decoder_cases():
         words = [encode_header(kind, seq, len(payload))] + payload
         beats += [(int(n == len(words) - 1), word) for n, word in enumerate(words)]
     engine = model.Engine()
-    engine.packets = model.split_packets(beats)
-    engine.position = 0
+    engine.load(beats)
     results = []
     while True:
         header, payload = engine.next_packet()
@@ -104,6 +104,76 @@ def decoder_cases():
     end = engine.write_staged(10, [0x0101 * (n + 1) for n in range(7)], 2)
     results.append(("staged group end", end, 14))
     results.append(("staged odd half left", (engine.banks[13][0], engine.banks[13][16]), (7, 0)))
+    return results
+
+
+# REVISION 1.2
+SMALL_LAYER = LayerConfig(height=2, width=2, cin=16, cout=16, cexp=32, csq=8, strip_cols=2,
+                          exp_p_base=16, prj_w_base=24, prj_p_base=56)
+REJECTED_LAYER = replace(SMALL_LAYER, cout=70)
+
+
+def packet_beats(packets):
+    """(kind, seq, payload, address) as NoC beats."""
+    beats = []
+    for kind, seq, payload, address in packets:
+        words = [encode_header(kind, seq, len(payload), address)] + list(payload)
+        beats += [(int(n == len(words) - 1), word) for n, word in enumerate(words)]
+    return beats
+
+
+def decode(packets, revision, act_in=()):
+    engine = model.Engine(revision)
+    engine.run(packet_beats(packets), list(act_in))
+    return engine
+
+
+def config(seq, layer=SMALL_LAYER):
+    return (CONFIG, seq, encode_config(layer), 0)
+
+
+def weights(seq, address=0, beats=2, kind=WEIGHTS):
+    return (kind, seq, [0x0101 * (n + 1) for n in range(beats)], address)
+
+
+def both(packets, act_in=()):
+    """status_error at the end of the stream in release 1.1 and revision 1.2."""
+    return tuple(decode(packets, revision, act_in).status_error for revision in REVISIONS)
+
+
+def revision_cases():
+    """Each case gives status_error in release 1.1 and in revision 1.2."""
+    expected_ahead = 10 + 32768
+    results = [
+        ("in order", both([config(10), weights(11)]), (0, 0)),
+        ("gap of one in loading", both([config(10), weights(12)]), (0, 1)),
+        ("header behind", both([config(10), weights(9)]), (0, 0)),
+        ("32767 behind is discarded", both([config(10), weights(11), weights(12 - 32767)]), (0, 0)),
+        ("32768 behind is ahead", both([config(10), weights(11), weights(expected_ahead + 2)]), (0, 1)),
+        ("first header after reset", both([config(0x8000)]), (0, 0)),
+        ("65535 to 0", both([config(0xFFFF), weights(0)]), (0, 0)),
+        ("gap across the wrap", both([config(0xFFFF), weights(1)]), (0, 1)),
+        ("CONFIG after an error", both([config(10), (9, 11, [], 0), config(12)]), (0, 0)),
+        ("CONFIG ahead keeps the flag", both([config(10), (9, 11, [], 0), config(13)]), (0, 1)),
+        ("CONFIG ahead after a clean load", both([config(10), config(12)]), (0, 1)),
+        ("banks end at 1024", both([config(10), weights(11, address=1022, beats=4)]), (0, 0)),
+        ("store ends at 256", both([config(10), weights(11, address=252, beats=4, kind=DWPARAM)]), (0, 0)),
+        ("rejected, then in order", both([config(10, REJECTED_LAYER), weights(12), config(13)], [(1, 0)]), (0, 0)),
+        ("rejected, then CONFIG ahead", both([config(10, REJECTED_LAYER), config(12)], [(1, 0)]), (0, 1)),
+    ]
+
+    # A write from inside to beyond the end: the beats inside are written, and the error
+    # comes with the first beat beyond, NoC beat 8 for the banks and 6 for the store (the
+    # WEIGHTS or DWPARAM header is beat 3).
+    for revision in REVISIONS:
+        trace = {RELEASE_1_1: [], REVISION_1_2: [(8, 1)]}[revision]
+        engine = decode([config(10), weights(11, address=1022, beats=8)], revision)
+        results.append((f"banks past the end in {revision}", (engine.banks[1023][16], engine.status_trace),
+                        (4, trace)))
+        trace = {RELEASE_1_1: [], REVISION_1_2: [(6, 1)]}[revision]
+        engine = decode([config(10), weights(11, address=254, beats=4, kind=DWPARAM)], revision)
+        results.append((f"store past the end in {revision}", (engine.param_store[255][0], engine.status_trace),
+                        (2, trace)))
     return results
 
 
@@ -131,7 +201,7 @@ def main():
     parser.add_argument("--skip-regeneration", action="store_true")
     options = parser.parse_args()
 
-    cases = arithmetic_cases() + format_cases() + decoder_cases() + budget_cases()
+    cases = arithmetic_cases() + format_cases() + decoder_cases() + revision_cases() + budget_cases()
     if options.perturb:
         cases = [(name, result, 126 if name == "hswish 127" else expected) for name, result, expected in cases]
     failures = [f"{name}: got {result}, expected {expected}" for name, result, expected in cases
