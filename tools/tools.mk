@@ -74,11 +74,12 @@ endef
 # SIMULATION
 # One testbench run in four-state simulation with the RTL assertions on: $(1)
 # is the file list, $(2) the run's plusargs, $(3) its log. The two kit cells
-# that the RTL instantiates come from the kit's own models.
+# that the RTL instantiates come from the kit's own models. SIM_INCLUDE_DIRS
+# holds the bench's include folders.
 SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 define run_simulation
-	$(POPPY) sim -f $(1) -v $(SIM_CELL_MODELS) --timescale 1ns/1ps --top anthurium_irb_tb \
-	  $(2) +period_ns=0.9375 > $(3) 2>&1; status=$$?; \
+	$(POPPY) sim -f $(1) $(addprefix +incdir+,$(SIM_INCLUDE_DIRS)) -v $(SIM_CELL_MODELS) \
+	  --timescale 1ns/1ps --top anthurium_irb_tb $(2) +period_ns=0.9375 > $(3) 2>&1; status=$$?; \
 	  tail -1 $(3); test $$status -eq 0 && test "$$(tail -1 $(3))" = "BENCH PASS"
 endef
 
