@@ -73,7 +73,9 @@
       "tb/models/fakeregfile_128x64.v",
       "tb/anthurium_irb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/revision_1_1"
+    ],
     "data": [
       "tests/cases"
     ],

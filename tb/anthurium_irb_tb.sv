@@ -2,10 +2,17 @@
 
 module anthurium_irb_tb;
 
+  // REVISION
+  // The include folder of the design JSON picks the release whose status_error the
+  // bench expects (REVISION_BIT, REVISION_NAME).
+  `include "anthurium_tb_revision.svh"
+
   // LIMITS
   localparam int STREAM_DEPTH = 1 << 17;     // beats per stream file
   localparam int CASE_WORDS = 1024;
-  localparam int LAYER_LIMIT = (CASE_WORDS - 5) / 5;
+  localparam int LAYER_LIMIT = (CASE_WORDS - 6) / 5;
+  localparam int PROBE_LIMIT = 64;
+  localparam int PROBE_SETTLE_CYCLES = 64;   // core cycles from the hold to the probe
   localparam int STALL_CYCLES = 20000;       // core cycles without a transfer on any port
   localparam longint RUN_CYCLES = 1000000;
   localparam int LAYER_CYCLE_BUDGET = 68000;
@@ -86,6 +93,17 @@ module anthurium_irb_tb;
     $finish;
   endtask
 
+  // A status_error miss changes no stream, so the run goes on and reports every miss
+  // before it fails.
+  int    status_misses = 0;
+  string first_status_miss = "";
+
+  function automatic void status_miss(input string reason);
+    $display("STATUS MISS %s", reason);
+    if (status_misses == 0) first_status_miss = reason;
+    status_misses++;
+  endfunction
+
   // CLOCKS
   real    core_period_ns = 0.9375;
   longint core_cycle = 0;                    // rising core_clk edges so far
@@ -143,6 +161,9 @@ module anthurium_irb_tb;
   int out_first [LAYER_LIMIT + 1];
   bit status_expected [LAYER_LIMIT];
   int fc1_beat [LAYER_LIMIT];
+  int probe_count = 0;
+  int probe_beat [PROBE_LIMIT];              // the NoC is held before this beat
+  bit probe_expected [PROBE_LIMIT];
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -218,15 +239,27 @@ module anthurium_irb_tb;
     if (in_total > 0) $readmemh({dir, "/act_in.hex"}, in_beats, 0, in_total - 1);
     $readmemh({dir, "/act_out.hex"}, out_beats, 0, out_total - 1);
 
+    // Each status word holds release 1.1 in bit 0 and revision 1.2 in bit 1.
     for (int layer = 0; layer < layer_count; layer++) begin
       cfg_beat[layer] = case_words[5 + 5 * layer];
       in_first[layer] = case_words[6 + 5 * layer];
       out_first[layer] = case_words[7 + 5 * layer];
-      status_expected[layer] = case_words[8 + 5 * layer][0];
+      status_expected[layer] = case_words[8 + 5 * layer][REVISION_BIT];
       fc1_beat[layer] = case_words[9 + 5 * layer];
     end
     in_first[layer_count] = in_total;
     out_first[layer_count] = out_total;
+
+    probe_count = case_words[5 + 5 * layer_count];
+    if ($isunknown(case_words[5 + 5 * layer_count]) || probe_count > PROBE_LIMIT ||
+        6 + 5 * layer_count + 2 * probe_count > CASE_WORDS) begin
+      fail($sformatf("case %s: probe table missing or longer than the bench's arrays", dir));
+      return;
+    end
+    for (int p = 0; p < probe_count; p++) begin
+      probe_beat[p] = case_words[6 + 5 * layer_count + 2 * p];
+      probe_expected[p] = case_words[7 + 5 * layer_count + 2 * p][REVISION_BIT];
+    end
 
     // packet framing
     head = 1'b1;
@@ -257,8 +290,11 @@ module anthurium_irb_tb;
         if (in_beats[i][128]) passes++;
       end
     end
-    $display("case %s: %0d layers, %0d NoC beats, %0d act_in beats, %0d act_out beats",
-             dir, layer_count, noc_total, in_total, out_total);
+    for (int p = 0; p < probe_count; p++)
+      if (probe_beat[p] < 1 || probe_beat[p] > noc_total || (p > 0 && probe_beat[p] <= probe_beat[p - 1]))
+        fail($sformatf("case %s: probe %0d at NoC beat %0d out of order or outside the stream", dir, p, probe_beat[p]));
+    $display("case %s: %0d layers, %0d NoC beats, %0d act_in beats, %0d act_out beats, %0d status probes",
+             dir, layer_count, noc_total, in_total, out_total, probe_count);
   endtask
 
   // TEST CONTROLS
@@ -504,6 +540,7 @@ module anthurium_irb_tb;
 
   int out_resets_seen = 0;
   int status_layer = -1;                     // layer whose status is due
+  bit frame_status_missed [LAYER_LIMIT];     // reported once a frame
 
   always @(posedge core_clk) begin : out_checker
     logic [128:0] got;
@@ -523,8 +560,8 @@ module anthurium_irb_tb;
       // status one cycle after the layer's last beat
       if (status_layer >= 0) begin
         if (status_error !== status_expected[status_layer])
-          fail($sformatf("layer %0d: status_error %b after the last output beat, expected %b",
-                         status_layer, status_error, status_expected[status_layer]));
+          status_miss($sformatf("layer %0d: status_error %b after the last output beat, expected %b",
+                                status_layer, status_error, status_expected[status_layer]));
         status_layer = -1;
       end
 
@@ -534,6 +571,14 @@ module anthurium_irb_tb;
         if (out_ptr >= out_total)
           fail($sformatf("act_out beat beyond the %0d expected: tlast %b data %h", out_total,
                          act_out_tlast, act_out_tdata));
+
+        // Every packet that sets status_error for a layer is decided before its frame starts,
+        // and the next CONFIG waits until the frame has ended.
+        if (out_layer < layer_count && status_error !== status_expected[out_layer] && !frame_status_missed[out_layer]) begin
+          frame_status_missed[out_layer] = 1'b1;
+          status_miss($sformatf("layer %0d: status_error %b at act_out beat %0d of its frame, expected %b",
+                                out_layer, status_error, out_ptr - out_first[out_layer], status_expected[out_layer]));
+        end
         if (got !== out_beats[out_ptr][128:0])
           fail($sformatf("act_out beat %0d (layer %0d, beat %0d of its frame): got tlast %b data %h, expected tlast %b data %h",
                          out_ptr, out_layer, out_ptr - out_first[out_layer], act_out_tlast, act_out_tdata,
@@ -745,6 +790,22 @@ module anthurium_irb_tb;
     pulse_core_reset($sformatf("packet at NoC beat %0d of layer 1", head));
   endtask
 
+  // The NoC source holds back from the probe's beat on. Once the decoder has had time to
+  // handle every beat before it, and every earlier layer has finished, status_error must
+  // be the model's value at that point.
+  task automatic probe_test();
+    int layer;
+    for (int p = 0; p < probe_count; p++) begin
+      layer = layer_of_noc_beat(probe_beat[p] - 1);
+      wait (noc_last == probe_beat[p] - 1 && out_layer >= layer);
+      repeat (PROBE_SETTLE_CYCLES) @(posedge core_clk);
+      if (status_error !== probe_expected[p])
+        status_miss($sformatf("probe %0d before NoC beat %0d (layer %0d): status_error %b, expected %b",
+                              p, probe_beat[p], layer, status_error, probe_expected[p]));
+      noc_hold = p + 1 < probe_count ? probe_beat[p + 1] : -1;
+    end
+  endtask
+
   task automatic largest_test();
     int head;
     cut_streamed_fc(0, TYPE_FC1);
@@ -810,8 +871,16 @@ module anthurium_irb_tb;
       end
       default: fail({"unknown test ", test_name});
     endcase
-    $display("test %s, case %s, seed %0d, core_clk %0.4f ns", test_name, case_name, seed, core_period_ns);
+    $display("test %s, case %s, seed %0d, core_clk %0.4f ns, status_error of %s", test_name, case_name, seed,
+             core_period_ns, REVISION_NAME);
     load_case({case_root, "/", case_name});
+
+    // The reset tests hold the NoC source themselves.
+    if (probe_count > 0) begin
+      if (test_name inside {"noc_reset", "core_reset", "largest"})
+        fail($sformatf("case %s has status probes, which test %s cannot hold the NoC for", case_name, test_name));
+      noc_hold = probe_beat[0];
+    end
 
     // Both resets start high and fall before the first clock edge, so that their
     // assertion is an edge for every asynchronous reset and no edge finds the design
@@ -835,7 +904,7 @@ module anthurium_irb_tb;
       "noc_reset": noc_reset_test();
       "core_reset": core_reset_test();
       "largest": largest_test();
-      default: ;
+      default: probe_test();
     endcase
 
     // every frame, then every input beat, then a quiet act_out
@@ -854,6 +923,8 @@ module anthurium_irb_tb;
     end
     $display("%0d layers, %0d act_out beats, %0d act_in beats, %0d NoC beats accepted, %0d core resets, %0d NoC resets",
              layer_count, out_accepted, in_accepted, noc_accepted, core_resets - 1, noc_resets - 1);
+    if (status_misses > 0)
+      fail($sformatf("%0d status_error checks missed, the first: %s", status_misses, first_status_miss));
     if (!failed) $display("BENCH PASS");
     $finish;
   end
