@@ -97,8 +97,12 @@ class Layer:
     # Packets are named config, exp_w, exp_p, prj_w, prj_p (the WEIGHTS of each region),
     # dwparam, fc1, fc2 and late; after_fc1 is a packet that the layer does not need.
     lost: tuple = ()                      # sent and never delivered; a lost CONFIG is sent again
+    skip_before: tuple = ()               # (packet, numbers taken by packets lost before it)
+    stale_after: str = ""                 # packet followed by two stale copies that must be discarded
     overrun: tuple = ()                   # (packet, beats written past the end of the banks or store)
     beyond: bool = False                  # a WEIGHTS and a DWPARAM packet wholly past the end
+    edges: bool = False                   # writes that end exactly at the top, empty packets past it
+    ragged: bool = False                  # a short and a long WEIGHTS packet that reach past the end
     probes: tuple = ()                    # after:PACKET or beyond:PACKET, where status_error is checked
 
     @property
@@ -231,14 +235,16 @@ class NocStream:
         self.probes = []                  # NoC beats before which status_error is checked
         self.numbers = {}                 # (layer seed, packet) to sequence number
 
-    def send(self, kind, payload, address=0, length=None, cut=0, extra=(), lost=False):
+    def send(self, kind, payload, address=0, length=None, cut=0, extra=(), lost=False, seq=None):
+        """A packet under the next number, or under seq without taking a number."""
         index = len(self.beats)
         used = len(payload) if length is None else length
-        words = [encode_header(kind, self.seq, used, address)] + list(payload)
+        words = [encode_header(kind, self.seq if seq is None else seq, used, address)] + list(payload)
         words = words[:len(words) - cut] + list(extra)
         if not lost:
             self.beats += [(int(n == len(words) - 1), word) for n, word in enumerate(words)]
-        self.seq = (self.seq + 1) & 0xFFFF
+        if seq is None:
+            self.seq = (self.seq + 1) & 0xFFFF
         return index
 
 
@@ -261,7 +267,9 @@ class LayerSender:
             payload += [pack_bytes(junk_bytes(self.rng, 16)) for _ in range(self.overrun[name])]
             beyond_beat = len(self.noc.beats) + 1 + words_left
         lost = name in self.layer.lost
-        self.noc.numbers[(self.layer.seed, name)] = self.noc.seq
+        self.noc.seq = (self.noc.seq + dict(self.layer.skip_before).get(name, 0)) & 0xFFFF
+        number = self.noc.seq
+        self.noc.numbers[(self.layer.seed, name)] = number
         index = self.noc.send(kind, payload, address, lost=lost, **options)
         if lost and kind == CONFIG:
             index = self.noc.send(kind, payload, address, **options)
@@ -270,6 +278,15 @@ class LayerSender:
             self.noc.probes.append(beyond_beat)
         if f"after:{name}" in self.layer.probes:
             self.noc.probes.append(len(self.noc.beats))
+
+        # A copy of the packet just sent, and a packet 32767 numbers behind the expected
+        # one. Both carry junk for the layer's own expansion weights.
+        if name == self.layer.stale_after:
+            junk = [pack_bytes(junk_bytes(self.rng, 16)) for _ in range(8)]
+            self.noc.send(WEIGHTS, junk, self.layer.cfg.exp_w_base, seq=number)
+            self.noc.send(WEIGHTS, junk, self.layer.cfg.exp_w_base, seq=(self.noc.seq - 32767) & 0xFFFF)
+            if "after:stale" in self.layer.probes:
+                self.noc.probes.append(len(self.noc.beats))
         return index
 
 
@@ -333,6 +350,24 @@ def send_legal(noc, layer):
     if layer.beyond:
         sender.send("beyond_weights", WEIGHTS, [pack_bytes(junk_bytes(rng, 16)) for _ in range(4)], 0xFFFF)
         sender.send("beyond_dwparam", DWPARAM, [pack_bytes(junk_bytes(rng, 16)) for _ in range(2)], 0xFFFF)
+
+    # Writes that end on pair-word 1023 or store word 255, and empty packets past the end,
+    # drop nothing. Then one beat at pair-word 1024.
+    if layer.edges:
+        junk = [pack_bytes(junk_bytes(rng, 16)) for _ in range(16)]
+        sender.send("edge_weights", WEIGHTS, junk[:2], 1023)
+        sender.send("edge_dwparam", DWPARAM, junk[:1], 255)
+        sender.send("edge_dwparam_16", DWPARAM, junk, 240)
+        sender.send("empty_1024", WEIGHTS, [], 1024)
+        sender.send("empty_top", WEIGHTS, [], 0xFFFF)
+        sender.send("beyond_1024", WEIGHTS, junk[:1], 1024)
+
+    # A short packet whose padded beats reach pair-word 1024, and a long one whose extra
+    # beats lie past the end but past its length too.
+    if layer.ragged:
+        junk = [pack_bytes(junk_bytes(rng, 16)) for _ in range(7)]
+        sender.send("short_past_end", WEIGHTS, junk[:2], 1022, length=6)
+        sender.send("long_past_end", WEIGHTS, junk[:4], 1022, extra=junk[4:])
 
     store = param_store_image(cfg, layer.weights)
     half = len(store) // 2 if layer.junk else len(store)
@@ -410,11 +445,14 @@ def build(case):
             send_layer(scratch, layer)
         case.first_seq = -scratch.numbers[case.wrap_at] & 0xFFFF
 
+    # A resend after noc_rst_n is told from a new packet only while a layer takes fewer
+    # than 32768 numbers from its CONFIG on.
     noc = NocStream(case.first_seq)
     starts = []
     for layer in case.layers:
         config_index, fc1_index = send_layer(noc, layer)
         starts.append((config_index, len(case.act_in), fc1_index))
+        assert (noc.seq - noc.numbers[(layer.seed, "config")]) & 0xFFFF < 32768, (case.name, layer.seed)
         if layer.rejected:
             case.act_in += rejected_act_in(layer)
         else:
@@ -564,13 +602,27 @@ def resets_case():
     # revision 1.2 on, which neither reset may clear but core_rst_n.
     layers[2] = replace(layers[2], cfg=replace(first.cfg, stage_se=False, se_base=0), lost=("prj_p",))
 
+    # Layer 3 writes its projection parameters from pair-word 1020 on, four beats past the
+    # end, for cuts before and after the first beat beyond. Layer 4 is cut around its
+    # CONFIG. Layer 5 is rejected, with a frame long enough for a cut while its FC2 and the
+    # next CONFIG wait in the FIFO.
+    layers += [
+        legal_layer(604, 4, 4, 16, 48, 16, 12, residual=True, bases={"prj_p": 1020}, overrun=(("prj_p", 4),)),
+        legal_layer(605, 4, 4, 16, 48, 16, 12, residual=True),
+        rejected_layer(606, cexp=300, height=16, width=16),
+        filler_layer(607),
+    ]
+
     # The numbers pass from 65535 to 0 inside the loads of layer 0, so the NoC reset in
     # its FC1 resends packets from before the wrap that must be discarded.
     return Case("resets", layers, wrap_at=(601, "prj_p"))
 
 
 def stress_case():
-    layer = legal_layer(701, 10, 10, 32, 128, 32, 32, residual=True, dw_act=ACT_HSWISH, wild=True)
+    # The expansion parameters take number 65535. A copy of them arrives when 0 is
+    # expected, and then a packet 32767 behind 0; both must be discarded.
+    layer = legal_layer(701, 10, 10, 32, 128, 32, 32, residual=True, dw_act=ACT_HSWISH, wild=True,
+                        stale_after="exp_p", probes=("after:stale",))
     return Case("stress", [layer], first_seq=0xFFFD)
 
 
@@ -634,6 +686,20 @@ def errors_case():
     layers += [rejected_before_gap, config_after_rejected, filler_layer(876)]
     for layer in (bank_overrun, store_overrun, late_overrun, wholly_beyond):
         layers += [layer, filler_layer(layer.seed + 50)]
+
+    # A CONFIG exactly 32768 ahead, a staged region that ends on pair-word 1023, writes
+    # that end on the last word and empty packets past it, short and long packets that
+    # reach past the end, and a rejected CONFIG that is ahead.
+    half_range = filler_layer(832, skip_before=(("config", 32768),), probes=("after:config",))
+    se_words = LayerConfig(height=4, width=4, cin=16, cout=16, cexp=48, csq=12).stage_words()
+    staged_top = legal_layer(833, 4, 4, 16, 48, 16, 12, residual=True, staged=True,
+                             bases={"se": BANK_PAIR_WORDS - se_words})
+    edges = legal_layer(834, 4, 4, 16, 48, 16, 12, residual=True, edges=True,
+                        probes=("after:empty_top", "after:beyond_1024"))
+    ragged = legal_layer(835, 4, 4, 16, 48, 16, 12, residual=True, ragged=True)
+    rejected_ahead = rejected_layer(836, cexp=300, lost=("config",))
+    for layer in (half_range, staged_top, edges, ragged, rejected_ahead):
+        layers += [layer, filler_layer(layer.seed + 50)]
     return Case("errors", layers, first_seq=0x2000)
 
 
@@ -679,7 +745,7 @@ def missing_case():
         # Sent and lost on the way, so the next CONFIG is also ahead of the expected number.
         # The lost FC2 takes number 0, which puts the gap across the wrap.
         legal_layer(1107, 4, 4, 16, 48, 16, 12, residual=True, lost=("fc2",)),
-        legal_layer(1109, 4, 4, 64, 64, 16, 16, late=True, lost=("late",)),
+        legal_layer(1109, 4, 4, 64, 64, 16, 16, late=True, staged=True, lost=("late",)),
     ]
     layers = []
     for layer in faulty:

@@ -315,6 +315,7 @@ module anthurium_irb_tb;
   int resend_layer = 0;                      // layer restarted after a reset
   int noc_resend = 0;                        // first NoC beat after a reset
   int noc_hold = -1;                         // the NoC source presents no beat from here on
+  logic [15:0] seq_shift = '0;               // added to the number of every header offered
   int unsigned seed = 1;
 
   // NOC SOURCE
@@ -369,6 +370,7 @@ module anthurium_irb_tb;
     noc_tvalid <= 1'b1;
     noc_tlast <= noc_beats[noc_next][128];
     noc_tdata <= noc_beats[noc_next][127:0];
+    if (noc_head[noc_next]) noc_tdata[23:8] <= noc_beats[noc_next][23:8] + seq_shift;
   endtask
 
   // Drivers and monitors are always blocks, because Verilator runs a process resumed
@@ -675,7 +677,8 @@ module anthurium_irb_tb;
     noc_rst_n = 1'b1;
   endtask
 
-  task automatic pulse_core_reset(input string where);
+  // shift: added to the numbers of every header that the NoC sends from this reset on
+  task automatic pulse_core_reset(input string where, input logic [15:0] shift = '0);
     int tries;
     tries = 0;
     do begin
@@ -687,8 +690,10 @@ module anthurium_irb_tb;
     resend_layer = out_layer;
     noc_resend = cfg_beat[resend_layer];
     noc_hold = -1;
-    $display("core_rst_n asserted at %0.3f ns (%s) with act_in_tready %b and act_out_tvalid %b: layer %0d at act_out beat %0d of its frame, last NoC beat accepted %0d, packet %0s",
-             $realtime, where, act_in_tready, act_out_tvalid, out_layer, out_ptr - out_first[out_layer], noc_last, noc_open ? "is open" : "is closed");
+    $display("core_rst_n asserted at %0.3f ns (%s) with act_in_tready %b and act_out_tvalid %b: layer %0d at act_out beat %0d of its frame, last NoC beat accepted %0d, packet %0s, sequence numbers %0d on",
+             $realtime, where, act_in_tready, act_out_tvalid, out_layer, out_ptr - out_first[out_layer], noc_last, noc_open ? "is open" : "is closed",
+             seq_shift + shift);
+    seq_shift = seq_shift + shift;
     core_rst_n = 1'b0;
     repeat (RESET_NOC_CYCLES) @(posedge noc_clk);
     @(posedge core_clk);
@@ -765,8 +770,85 @@ module anthurium_irb_tb;
     pulse_noc_reset("weights of layer 1");
 
     // in the FC2 payload of layer 2, while the array reads it from the stream
-    if (layer_count < 3) fail("case has two layers, the noc_reset test needs three");
+    if (layer_count < 7) fail($sformatf("case has %0d layers, the noc_reset test needs seven", layer_count));
     cut_streamed_fc(2, TYPE_FC2);
+
+    cut_past_end(3);
+    cut_after_config(4);
+    cut_rejected(5);
+  endtask
+
+  // first WEIGHTS or LATE packet of a layer that starts inside the banks and ends past them
+  function automatic int packet_past_end(input int layer);
+    int limit;
+    int address;
+    int length;
+    limit = layer + 1 < layer_count ? cfg_beat[layer + 1] : noc_total;
+    for (int i = cfg_beat[layer]; i < limit; i++) begin
+      address = noc_beats[i][55:40];
+      length = noc_beats[i][39:24];
+      if (noc_head[i] && noc_kind[i] inside {TYPE_WEIGHTS, TYPE_LATE} && address < 1024 &&
+          address + (length + 1) / 2 > 1024)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // The packet is cut once before its first beat past the end reaches the port and once
+  // after. The flag that the first beat beyond raises must survive the second reset.
+  task automatic cut_past_end(input int layer);
+    int head;
+    int beyond;
+    head = packet_past_end(layer);
+    if (head < 0) fail($sformatf("case has no packet past the end of the banks in layer %0d", layer));
+    beyond = head + 1 + 2 * (1024 - int'(noc_beats[head][55:40]));
+    wait (out_layer >= layer);
+    if (noc_last >= beyond - 1) fail($sformatf("bench: NoC beat %0d of layer %0d passed before the layer loaded", beyond - 1, layer));
+    wait_noc_accepted(beyond - 1);
+    pulse_noc_reset($sformatf("layer %0d, WEIGHTS at NoC beat %0d before its first beat past the end", layer, head));
+    wait_noc_accepted(beyond + 1);
+    pulse_noc_reset($sformatf("layer %0d, WEIGHTS at NoC beat %0d after its first beat past the end", layer, head));
+  endtask
+
+  // The NoC stops after the layer's CONFIG, and the reset follows its last beat by 0, 2,
+  // 8 and 30 core cycles, which reach the decoder as it decides the header, in the
+  // payload, in the check and after it. The resends take the CONFIG again or discard it
+  // as completed; neither is an error.
+  task automatic cut_after_config(input int layer);
+    int config_end;
+    int delays [4];
+    delays = '{0, 2, 8, 30};
+    config_end = packet_end(cfg_beat[layer]);
+    noc_hold = cfg_beat[layer];
+    wait (out_layer >= layer);
+    noc_hold = config_end + 1;
+    foreach (delays[i]) begin
+      wait (noc_last == config_end);
+      repeat (delays[i]) @(posedge core_clk);
+      pulse_noc_reset($sformatf("%0d core cycles after the CONFIG of layer %0d", delays[i], layer));
+      wait (noc_last == cfg_beat[layer]);
+    end
+    noc_hold = -1;
+  endtask
+
+  // The rejected layer's FC2 is held back until its frame is under way. One reset then
+  // follows the FC2 at once and another the next layer's CONFIG, both before the rejected
+  // frame has ended, so each resend starts at the rejected layer's CONFIG.
+  task automatic cut_rejected(input int layer);
+    int fc2;
+    int next_config_end;
+    fc2 = packet_in_layer(layer, TYPE_FC2);
+    if (fc2 < 0) fail($sformatf("case has no FC2 packet in layer %0d", layer));
+    noc_hold = fc2;
+    wait (out_layer >= layer && out_ptr - out_first[layer] >= 16);
+    next_config_end = packet_end(cfg_beat[layer + 1]);
+    noc_hold = next_config_end + 1;
+    wait (noc_last == packet_end(fc2));
+    pulse_noc_reset($sformatf("rejected layer %0d, its FC2 just sent", layer));
+    wait (noc_last == next_config_end);
+    if (out_layer != layer) fail($sformatf("bench: the rejected frame of layer %0d ended before the NoC resets", layer));
+    pulse_noc_reset($sformatf("rejected layer %0d, the next CONFIG sent", layer));
+    noc_hold = -1;
   endtask
 
   task automatic core_reset_test();
@@ -779,7 +861,10 @@ module anthurium_irb_tb;
     frame = out_first[1] - out_first[0];
     wait ((out_layer > 0 || out_ptr - out_first[0] >= (frame + 1) / 2) && noc_last == noc_hold - 1);
     if (out_layer != 0) fail("bench: layer 0 ended before the core reset");
-    pulse_core_reset("projection of layer 0");
+
+    // Nothing is expected after core_rst_n, so the resent numbers may lie anywhere: the
+    // NoC moves them 32768 on here and 16384 more at the second reset.
+    pulse_core_reset("projection of layer 0", 16'd32768);
 
     // in a long packet of layer 1
     wait (!noc_pending);
@@ -787,7 +872,7 @@ module anthurium_irb_tb;
     noc_hold = packet_middle(head);
     wait (out_layer >= 1 && noc_last == noc_hold - 1);
     repeat (16) @(posedge noc_clk);
-    pulse_core_reset($sformatf("packet at NoC beat %0d of layer 1", head));
+    pulse_core_reset($sformatf("packet at NoC beat %0d of layer 1", head), 16'd16384);
   endtask
 
   // The NoC source holds back from the probe's beat on. Once the decoder has had time to

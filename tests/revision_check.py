@@ -33,7 +33,7 @@ def verdict(log, expected):
     if last == "BENCH PASS" or not fails:
         return False, f"passes, but must miss {len(expected)} status_error checks"
     if not fails[0].startswith(f"BENCH FAIL {len(expected)} status_error checks missed"):
-        return False, fails[0]
+        return False, f"{fails[0]}, but must miss the {len(expected)} listed status_error checks"
     if misses != expected:
         unexpected = [miss for miss in misses if miss not in expected]
         absent = [miss for miss in expected if miss not in misses]
