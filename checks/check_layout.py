@@ -363,7 +363,7 @@ def previous_x(words, index):
 
 
 # SCAN
-def check_scan(design):
+def check_scan(design, used=()):
     comps = design["components"]
     nets = design["nets"]
     pin_net = {}
@@ -453,7 +453,7 @@ def check_scan(design):
 
     plain = [n for n, (m, p) in comps.items() if m.startswith(("DFFHQN", "DFFHQx", "DFFLQ"))]
     check(not plain, f"every flop but the reset synchronizers is a scan flop: {plain[:3]}")
-    scan_flops = {n for n, (m, p) in comps.items() if m.startswith("SDFH") and not n.startswith("spare_")}
+    scan_flops = {n for n, (m, p) in comps.items() if m.startswith("SDFH") and (not n.startswith("spare_") or n in used)}
 
     lengths, ends, clock_changes, seen, broken = [], [], [], set(), []
     before_latches = []
@@ -502,7 +502,7 @@ def check_scan(design):
 
 
 # SPARE CELLS
-def check_spares(design, sizes, classes):
+def check_spares(design, sizes, classes, used=None):
     dbu = design["dbu"]
     comps = design["components"]
     clusters = {}
@@ -537,8 +537,9 @@ def check_spares(design, sizes, classes):
     check(not banned, f"no spare is an adder or an SLVT flop: {banned}")
 
     # Ties and clocks
-    pin_net, drivers, port_of, spare_pins = {}, {}, {}, {}
+    pin_net, drivers, port_of, spare_pins, net_size = {}, {}, {}, {}, {}
     for net, (pins, routes) in design["nets"].items():
+        net_size[net] = len(pins)
         for comp, pin in pins:
             pin_net[(comp, pin)] = net
             if comp.startswith("spare_"):
@@ -564,28 +565,51 @@ def check_spares(design, sizes, classes):
                 return None
         return None
 
-    untied, driven, unclocked = [], [], []
+    listed = set(used or ())
+    untied, driven, unclocked, unused_listed = [], [], [], []
     for cluster, cells in sorted(clusters.items()):
         low = pin_net.get((f"spare_{cluster}_tie", "L"))
         for name, master in cells.items():
             if name.endswith("_tie"):
                 continue
-            for pin, net in spare_pins.get(name, {}).items():
-                if pin in ("Y", "QN"):
-                    driven.append(f"{name}/{pin}")
-                elif pin == "CLK":
-                    if clock_port(net) not in CLOCK_PORTS:
-                        unclocked.append(name)
-                elif net != low or low is None:
-                    untied.append(f"{name}/{pin}")
             inputs = {"INV": 1, "BUF": 1, "NAN": 2, "NOR": 2, "AOI": 4, "OAI": 4, "AO2": 4, "XOR": 2, "XNO": 2,
                       "SDF": 3}[master[:3]]
             connected = sum(1 for pin in spare_pins.get(name, {}) if pin not in ("Y", "QN", "CLK"))
-            if connected != inputs:
+            if name in listed:
+                # A used spare may keep inputs on the tie cell (an AOI22 as a NAND2), but its
+                # output must drive something and no input may float.
+                wiring = sorted(f"{pin} on {net}" for pin, net in spare_pins.get(name, {}).items()
+                                if pin != "CLK" and net != low)
+                print(f"note: used spare {name} {master} in cluster {cluster}: {', '.join(wiring) or 'all on the tie'}")
+                loads = sum(net_size[net] - 1 for pin, net in spare_pins.get(name, {}).items() if pin in ("Y", "QN"))
+                if not loads:
+                    unused_listed.append(f"{name}: output drives nothing")
+                if connected != inputs:
+                    unused_listed.append(f"{name}: {connected} of {inputs} inputs")
+            for pin, net in spare_pins.get(name, {}).items():
+                if pin == "CLK":
+                    if clock_port(net) not in CLOCK_PORTS:
+                        unclocked.append(name)
+                elif name in listed:
+                    continue
+                elif pin in ("Y", "QN"):
+                    driven.append(f"{name}/{pin}" + (f" on {net}, not listed as used" if used is not None else ""))
+                elif net != low or low is None:
+                    untied.append(f"{name}/{pin}" + (f" on {net}, not listed as used" if used is not None else ""))
+            if name not in listed and connected != inputs:
                 untied.append(f"{name}: {connected} of {inputs} inputs")
-    check(not untied, f"every spare input on its cluster's tie cell: {untied[:3]}")
-    check(not driven, f"no spare output connected: {driven[:3]}")
+    if used is None:
+        check(not untied, f"every spare input on its cluster's tie cell: {untied[:3]}")
+        check(not driven, f"no spare output connected: {driven[:3]}")
+    else:
+        check(not untied, f"every input of an unused spare on its cluster's tie cell: {untied[:3]}")
+        check(not driven, f"no output of an unused spare connected: {driven[:3]}")
     check(not unclocked, f"every spare flop on the clock tree of a clock port: {unclocked[:3]}")
+    if used is not None:
+        spares = {name for cells in clusters.values() for name in cells if not name.endswith("_tie")}
+        unused_listed += [f"{name}: not a spare gate or flop of this layout" for name in sorted(listed - spares)]
+        check(not unused_listed, f"every listed spare is used, with its output connected and no input open "
+              f"({len(listed)} listed): {unused_listed[:3]}")
 
     # Share and reach
     logic = []
@@ -634,6 +658,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--used-spares", help="spare cells that a metal fix uses, one a line")
     args = parser.parse_args()
 
     lefs = args.lef or [os.path.join(LEF_DIR, "asap7_tech_1x_201209.lef")] + \
@@ -644,14 +669,22 @@ def main():
     halo = settings.get("MACRO_PLACE_HALO", "").split()
     check(halo == ["1", "1"], f"macro halo setting 1 um ({settings.get('MACRO_PLACE_HALO')})")
 
+    used = None
+    if args.used_spares:
+        if not os.path.isfile(args.used_spares):
+            print(f"FAIL cannot read {args.used_spares}")
+            return 1
+        with open(args.used_spares) as listing:
+            used = [line.strip() for line in listing if line.strip()]
+
     design = read_def(args.placed)
     start = read_def(args.floorplan) if args.floorplan else None
     core = check_floorplan(design, start, sizes, classes)
     check_macros(design, core, sizes, classes)
     check_pins(design, core)
     check_layers(design, settings, sizes)
-    check_scan(design)
-    check_spares(design, sizes, classes)
+    check_scan(design, used or ())
+    check_spares(design, sizes, classes, used)
 
     print(f"{len(failures)} failed" if failures else "layout check passed")
     return 1 if failures else 0
