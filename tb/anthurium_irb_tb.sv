@@ -836,14 +836,16 @@ module anthurium_irb_tb;
   // frame has ended, so each resend starts at the rejected layer's CONFIG.
   task automatic cut_rejected(input int layer);
     int fc2;
+    int fc2_end;
     int next_config_end;
     fc2 = packet_in_layer(layer, TYPE_FC2);
     if (fc2 < 0) fail($sformatf("case has no FC2 packet in layer %0d", layer));
+    fc2_end = packet_end(fc2);
+    next_config_end = packet_end(cfg_beat[layer + 1]);
     noc_hold = fc2;
     wait (out_layer >= layer && out_ptr - out_first[layer] >= 16);
-    next_config_end = packet_end(cfg_beat[layer + 1]);
     noc_hold = next_config_end + 1;
-    wait (noc_last == packet_end(fc2));
+    wait (noc_last == fc2_end);
     pulse_noc_reset($sformatf("rejected layer %0d, its FC2 just sent", layer));
     wait (noc_last == next_config_end);
     if (out_layer != layer) fail($sformatf("bench: the rejected frame of layer %0d ended before the NoC resets", layer));
