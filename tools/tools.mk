@@ -7,18 +7,19 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 
 # SYNTHESIS
-# tools/synth.tcl reads everything from the environment.
+# tools/synth.tcl reads everything from the environment. $(1) and $(2) can
+# name other RTL files and another output folder.
 SYNTH_EFFORT ?= high
 SYNTH_FIGURES ?=
 define run_synthesis
-	DESIGN_NAME='$(DESIGN)' RTL_FILES='$(RTL_FILES)' SDC_FILE='$(FLOW_SDC)' \
-	SYNTH_DIR='$(SYNTH_DIR)' NUM_CORES='$(NUM_CORES)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	DESIGN_NAME='$(DESIGN)' RTL_FILES='$(or $(1),$(RTL_FILES))' SDC_FILE='$(FLOW_SDC)' \
+	SYNTH_DIR='$(or $(2),$(SYNTH_DIR))' NUM_CORES='$(NUM_CORES)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
 	SYNTH_FIGURES='$(SYNTH_FIGURES)' \
 	SYNTH_LIB_FILES='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' SYNTH_LEF_FILES='$(CELL_LEFS) $(MACRO_LEFS)' \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)' PLATFORM_DIR='$(PLATFORM_DIR)' \
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040\|FLOW-041\|FLOW-042" $(SYNTH_DIR)/synth.log || true
+	$(GATESYN) --run-record $(or $(2),$(SYNTH_DIR))/run.json tools/synth.tcl > $(or $(2),$(SYNTH_DIR))/synth.log 2>&1 \
+	  || { tail -40 $(or $(2),$(SYNTH_DIR))/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-041\|FLOW-042" $(or $(2),$(SYNTH_DIR))/synth.log || true
 endef
 
 # LAYOUT
