@@ -326,6 +326,11 @@ signoff-eco: $(STAMPS)/finish.done
 # KIT UPDATE AND ECO CHECKS
 include flow/kit/kit.mk
 include flow/eco/eco.mk
+include flow/metal_eco/metal_eco.mk
 
 # HAND-OFF
 include flow/handoff/handoff.mk
+
+# REVISION 1.2 BENCH AND METAL FIX CHECKS
+-include tests/revision.mk
+-include checks/metal_fix.mk
