@@ -185,7 +185,7 @@ def read_special_net(tokens):
 
 def read_def(path, banned, macros):
     layout = {"banned": Counter(), "banned_names": [], "components": 0, "macros": {}, "spares": {}, "pins": {},
-              "special": {}, "vias": {}}
+              "special": {}, "vias": {}, "placed": {}}
     for section, tokens in statements(path, ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS")):
         if tokens[0] != "-":
             raise ValueError(f"{path}: cannot read {section} statement {' '.join(tokens[:6])}")
@@ -201,6 +201,7 @@ def read_def(path, banned, macros):
                 layout["macros"][name] = (master,) + placement(tokens)
             if name.startswith("spare_"):
                 layout["spares"][name] = (master,) + placement(tokens)
+            layout["placed"][name] = (master,) + placement(tokens)
         elif section == "PINS":
             layout["pins"][name] = read_pin(tokens[2:])
         elif section == "SPECIALNETS":
@@ -248,9 +249,15 @@ def main():
     parser.add_argument("--banned", required=True, help="banned cells, one a line")
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs")
     parser.add_argument("--plant", metavar="DIR", help="write bad copies of the frozen DEF there and stop")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="the ECO database is a metal fix of --frozen: every component must stay")
+    parser.add_argument("--used-spares", help="spare cells that the metal fix uses, one a line")
     args = parser.parse_args()
+    if args.used_spares and not args.metal_only:
+        parser.error("--used-spares needs --metal-only")
 
-    for path in [args.frozen, args.banned] + ([args.eco] if args.eco else []) + args.lef:
+    for path in [args.frozen, args.banned] + ([args.eco] if args.eco else []) + args.lef + \
+            ([args.used_spares] if args.used_spares else []):
         if not os.path.isfile(path):
             print(f"FAIL cannot read {path}")
             sys.exit(1)
@@ -302,9 +309,50 @@ def main():
           f"({len(frozen_vias)} in the DEF, the rest from the LEF)",
           compare_dicts(frozen_vias, eco_vias, lambda via: " ".join(via or ("none",))))
 
-    print(f"{len(failures)} failed" if failures else "the ECO database keeps the frozen macros, pins and grid, "
-          "with no banned cell")
+    if args.metal_only:
+        used = []
+        if args.used_spares:
+            with open(args.used_spares) as listing:
+                used = [line.strip() for line in listing if line.strip()]
+        check_metal_fix(frozen, eco, used)
+
+    if failures:
+        print(f"{len(failures)} failed")
+    elif args.metal_only:
+        print("the metal fix keeps every component of its start, its macros, pins and grid, with no banned cell")
+    else:
+        print("the ECO database keeps the frozen macros, pins and grid, with no banned cell")
     sys.exit(1 if failures else 0)
+
+
+# METAL FIX
+# Every component, fill and taps included, keeps its master, place and
+# orientation; the used spares are named with theirs.
+def check_metal_fix(start, fix, used):
+    def show(component):
+        return f"{component[0]} at {' '.join(component[1:])}"
+
+    details = []
+    for name in used:
+        if name not in start["spares"] or name.endswith("_tie"):
+            details.append(f"{name}: listed as used, but no spare gate or flop of the start")
+        elif name not in fix["placed"]:
+            print(f"note: used spare {name} missing in the fix")
+        elif fix["placed"][name] == start["placed"][name]:
+            print(f"note: used spare {name} {show(fix['placed'][name])}, as in the start")
+        else:
+            print(f"note: used spare {name} {show(fix['placed'][name])}, start {show(start['placed'][name])}")
+    for name in sorted(start["placed"].keys() | fix["placed"].keys()):
+        kind = " (used spare)" if name in used else ""
+        if name not in fix["placed"]:
+            details.append(f"{name}{kind}: missing in the fix")
+        elif name not in start["placed"]:
+            details.append(f"{name}: not in the start")
+        elif start["placed"][name] != fix["placed"][name]:
+            details.append(f"{name}{kind}: start {show(start['placed'][name])}; fix {show(fix['placed'][name])}")
+    check(start["placed"] and not details,
+          f"every component keeps its master, place and orientation ({len(start['placed'])} components, "
+          f"of which {len(used)} listed as used spares" + (f"; {len(details)} differ)" if details else ")"), details)
 
 
 # BAD COPIES
