@@ -31,8 +31,8 @@ sim-revision: patched-rtl
 	python3 tests/revision_check.py --logs $(SIM_REVISION_DIR)/patched $(call design_runs,$(REVISION_DESIGN))
 
 # The same bench on the release 1.1 RTL must fail in exactly the runs that
-# tests/revision_failures.txt lists, each with its listed message, and pass
-# in every other run.
+# tests/revision_failures.txt lists, each with exactly its listed status_error
+# misses, and pass in every other run.
 revision-check: sim-revision
 	$(call revision_runs,design.json,$(SIM_REVISION_DIR)/release_1_1)
 	python3 tests/revision_check.py --logs $(SIM_REVISION_DIR)/release_1_1 --expected tests/revision_failures.txt \
