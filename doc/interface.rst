@@ -109,40 +109,85 @@ discards a packet whose number lies behind the one it expects
 other number and expects seq + 1 once that packet ends. After ``core_rst_n`` nothing
 is expected, and the first header is taken.
 
+A header ahead of the expected number (``(expected - seq) mod 65536`` from 32768 to
+65535, while a number is expected) follows one or more packets that were sent and
+never arrived. Both releases take it as above. Release 1.1 reports nothing, so a
+layer can run on a corrupted load with ``status_error`` low. Revision 1.2 sets
+``status_error`` when the decoder decides that header, which for a CONFIG that waits
+for a running or rejected layer is once that layer has finished. The step from 65535
+to 0 and the first header after ``core_rst_n`` are no error in either release.
+After ``noc_rst_n`` the resent packets that were completed lie behind, and the first
+one that was not carries the expected number, so a resend is no error either.
+
+Payload beats that would write beyond pair-word 1023 (WEIGHTS, LATE) or beyond
+parameter-store word 255 (DWPARAM) are dropped in both releases, and the beats
+inside are written. Revision 1.2 also sets ``status_error`` with the first beat
+that is dropped.
+
 ``status_error``
 ----------------
 
-``status_error`` is a sticky flag from a ``core_clk`` register.
+``status_error`` is a sticky flag from a ``core_clk`` register. Revision 1.2
+changes it for two events and for the clearing by a CONFIG, and nothing else at the
+ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
    * - event
-     - effect
+     - release 1.1
+     - revision 1.2
    * - long or short packet
+     - set
      - set
    * - CONFIG, FC1 or FC2 header whose length field is not L
      - set
+     - set
    * - unknown type, or a type that the layer state drops with an error
+     - set
      - set
    * - FC1, FC2 or LATE taken as empty because a CONFIG arrived in running
      - set
+     - set
    * - configuration that fails a check (rejected layer)
+     - set
+     - set
+   * - header ahead of the expected number
+     - none
+     - set
+   * - WEIGHTS or LATE beat beyond pair-word 1023, DWPARAM beat beyond word 255
+     - none
      - set
    * - end of a CONFIG packet without an error of its own or of its layer check
      - cleared
+     - cleared, unless the CONFIG lay ahead of the expected number
    * - ``core_rst_n``
+     - cleared
      - cleared
    * - packet discarded by sequence number
      - none
+     - none
    * - packet dropped in the rejected state
      - none
+     - none (the flag is already set)
    * - ``noc_rst_n`` alone
      - none
+     - none
 
-The specification fixes no latency from an event to the flag, so the testbench
-checks it once the packet or layer concerned has ended.
+The specification fixes no latency from an event to the flag. The testbench
+therefore checks it only where the decoder has caught up:
+
+* at every output beat of a layer and one cycle after its last, because the packets
+  that set the flag for a layer are decided before its frame starts and the next
+  CONFIG waits until the frame has ended
+* at probes in the loading and rejected states, where the NoC source holds back
+  from a given beat until every earlier layer has finished and then waits 64 core
+  cycles, so that the decoder has handled every beat before the hold
+
+A probe inside a packet that writes past the end shows that the flag stays low
+until the first beat beyond. One testbench checks either release, and the include
+folder that it is compiled with selects which one it expects.
 
 Resets
 ------
@@ -207,6 +252,11 @@ The testbench checks these cases:
   which ``act_in_tready`` is high after ``core_rst_n``
 * ``core_rst_n`` with a NoC packet open at the port, followed by the rest of that
   packet and then a header
+* ``core_rst_n`` after which the NoC numbers its packets 32768, and at the next
+  reset 49152, further on
+* ``noc_rst_n`` before and after the first beat of a write past the end of the
+  banks, at four delays after the last beat of a CONFIG, and in a rejected layer
+  after its FC2 and after the next layer's CONFIG
 
 Where requests meet
 -------------------
