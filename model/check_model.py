@@ -142,14 +142,14 @@ def both(packets, act_in=()):
 
 
 def revision_cases():
-    """Each case gives status_error in release 1.1 and in revision 1.2."""
-    expected_ahead = 10 + 32768
+    """Each case gives status_error in release 1.1 and in revision 1.2. After CONFIG 10 and
+    WEIGHTS 11 the decoder expects 12."""
     results = [
         ("in order", both([config(10), weights(11)]), (0, 0)),
         ("gap of one in loading", both([config(10), weights(12)]), (0, 1)),
         ("header behind", both([config(10), weights(9)]), (0, 0)),
         ("32767 behind is discarded", both([config(10), weights(11), weights(12 - 32767)]), (0, 0)),
-        ("32768 behind is ahead", both([config(10), weights(11), weights(expected_ahead + 2)]), (0, 1)),
+        ("32768 behind is ahead", both([config(10), weights(11), weights(12 + 32768)]), (0, 1)),
         ("first header after reset", both([config(0x8000)]), (0, 0)),
         ("65535 to 0", both([config(0xFFFF), weights(0)]), (0, 0)),
         ("gap across the wrap", both([config(0xFFFF), weights(1)]), (0, 1)),
