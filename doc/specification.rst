@@ -288,7 +288,10 @@ The decoder keeps the sequence number that it expects next. A header whose numbe
 lies behind it (``(expected - seq) mod 65536`` from 1 to 32767) belongs to a packet
 that was already completed, and the whole packet is discarded without an error.
 Any other number is taken, and the expected number becomes seq + 1 once that packet
-ends. After ``core_rst_n`` nothing is expected and the first header is taken.
+ends. After ``core_rst_n`` nothing is expected and the first header is taken. From
+a layer's CONFIG to the end of that layer the NoC sends at most 32767 packets, the
+CONFIG included, so that a resend always lies behind. Revision 1.2 reports a header
+that lies ahead (see Revision 1.2 below).
 
 Used length
 ~~~~~~~~~~~
@@ -363,7 +366,7 @@ follow from the stride, and Pout' = ceil(Cout'/16).
 ``status_error``
 ~~~~~~~~~~~~~~~~
 
-``status_error`` is sticky. It is set by each error above and cleared when a CONFIG
+``status_error`` is sticky. It is set by each error of this section and cleared when a CONFIG
 packet ends, unless that packet or its layer check has an error itself. It is 0
 after ``core_rst_n``.
 
@@ -392,14 +395,16 @@ parameter-store word 255
 A header lies ahead of the expected number when a number is expected and
 ``(expected - seq) mod 65536`` is from 32768 to 65535: one packet or more was sent
 and never arrived. A header with the expected number, and so the step from 65535 to
-0, is no error. After ``noc_rst_n`` the NoC resends from the running layer's
-CONFIG: the packets that the decoder completed lie behind and are discarded, and
-the resend reaches the expected number without a gap, so a resend is no error.
+0, is no error. After ``noc_rst_n`` the NoC resends from the CONFIG of the layer
+that is running or rejected. The packets that the decoder completed lie behind and
+are discarded, and the resend reaches the expected number without a gap, so a
+resend is no error.
 
 The error is set when the decoder decides the packet, as for a length error. A
 header that waits in the decision step (a CONFIG while a layer runs or a rejected
 layer finishes) sets it once it is decided. A packet that is dropped for its state
-sets it as well; in the rejected state ``status_error`` is already set.
+sets it as well; in the rejected state ``status_error`` is already set. A packet
+lost just before a CONFIG is therefore also reported on the layer of that CONFIG.
 
 A bank or parameter-store write past the end sets the error with the beat that is
 dropped. A packet that starts inside the banks or the store and ends beyond them
@@ -524,8 +529,9 @@ are bypassed.
   asserts, the FIFO is emptied, and the decoder drops the packet in progress
   (stopping bank and parameter-store writes) when the reset reaches the core
   domain, keeping the layer and its expected sequence number. The NoC then resends
-  every packet from the running layer's CONFIG packet on (or from the last CONFIG
-  when no layer runs). Completed packets are discarded by sequence number. A phase
+  every packet from the CONFIG packet of the layer that is running or rejected,
+  that is the oldest layer whose output frame has not ended (or from the last
+  CONFIG when the engine is idle or loading). Completed packets are discarded by sequence number. A phase
   that was consuming the cut packet (FC1, FC2 or the late load) restarts from that
   packet's first step. Gates are written only in FC2, so FC1 can always restart
   from the pooling sums. A staged packet that is cut returns the staged count to
