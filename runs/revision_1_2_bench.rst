@@ -11,9 +11,10 @@ release: ``design.json`` compiles the bench with release 1.1 expectations on
 ``rtl/``, and ``designs/anthurium_irb_metal_eco.json`` compiles it with revision
 1.2 expectations on the patched copy in ``build/metal_eco/rtl``.
 
-The runs below were made in the checkout at 52955e1, which holds the bench, cases
-and model of 66c2f1c and the patch of 91a8a06. The later commits of that checkout
-touch no bench, model, case or RTL file.
+The make runs below were made in the checkout at 52955e1, and the sign-off runs in
+the checkout at 71be496, with the revision 1.2 level's sign-off configuration not
+yet committed. Both hold the bench and cases of 66c2f1c and the patch of 91a8a06,
+and no later commit up to 71be496 touches a bench, case or RTL file.
 
 Where the flag is checked
 -------------------------
@@ -257,31 +258,35 @@ of the release 1.1 ones, the check fails with ``passes, but must miss 4
 status_error checks`` and the like for the four runs, and it also fails when one
 listed miss is taken out of the list.
 
-Sign-off simulator
-------------------
+Sign-off command
+----------------
 
-``signoff run signoff/anthurium_irb.toml --only lock,design,bench,coverage,mutants
--j 4`` on the release 1.1 level at 66c2f1c (``build/signoff/base_function``):
+``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4`` on both
+levels, the release 1.1 level from ``signoff/anthurium_irb.toml`` with
+``design.json`` (``build/signoff/base_function``) and the revision 1.2 level from
+``signoff/anthurium_irb_metal_eco.toml`` with the patched RTL
+(``build/signoff/metal_eco_function``), both on the bench of 66c2f1c:
 
-==========  =======  ================================================================
-check       verdict  figures
-==========  =======  ================================================================
-lock        fail     the locked ``signoff/anthurium_irb_metal_eco.limits.toml`` is not
-                     in the checkout yet
-design      pass     14 of 14 items
-bench       pass     12 runs, 14.1 s of simulation (13.2 s before the new cases)
-coverage    pass     lines 99.47% (1,691 of 1,700), branches 98.94% (844 of 853)
-mutants     pass     30 of 30, 19 of 20 in control; the survivor is the reset of the
-                     activation source's entry count, as in the earlier sign-off record
-==========  =======  ================================================================
+==========  ===============================  ===============================
+check       release 1.1                      revision 1.2
+==========  ===============================  ===============================
+lock        pass                             pass
+design      pass, 14 of 14 items             pass, 14 of 14 items
+bench       pass, 12 runs in 16.0 s          pass, 12 runs in 14.0 s
+coverage    lines 99.47% (1,691 of 1,700),   lines 99.47% (1,692 of 1,701),
+            branches 98.94% (844 of 853)     branches 98.94% (844 of 853)
+mutants     30 of 30, 19 of 20 in control    30 of 30, 19 of 20 in control
+==========  ===============================  ===============================
 
-The decoder lines that the earlier runs left uncovered, the ``noc_rst_n`` branch of
-the decision step, are now reached by the cuts after a CONFIG. The
-revision 1.2 level has no sign-off configuration in the checkout yet, so its
-bench was built with the sign-off command's simulator command line, by hand, in
-``build/signoff/metal_eco_function``. Its 12 runs passed in 16.6 s, against 14.2 s
-for the release 1.1 build measured beside it on the same loaded machine. Both stay
-under the 40 s that the bench may take.
+Before the new cases the release 1.1 bench took 13.2 s, and its coverage was
+99.35% of lines and 98.83% of branches. The decoder lines that those runs left
+uncovered, the ``noc_rst_n`` branch of the decision step, are now reached by the
+cuts after a CONFIG, and no decoder line is left on either level. The control
+survivor on both levels is the reset of the activation source's entry count, as
+in the earlier sign-off record. On the revision 1.2 level the draw took one
+mutant of the patch (``expected_valid`` stuck at 0 in ``ahead``), which
+``test=missing`` caught. The bench times are the command's own figure and vary
+with the load of the machine by about 2 s.
 
 Five hand-made mutants of the patched decoder, each a copy in a scratch folder,
 were run through ``test=errors``, ``test=missing`` and ``test=noc_reset``. Each
@@ -300,15 +305,16 @@ store test on bits 16:9                                errors
 Unchecked
 ---------
 
-* The sign-off runs of the revision 1.2 level (bench, coverage and mutants on the
-  patched RTL) wait for its configuration.
 * The steps in which the four cuts after a CONFIG reach the decoder were read from
   a monitor on the decoder's step register in a scratch simulation, which is not
   part of the bench. The bench cannot see them, so a change of the decoder's
   timing can move a cut to another step without a failure.
 * The 64-cycle probe wait rests on the FIFO and decoder latency of this RTL and
   on the previous layer having finished. A slower decoder would show as a miss.
-* No netlist was simulated with the new bench.
+* No netlist was simulated with the new bench (the sign-off runs above left out
+  gatesim).
 * RV-8 (a clean CONFIG that clears a revision 1.2 error before the affected layer
-  runs) and the specification text of RV-2, RV-7 and RV-14 are open in the design
-  review. The cases expect the specification as it stands.
+  runs) and the specification text of RV-2, RV-3, RV-7 and RV-14 are open in the
+  design review. The cases expect the specification as it stands, and the bench
+  resends after ``noc_rst_n`` from the CONFIG of the layer whose frame has not
+  ended, as RV-3 proposes.
