@@ -107,7 +107,9 @@ Every packet carries a sequence number, one more for every packet sent. The deco
 discards a packet whose number lies behind the one it expects
 (``(expected - seq) mod 65536`` from 1 to 32767) without an error. It takes any
 other number and expects seq + 1 once that packet ends. After ``core_rst_n`` nothing
-is expected, and the first header is taken.
+is expected, and the first header is taken. From a layer's CONFIG to the end of
+that layer the NoC sends at most 32767 packets, the CONFIG included, so that a
+resend always lies behind.
 
 A header ahead of the expected number (``(expected - seq) mod 65536`` from 32768 to
 65535, while a number is expected) follows one or more packets that were sent and
@@ -117,7 +119,9 @@ layer can run on a corrupted load with ``status_error`` low. Revision 1.2 sets
 for a running or rejected layer is once that layer has finished. The step from 65535
 to 0 and the first header after ``core_rst_n`` are no error in either release.
 After ``noc_rst_n`` the resent packets that were completed lie behind, and the first
-one that was not carries the expected number, so a resend is no error either.
+one that was not carries the expected number, so a resend is no error either. A
+packet lost just before a CONFIG is reported on the layer of that CONFIG too,
+because that CONFIG lies ahead and does not clear the flag.
 
 Payload beats that would write beyond pair-word 1023 (WEIGHTS, LATE) or beyond
 parameter-store word 255 (DWPARAM) are dropped in both releases, and the beats
@@ -220,9 +224,11 @@ decoder             idle, configuration cleared, nothing       drops the packet 
                     expected                                   bank and parameter-store writes once
                                                                the reset reaches ``core_clk``. The
                                                                layer and the expected number are kept
-recovery            the NoC resends from the layer's CONFIG    the NoC resends from the running
-                    and the source resends the input frame     layer's CONFIG, or from the last CONFIG
-                    from its start                             when no layer runs
+recovery            the NoC resends from the layer's CONFIG    the NoC resends from the CONFIG of the
+                    and the source resends the input frame     running or rejected layer (the oldest
+                    from its start                             whose output frame has not ended), or
+                                                               from the last CONFIG when the engine is
+                                                               idle or loading
 ==================  =========================================  =========================================
 
 After ``core_rst_n`` alone, every beat accepted at the NoC port from the assertion

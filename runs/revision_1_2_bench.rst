@@ -314,7 +314,7 @@ Unchecked
 * No netlist was simulated with the new bench (the sign-off runs above left out
   gatesim).
 * RV-8 (a clean CONFIG that clears a revision 1.2 error before the affected layer
-  runs) and the specification text of RV-2, RV-3, RV-7 and RV-14 are open in the
-  design review. The cases expect the specification as it stands, and the bench
-  resends after ``noc_rst_n`` from the CONFIG of the layer whose frame has not
-  ended, as RV-3 proposes.
+  runs) is open in the design review, and the cases expect the specification as it
+  stands. The specification text of RV-2, RV-3, RV-7 and RV-14 came in e4e5914,
+  after these runs. It changes no expected flag, and the bench already resends
+  after ``noc_rst_n`` from the CONFIG of the running or rejected layer.
