@@ -1,5 +1,3 @@
-design = "design.json"
-
 # POWER
 # The chip's bumps sit in a checkerboard over the M9 straps, whose centres
 # are at x = 16.96 um for VDD and 6.16 um for VSS, every 21.6 um. VDD bumps

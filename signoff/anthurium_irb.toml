@@ -1,5 +1,7 @@
 include = ["signoff/anthurium_irb.limits.toml", "signoff/anthurium_irb.common.toml"]
 
+design = "design.json"
+
 [vars]
 layout = "6_final"                 # -D layout=3_place judges an earlier stage
 flow = "build/flow"                # -D flow=FOLDER judges a trial build

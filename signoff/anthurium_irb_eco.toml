@@ -1,5 +1,7 @@
 include = ["signoff/anthurium_irb_eco.limits.toml", "signoff/anthurium_irb.common.toml"]
 
+design = "design.json"
+
 [vars]
 eco = "build/eco"                  # -D eco=FOLDER judges a trial ECO
 frozen = "build/flow"              # the frozen routed database and its synthesis
