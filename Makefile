@@ -192,14 +192,15 @@ verify: $(STAMPS)/place.done
 # Synthesis, floorplan and placement; legality and supplies of the placed
 # design; equivalence of its netlist with the RTL; the early sign-off of both
 # levels, which fails on an unconstrained endpoint or a constraint that
-# matches nothing; the ECO result check on planted faults in the placed
-# layout; then the layout check and its bad cases.
+# matches nothing; the ECO result check and the metal fix checks on planted
+# faults in the placed layout; then the layout check and its bad cases.
 ci-flow: place
 	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory early-eco
 	$(MAKE) --no-print-directory eco-check-bad ECO_FROZEN_DEF=$(PLACE_DEF)
+	$(MAKE) --no-print-directory metal-check-bad METAL_START_DEF=$(PLACE_DEF)
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory check-bad
 	$(MAKE) --no-print-directory check-bad-spares
@@ -207,6 +208,7 @@ ci-flow: place
 # SIMULATION
 # Every bench run of design.json, in four-state simulation with assertions.
 SIM_DIR  = $(CURDIR)/build/sim
+SIM_INCLUDE_DIRS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
 SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(a.lstrip("+").replace("=", "-") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 sim:
 	@rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
@@ -220,20 +222,25 @@ model-check:
 	python3 model/check_model.py
 
 # CI
-# The model's self-check, the bench in four-state simulation, the sign-off
-# command's function checks with coverage and mutants, the kit update's
+# The model's self-check, the bench in four-state simulation, the revision
+# 1.2 bench on the patched RTL and on the release 1.1 RTL, the sign-off
+# command's function checks with coverage and mutants on the frozen RTL and on
+# the patched RTL, the kit update's
 # comparison with its bad cases, the flow through placement with its checks,
 # and the scan shift simulation of the placed netlist with its bad case.
 # The last line counts the steps.
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory sim
+	$(MAKE) --no-print-directory revision-check
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out build/signoff/ci_metal_eco
 	$(MAKE) --no-print-directory kit-update-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-flush
 	$(MAKE) --no-print-directory scan-flush-bad
-	@echo "7 passed, 0 failed"
+	@echo "9 passed, 0 failed"
 
 # TIMING
 # Each mode at the slow corner after placement; each mode at both corners
@@ -297,16 +304,17 @@ scan-flush-bad: $(STAMPS)/place.done
 # SIGN-OFF
 # From a clean checkout: every stage to the GDS, the layout check and the scan
 # shift simulation on the routed layout, the four-state simulation and the
-# whole sign-off run of the frozen database; beside it the kit update, the ECO
-# with its result checks and scan shift simulation, and the whole sign-off run
-# of the ECO level; then the hand-off views of both databases. The two levels
-# share nothing but the frozen database, so make -j 2 runs them side by side.
-# Runs outside CI. SIGNOFF_ARGS passes options to both sign-off runs (--record
-# for a release).
+# whole sign-off run of the frozen database. Beside it the kit update and the
+# ECO with its result checks and scan shift simulation, then two sign-off runs
+# side by side: the ECO level, and the metal fix of revision 1.2 with its
+# checks. Last come the hand-off views of the three databases. The levels
+# share only the databases that they start from, so make -j 3 runs the three
+# sign-off runs at once. Runs outside CI. SIGNOFF_ARGS passes options to every
+# sign-off run (--record for a release).
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
-.PHONY: signoff-frozen signoff-eco
-signoff: signoff-frozen signoff-eco
+.PHONY: signoff-frozen signoff-eco signoff-metal eco-database
+signoff: signoff-frozen signoff-eco signoff-metal
 	$(MAKE) --no-print-directory handoff
 
 signoff-frozen: $(STAMPS)/finish.done
@@ -315,13 +323,23 @@ signoff-frozen: $(STAMPS)/finish.done
 	$(MAKE) --no-print-directory sim
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-eco: $(STAMPS)/finish.done
+eco-database: $(STAMPS)/finish.done
 	$(MAKE) --no-print-directory kit-update
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco-check
 	python3 checks/check_layout.py --def $(ECO_BUILD)/6_final.def --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_eco
+
+signoff-eco: eco-database
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-metal: eco-database
+	$(MAKE) --no-print-directory metal-eco
+	$(MAKE) --no-print-directory metal-check
+	$(MAKE) --no-print-directory mask-compare
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_BUILD)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_metal
+	$(MAKE) --no-print-directory sim-revision
+	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # KIT UPDATE AND ECO CHECKS
 include flow/kit/kit.mk
@@ -332,5 +350,5 @@ include flow/metal_eco/metal_eco.mk
 include flow/handoff/handoff.mk
 
 # REVISION 1.2 BENCH AND METAL FIX CHECKS
--include tests/revision.mk
--include checks/metal_fix.mk
+include tests/revision.mk
+include checks/metal_fix.mk

@@ -7,8 +7,7 @@ SIM_REVISION_DIR = $(CURDIR)/build/sim_revision
 design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
 design_runs = $(subst =,-,$(patsubst +%,%,$(call design_list,$(1),d["bench"]["plusargs"])))
 
-# The bench's include folders for make sim, and for the targets below.
-SIM_INCLUDE_DIRS = $(call design_list,design.json,d["bench"]["inc"])
+# The bench's include folders for the targets below.
 sim-revision revision-check: SIM_INCLUDE_DIRS = $(call design_list,$(REVISION_DESIGN),d["bench"]["inc"])
 
 # Every run of the revision bench on the RTL of the design JSON $(1), logs in

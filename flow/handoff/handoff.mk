@@ -1,9 +1,10 @@
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, SPEF and Liberty at each corner, and the SDC of each
-# mode, for the frozen database and for the ECO database, each in a folder of
-# its own under HANDOFF_DIR.
+# mode, for the frozen database, the ECO database and the metal fix, each in
+# a folder of its own under HANDOFF_DIR.
 HANDOFF_FROZEN ?= $(CURDIR)/build/flow
 HANDOFF_ECO    ?= $(CURDIR)/build/eco
+HANDOFF_METAL  ?= $(CURDIR)/build/metal_eco
 HANDOFF_DIR    ?= $(CURDIR)/build/handoff
 FROZEN_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_RULES      ?= $(KIT_RULES)
@@ -18,9 +19,9 @@ HANDOFF_CLOCKS  = core_clk noc_clk
 # corner list takes the 211120 one, so the views do too.
 handoff_libs = $(filter-out %_nldm_250407.lib.gz,$(call cell_libs,$(1))) $(MACRO_LIBS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-check-bad handoff-derates
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-check-bad handoff-derates
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-metal
 
 handoff_inputs = 6_final.odb 6_final.def 6_final.v 6_final.gds
 
@@ -32,6 +33,12 @@ handoff-eco:
 	@for file in $(addprefix $(HANDOFF_ECO)/,$(handoff_inputs)); do \
 	  test -f $$file || { echo "handoff-eco: $$file is missing; the ECO database is not built"; exit 1; }; done
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views-eco
+
+handoff-metal:
+	@test -f $(ECO_RULES) || { echo "handoff-metal: $(ECO_RULES) is missing; make kit-update writes it"; exit 1; }
+	@for file in $(addprefix $(HANDOFF_METAL)/,$(handoff_inputs)); do \
+	  test -f $$file || { echo "handoff-metal: $$file is missing; the metal fix is not built"; exit 1; }; done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views-metal_eco
 
 handoff-frozen:
 	@for file in $(addprefix $(HANDOFF_FROZEN)/,$(handoff_inputs)); do \
@@ -165,8 +172,9 @@ endef
 
 $(eval $(call handoff_views,frozen,$(HANDOFF_FROZEN),$(FROZEN_RULES)))
 $(eval $(call handoff_views,eco,$(HANDOFF_ECO),$(ECO_RULES)))
+$(eval $(call handoff_views,metal_eco,$(HANDOFF_METAL),$(ECO_RULES)))
 
-handoff-derates: handoff-derates-frozen handoff-derates-eco
+handoff-derates: handoff-derates-frozen handoff-derates-eco handoff-derates-metal_eco
 
 # BAD CASES
 # Each check must fail on a spoiled copy of the frozen views: an abstract
