@@ -224,9 +224,10 @@ model-check:
 # CI
 # The model's self-check, the bench in four-state simulation, the revision
 # 1.2 bench on the patched RTL and on the release 1.1 RTL, the sign-off
-# command's function checks with coverage and mutants on the frozen RTL and on
-# the patched RTL, the kit update's
-# comparison with its bad cases, the flow through placement with its checks,
+# command's function checks with coverage and mutants on the frozen RTL, the
+# kit update's comparison with its bad cases, the same function checks on the
+# patched RTL (whose level reads the updated RC rules), the flow through
+# placement with its checks,
 # and the scan shift simulation of the placed netlist with its bad case.
 # The last line counts the steps.
 ci:
@@ -234,9 +235,10 @@ ci:
 	$(MAKE) --no-print-directory sim
 	$(MAKE) --no-print-directory revision-check
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+	$(MAKE) --no-print-directory kit-update-bad
+	$(MAKE) --no-print-directory kit-update
 	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out build/signoff/ci_metal_eco
-	$(MAKE) --no-print-directory kit-update-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-flush
 	$(MAKE) --no-print-directory scan-flush-bad
