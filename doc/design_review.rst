@@ -8,8 +8,11 @@ domains, added the cases SR-1 to SR-3. A third review read revision 1.2, in whic
 gap in the sequence numbers and a bank or parameter-store write past the end set
 ``status_error``, against the revised specification and the decoder with its planned
 patch, and added RV-1 to RV-15. That review was a reading only. Its fix column
-gives the change proposed to the specification or the patch, and its rows stay open
-until the runs that they name have been run on the patched RTL.
+gives the change proposed to the specification or the patch. Its status column gives
+the result of the revision 1.2 testbench on the patched RTL, in four-state
+simulation (make sim-revision) and in the bench and gate-level runs of the sign-off
+of the metal fix r31. The layer numbers in its covered-by column are the review's;
+the revision 1.2 bench record maps them to the layers of the cases.
 
 Testbench runs are named by their ``test=`` plusarg, and flow runs by their stage.
 In the plan and reset reviews, the status column gives the result of the covering
@@ -327,7 +330,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
        the specification takes it as ahead.
      - ``test=stress`` (its stream already crosses the wrap in order; new layers add
        the copy of packet 65535, distances 32767 and 32768, and packet 65535 lost)
-     - open
+     - passes on the patched RTL (make sim-revision, and the bench and gate-level runs of the r31 sign-off)
    * - RV-2
      - ``noc_rst_n`` in a layer after the decoder has completed its CONFIG (number
        c) and 32767 further packets, for example many one-beat WEIGHTS packets. The
@@ -341,7 +344,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
        patch needs no change.
      - no run. The case generator should assert the bound on every stream that it
        writes.
-     - open
+     - fixed in the specification (Sequence numbers); the case generator asserts the bound on every stream
    * - RV-3
      - Layer N fails its check, and its FC2 and the CONFIG of layer N+1 are in the
        ingress FIFO when ``noc_rst_n`` asserts. The decoder is in the rejected state,
@@ -359,7 +362,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - ``test=noc_reset`` (rejected layer 606 whose FC2 is held back from the first
        pass, the reset while the CONFIG of 607 waits for the rejected frame, 0 for
        607 in both releases)
-     - open
+     - fixed in the specification (Resets, Revision 1.2) and the interface notes; test=noc_reset passes on the patched RTL
    * - RV-4
      - The first header after ``core_rst_n``. The reset clears ``expected_valid``,
        and the patch gates ``ahead`` with it, so that header is never ahead. In
@@ -374,7 +377,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - ``test=core_reset`` (the NoC source adds 32768 to every sequence number after
        the first reset and 16384 more after the second, 0 for both layers in both
        releases)
-     - open
+     - passes on the patched RTL
    * - RV-5
      - ``noc_rst_n``, as seen on ``core_clk``, in each decoder step, then the resend.
        HEADER: no packet is open, and the resent completed packets are behind.
@@ -392,7 +395,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - ``test=noc_reset`` (the three existing cuts in PAYLOAD stay 0, and new cuts
        after the last beat of the CONFIG of layer 605 land in PAYLOAD, CHECK and
        HEADER, 0 in both releases)
-     - open
+     - passes on the patched RTL
    * - RV-6
      - Layer N runs with every packet taken, a packet after its FC2 is lost, and the
        CONFIG of N+1, one ahead, waits in DECIDE with ``decide_hold``. The expected
@@ -408,7 +411,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
        error once it is decided.
      - ``test=missing`` (1113 and its filler, 0 and 1 in revision 1.2, 0 and 0 in
        release 1.1), ``test=noc_reset`` (RV-3's case)
-     - open
+     - passes on the patched RTL
    * - RV-7
      - A streamed layer's FC2, numbered n, is lost, and the next CONFIG (n + 1)
        arrives in running. The first decision is a fill, with ``decide_error`` and
@@ -424,7 +427,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
        CONFIG is also reported on the layer of that CONFIG.
      - ``test=missing`` (1109, streamed FC2 lost, and 1111, LATE of a staged
        late-load layer lost, each with its filler)
-     - open
+     - passes on the patched RTL; the Revision 1.2 subsection says it
    * - RV-8
      - A clean CONFIG clears the flag before the layer that the loss affects has
        run. (a) In loading a WEIGHTS packet is lost, the next WEIGHTS is ahead, and
@@ -451,7 +454,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - ``test=missing`` (1115 lost FC1, 1117 lost CONFIG, 1119 lost WEIGHTS before
        a second CONFIG), ``test=errors`` (831, a beat past the end before a second
        CONFIG)
-     - open
+     - open: revision 1.2 keeps the clearing rule, so a clean CONFIG still clears the flag before the affected layer runs. No case and no change; listed for a later revision
    * - RV-9
      - A CONFIG one ahead in idle passes its check. ``packet_error`` is
        ``length_error`` or ``ahead``, so ``check_end`` writes 1, and the layer
@@ -465,7 +468,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - ``test=missing`` (1121, a rejected layer with its FC2 lost, then a legal
        layer whose CONFIG is ahead, 0 in release 1.1 and 1 in revision 1.2; a
        second ahead CONFIG that fails check 1)
-     - open
+     - passes on the patched RTL
    * - RV-10
      - Staged FC packets, and fills staged as zeros, go to ``SINK_STAGE``, which
        ``past_end_error`` does not test. Check 6 keeps ``se_base`` plus the staged
@@ -477,7 +480,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - None needed. Configuration checks (check 6) and Used length.
      - ``test=errors`` (832, a staged region that ends at exactly pair-word 1023, 0
        in both releases)
-     - open
+     - passes on the patched RTL
    * - RV-11
      - Write addresses at the ends. ``write_word`` has 17 bits and rises at most by
        32767 (banks) or 65534 (parameter store) from the 16-bit header address, so
@@ -493,7 +496,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - None needed. Weight-bank packets, DWPARAM packets and the Revision 1.2 table.
      - ``test=errors`` (819 to 826, one case a layer, written outside the layer's
        own regions; 827, a rejected layer with WEIGHTS at 1023)
-     - open
+     - passes on the patched RTL
    * - RV-12
      - Short and long packets that also overflow. A WEIGHTS header at 1022 with
        length 6 and ``noc_tlast`` after 2 payload beats supplies 4 zero beats, and
@@ -505,7 +508,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - None needed. Used length decides which beats are written. The short and long
        packets give 1 in both releases, the empty one 0.
      - ``test=errors`` (828 short, 829 long, 830 empty)
-     - open
+     - passes on the patched RTL
    * - RV-13
      - The new error against ``check_end`` and the write queue. ``check_end``
        assigns the flag from ``packet_error`` and ``check_fail``, so an error in
@@ -520,7 +523,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - ``test=noc_reset`` (layer 604, a WEIGHTS packet from 1020 with 12 beats, cut
        before and after its first beat beyond, 0 in release 1.1 and 1 in revision
        1.2)
-     - open
+     - passes on the patched RTL
    * - RV-14
      - A testbench written from Sequence numbers alone takes an ahead header without
        an error, since that subsection says that any other number is taken and,
@@ -531,7 +534,7 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - Specification text: a pointer to the Revision 1.2 subsection in Sequence
        numbers, and "each error of this section" in ``status_error``.
      - reading only
-     - open
+     - fixed in the specification
    * - RV-15
      - The reference model discards behind packets, takes the rest without an error
        and drops beats past the end silently. The case generator would therefore
@@ -544,4 +547,4 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
        interface notes gain two rows that set the flag: a header ahead of the
        expected number, and a bank or parameter-store beat past the end.
      - every case above. The existing streams keep their expected status.
-     - open
+     - fixed: the model gives both errors in revision 1.2, and the interface notes list them. The flag of RV-8 is not in the model
