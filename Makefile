@@ -337,6 +337,7 @@ signoff-eco: eco-database
 
 signoff-metal: eco-database
 	$(MAKE) --no-print-directory metal-eco
+	$(MAKE) --no-print-directory metal-match-bad
 	$(MAKE) --no-print-directory metal-check
 	$(MAKE) --no-print-directory mask-compare
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_BUILD)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_metal

@@ -240,6 +240,7 @@ def main():
     parser.add_argument("--synth", required=True, help="netlist of the patched RTL")
     parser.add_argument("--registers", nargs="+", required=True, help="registers whose D input may differ")
     parser.add_argument("--all", action="store_true", help="compare the D input of every register")
+    parser.add_argument("--equal", action="store_true", help="fail if any register differs")
     parser.add_argument("--seed", default="1")
     args = parser.parse_args()
 
@@ -259,6 +260,8 @@ def main():
             differ.append(register)
             print(f"{register}: D differs in {bin(old ^ new).count('1')} of {WIDTH} patterns")
     print(f"{len(differ)} of {len(registers)} registers differ")
+    if args.equal:
+        sys.exit(1 if differ else 0)
     for register in differ:
         print(f"cone of {register}:")
         cone(synth, layout, register, 200)

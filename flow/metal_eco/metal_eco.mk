@@ -122,4 +122,24 @@ $(METAL_BUILD)/timing/changed_after.rpt: $(METAL_BUILD)/6_final.spef flow/metal_
 metal-timing: $(METAL_TIMING) $(METAL_BUILD)/timing/changed_before.rpt $(METAL_BUILD)/timing/changed_after.rpt
 	@cat $(addsuffix .summary,$(METAL_TIMING))
 	@cat $(METAL_BUILD)/timing/changed_before.rpt.summary $(METAL_BUILD)/timing/changed_after.rpt.summary
-metal-eco: $(METAL_BUILD)/6_final.gds $(METAL_SYNTH) metal-timing
+metal-eco: $(METAL_BUILD)/6_final.gds $(METAL_SYNTH) metal-timing metal-match
+
+# The fix's netlist against the patched synthesis, register by register on
+# random patterns: a quick guard that the edits joined the intended nets.
+.PHONY: metal-match
+metal-match: $(METAL_BUILD)/6_final.odb $(METAL_SYNTH)
+	python3 flow/metal_eco/match_nets.py --libs $(SLOW_CELL_LIBS) $(MACRO_LIBS) --layout $(METAL_BUILD)/6_final.v \
+	  --synth $(METAL_SYNTH) --registers none --all --equal
+
+# The kit-update netlist, without the fix, must differ from the patched
+# synthesis in the two error registers.
+.PHONY: metal-match-bad
+metal-match-bad: $(METAL_SYNTH)
+	@python3 flow/metal_eco/match_nets.py --libs $(SLOW_CELL_LIBS) $(MACRO_LIBS) --layout $(ECO_BUILD)/6_final.v \
+	  --synth $(METAL_SYNTH) --registers none --all --equal > $(METAL_BUILD)/match_bad.log; \
+	  status=$$?; cat $(METAL_BUILD)/match_bad.log; test $$status -eq 1
+	@grep -q "^u_decoder.status_error: D differs" $(METAL_BUILD)/match_bad.log \
+	  && grep -q "^u_decoder.packet_error: D differs" $(METAL_BUILD)/match_bad.log \
+	  && grep -q "^2 of [0-9]* registers differ" $(METAL_BUILD)/match_bad.log \
+	  || { echo "check missed: the netlist without the fix"; exit 1; }
+	@echo "the register comparison fails without the fix, as it must"
