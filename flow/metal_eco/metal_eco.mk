@@ -143,3 +143,12 @@ metal-match-bad: $(METAL_SYNTH)
 	  && grep -q "^2 of [0-9]* registers differ" $(METAL_BUILD)/match_bad.log \
 	  || { echo "check missed: the netlist without the fix"; exit 1; }
 	@echo "the register comparison fails without the fix, as it must"
+
+# PICTURE
+# Wiring added (red) and removed (orange) against the ECO database, over the
+# cell outlines, with the used spares in blue.
+.PHONY: metal-picture
+metal-picture: doc/anthurium_irb_metal_fix.png
+doc/anthurium_irb_metal_fix.png: $(METAL_BUILD)/6_final.gds flow/picture_metal_fix.py
+	$(KLAYOUT_PYTHON) flow/picture_metal_fix.py --start $(ECO_BUILD)/6_final.gds --fix $< --def $(METAL_BUILD)/6_final.def \
+	  --used $(METAL_BUILD)/used_spares.txt --area 140 15 172 142 --png $@
