@@ -307,12 +307,13 @@ scan-flush-bad: $(STAMPS)/place.done
 # From a clean checkout: every stage to the GDS, the layout check and the scan
 # shift simulation on the routed layout, the four-state simulation and the
 # whole sign-off run of the frozen database. Beside it the kit update and the
-# ECO with its result checks and scan shift simulation, then two sign-off runs
-# side by side: the ECO level, and the metal fix of revision 1.2 with its
-# checks. Last come the hand-off views of the three databases. The levels
-# share only the databases that they start from, so make -j 3 runs the three
-# sign-off runs at once. Runs outside CI. SIGNOFF_ARGS passes options to every
-# sign-off run (--record for a release).
+# ECO with its result checks and scan shift simulation, the ECO level's
+# sign-off, then the metal fix of revision 1.2 with its checks and its level's
+# sign-off. Last come the hand-off views of the three databases. make -j 2 runs
+# the frozen level beside the other two; the fix's sign-off waits for the
+# ECO's, because three sign-off runs at once took more than the machine's 47 GB
+# and one was stopped for memory. Runs outside CI. SIGNOFF_ARGS passes options
+# to every sign-off run (--record for a release).
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff-frozen signoff-eco signoff-metal eco-database
@@ -335,7 +336,7 @@ eco-database: $(STAMPS)/finish.done
 signoff-eco: eco-database
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-metal: eco-database
+signoff-metal: signoff-eco
 	$(MAKE) --no-print-directory metal-eco
 	$(MAKE) --no-print-directory metal-match-bad
 	$(MAKE) --no-print-directory metal-check
