@@ -696,7 +696,8 @@ go to the logic cell nearest the centroid of each bin of a 9 x 6 grid over the c
 that holds 50 logic cells or more. The logic cell farthest from every cluster then
 gets a cluster of its own until none is left beyond 27 um. The last 3 um are left
 for the legalizer. The release 1.1 layout has 74 clusters and 1,184 spares, 1.8%
-of the synthesized cells and 1.45% of the routed logic cells.
+of the synthesized cells and 1.45% of the routed logic cells. The metal fix of
+release 1.2 uses 13 spare gates of clusters 17, 18 and 20 and no spare flop.
 
 A cluster ``spare_NN`` contains the cells ``spare_NN_inv0`` to ``spare_NN_flop1``
 and the tie cell ``spare_NN_tie``, which drives the net ``spare_NN_low``. Spare

@@ -28,3 +28,10 @@ the worst setup path, a depthwise product, has +81.6 ps.
 The database frozen for the kit update is r27: the flow at 1d55fff and the RTL
 at ab7247f, signed off whole with SIGNOFF PASS (``runs/r27_frozen_database.rst``).
 Its worst setup path, a column product, has +65.3 ps at the slow corner.
+
+Release 1.2 leaves rtl/ at ab7247f. Revision 1.2 of the specification is one
+patch to it (patches/revision_1_2.patch), with its reason from the revision 1.2
+bench, which fails on the frozen RTL in the listed cases
+(runs/revision_1_2_bench.rst). The build applies the patch to a copy, which is
+the design of the metal fix's level, and the fix puts the change on the
+kit-update database with spare cells and wiring alone (runs/r31_metal_fix.rst).
