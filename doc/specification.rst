@@ -378,19 +378,28 @@ corrupted load while ``status_error`` stays low. Revision 1.2 reports both. It
 changes no port, clock, memory or cycle count, and no packet is handled otherwise
 than in release 1.1: only ``status_error`` differs.
 
-=======================  ==================================  ==================================
-event                    release 1.1                         revision 1.2
-=======================  ==================================  ==================================
-header ahead of the      taken, no error                     taken as in release 1.1, and sets
-expected number                                              ``status_error``
-header behind it         discarded, no error                 unchanged
-first header after       taken, no error                     unchanged (nothing is expected)
-``core_rst_n``
-WEIGHTS or LATE beat     dropped, no error                   dropped, and sets ``status_error``
-beyond pair-word 1023
-DWPARAM beat beyond      dropped, no error                   dropped, and sets ``status_error``
-parameter-store word 255
-=======================  ==================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - event
+     - release 1.1
+     - revision 1.2
+   * - header ahead of the expected number
+     - taken, no error
+     - taken as in release 1.1, and sets ``status_error``
+   * - header behind it
+     - discarded, no error
+     - unchanged
+   * - first header after ``core_rst_n``
+     - taken, no error
+     - unchanged (nothing is expected)
+   * - WEIGHTS or LATE beat beyond pair-word 1023
+     - dropped, no error
+     - dropped, and sets ``status_error``
+   * - DWPARAM beat beyond parameter-store word 255
+     - dropped, no error
+     - dropped, and sets ``status_error``
 
 A header lies ahead of the expected number when a number is expected and
 ``(expected - seq) mod 65536`` is from 32768 to 65535: one packet or more was sent
