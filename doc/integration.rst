@@ -200,11 +200,13 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of the frozen database (``build/flow``) into
-``build/handoff/frozen`` and those of the ECO database (``build/eco``) into
-``build/handoff/eco``. ``make handoff-frozen`` and ``make handoff-eco`` build one
-of them. ``HANDOFF_FROZEN``, ``HANDOFF_ECO`` and ``HANDOFF_DIR`` name other folders.
-The ECO part fails, rather than being skipped, until the updated extraction rules
-(``build/kit/rcx_patterns.rules``, from ``make kit-update``) and the ECO database
+``build/handoff/frozen``, those of the ECO database (``build/eco``) into
+``build/handoff/eco`` and those of the metal fix (``build/metal_eco``) into
+``build/handoff/metal_eco``. ``make handoff-frozen``, ``make handoff-eco`` and
+``make handoff-metal`` build one of them. ``HANDOFF_FROZEN``, ``HANDOFF_ECO``,
+``HANDOFF_METAL`` and ``HANDOFF_DIR`` name other folders. The ECO and fix parts
+fail, rather than being skipped, until the updated extraction rules
+(``build/kit/rcx_patterns.rules``, from ``make kit-update``) and their database
 exist.
 
 ==============================  =================================================
@@ -332,3 +334,32 @@ views are written again with the fix.
 ``make handoff-eco`` writes the ECO's views with the updated extraction rules
 into ``build/handoff/eco``. Both view sets were built and checked from the
 same clean clone as the two sign-off runs.
+
+Metal fix of release 1.2
+------------------------
+
+Release 1.2 changes the decoder to revision 1.2 of the specification (Packet
+handling, Revision 1.2): a header ahead of the expected sequence number and a
+bank or parameter-store write past the end set ``status_error``. The change is
+made on the ECO database with spare cells and wiring only, so the chip takes
+the metal fix (``build/metal_eco``) and its views from ``make handoff-metal``
+in place of the ECO database, and never mixes their files. Its outline, pins,
+power grid, cells and fill are those of the ECO database, and so are the port
+timing and the reserved M7 tracks above. The fix needs new masks for V1, M2,
+V2, M3, V3 and M4 only (run r31).
+
+==========================  =============  =============
+Figure                      ECO (r30)      Fix (r31)
+==========================  =============  =============
+Setup, slow corner          +61.0 ps       +53.8 ps
+Hold, fast corner           +4.5 ps        +4.5 ps
+Cells                       91,328         91,328
+==========================  =============  =============
+
+The fix uses 13 spare gates and no spare flop, so every scan chain keeps its
+flops, order and length, and the shift part of the chip's test patterns
+stands. The capture logic of two registers (``u_decoder.status_error`` and
+``u_decoder.packet_error``) changes, so the expected responses of the patterns
+must be simulated again on the fix's netlist, and patterns must be added for
+the faults of the 13 gates, which the release 1.1 patterns do not target.
+

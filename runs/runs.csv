@@ -23,3 +23,4 @@ r27,1d55fff (RTL ab7247f),sign-off,65.3,0.0,1.1,,0,13342,frozen database from a 
 r28,d454d05 on r27,sign-off,57.2,0.0,9.8,,0,14696,kit-update ECO; SIGNOFF PASS with --record at the new RC; 4211 FAx1 to 12630 gates; 56 SLVT flops to LVT; 1553 hold buffers; 89170 cells; SLVT 10.2%; IR 0.82%/2.27%
 r29,6fb6458 (RTL ab7247f),sign-off,71.6,0.0,7.8,,0,13775,frozen database with 74 spare clusters (1258 cells) from make -j 2 signoff in a clean clone; SIGNOFF PASS with --record; IR 0.82% VDD and 2.27% VSS; clock-pin slew 37.1 ps at TT; port skew 19.3 ps; 7809 hold buffers; SLVT 13.0%; 82898 cells
 r30,6fb6458 on r29,sign-off,61.0,0.0,4.5,,0,15004,kit-update ECO of r29 with a hold margin of -0.01 ps; SIGNOFF PASS with --record; 4211 FAx1 to 12633 gates; 1 hold buffer (960 in a trial at the 10 ps margin and 946 at 0 ps); spares as frozen; 91328 cells; SLVT 15.5%; IR 0.82%/2.28%
+r31,51a56d3 on r30 (patched RTL),sign-off,53.8,0.0,4.5,,0,15004,metal-only fix of revision 1.2 on r30; 13 spares of clusters 17 18 20 wired; 31 nets rerouted on M2 to M4 with every other net held; 0 cells added/removed/resized/moved; masks V1 M2 V2 M3 V3 M4; SIGNOFF PASS with --record

@@ -29,3 +29,18 @@ anthurium_irb_eco,setup_slack_ns,0.060996
 anthurium_irb_eco,synth_cells,64757
 anthurium_irb_eco,timed_endpoints,134325
 anthurium_irb_eco,wire_length_um,873746
+anthurium_irb_metal_eco,bench_cycles,67125
+anthurium_irb_metal_eco,bench_layer_cycles,65902
+anthurium_irb_metal_eco,cell_area_um2,15003.6
+anthurium_irb_metal_eco,core_area_um2,85566.2
+anthurium_irb_metal_eco,die_area_um2,88182.6
+anthurium_irb_metal_eco,excepted_endpoints,9370
+anthurium_irb_metal_eco,exceptions,22
+anthurium_irb_metal_eco,hold_slack_ns,0.004538
+anthurium_irb_metal_eco,max_delays_ns,0.9375
+anthurium_irb_metal_eco,period_ns,0.9375
+anthurium_irb_metal_eco,power_mw,175.204
+anthurium_irb_metal_eco,setup_slack_ns,0.053769
+anthurium_irb_metal_eco,synth_cells,64792
+anthurium_irb_metal_eco,timed_endpoints,134325
+anthurium_irb_metal_eco,wire_length_um,874226
