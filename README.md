@@ -18,7 +18,8 @@ Figures come from the whole sign-off run of the frozen routed database r29 in
 release 1.1 (flow at 6fb6458, RTL at ab7247f, `make -j 2 signoff` in a clean
 clone), which gave SIGNOFF PASS, unless the run column names another. An
 excerpt of its report is in runs/r29_signoff.txt, and its figures are recorded
-in runs/signoff.csv. The picture above is r29, with the signal wiring left out
+in runs/signoff.csv. The release 1.2 build at 51a56d3 gave the same figures
+for r29. The picture above is r29, with the signal wiring left out
 (`make floorplan-picture`).
 
 | target | limit | measured | run |
@@ -61,16 +62,19 @@ with its 10% derate) are estimates.
 ## Use
 
 The test command is `make ci`. It runs the model's self-check, the testbench in
-four-state simulation with the RTL assertions, the sign-off command's lock,
-design, bench, coverage and mutant checks, and the kit update's RC comparison
-with its bad cases. It then runs the flow through placement with its checks
-(legality and supplies, equivalence of the placed netlist with the RTL, the
-early sign-off of both levels, the ECO result check on planted faults, and the
+four-state simulation with the RTL assertions, the revision 1.2 testbench on
+the patched RTL and on the release 1.1 RTL (which must miss exactly the listed
+flag checks), the sign-off command's lock, design, bench, coverage and mutant
+checks on the frozen RTL, and the kit update's RC comparison with its bad
+cases, then the same sign-off checks on the patched RTL. It then runs the flow
+through placement with its checks (legality and supplies, equivalence of the
+placed netlist with the RTL, the early sign-off of both release 1.1 levels, the
+ECO result check and the metal fix checks on planted faults, and the
 floorplan, scan and spare-cell check with its bad cases), and the scan shift
 simulation of the placed netlist with its bad case. `.ci/run` installs what it
-needs and calls it; on a clean clone at ece91fb with an empty HOME and no other
-environment it passed in 9 min 49 s, and on a clean clone at 7eea501 on a
-second machine in 9 min 46 s.
+needs and calls it. On a clean clone at 5b4ee07 with an empty HOME and no
+other environment it passed in 25 min 32 s, while two sign-off runs shared the
+machine.
 
 | command | result |
 |---|---|
@@ -78,13 +82,20 @@ second machine in 9 min 46 s.
 | `make kit-update` | the banned cells and the updated RC rules in build/kit |
 | `make eco` | the ECO database, GDS and timing reports in build/eco |
 | `make eco-check` | the ECO result check against the frozen database |
-| `make handoff` | GDS, abstract, netlist, SPEF and Liberty per corner, and mode SDCs of both databases in build/handoff, with their checks |
+| `make handoff` | GDS, abstract, netlist, SPEF and Liberty per corner, and mode SDCs of the three databases in build/handoff, with their checks |
 | `make handoff-derates` | the comparison of each timing view with one written without the SDC derates |
 | `make floorplan-picture` | doc/anthurium_irb_floorplan.png from the frozen routed database |
-| `make -j 2 signoff` | every database and view above from a clean checkout, pictures aside, with the layout checks, scan flushes, four-state simulation and both whole sign-off runs, the two levels side by side; `SIGNOFF_ARGS=--record` records the figures |
+| `make patched-rtl` | the RTL with patches/revision_1_2.patch applied, in build/metal_eco/rtl |
+| `make sim-revision`, `make revision-check` | the revision 1.2 testbench on the patched RTL, and on the release 1.1 RTL against its listed misses |
+| `make metal-eco` | the metal fix of revision 1.2 on the ECO database, its GDS, timing reports and register comparison, in build/metal_eco |
+| `make metal-check`, `make mask-compare` | the fix's layout and component checks, and the list of changed masks against the ECO database |
+| `make metal-check-bad`, `make mask-compare-bad`, `make metal-match-bad` | those checks on planted faults |
+| `make handoff-metal` | the hand-off views of the metal fix in build/handoff/metal_eco |
+| `make -j 2 signoff` | every database and view above from a clean checkout, pictures aside, with the layout checks, scan flushes, four-state simulations and the three whole sign-off runs, the frozen level beside the other two; `SIGNOFF_ARGS=--record` records the figures |
 
-`signoff run signoff/anthurium_irb.toml` judges the frozen database and
-`signoff run signoff/anthurium_irb_eco.toml` the ECO database.
+`signoff run signoff/anthurium_irb.toml` judges the frozen database,
+`signoff run signoff/anthurium_irb_eco.toml` the ECO database and
+`signoff run signoff/anthurium_irb_metal_eco.toml` the metal fix.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
@@ -93,7 +104,9 @@ only) and Python 3.
 
 | folder | content |
 |---|---|
-| rtl/ | the RTL, one module per file |
+| rtl/ | the RTL, one module per file, frozen at ab7247f |
+| patches/ | revision 1.2 as one patch to the frozen RTL |
+| designs/ | the design file of the metal fix's level, on the patched RTL |
 | tb/ | the top-level testbench and the macro simulation models |
 | model/ | the bit-exact reference model and the case generator |
 | tests/cases/ | the generated cases the testbench reads |
@@ -107,36 +120,95 @@ only) and Python 3.
 
 ## Status
 
-Release 1.1 is the pair of databases below, built and signed off whole with
-SIGNOFF PASS by one `make -j 2 signoff SIGNOFF_ARGS=--record` from a clean
-clone at 6fb6458 (RTL ab7247f), with signoff/pending empty. Each level then
-passed `signoff run --release` as well, whose record check found the figures
-within 2% of runs/signoff.csv. On a second machine, a plain `make -j 2
-signoff` from a clean clone at 7eea501 (the same flow and RTL, documents
-added) rebuilt both databases and passed both levels again in 41 min, with 29
-and 30 checks, the record check finding 17 of 17 figures of each level as
-recorded, and the same setup, hold, cell area and power as above.
-Release 1.1 adds spare cells to both databases
-and takes the kit update again as an ECO on the frozen database with them.
+Release 1.2 is the metal fix r31 below, on top of release 1.1. It makes the
+decoder follow revision 1.2 of the specification: a header ahead of the
+expected sequence number, and a WEIGHTS, LATE or DWPARAM beat dropped past the
+end of the banks or the parameter store, now set `status_error`. The RTL stays
+frozen at ab7247f, and the change is one patch to it (patches/revision_1_2.patch),
+applied to a copy in the build folder. The fix wires 13 spare gates of three
+clusters on r30 with metal and vias only: no cell is added, removed, resized or
+moved, every other net keeps its wiring, and six masks change (V1, M2, V2, M3,
+V3, M4). Its figures come from one `make -j 2 signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=7` in a clean clone at 51a56d3, which built r29, r30 and r31 and
+gave SIGNOFF PASS at all three levels (98 min with the hand-off views). r29 and
+r30 came out with the figures of release 1.1, so runs/signoff.csv keeps their
+rows. In the same clone `signoff run --release` passed for r29 (29 checks) and
+r31 (30 checks), each record check finding 17 of 17 figures as recorded. The
+release run of r30 was stopped for memory when it ran beside r31's, and its
+second run had not ended when this was written.
 
-| database | level | flow and RTL | sign-off | excerpt |
+| database | level | flow and RTL | sign-off | record |
 |---|---|---|---|---|
-| r29, frozen with spare cells, current kit | `anthurium_irb` | 6fb6458, RTL ab7247f | PASS, 28 checks, setup +71.6 ps, hold +7.8 ps | runs/r29_signoff.txt |
-| r30, ECO of r29 for the kit update | `anthurium_irb_eco` | 6fb6458 on r29 | PASS, 29 checks, setup +61.0 ps, hold +4.5 ps | runs/r29_signoff.txt |
+| r29, frozen with spare cells, current kit | `anthurium_irb` | 51a56d3 (flow as 6fb6458), RTL ab7247f | PASS, 28 checks, setup +71.6 ps, hold +7.8 ps | runs/r29_spare_cells.rst |
+| r30, ECO of r29 for the kit update | `anthurium_irb_eco` | 51a56d3 on r29 | PASS, 29 checks, setup +61.0 ps, hold +4.5 ps | runs/r29_spare_cells.rst |
+| r31, metal fix of r30 for revision 1.2 | `anthurium_irb_metal_eco` | 51a56d3 on r30, patched RTL | PASS, 29 checks, setup +53.8 ps, hold +4.5 ps | runs/r31_metal_fix.rst |
 
-Release 1.0 was r27 and r28, built from 5f0bc59 (flow 1d55fff and ECO d454d05
-on RTL ab7247f), with their records in runs/r27_frozen_database.rst and
-runs/r28_kit_update_eco.rst.
+The excerpt of all three sign-off runs is runs/r31_signoff.txt. The picture
+below shows the fix's wiring, added in red and removed in orange, over the
+cell outlines, with the 13 used spares in blue (`make metal-picture`).
 
-Both databases hold 74 clusters of 16 spare cells, so that a fix after tape-out
+![Metal fix of r31 against r30](doc/anthurium_irb_metal_fix.png)
+
+Chip integration takes r31 and its views from `make handoff-metal`, as the
+integration notes describe. Its scan chains are those of r30, so the chip's
+patterns keep their shift part, but the expected responses must be simulated
+again on r31's netlist and the 13 new gates need patterns of their own.
+
+Closed in release 1.2:
+
+- Revision 1.2 in the specification (Packet handling), the model, the
+  interface notes and the testbench. The new cases fold into four of the twelve
+  runs. On the release 1.1 RTL the revision 1.2 bench misses exactly the 42
+  listed flag checks in four runs, and on the patched RTL every run passes
+  (`make revision-check`, runs/revision_1_2_bench.rst).
+- A review of the change by reading (RV-1 to RV-15 in the design review). Its
+  text fixes are in the specification and interface notes, and its cases pass.
+- The fix, derived by comparing the routed netlist with the resynthesized
+  patched RTL on random patterns, written as explicit edits
+  (flow/metal_eco/patch.tcl) and routed on M2 to M4 with every other net held
+  as special wiring. The sign-off's frozen check counts 0 cells added, removed,
+  resized or moved and 31 nets rerouted. The layout check names the 13 used
+  spares and counts the 1,171 unused ones, the component check finds every
+  cell of r30 in its place, and the mask comparison lists the six masks.
+- The worst port register skew of release 1.1 (19.3 ps, limit 46.9 ps) was
+  traced: the spare flops bring the tree builder into a deep-tree mode that
+  leaves one frame-buffer read-data clock gate 45 um from its registers
+  (runs/r29_spare_cells.rst). No fix is needed; moving that gate before the
+  tree is listed for the next base-layer change.
+- r30's hold of +4.5 ps at sign-off stands beside the ECO's hold margin of
+  0.01 ps under zero, at which the ECO's repair may leave an endpoint missing
+  hold by up to 0.01 ps in its own estimate, as the repair's message says. The
+  sign-off, with the constraints' 8 ps of uncertainty, finds +4.5 ps.
+
+Open in release 1.2:
+
+- Setup to the two error registers is +53.8 ps at sign-off, the worst setup
+  path of r31, because the nearest spares stand 18 um from them. In the
+  flow's own timing it fell from +139.3 and +160.9 ps in r30 to +23.9 and
+  +24.4 ps.
+- RV-8 of the design review: revision 1.2 keeps the clearing rule, so a clean
+  CONFIG still clears the flag before a layer that a loss affects has run.
+  No case and no change; listed for a later revision.
+- No spare flop was used, so the chain procedure for one stays untried.
+- The deck runs on 183 of 912 windows, and 19 of them overlap the area that
+  the fix changes; the rest of that area was not checked by the deck.
+
+Release 1.1 is r29 and r30, built and signed off whole with SIGNOFF PASS by one
+`make -j 2 signoff SIGNOFF_ARGS=--record` from a clean clone at 6fb6458 (RTL
+ab7247f). Each level then passed `signoff run --release`, and a plain rebuild
+at 7eea501 on a second machine gave the same figures. Release 1.0 was r27 and
+r28, built from 5f0bc59 (flow 1d55fff and ECO d454d05 on RTL ab7247f), with
+their records in runs/r27_frozen_database.rst and runs/r28_kit_update_eco.rst.
+
+Both release 1.1 databases hold 74 clusters of 16 spare cells, so that a fix after tape-out
 changes metal only. Every logic cell has a cluster within 28.1 um, and the ECO
 keeps every spare with its master and place (`make eco-check`). The kit update
 bans every full and half adder and every SLVT flop, and raises wire capacitance
 by 10% on M2 to M5 and 6% on M6 and M7. The ECO replaced the 4,211 full adders
 and 56 SLVT flops of r29 and added one hold buffer, repaired at the new RC and
 rerouted the touched nets, and left macros, spares, pins and the power grid
-exactly as frozen. Chip integration takes the ECO database and its views from
-`make handoff`, as the integration notes describe. The cost of the spares and
+exactly as frozen. In release 1.1 chip integration took the ECO database and
+its views. The cost of the spares and
 the ECO's hold margin are in runs/r29_spare_cells.rst. The picture below is the
 ECO's routed wiring.
 
@@ -162,7 +234,7 @@ Closed in release 1.1:
 - `make handoff-check-bad` passed on the r29 views in the same clone, with the
   new bad case of a view scaled as a derate would.
 
-What is left open or only estimated:
+Left open or only estimated since release 1.1:
 
 - One mutant survivor remains in control logic: the reset of the activation
   source's entry count, which no input sequence can show (the sign-off
@@ -170,12 +242,10 @@ What is left open or only estimated:
 - The cell count is above the 52,000 estimate. We keep 32 columns because 24,
   28 and 33 to 39 miss the cycle budget (runs/column_count.rst).
 - The spares cost 1,815 more hold buffers in r29 than in r27, because placing
-  them after global placement displaces the logic around them. The worst port
-  register skew rose from 8.4 to 19.3 ps (limit 46.9 ps), and the leaf behind
-  it was not traced.
+  them after global placement displaces the logic around them.
 - Hold at the fast corner is +4.5 ps in r30, the lower ECO margin's intended
   result, and the VSS drop leaves 0.22 points to the limit in r30.
 - A used spare flop lengthens its scan chain, so the chip's test patterns must
-  be generated again after a fix that uses one. No fix has used the spares yet.
+  be generated again after a fix that uses one.
 - Power for the regrouping of scan chains by leaf clock net (r26) was not
   measured; the change saved 97 hold buffers and was not kept.
