@@ -88,7 +88,8 @@ machine.
 | `make patched-rtl` | the RTL with patches/revision_1_2.patch applied, in build/metal_eco/rtl |
 | `make sim-revision`, `make revision-check` | the revision 1.2 testbench on the patched RTL, and on the release 1.1 RTL against its listed misses |
 | `make metal-eco` | the metal fix of revision 1.2 on the ECO database, its GDS, timing reports and register comparison, in build/metal_eco |
-| `make metal-check`, `make mask-compare` | the fix's layout and component checks, and the list of changed masks against the ECO database |
+| `make metal-check`, `make mask-compare` | the fix's layout check with its used spares named, the ECO check against the ECO database extended to every component and the used spares, and the list of changed masks |
+| `make metal-picture` | doc/anthurium_irb_metal_fix.png, the fix's wiring against the ECO database |
 | `make metal-check-bad`, `make mask-compare-bad`, `make metal-match-bad` | those checks on planted faults |
 | `make handoff-metal` | the hand-off views of the metal fix in build/handoff/metal_eco |
 | `make -j 2 signoff` | every database and view above from a clean checkout, pictures aside, with the layout checks, scan flushes, four-state simulations and the three whole sign-off runs, the frozen level beside the other two; `SIGNOFF_ARGS=--record` records the figures |
@@ -100,7 +101,8 @@ machine.
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
 OpenROAD-flow-scripts with its asap7 platform, Verilator, OpenROAD (pictures
-only) and Python 3.
+only), Python 3, and a Python with the KLayout module in `PYTHON_EXE` for the
+mask comparison and the fix's picture.
 
 | folder | content |
 |---|---|
