@@ -134,10 +134,10 @@ V3, M4). Its figures come from one `make -j 2 signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=7` in a clean clone at 51a56d3, which built r29, r30 and r31 and
 gave SIGNOFF PASS at all three levels (98 min with the hand-off views). r29 and
 r30 came out with the figures of release 1.1, so runs/signoff.csv keeps their
-rows. In the same clone `signoff run --release` passed for r29 (29 checks) and
-r31 (30 checks), each record check finding 17 of 17 figures as recorded. The
-release run of r30 was stopped for memory when it ran beside r31's, and its
-second run had not ended when this was written.
+rows. In the same clone `signoff run --release` then passed at all three
+levels (29, 30 and 30 checks), each record check finding 17 of 17 figures as
+recorded. The first release run of r30 was stopped for memory while it ran
+beside r31's, and passed when run again.
 
 | database | level | flow and RTL | sign-off | record |
 |---|---|---|---|---|
