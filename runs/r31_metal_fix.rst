@@ -18,7 +18,7 @@ nets as in the trials.
 The patch
 ---------
 
-The RTL stays frozen at ab7247f. The change is patches/revision_1_2.patch, 12
+The RTL stays frozen at ab7247f. The change is eco/revision_1_2.patch, 12
 lines added and 2 changed in ``anthurium_decoder``: a signal ``ahead`` (a number
 is expected and bit 15 of ``expected - header_seq`` is set), a signal
 ``past_end_error`` (a bank beat with ``write_word[16:10]`` nonzero or a

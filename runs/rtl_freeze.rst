@@ -30,7 +30,7 @@ at ab7247f, signed off whole with SIGNOFF PASS (``runs/r27_frozen_database.rst``
 Its worst setup path, a column product, has +65.3 ps at the slow corner.
 
 Release 1.2 leaves rtl/ at ab7247f. Revision 1.2 of the specification is one
-patch to it (patches/revision_1_2.patch), with its reason from the revision 1.2
+patch to it (eco/revision_1_2.patch), with its reason from the revision 1.2
 bench, which fails on the frozen RTL in the listed cases
 (runs/revision_1_2_bench.rst). The build applies the patch to a copy, which is
 the design of the metal fix's level, and the fix puts the change on the

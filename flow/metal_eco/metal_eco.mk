@@ -2,7 +2,7 @@
 # Revision 1.2 of the specification as one patch to the frozen RTL, applied to
 # a copy in the build folder. rtl/ keeps building the base layers.
 METAL_BUILD   ?= $(CURDIR)/build/metal_eco
-RTL_PATCH      = patches/revision_1_2.patch
+RTL_PATCH      = eco/revision_1_2.patch
 PATCHED_RTL    = $(METAL_BUILD)/rtl
 
 .PHONY: patched-rtl

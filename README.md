@@ -85,7 +85,7 @@ machine.
 | `make handoff` | GDS, abstract, netlist, SPEF and Liberty per corner, and mode SDCs of the three databases in build/handoff, with their checks |
 | `make handoff-derates` | the comparison of each timing view with one written without the SDC derates |
 | `make floorplan-picture` | doc/anthurium_irb_floorplan.png from the frozen routed database |
-| `make patched-rtl` | the RTL with patches/revision_1_2.patch applied, in build/metal_eco/rtl |
+| `make patched-rtl` | the RTL with eco/revision_1_2.patch applied, in build/metal_eco/rtl |
 | `make sim-revision`, `make revision-check` | the revision 1.2 testbench on the patched RTL, and on the release 1.1 RTL against its listed misses |
 | `make metal-eco` | the metal fix of revision 1.2 on the ECO database, its GDS, timing reports and register comparison, in build/metal_eco |
 | `make metal-check`, `make mask-compare` | the fix's layout check with its used spares named, the ECO check against the ECO database extended to every component and the used spares, and the list of changed masks |
@@ -107,7 +107,7 @@ mask comparison and the fix's picture.
 | folder | content |
 |---|---|
 | rtl/ | the RTL, one module per file, frozen at ab7247f |
-| patches/ | revision 1.2 as one patch to the frozen RTL |
+| eco/ | the RTL and test changes of an ECO, each as one patch (revision 1.2 to the frozen RTL) |
 | designs/ | the design file of the metal fix's level, on the patched RTL |
 | tb/ | the top-level testbench and the macro simulation models |
 | model/ | the bit-exact reference model and the case generator |
@@ -126,7 +126,7 @@ Release 1.2 is the metal fix r31 below, on top of release 1.1. It makes the
 decoder follow revision 1.2 of the specification: a header ahead of the
 expected sequence number, and a WEIGHTS, LATE or DWPARAM beat dropped past the
 end of the banks or the parameter store, now set `status_error`. The RTL stays
-frozen at ab7247f, and the change is one patch to it (patches/revision_1_2.patch),
+frozen at ab7247f, and the change is one patch to it (eco/revision_1_2.patch),
 applied to a copy in the build folder. The fix wires 13 spare gates of three
 clusters on r30 with metal and vias only: no cell is added, removed, resized or
 moved, every other net keeps its wiring, and six masks change (V1, M2, V2, M3,
