@@ -748,3 +748,53 @@ scan_capture   1          0        core_clk 0.9375 ns   30 ps        8 ps
 Every mode is closed at the slow corner (SS, 0.63 V, 100 C) and the fast corner,
 with 5% OCV and a further 10% on the SRAM delays. Clock gates are ICG cells
 behind a wrapper, with the test enable on ``scan_en``.
+
+1,250 MHz grade
+~~~~~~~~~~~~~~~
+
+The faster grade pairs the engine with LPDDR5X at 7,500 MT/s, so ``core_clk`` runs
+at one-sixth of that rate, 0.8 ns (1,250 MHz). Its function is revision 1.2 of this
+document. Ports, modes, scan chains, memories and the cycle budget are those of
+revision 1.2. The sections above hold for the grade, apart from the period, bounds
+and stated power in the tables below and the added multiplier stage. The grade is
+built on the updated kit.
+
+=============  =========  =======  ===================  ===========  ===========
+mode           scan_mode  scan_en  period               setup        hold
+                                                        uncertainty  uncertainty
+=============  =========  =======  ===================  ===========  ===========
+func           0          0        core_clk 0.8 ns      30 ps        8 ps
+\                                  noc_clk 1.25 ns      35 ps        8 ps
+scan_shift     1          1        both clocks 10 ns    30 ps        8 ps
+scan_capture   1          0        core_clk 0.8 ns      30 ps        8 ps
+\                                  noc_clk 1.25 ns      35 ps        8 ps
+=============  =========  =======  ===================  ===========  ===========
+
+``noc_clk`` stays at 800 MHz. The tile buffer and the NoC keep their own delays, so
+the port budgets stay the same in nanoseconds. The time left inside the block at
+the activation ports falls by 137.5 ps, to 470 ps in and 425 ps out.
+
+============================================  ==============  ==================
+budget                                        1,066.7 MHz     1,250 MHz
+============================================  ==============  ==================
+``core_clk`` period                           0.9375 ns       0.8 ns
+``act_*`` input / output delay                330 / 375 ps    330 / 375 ps
+``noc_t*`` input / output delay               550 / 500 ps    550 / 500 ps
+FIFO crossing and reset input bound           0.9375 ns       0.8 ns
+stated power, each fakeram_256x128            3.5 mW          4.11 mW
+stated power, fakeregfile_128x64              2 mW            2.35 mW
+static IR drop per rail                       2.5%            2.5%
+benchmark layer                               68,000 cycles   68,000 cycles
+============================================  ==============  ==================
+
+The stated macro power scales with the clock, rounded up. The benchmark budget
+stays in core cycles, and the reference model and the testbench count it with
+``core_clk`` at 0.8 ns. Because ``noc_clk`` does not speed up, a phase that waits
+on the NoC stream takes more core cycles than in the 1,066.7 MHz grade.
+
+At 0.8 ns each multiplier takes one more pipeline stage, in every column of the
+pointwise array and in every depthwise lane. The operand registers stay where they
+are, so a weight still reaches its multiplier at most four cycles after its bank
+read. The latency from the operands to the accumulator therefore grows by one
+cycle in the columns and in the lanes. The accumulate loop stays one cycle, and
+the issue rules, the result order and the memory maps are those of revision 1.2.
