@@ -1,5 +1,6 @@
 set mode func
-set core_period 937.5
+source constraints/grade.sdc
+set core_period $grade_period
 set noc_period 1250.0
 set core_setup_uncertainty 30
 set noc_setup_uncertainty 35

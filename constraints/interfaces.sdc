@@ -39,8 +39,8 @@ set_output_delay {*}$core_side -min 0 $test_outputs
 if {$mode in {func flow}} {
   # Both resets assert asynchronously, through the synchronizers' set and
   # reset pins and on to the handshake outputs, and are released through the
-  # synchronizers: one core period bounds every path from them.
-  set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}]
+  # synchronizers: one core period of the grade bounds every path from them.
+  set_max_delay $grade_period -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}]
   # Asynchronous inputs have no hold relation to either clock.
   set_false_path -hold -from [get_ports {core_rst_n noc_rst_n}]
 } else {
@@ -55,7 +55,7 @@ set fifo_words [get_cells u_fifo.g_entry*.word*]
 # The storage words are written on noc_clk and read on core_clk only after
 # the Gray write pointer that covers them has passed its synchronizer, so one
 # core period bounds their paths.
-set_max_delay 937.5 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+set_max_delay $grade_period -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
 # A word is stable while it is read, so hold does not apply.
 set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 
@@ -63,21 +63,21 @@ set write_pointer [get_cells u_fifo.wr_gray*]
 set write_pointer_sync [get_cells u_fifo.u_wr_gray_sync.stage1*]
 # Gray write pointer into its synchronizer on core_clk: one bit changes at a
 # time, and one core period bounds the skew between the bits.
-set_max_delay 937.5 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
+set_max_delay $grade_period -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
 # A synchronizer input has no hold relation to the capturing clock.
 set_false_path -hold -from $write_pointer -to $write_pointer_sync
 
 set read_pointer [get_cells u_fifo.rd_gray*]
 set read_pointer_sync [get_cells u_fifo.u_rd_gray_sync.stage1*]
 # Gray read pointer into its synchronizer on noc_clk, bounded as above.
-set_max_delay 937.5 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
+set_max_delay $grade_period -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
 # A synchronizer input has no hold relation to the capturing clock.
 set_false_path -hold -from $read_pointer -to $read_pointer_sync
 
 set flush [get_cells u_fifo.flushing*]
 set flush_sync [get_cells u_fifo.u_flush_sync.stage1*]
 # The read side's flush flag into its synchronizer on noc_clk: one bit.
-set_max_delay 937.5 -ignore_clock_latency -from $flush -to $flush_sync
+set_max_delay $grade_period -ignore_clock_latency -from $flush -to $flush_sync
 # A synchronizer input has no hold relation to the capturing clock.
 set_false_path -hold -from $flush -to $flush_sync
 
@@ -90,7 +90,7 @@ if {$mode ne "scan_shift" && [llength $lockups]} {
   # round. It passes data only while shifting, where scan_shift times it with
   # both clocks from the shift clock; with asynchronous clocks it is bounded
   # like a crossing.
-  set_max_delay 937.5 -ignore_clock_latency -through $lockups
+  set_max_delay $grade_period -ignore_clock_latency -through $lockups
   # No hold relation between the asynchronous clocks (see above).
   set_false_path -hold -through $lockups
 }

@@ -1,4 +1,5 @@
 set mode scan_shift
+source constraints/grade.sdc
 # Both clocks run from the tester's 100 MHz shift clock.
 set core_period 10000.0
 set noc_period 10000.0
