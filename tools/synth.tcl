@@ -32,7 +32,9 @@ set_design_rules -same_polarity
 set_clock_gating -off
 
 # CONSTRAINTS
-read_sdc -read_dir [file dirname $::env(SDC_FILE)] -read_dir /opt/signoff $::env(SDC_FILE)
+# A grade's constraints source the shared ones in constraints/.
+read_sdc -read_dir [file dirname $::env(SDC_FILE)] -read_dir [file normalize constraints] -read_dir /opt/signoff \
+  $::env(SDC_FILE)
 
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages

@@ -27,9 +27,9 @@ endef
 # synthesis above, so the flow's own synthesis targets are marked done (-o).
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_ARGS) \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # One layout script in a fresh session of the router.
@@ -74,13 +74,14 @@ endef
 
 # SIMULATION
 # One testbench run in four-state simulation with the RTL assertions on: $(1)
-# is the file list, $(2) the run's plusargs, $(3) its log. The two kit cells
-# that the RTL instantiates come from the kit's own models. SIM_INCLUDE_DIRS
-# holds the bench's include folders.
+# is the file list, $(2) the run's plusargs, $(3) its log, and $(4) the core
+# clock period in ns if not the released 0.9375. The two kit cells that the
+# RTL instantiates come from the kit's own models. SIM_INCLUDE_DIRS holds the
+# bench's include folders.
 SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 define run_simulation
 	$(POPPY) sim -f $(1) $(addprefix +incdir+,$(SIM_INCLUDE_DIRS)) -v $(SIM_CELL_MODELS) \
-	  --timescale 1ns/1ps --top anthurium_irb_tb $(2) +period_ns=0.9375 > $(3) 2>&1; status=$$?; \
+	  --timescale 1ns/1ps --top anthurium_irb_tb $(2) +period_ns=$(or $(4),0.9375) > $(3) 2>&1; status=$$?; \
 	  tail -1 $(3); test $$status -eq 0 && test "$$(tail -1 $(3))" = "BENCH PASS"
 endef
 
