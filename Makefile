@@ -5,9 +5,15 @@ SIGNOFF   ?= signoff
 include tools/tools.mk
 
 # INPUTS
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FLOW_SDC   = constraints/flow.sdc
-MODE_SDCS  = $(wildcard constraints/*.sdc)
+# The released grade by default. The 1,250 MHz grade runs the same targets
+# with its own design file, flow settings, constraints and build folder
+# (flow/fast/fast.mk).
+DESIGN_JSON  ?= design.json
+FLOW_CONFIG  ?= flow/config.mk
+MODE_SDC_DIR ?= constraints
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+FLOW_SDC   = $(MODE_SDC_DIR)/flow.sdc
+MODE_SDCS  = $(sort $(wildcard constraints/*.sdc $(MODE_SDC_DIR)/*.sdc))
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
@@ -19,7 +25,7 @@ CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-include flow/config.mk
+include $(FLOW_CONFIG)
 SYNTH_DONT_USE = $(FLOW_DONT_USE)
 
 # BUILD FOLDERS
@@ -54,7 +60,7 @@ define content_stamp
 endef
 
 SYNTH_INPUTS     = $(RTL_FILES) $(MODE_SDCS) tools/synth.tcl
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(MODE_SDCS) flow/config.mk flow/die_size.tcl flow/pins.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(MODE_SDCS) $(sort flow/config.mk $(FLOW_CONFIG)) $(FLOW_EXTRA_INPUTS) flow/die_size.tcl flow/pins.tcl flow/scan_replace.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/reserve_m7.tcl flow/pdn.tcl flow/pdn_landings.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
                    flow/place_repair.tcl
@@ -71,7 +77,7 @@ $(STAMPS)/place.hash: $(STAMPS)/floorplan.done FORCE
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.hash
-	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json has no list"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) has no list"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(run_synthesis)
 
@@ -149,7 +155,7 @@ doc/anthurium_irb_floorplan.png: $(STAMPS)/finish.done flow/picture_floorplan.tc
 
 # CHECKS
 check: $(STAMPS)/place.done
-	python3 checks/check_layout.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
+	python3 checks/check_layout.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --config $(FLOW_CONFIG)
 
 # The check must fail on a layout that breaks the targets: a turned macro,
 # a pin on the wrong side and layer, an M7 strap, a plain flop, no chains.
@@ -249,24 +255,25 @@ ci:
 # behind the clock tree.
 MODES = func scan_shift scan_capture
 TIMING_DIR = $(FLOW_BUILD)/timing
+TIMING_SET_RC ?= $(PLATFORM_DIR)/setRC.tcl
 # The fast corner ships a second RVT SIMPLE view (250407), which the flow does not read.
 FAST_CELL_LIBS = $(filter-out %_250407.lib.gz,$(call cell_libs,FF))
-MODE_SDC_FILES = constraints/clocks.sdc constraints/interfaces.sdc
+MODE_SDC_FILES = constraints/clocks.sdc constraints/interfaces.sdc constraints/grade.sdc
 timing: $(foreach mode,$(MODES),$(TIMING_DIR)/$(mode).rpt)
 timing-cts: $(foreach mode,$(MODES),$(foreach corner,slow fast,$(TIMING_DIR)/cts_$(mode)_$(corner).rpt))
 
 define report_timing
 	@mkdir -p $(@D)
-	@MODE=$(1) SDC=constraints/$(1).sdc DB=$(2) REPORT=$@ CLOCK_TREE_BUILT=$(3) \
-	LIBS='$(4) $(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	@MODE=$(1) SDC=$(MODE_SDC_DIR)/$(1).sdc DB=$(2) REPORT=$@ CLOCK_TREE_BUILT=$(3) \
+	LIBS='$(4) $(MACRO_LIBS)' SET_RC=$(TIMING_SET_RC) \
 	$(run_layout_tcl) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep "^timing" $@.log
 endef
-$(TIMING_DIR)/%.rpt: $(STAMPS)/place.done constraints/%.sdc $(MODE_SDC_FILES)
+$(TIMING_DIR)/%.rpt: $(STAMPS)/place.done $(MODE_SDC_DIR)/%.sdc $(MODE_SDC_FILES)
 	$(call report_timing,$*,$(ORFS_RESULTS)/3_place.odb,0,$(SLOW_CELL_LIBS))
-$(TIMING_DIR)/cts_%_slow.rpt: $(STAMPS)/cts.done constraints/%.sdc $(MODE_SDC_FILES)
+$(TIMING_DIR)/cts_%_slow.rpt: $(STAMPS)/cts.done $(MODE_SDC_DIR)/%.sdc $(MODE_SDC_FILES)
 	$(call report_timing,$*,$(ORFS_RESULTS)/4_cts.odb,1,$(SLOW_CELL_LIBS))
-$(TIMING_DIR)/cts_%_fast.rpt: $(STAMPS)/cts.done constraints/%.sdc $(MODE_SDC_FILES)
+$(TIMING_DIR)/cts_%_fast.rpt: $(STAMPS)/cts.done $(MODE_SDC_DIR)/%.sdc $(MODE_SDC_FILES)
 	$(call report_timing,$*,$(ORFS_RESULTS)/4_cts.odb,1,$(FAST_CELL_LIBS))
 
 # SCAN SHIFT
@@ -356,3 +363,4 @@ include flow/handoff/handoff.mk
 # REVISION 1.2 BENCH AND METAL FIX CHECKS
 include tests/revision.mk
 include checks/metal_fix.mk
+include flow/fast/fast.mk

@@ -5,7 +5,7 @@ foreach lib $::env(LIBS) {
 read_db $::env(DB)
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC)
 estimate_parasitics -placement
 
 set out $::env(REPORT)

@@ -1,0 +1,14 @@
+# The 1,250 MHz grade keeps the released flow and changes what follows.
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+export SDC_FILE = $(FLOW_ROOT)/constraints/fast/flow.sdc
+
+# LIBRARIES
+# The updated kit bans the adders of every Vt and the SLVT flops, in synthesis
+# and in every repair (make kit-update writes the list).
+FLOW_DONT_USE += $(shell cat $(FLOW_ROOT)/build/kit/banned_cells.txt)
+
+# PLACEMENT
+# Setup slack that timing repair aims at (ps): 5% of the 800 ps period.
+export SETUP_SLACK_MARGIN = 40
+export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
