@@ -548,3 +548,179 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
        expected number, and a bank or parameter-store beat past the end.
      - every case above. The existing streams keep their expected status.
      - fixed: the model gives both errors in revision 1.2, and the interface notes list them. The flag of RV-8 is not in the model
+
+1,250 MHz grade review
+----------------------
+
+The grade moves ``core_clk`` to 0.8 ns with ``noc_clk`` at 800 MHz, so the NoC-to-core
+ratio goes from 4/3 to 25/16. Its RTL adds a stage inside every multiplier of the 32
+columns and the 16 depthwise lanes, with the operand registers and the one-cycle
+accumulate loop unchanged, and writes the revision 1.2 decoder change into the RTL.
+One review hunted faults at the limits and mode changes of this change: the pipeline
+against the issue logic, stalls, flush, resets mid-layer, the cycle budget, and the
+bounds that follow the core period.
+
+We read the released RTL, the grade's changed modules as first written (column,
+array, lane, depthwise issue, depthwise unit, decoder), the specification, the
+reference model, the testbench and the released constraints, and took slacks from
+the sign-off timing of r30 (func, SS) and r31. We also ran the twelve testbench runs of
+the grade's design on its RTL at ``+period_ns=0.8``, and ``test=workload`` and
+``test=largest`` on the released RTL with the revision 1.2 decoder at 0.9375 and
+0.8 ns. A probe of the sequencer's phase, kept outside the project, split the cycle
+counts by phase. Figures at 0.8 ns in the sign-off rows are the released slack less
+137.5 ps, which is an estimate until the grade's trial reports them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - RV-16
+     - A column whose accumulator clock is still enabled from the first multiplier
+       stage, or an array whose capture tail stays at four. The drain registers copy
+       a sum without the group's last product, or with the next group's first. The
+       array's assertion compares the capture only with ``drain_left``, so it is blind
+       to either mistake.
+     - medium
+     - Capture tail of five, and the accumulator gate on ``product_valid_q``, as the
+       grade's RTL has them. An assertion in the array that a capture follows a cycle
+       in which column 0's ``product_valid_q`` was high.
+     - every testbench run at 0.8 ns (act_out against the model), and the assertion
+     - runs pass (all twelve at 0.8 ns); the assertion is open
+   * - RV-17
+     - A depthwise issue whose hold phase stays at 10. The last tap now reaches the
+       accumulators three cycles after its data, so the holding register takes the
+       sums without tap 8. Neither depthwise assertion (hold and parameter load
+       against ``select_valid``) fires.
+     - medium
+     - Hold phase 11, as in the grade's RTL. The selects then run one cycle later, and
+       the next word's parameter words load four cycles after the last select instead
+       of five. An assertion that ``hold_load`` follows the last ``accum_load`` by
+       exactly one cycle.
+     - every testbench run at 0.8 ns, and the assertion
+     - runs pass; the assertion is open
+   * - RV-18
+     - Streamed SE with the NoC idle for up to 800 cycles in the SE phase and
+       ``act_out`` stalls of up to 60 cycles, as in ``test=stress``. The SE drain check
+       (``drain_left`` at most 5) was sized for five cycles from a streamed last step
+       to its capture.
+     - low
+     - None needed. The capture is now six cycles away, so the check keeps one more
+       cycle. In expansion and projection the drain never holds, because output
+       credits are reserved at issue. Relaxing the check to 6 gained nothing on the
+       workload (65,912 either way).
+     - ``test=stress``, ``test=random``, ``test=largest`` at 0.8 ns
+     - passes
+   * - RV-19
+     - ``se_abort`` in FC2 of a staged layer. The column's stage valids are reset only
+       by ``core_rst_n``, so up to three products of flushed steps (two before) still
+       enter the accumulators after the flush.
+     - low
+     - None needed. The earliest restarted step, a staged FC2 step issued again at once,
+       reaches the accumulators eight cycles after the last flushed product, as a first
+       step that overwrites them.
+     - ``test=noc_reset``, ``test=largest`` at 0.8 ns
+     - passes
+   * - RV-20
+     - Resets mid-layer at the new clock ratio. The cut "start of the late projection
+       load, FC2 draining" in ``test=largest`` has no check that it lands while FC2
+       drains, and its window is a few beats wide. The CONFIG cuts at 0, 2, 8 and 30
+       core cycles are meant to reach the decoder in four different steps.
+     - low
+     - None needed in the RTL. The new stage valid is reset with the others. At 0.8 ns
+       the late-load cut asserts 13 core cycles before FC2 ends (15 in the release at
+       0.9375 ns), so it still covers the case.
+     - ``test=core_reset``, ``test=noc_reset``, ``test=largest`` at 0.8 ns
+     - passes; the decoder steps that the CONFIG cuts reach at 0.8 ns were not measured
+   * - RV-21
+     - The budget at 0.8 ns. The SE phase was expected to be NoC-bound at about 1,625
+       core cycles (1,040 weight beats x 25/16). The benchmark stages its SE weights,
+       and the model gives 65,864 cycles at both ratios, because the 1,141 SE beats
+       (weights, 100 parameter beats and the FC2 header, about 1,783 core cycles) are
+       staged within the depthwise tail: the last FC2 group is staged at cycle 33,192
+       and the first FC1 step issues at 33,842. Streamed, the SE phase takes 1,931
+       cycles and the layer 67,165, 1.2% under the budget. With the new stage the model
+       adds 3 cycles, but the RTL adds 10 (65,902 to 65,912 at both periods): expansion
+       and depthwise tail 2, FC1 2, FC2 5 and projection 1. Each staged SE group costs
+       one more cycle, which the model's staged-SE term does not follow.
+     - medium
+     - The model gains a setting for the grade (NoC ratio 25/16, the added stage, and a
+       staged SE group that follows the array depth), and the grade's workload case
+       carries that figure, leaving the released cases as they are. SE weights stay
+       staged in the benchmark, since streamed SE leaves less than 2%.
+     - ``test=workload`` at 0.8 ns (``FIGURE layer_cycles`` at most 68,000) beside the
+       model's count for the grade
+     - passes at 65,912 cycles, 2,088 (3.07%) of margin; the model's grade setting is open
+   * - RV-22
+     - The revision 1.2 check written into the decoder. In r31 the path from
+       ``header_seq`` through ``seq_distance`` and ``ahead`` into ``status_error`` and
+       ``packet_error`` is the worst at +53.8 ps, so about -84 ps at 0.8 ns. r30 has no
+       revision 1.2 logic (+156.5 ps at the same endpoint), so a list of classes taken
+       from r30 alone leaves it out.
+     - high
+     - Register the sequence distance, or ``ahead`` and ``behind``, a cycle before the
+       decide step, so that the flags load from a register.
+     - the grade's trial by path class; ``test=missing``, ``test=errors``,
+       ``test=noc_reset``, ``test=core_reset``, ``test=stress`` keep their status
+     - open
+   * - RV-23
+     - The reset bound at 0.8 ns. In r30 ``core_rst_n`` reaches ``act_out_tvalid`` with
+       +173.1 ps, ``noc_rst_n`` reaches ``noc_tready`` with +176.0 ps (937.5 ps less the
+       500 ps output delay), ``core_rst_n`` reaches the synchronous-reset inputs of the
+       parameter fetch with +207.0 ps and ``act_in_tready`` with +224.0 ps. At 0.8 ns
+       that leaves about +35.6, +38.5, +69.5 and +86.5 ps, and ``noc_tready`` keeps
+       300 ps for the whole path from the north edge.
+     - medium
+     - None in the RTL unless the trial shows a loss. The constraints take every
+       crossing and reset bound from the grade's period. The trial lists the reset
+       paths as a class of their own.
+     - the grade's trial, and sign-off timing (path-delay group, func at SS)
+     - open
+   * - RV-24
+     - Scan and status ports at half of 0.8 ns, 400 ps instead of 468.75 ps. In r30,
+       ``scan_in`` to a scan input has +163.3 ps and ``scan_out[20]`` +172.1 ps, about
+       +94.5 and +103.3 ps at 0.8 ns. The scan-enable bound in the flow becomes 8 ns,
+       shift stays at 10 ns, and scan capture times the functional paths at 0.8 ns with
+       both resets held.
+     - low
+     - None needed.
+     - sign-off timing in func, scan_capture and scan_shift
+     - open
+   * - RV-25
+     - Macro read paths at 0.8 ns. In r30 the worst macro output path (a weight bank to
+       its data register) has +644.9 ps, about +507 ps at 0.8 ns, against the 0.53 ns
+       left after the derated 240 ps access and 30 ps of uncertainty. Macro inputs have
+       +436 ps, about +299 ps. These are estimates, since the SRAM view is typical
+       only.
+     - low
+     - None needed.
+     - sign-off timing with the derated view
+     - open
+   * - RV-26
+     - The other classes under 137.5 ps in r30: decoder ``line_words`` +61.0 ps,
+       projection requantizer activation +73.0 ps, depthwise requantizer products
+       +83.4 ps, pointwise requantizer scale +90.5 ps, column products +93.0 ps,
+       ``frame_pixels`` +103.4 ps, average multiply +105.9 ps. A ninth depthwise
+       requantizer stage would place the last pair of each word with the next word's
+       descriptor, because ``word_byte`` and ``word_count`` are loaded again at the end
+       of the cycle in which pair 7 is written.
+     - medium
+     - A stage added to the depthwise requantizer moves the descriptor's load with it,
+       and an assertion holds that the descriptor loads only when no earlier requantizer
+       stage holds a pair of the previous word.
+     - the grade's trial by path class, every testbench run, and the assertion
+     - open
+   * - RV-27
+     - The first multiplier stage holds two 12-bit partial products and the first flag,
+       25 flops a multiplier. The 48 multipliers add 1,200 scan flops and 48 clock
+       gates, against the 768 flops assumed in the speed grade review.
+     - low
+     - None in the RTL. The outline is sized from the grade's first synthesis, and the
+       chains are balanced with the new flops.
+     - the grade's first synthesis and floorplan record, and the chain check
+     - open
