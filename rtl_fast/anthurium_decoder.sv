@@ -150,8 +150,7 @@ module anthurium_decoder
   assign se_data = beat_data;
 
   // PACKET DECISION
-  logic [15:0] seq_distance;
-  logic        behind;
+  logic        behind;             // from the header register
   logic        ahead;
   logic        se_match;
   logic [15:0] se_length;
@@ -170,11 +169,6 @@ module anthurium_decoder
   logic        length_error;
   logic        decide_apply;
 
-  assign seq_distance = expected - header_seq;
-  assign behind = expected_valid && seq_distance != '0 && !seq_distance[15];
-  // Revision 1.2: a header ahead of the expected number follows a lost packet.
-  // It is taken as before, and it is an error.
-  assign ahead = expected_valid && seq_distance[15];
   assign se_match = layer == LAYER_RUNNING ? header_type == {1'b0, se_wanted} : header_type == PKT_FC1;
 
   always_comb begin
@@ -325,12 +319,23 @@ module anthurium_decoder
     .gated_clk   (header_clk)
   );
 
+  // The sequence number is compared as the header is taken, to keep the
+  // subtraction off the decision step. expected only changes once the
+  // packet's last decision has been applied.
+  logic [15:0] seq_distance;
+
+  assign seq_distance = expected - fifo_data[23:8];
+
   always_ff @(posedge header_clk) begin
     header_type <= fifo_data[3:0];
     header_seq <= fifo_data[23:8];
     header_length <= fifo_data[39:24];
     header_address <= fifo_data[55:40];
     header_last <= fifo_data[128];
+    behind <= expected_valid && seq_distance != '0 && !seq_distance[15];
+    // Revision 1.2: a header ahead of the expected number follows a lost
+    // packet. It is taken as before, and it is an error.
+    ahead <= expected_valid && seq_distance[15];
   end
 
   // PAYLOAD COUNTERS
@@ -828,5 +833,11 @@ module anthurium_decoder
   end
 
   assign check_fail = rule_fail || stage_fail_q || frame_over;
+
+  // CHECKS
+  // The sequence flags taken with the header still hold at every decision.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    step == DECIDE |-> ahead == (expected_valid && 16'(expected - header_seq) >= 16'h8000) &&
+                       behind == (expected_valid && expected != header_seq && 16'(expected - header_seq) < 16'h8000));
 
 endmodule

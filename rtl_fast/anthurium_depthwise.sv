@@ -364,6 +364,8 @@ module anthurium_depthwise
   // The holding register and the parameter words are reloaded only after the
   // last pair of the word before has been selected.
   assert property (@(posedge clk) disable iff (!rst_n) hold_load |-> !select_valid);
+  // The last tap entered the accumulators in the cycle before.
+  assert property (@(posedge clk) disable iff (!rst_n) hold_load |-> $past(accum_load) && !accum_load);
   assert property (@(posedge clk) disable iff (!rst_n) param_load[0] |-> !select_valid);
   assert property (@(posedge clk) disable iff (!rst_n)
     fb_en |-> 24'(fb_addr) < (24'(geom.hout) * 24'(geom.wout) * 24'(cfg.cexp) + 24'd15) >> 4);

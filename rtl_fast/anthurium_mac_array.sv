@@ -204,4 +204,9 @@ module anthurium_mac_array
   assert property (@(posedge clk) disable iff (!rst_n)
     capture |-> drain_left == 6'd0 || drain_left == 6'd1 && drain_go);
 
+  // A capture follows the last product into the accumulators by one cycle,
+  // which holds only while TAIL matches the depth of the columns.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    capture |-> $past(g_column[0].u_column.product_valid_q));
+
 endmodule
