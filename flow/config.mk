@@ -7,6 +7,9 @@ export PLATFORM        = asap7
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/anthurium_irb.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 export SDC_FILE            = $(FLOW_ROOT)/constraints/flow.sdc
+# The hooks read it again after scan stitching and the clock tree, when the
+# flow no longer sets SDC_FILE.
+export FLOW_SDC_FILE       = $(FLOW_ROOT)/constraints/flow.sdc
 
 # LIBRARIES
 # The first threshold gives the flops, taps, ties and clock buffers.

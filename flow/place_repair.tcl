@@ -1,7 +1,7 @@
 # CONSTRAINTS
 # The lockup latches came with the scan chains after global placement, so the
 # constraints are read again for their exceptions to find them.
-read_sdc $::env(FLOW_ROOT)/constraints/flow.sdc
+read_sdc $::env(FLOW_SDC_FILE)
 
 # SETUP REPAIR
 # Sizing, buffering and threshold swaps on the placed netlist, ahead of the

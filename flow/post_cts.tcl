@@ -60,7 +60,7 @@ detailed_placement
 # With the tree built, the port budgets count from the mean clock arrival at
 # the registers, so the flow constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_ROOT)/constraints/flow.sdc
+read_sdc $::env(FLOW_SDC_FILE)
 
 # REPAIR
 # Setup at the slow corner and hold at the fast one, with the flow's margins.

@@ -9,7 +9,8 @@ source $::env(SET_RC)
 estimate_parasitics -placement
 
 set out $::env(REPORT)
-report_checks -path_delay max -group_path_count 20 -format end > $out.ends
+# Every endpoint, for the path classes (flow/fast/path_classes.py).
+report_checks -path_delay max -group_path_count 200000 -format end > $out.ends
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $out
 check_setup -verbose >> $out

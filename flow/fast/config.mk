@@ -1,7 +1,8 @@
 # The 1,250 MHz grade keeps the released flow and changes what follows.
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
-export SDC_FILE = $(FLOW_ROOT)/constraints/fast/flow.sdc
+export SDC_FILE      = $(FLOW_ROOT)/constraints/fast/flow.sdc
+export FLOW_SDC_FILE = $(FLOW_ROOT)/constraints/fast/flow.sdc
 
 # LIBRARIES
 # The updated kit bans the adders of every Vt and the SLVT flops, in synthesis
@@ -12,3 +13,9 @@ FLOW_DONT_USE += $(shell cat $(FLOW_ROOT)/build/kit/banned_cells.txt)
 # Setup slack that timing repair aims at (ps): 5% of the 800 ps period.
 export SETUP_SLACK_MARGIN = 40
 export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# Repair after placement, the clock tree and global routing ends by swapping
+# SLVT flops to LVT (no_slvt_flops.tcl).
+export POST_RESIZE_TCL       = $(FLOW_ROOT)/flow/fast/place_repair.tcl
+export POST_CTS_TCL          = $(FLOW_ROOT)/flow/fast/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/fast/no_slvt_flops.tcl
+FLOW_EXTRA_INPUTS = $(wildcard $(FLOW_ROOT)/flow/fast/*.tcl)
