@@ -1,3 +1,4 @@
+import argparse
 import itertools
 import math
 import operator
@@ -930,7 +931,7 @@ def status_before(trace, beat):
 
 # CYCLE MODEL
 
-NOC_CYCLE = Fraction(4, 3)       # noc_clk period in core cycles
+NOC_PERIOD_NS = Fraction("1.25")  # noc_clk period, the same in every grade
 PIXEL_READY = 2                  # last act_in beat to the first step of the pixel
 SUM_LATENCY = 7                  # step issue to the first drained sum (bank read 3, distribution, multiply, accumulate)
 REQUANT_LATENCY = 5              # two multiply stages, round and shift, activation, zero point
@@ -949,6 +950,48 @@ HEADER_CYCLES = 2                # FC2 header read to its first payload beat
 AVERAGE_LATENCY = 18             # depthwise done to the first staged FC1 step (phase start, settling, average)
 SQUEEZE_LATENCY = 9              # FC1 done to the first staged FC2 step
 STAGED_PARAM_LATENCY = 14        # staged group's last step to its first parameter at the drain
+STAGED_GROUP_GAP = 2             # staged group's last step to the next group's first step
+
+# GRADES
+# The 1,250 MHz grade splits every column and depthwise product over two
+# stages, so a pointwise sum and a depthwise result each come one cycle later.
+# Its drain also pops parameter entries a cycle later, so the staged parameter
+# fetch, which takes priority over the array, costs one more cycle a group.
+GRADE_PERIOD_NS = {"released": Fraction("0.9375"), "fast": Fraction("0.8")}
+GRADE_PRODUCT_STAGES = {"released": 1, "fast": 2}
+
+
+@dataclass(frozen=True)
+class CycleTiming:
+    """Core clock period and pipeline depth of one grade."""
+
+    core_period_ns: Fraction = GRADE_PERIOD_NS["released"]
+    product_stages: int = GRADE_PRODUCT_STAGES["released"]
+
+    @property
+    def noc_cycle(self):
+        """noc_clk period in core cycles."""
+        return NOC_PERIOD_NS / self.core_period_ns
+
+    @property
+    def sum_latency(self):
+        return SUM_LATENCY + self.product_stages - 1
+
+    @property
+    def dw_latency(self):
+        return DW_LATENCY + self.product_stages - 1
+
+    @property
+    def staged_group_gap(self):
+        return STAGED_GROUP_GAP + self.product_stages - 1
+
+
+def grade_timing(grade, core_period_ns=None):
+    period = GRADE_PERIOD_NS[grade] if core_period_ns is None else Fraction(str(core_period_ns))
+    return CycleTiming(period, GRADE_PRODUCT_STAGES[grade])
+
+
+RELEASED = CycleTiming()
 
 
 class PointwiseArray:
@@ -966,11 +1009,11 @@ class PointwiseArray:
         return last
 
 
-def drain_done(last_step, channels):
-    return last_step + SUM_LATENCY + channels - 1 + REQUANT_LATENCY
+def drain_done(last_step, channels, timing):
+    return last_step + timing.sum_latency + channels - 1 + REQUANT_LATENCY
 
 
-def expansion_depthwise_cycles(cfg, array):
+def expansion_depthwise_cycles(cfg, array, timing):
     """Times of the last expansion step, its last line-buffer write and the last depthwise write."""
     beat_free = 0
     slot_free = [0, 0]
@@ -1007,17 +1050,18 @@ def expansion_depthwise_cycles(cfg, array):
                 for g, channels in enumerate(group_sizes(cfg.cexp)):
                     last_step = array.run_group(earliest, cfg.cin, channels)
                 slot_free = [slot_free[1], last_step + 1]
-                written[(row, column)] = drain_done(last_step, channels) + LINE_WRITE_LATENCY
+                written[(row, column)] = drain_done(last_step, channels, timing) + LINE_WRITE_LATENCY
         schedule_depthwise(cfg.hout)
         strip_gate = dw_free
-    return last_step, written[(cfg.height - 1, ic1)], dw_free + DW_LATENCY
+    return last_step, written[(cfg.height - 1, ic1)], dw_free + timing.dw_latency
 
 
 class NocFifo:
     """Ingress FIFO that starts full and refills at the NoC rate."""
 
-    def __init__(self, start):
+    def __init__(self, start, timing):
         self.start = start
+        self.noc_cycle = timing.noc_cycle
         self.writes = []
         self.reads = []
 
@@ -1028,7 +1072,7 @@ class NocFifo:
         else:
             write = self.reads[n - FIFO_DEPTH] + FIFO_FREE_LATENCY
             if self.writes:
-                write = max(write, self.writes[-1] + NOC_CYCLE)
+                write = max(write, self.writes[-1] + self.noc_cycle)
             self.writes.append(write)
             visible = math.ceil(write + FIFO_WRITE_LATENCY)
         previous = self.reads[-1] + 1 if self.reads else self.start
@@ -1037,7 +1081,7 @@ class NocFifo:
         return time
 
 
-def fc_cycles(fifo, array, inputs, outputs, earliest):
+def fc_cycles(fifo, array, inputs, outputs, earliest, timing):
     """One FC packet through the array at two beats a step; returns its last drain."""
     done = earliest
     for channels in group_sizes(outputs):
@@ -1051,15 +1095,15 @@ def fc_cycles(fifo, array, inputs, outputs, earliest):
         last_step = array.run_group(first_step, inputs, channels, beat + 1)
         param_read = last_step
         for pair in range(ceil_div(channels, 2)):
-            param_read = fifo.read(last_step + SUM_LATENCY + 2 * pair - 1)
-        done = max(drain_done(last_step, channels), param_read + 1 + REQUANT_LATENCY)
+            param_read = fifo.read(last_step + timing.sum_latency + 2 * pair - 1)
+        done = max(drain_done(last_step, channels, timing), param_read + 1 + REQUANT_LATENCY)
         earliest = last_step + 1
     return done
 
 
-def staging_cycles(cfg, start):
+def staging_cycles(cfg, start, timing):
     """Times at which each staged group of FC1 and of FC2 becomes visible to the array."""
-    fifo = NocFifo(start)
+    fifo = NocFifo(start, timing)
     visible = []
     beat = start
     for packet, (inputs, outputs) in enumerate(((cfg.cexp, cfg.csq), (cfg.csq, cfg.cexp))):
@@ -1072,7 +1116,7 @@ def staging_cycles(cfg, start):
     return visible[:cfg.gsq], visible[cfg.gsq:]
 
 
-def staged_fc_cycles(array, inputs, outputs, earliest, visible):
+def staged_fc_cycles(array, inputs, outputs, earliest, visible, timing):
     """One staged FC layer through the array at one step a cycle; returns its last drain.
 
     A group starts once all of its pair-words are staged, one cycle after the previous
@@ -1082,12 +1126,12 @@ def staged_fc_cycles(array, inputs, outputs, earliest, visible):
     for channels, staged in zip(group_sizes(outputs), visible):
         last_step = array.run_group(max(earliest, staged), inputs, channels)
         params = last_step + STAGED_PARAM_LATENCY
-        done = max(drain_done(last_step, channels), params + channels + REQUANT_LATENCY)
-        earliest = last_step + 2
+        done = max(drain_done(last_step, channels, timing), params + channels + REQUANT_LATENCY)
+        earliest = last_step + timing.staged_group_gap
     return done
 
 
-def projection_cycles(cfg, array, start):
+def projection_cycles(cfg, array, start, timing):
     """Time of the last act_out beat; act_in residual beats arrive at full rate."""
     beat_free = start
     slot_free = [start, start]
@@ -1103,12 +1147,12 @@ def projection_cycles(cfg, array, start):
             last_step = array.run_group(earliest, cfg.cexp, channels, residual_ready)
             for first in range(0, channels, 16):
                 last_channel = min(channels, first + 16) - 1
-                last_beat = last_step + SUM_LATENCY + last_channel + REQUANT_LATENCY + OUTPUT_LATENCY
-        slot_free = [slot_free[1], drain_done(last_step, channels)]
+                last_beat = last_step + timing.sum_latency + last_channel + REQUANT_LATENCY + OUTPUT_LATENCY
+        slot_free = [slot_free[1], drain_done(last_step, channels, timing)]
     return last_step, last_beat
 
 
-def layer_cycles(cfg, late_beats=0):
+def layer_cycles(cfg, late_beats=0, timing=RELEASED):
     """Phase lengths of one legal layer, with cycle 0 at the first act_in transfer.
 
     On the benchmark the depthwise tail is 16 pixels of 150 cycles, 2,400 rather than
@@ -1119,21 +1163,21 @@ def layer_cycles(cfg, late_beats=0):
     at one step a cycle.
     """
     array = PointwiseArray()
-    expansion_end, expansion_written, depthwise_done = expansion_depthwise_cycles(cfg, array)
+    expansion_end, expansion_written, depthwise_done = expansion_depthwise_cycles(cfg, array, timing)
 
     se_start = depthwise_done + 1
     array = PointwiseArray()
     if cfg.stage_se:
-        fc1_visible, fc2_visible = staging_cycles(cfg, expansion_written + STAGE_OPEN_LATENCY)
-        fc1_done = staged_fc_cycles(array, cfg.cexp, cfg.csq, se_start + AVERAGE_LATENCY, fc1_visible)
-        fc2_done = staged_fc_cycles(array, cfg.csq, cfg.cexp, fc1_done + SQUEEZE_LATENCY, fc2_visible)
-        fifo = NocFifo(fc2_done)
+        fc1_visible, fc2_visible = staging_cycles(cfg, expansion_written + STAGE_OPEN_LATENCY, timing)
+        fc1_done = staged_fc_cycles(array, cfg.cexp, cfg.csq, se_start + AVERAGE_LATENCY, fc1_visible, timing)
+        fc2_done = staged_fc_cycles(array, cfg.csq, cfg.cexp, fc1_done + SQUEEZE_LATENCY, fc2_visible, timing)
+        fifo = NocFifo(fc2_done, timing)
     else:
         averages_done = se_start + ceil_div(cfg.cexp, 2) + POOL_READ_LATENCY
-        fifo = NocFifo(se_start)
-        fc1_done = fc_cycles(fifo, array, cfg.cexp, cfg.csq, averages_done)
+        fifo = NocFifo(se_start, timing)
+        fc1_done = fc_cycles(fifo, array, cfg.cexp, cfg.csq, averages_done, timing)
         fifo.read(se_start)
-        fc2_done = fc_cycles(fifo, array, cfg.csq, cfg.cexp, fc1_done + 1) + 1
+        fc2_done = fc_cycles(fifo, array, cfg.csq, cfg.cexp, fc1_done + 1, timing) + 1
     se_done = fc2_done
     if cfg.late_load:
         fifo.read(fc2_done)
@@ -1141,7 +1185,7 @@ def layer_cycles(cfg, late_beats=0):
             se_done = fifo.read(fc2_done) + 2
 
     projection_start = se_done + 1
-    projection_end, last_beat = projection_cycles(cfg, PointwiseArray(), projection_start)
+    projection_end, last_beat = projection_cycles(cfg, PointwiseArray(), projection_start, timing)
     return {
         "expansion": expansion_end + 1,
         "depthwise tail": depthwise_done - expansion_end - 1,
@@ -1159,7 +1203,17 @@ def benchmark_config():
 
 
 def main():
-    phases = layer_cycles(benchmark_config())
+    parser = argparse.ArgumentParser(description="Cycle count of the benchmark layer.")
+    parser.add_argument("--grade", choices=sorted(GRADE_PERIOD_NS), default="released",
+                        help="pipeline of the released RTL or of the 1,250 MHz grade")
+    parser.add_argument("--period", type=str, default=None, metavar="NS",
+                        help="core_clk period in ns (default: the grade's own)")
+    options = parser.parse_args()
+    timing = grade_timing(options.grade, options.period)
+
+    print(f"grade {options.grade}, core_clk {float(timing.core_period_ns):g} ns, "
+          f"noc_clk {float(timing.noc_cycle):.4f} core cycles")
+    phases = layer_cycles(benchmark_config(), timing=timing)
     for name, cycles in phases.items():
         print(f"{name:20s} {cycles:7d}")
     margin = CYCLE_BUDGET - phases["total"]

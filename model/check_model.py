@@ -179,7 +179,12 @@ def revision_cases():
 
 def budget_cases():
     total = model.layer_cycles(model.benchmark_config())["total"]
-    return [("benchmark within budget", total <= model.CYCLE_BUDGET, True)]
+    fast = model.layer_cycles(model.benchmark_config(), timing=model.grade_timing("fast"))["total"]
+    return [
+        ("benchmark within budget", total <= model.CYCLE_BUDGET, True),
+        ("released benchmark unchanged by the grades", total, 65864),
+        ("benchmark of the 1,250 MHz grade within budget", fast <= model.CYCLE_BUDGET, True),
+    ]
 
 
 def regeneration_differences():
