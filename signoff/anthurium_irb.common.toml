@@ -86,19 +86,6 @@ sources.VSS = [
   ["M9", 330.16, 194.40], ["M9", 330.16, 201.60], ["M9", 330.16, 208.80],
 ]
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc = ["constraints/scan_capture.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

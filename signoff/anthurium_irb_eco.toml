@@ -1,4 +1,5 @@
-include = ["signoff/anthurium_irb_eco.limits.toml", "signoff/anthurium_irb.common.toml"]
+include = ["signoff/anthurium_irb_eco.limits.toml", "signoff/anthurium_irb.common.toml",
+           "signoff/anthurium_irb.modes.toml"]
 
 design = "design.json"
 

@@ -1,0 +1,45 @@
+include = ["signoff/anthurium_irb_fast.limits.toml", "signoff/anthurium_irb.common.toml"]
+
+design = "designs/anthurium_irb_fast.json"
+
+[vars]
+layout = "6_final"                 # -D layout=3_place judges an earlier stage
+flow = "build/fast"                # -D flow=FOLDER judges a trial build
+kit = "build/kit"                  # the updated kit views of make kit-update
+
+[files]
+synth = "$flow/synth/anthurium_irb.v"
+def = "$flow/$layout.def"
+gds = "$flow/6_final.gds"
+
+# MODES
+# The grade's mode files set the 800 ps core period and source the released ones.
+[[mode]]
+name = "func"
+sdc = ["constraints/fast/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/fast/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/fast/scan_capture.sdc"]
+
+# CORNERS
+# The grade is built on the updated kit, so every corner extracts with the
+# updated rules that make kit-update writes.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "$kit/rcx_patterns.rules"
