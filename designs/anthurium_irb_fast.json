@@ -12,9 +12,9 @@
     "rtl_fast/anthurium_dw_issue.sv",
     "rtl_fast/anthurium_dw_lane.sv",
     "rtl/anthurium_dw_pool.sv",
-    "rtl/anthurium_dw_requantizer.sv",
+    "rtl_fast/anthurium_dw_requantizer.sv",
     "rtl/anthurium_frame_buffer.sv",
-    "rtl/anthurium_gate_scaler.sv",
+    "rtl_fast/anthurium_gate_scaler.sv",
     "rtl/anthurium_gate_writer.sv",
     "rtl/anthurium_irb.sv",
     "rtl/anthurium_lb_writer.sv",
@@ -29,11 +29,11 @@
     "rtl/anthurium_pointwise.sv",
     "rtl/anthurium_pool_store.sv",
     "rtl/anthurium_pw_issue.sv",
-    "rtl/anthurium_requantizer.sv",
+    "rtl_fast/anthurium_requantizer.sv",
     "rtl/anthurium_reset_cross.sv",
     "rtl/anthurium_reset_sync.sv",
     "rtl/anthurium_rf_128x64.sv",
-    "rtl/anthurium_scale.sv",
+    "rtl_fast/anthurium_scale.sv",
     "rtl/anthurium_sequencer.sv",
     "rtl/anthurium_squeeze_reg.sv",
     "rtl/anthurium_sram_256x128.sv",

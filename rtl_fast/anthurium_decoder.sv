@@ -732,8 +732,11 @@ module anthurium_decoder
 
   // CONFIGURATION CHECKS
   // The products and the strip count are built one bit per cycle, most
-  // significant first, while the decoder waits in the CHECK step.
+  // significant first, while the decoder waits in the CHECK step. The line
+  // size and the bank fit take one more cycle each, so that the rule check
+  // starts from registers.
   logic [15:0] frame_pixels;
+  logic [7:0]  line_columns_q;
   logic [12:0] line_words;
   logic [10:0] exp_w_words;
   logic [9:0]  prj_w_words;
@@ -751,12 +754,14 @@ module anthurium_decoder
   logic [7:0]  exp_p_words;
   logic [6:0]  prj_p_words;
   logic [11:0] total_words;
+  logic [11:0] total_words_q;
   logic [10:0] fc1_weights;
   logic [10:0] fc2_weights;
   logic        range_fail;
   logic        residual_fail;
   logic        strip_fail;
   logic        bank_fail;
+  logic        bank_fail_q;
   logic        stage_fail;
   logic        stage_fail_q;
 
@@ -783,7 +788,6 @@ module anthurium_decoder
     bank_fail = bank_fail || 12'(cfg.prj_w_base) + 12'(prj_w_words) > 12'(BANK_PAIR_WORDS);
     bank_fail = bank_fail || 12'(cfg.exp_p_base) + 12'(exp_p_words) > 12'(BANK_PAIR_WORDS);
     bank_fail = bank_fail || 12'(cfg.prj_p_base) + 12'(prj_p_words) > 12'(BANK_PAIR_WORDS);
-    bank_fail = bank_fail || (!cfg.late_load && total_words > 12'(BANK_PAIR_WORDS));
   end
 
   assign stage_fail = cfg.stage_se && 12'(cfg.se_base) + 12'(stage_words) > 12'(BANK_PAIR_WORDS);
@@ -791,7 +795,7 @@ module anthurium_decoder
   always_ff @(posedge clk) begin
     if (check_count == 4'd1) begin
       frame_pixels <= hout * wout;
-      line_words <= line_columns * dw_words;
+      line_columns_q <= line_columns;
       exp_w_words <= 11'(cfg.cin[6:0]) * 11'(exp_groups);
       prj_w_words <= out_groups[1] ? {cfg.cexp, 1'b0} : {1'b0, cfg.cexp};
       fc1_length <= fc1_weights + ((11'(cfg.csq) + 11'd1) >> 1);
@@ -816,7 +820,13 @@ module anthurium_decoder
 
   always_ff @(posedge clk) begin
     if (check_count == 4'd2) begin
-      rule_fail <= range_fail || residual_fail || strip_fail || bank_fail || cfg.dw_act == 2'd3;
+      line_words <= line_columns_q * dw_words;
+      total_words_q <= total_words;
+      bank_fail_q <= bank_fail;
+    end
+    if (check_count == 4'd3) begin
+      rule_fail <= range_fail || residual_fail || strip_fail || bank_fail_q ||
+                   !cfg.late_load && total_words_q > 12'(BANK_PAIR_WORDS) || cfg.dw_act == 2'd3;
     end
   end
 

@@ -104,7 +104,7 @@ module anthurium_depthwise
   logic        hold_load;
   logic        select_valid;
   logic [2:0]  select_pair;
-  logic [7:0]  requant_load;
+  logic [9:0]  requant_load;
   logic        pair_valid;
   logic        pair_ahead;
   logic [3:0]  word_group;
@@ -283,7 +283,7 @@ module anthurium_depthwise
   end
 
   // REQUANTIZER STAGE CLOCKS
-  localparam int STAGES = 8;
+  localparam int STAGES = 10;
 
   logic [STAGES-1:0] stage_clk;
 
@@ -302,13 +302,15 @@ module anthurium_depthwise
   for (genvar r = 0; r < 2; r++) begin : g_requant
     anthurium_dw_requantizer u_requant (
       .clk_bias     (stage_clk[0]),
-      .clk_scale    (stage_clk[1]),
-      .clk_partial  (stage_clk[2]),
-      .clk_product  (stage_clk[3]),
-      .clk_shift    (stage_clk[4]),
-      .clk_round    (stage_clk[5]),
-      .clk_act      (stage_clk[6]),
-      .clk_out      (stage_clk[7]),
+      .clk_nibble   (stage_clk[1]),
+      .clk_scale    (stage_clk[2]),
+      .clk_partial  (stage_clk[3]),
+      .clk_product  (stage_clk[4]),
+      .clk_shift    (stage_clk[5]),
+      .clk_round    (stage_clk[6]),
+      .clk_term     (stage_clk[7]),
+      .clk_act      (stage_clk[8]),
+      .clk_out      (stage_clk[9]),
       .acc          (pair_acc[r]),
       .bias         (pair_bias[r]),
       .mult         (pair_mult[r]),

@@ -48,7 +48,7 @@ module anthurium_dw_issue
   // REQUANTIZER TIMING
   output logic        select_valid,
   output logic [2:0]  select_pair,
-  output logic [7:0]  requant_load,     // bias stage first, output stage last
+  output logic [9:0]  requant_load,     // bias stage first, output stage last
   output logic        pair_valid,       // a channel pair on the requantizer outputs
   output logic        pair_ahead,       // the same, four cycles earlier
 
@@ -238,13 +238,17 @@ module anthurium_dw_issue
   // REQUANTIZER SEQUENCE
   // Both requantizers take one channel pair a cycle from the holding
   // register, eight pairs a word.
-  logic [7:0] stage_valid;
+  localparam int STAGES = 10;
+
+  logic [STAGES-1:0] stage_valid;
+  logic [1:0]        select_first;     // pair 0 selected one and two cycles ago
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
       select_pair <= '0;
       stage_valid <= '0;
+      select_first <= '0;
     end else begin
       if (hold_load) begin
         select_valid <= 1'b1;
@@ -254,20 +258,23 @@ module anthurium_dw_issue
       if (select_valid) begin
         select_pair <= select_pair + 3'd1;
       end
-      stage_valid <= {stage_valid[6:0], select_valid};
+      stage_valid <= {stage_valid[STAGES-2:0], select_valid};
+      select_first <= {select_first[0], select_valid && select_pair == 3'd0};
     end
   end
 
-  assign requant_load = {stage_valid[6:0], select_valid};
-  assign pair_valid = stage_valid[7];
-  assign pair_ahead = stage_valid[3];
+  assign requant_load = {stage_valid[STAGES-2:0], select_valid};
+  assign pair_valid = stage_valid[STAGES-1];
+  assign pair_ahead = stage_valid[STAGES-5];
 
   assign pipe_busy = prm_rd_en || (|data_valid) || partial_load || product_load || accum_load || hold_load
                   || select_valid || (|stage_valid);
 
   // WORD DESCRIPTOR
-  // Captured with the last parameter request and again when the first pair
-  // is selected, since up to two words are in flight behind the requests.
+  // Captured with the last parameter request and again two cycles after the
+  // first pair is selected, since up to two words are in flight behind the
+  // requests. The second capture waits until the last pair of the word before
+  // leaves the requantizers.
   logic        middle_clk;
   logic        word_clk;
   logic [3:0]  middle_group;
@@ -275,6 +282,9 @@ module anthurium_dw_issue
   logic [15:0] middle_byte;
   logic        middle_run_end;
   logic        middle_first;
+  logic        word_load;
+
+  assign word_load = select_first[1];
 
   anthurium_clock_gate u_middle_gate (
     .clk         (clk),
@@ -293,7 +303,7 @@ module anthurium_dw_issue
 
   anthurium_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (select_valid && select_pair == 3'd0),
+    .enable      (word_load),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
@@ -315,5 +325,10 @@ module anthurium_dw_issue
 
   assert property (@(posedge clk) disable iff (!rst_n)
     busy && is_tap && in_frame |-> strip == dw_strip && read_row >= 9'(dw_min_row));
+
+  // The descriptor moves on only while no pair of the word before is still
+  // inside the requantizers, but for the one at their output.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    word_load |-> stage_valid[STAGES-2:2] == '0);
 
 endmodule
