@@ -953,20 +953,29 @@ STAGED_PARAM_LATENCY = 14        # staged group's last step to its first paramet
 STAGED_GROUP_GAP = 2             # staged group's last step to the next group's first step
 
 # GRADES
-# The 1,250 MHz grade splits every column and depthwise product over two
-# stages, so a pointwise sum and a depthwise result each come one cycle later.
-# Its drain also pops parameter entries a cycle later, so the staged parameter
-# fetch, which takes priority over the array, costs one more cycle a group.
+# Cycles that a grade adds to the latencies above. The 1,250 MHz grade splits
+# the column products (sum), the lane products and the depthwise requantizer's
+# scale and hard-swish products (depthwise), the scale and hard-swish products
+# of the drain's requantizer (requant), the gate scaler's product (gate) and
+# the pooled average's scale (average) over one more stage each. Its drain
+# also pops parameter entries a cycle later, so the staged parameter fetch,
+# which takes priority over the array, costs one more cycle a group.
 GRADE_PERIOD_NS = {"released": Fraction("0.9375"), "fast": Fraction("0.8")}
-GRADE_PRODUCT_STAGES = {"released": 1, "fast": 2}
+GRADE_EXTRA_CYCLES = {
+    "released": {},
+    "fast": {"sum": 1, "depthwise": 3, "requant": 2, "gate": 1, "average": 1, "staged_group": 1},
+}
 
 
 @dataclass(frozen=True)
 class CycleTiming:
-    """Core clock period and pipeline depth of one grade."""
+    """Core clock period and pipeline latencies of one grade."""
 
     core_period_ns: Fraction = GRADE_PERIOD_NS["released"]
-    product_stages: int = GRADE_PRODUCT_STAGES["released"]
+    grade: str = "released"
+
+    def extra(self, name):
+        return GRADE_EXTRA_CYCLES[self.grade].get(name, 0)
 
     @property
     def noc_cycle(self):
@@ -975,20 +984,32 @@ class CycleTiming:
 
     @property
     def sum_latency(self):
-        return SUM_LATENCY + self.product_stages - 1
+        return SUM_LATENCY + self.extra("sum")
 
     @property
     def dw_latency(self):
-        return DW_LATENCY + self.product_stages - 1
+        return DW_LATENCY + self.extra("depthwise")
+
+    @property
+    def requant_latency(self):
+        return REQUANT_LATENCY + self.extra("requant")
+
+    @property
+    def gate_latency(self):
+        return GATE_LATENCY + self.extra("gate")
+
+    @property
+    def average_latency(self):
+        return AVERAGE_LATENCY + self.extra("average")
 
     @property
     def staged_group_gap(self):
-        return STAGED_GROUP_GAP + self.product_stages - 1
+        return STAGED_GROUP_GAP + self.extra("staged_group")
 
 
 def grade_timing(grade, core_period_ns=None):
     period = GRADE_PERIOD_NS[grade] if core_period_ns is None else Fraction(str(core_period_ns))
-    return CycleTiming(period, GRADE_PRODUCT_STAGES[grade])
+    return CycleTiming(period, grade)
 
 
 RELEASED = CycleTiming()
@@ -1010,7 +1031,7 @@ class PointwiseArray:
 
 
 def drain_done(last_step, channels, timing):
-    return last_step + timing.sum_latency + channels - 1 + REQUANT_LATENCY
+    return last_step + timing.sum_latency + channels - 1 + timing.requant_latency
 
 
 def expansion_depthwise_cycles(cfg, array, timing):
@@ -1096,7 +1117,7 @@ def fc_cycles(fifo, array, inputs, outputs, earliest, timing):
         param_read = last_step
         for pair in range(ceil_div(channels, 2)):
             param_read = fifo.read(last_step + timing.sum_latency + 2 * pair - 1)
-        done = max(drain_done(last_step, channels, timing), param_read + 1 + REQUANT_LATENCY)
+        done = max(drain_done(last_step, channels, timing), param_read + 1 + timing.requant_latency)
         earliest = last_step + 1
     return done
 
@@ -1126,7 +1147,7 @@ def staged_fc_cycles(array, inputs, outputs, earliest, visible, timing):
     for channels, staged in zip(group_sizes(outputs), visible):
         last_step = array.run_group(max(earliest, staged), inputs, channels)
         params = last_step + STAGED_PARAM_LATENCY
-        done = max(drain_done(last_step, channels, timing), params + channels + REQUANT_LATENCY)
+        done = max(drain_done(last_step, channels, timing), params + channels + timing.requant_latency)
         earliest = last_step + timing.staged_group_gap
     return done
 
@@ -1135,7 +1156,7 @@ def projection_cycles(cfg, array, start, timing):
     """Time of the last act_out beat; act_in residual beats arrive at full rate."""
     beat_free = start
     slot_free = [start, start]
-    earliest = start + GATE_LATENCY
+    earliest = start + timing.gate_latency
     last_beat = start
     for pixel in range(cfg.hout * cfg.wout):
         residual_ready = 0
@@ -1147,7 +1168,7 @@ def projection_cycles(cfg, array, start, timing):
             last_step = array.run_group(earliest, cfg.cexp, channels, residual_ready)
             for first in range(0, channels, 16):
                 last_channel = min(channels, first + 16) - 1
-                last_beat = last_step + timing.sum_latency + last_channel + REQUANT_LATENCY + OUTPUT_LATENCY
+                last_beat = last_step + timing.sum_latency + last_channel + timing.requant_latency + OUTPUT_LATENCY
         slot_free = [slot_free[1], drain_done(last_step, channels, timing)]
     return last_step, last_beat
 
@@ -1169,7 +1190,7 @@ def layer_cycles(cfg, late_beats=0, timing=RELEASED):
     array = PointwiseArray()
     if cfg.stage_se:
         fc1_visible, fc2_visible = staging_cycles(cfg, expansion_written + STAGE_OPEN_LATENCY, timing)
-        fc1_done = staged_fc_cycles(array, cfg.cexp, cfg.csq, se_start + AVERAGE_LATENCY, fc1_visible, timing)
+        fc1_done = staged_fc_cycles(array, cfg.cexp, cfg.csq, se_start + timing.average_latency, fc1_visible, timing)
         fc2_done = staged_fc_cycles(array, cfg.csq, cfg.cexp, fc1_done + SQUEEZE_LATENCY, fc2_visible, timing)
         fifo = NocFifo(fc2_done, timing)
     else:
