@@ -364,3 +364,4 @@ include flow/handoff/handoff.mk
 include tests/revision.mk
 include checks/metal_fix.mk
 include flow/fast/fast.mk
+include tests/fast.mk
