@@ -1,5 +1,6 @@
 include = ["signoff/anthurium_irb.limits.toml", "signoff/anthurium_irb.common.toml",
-           "signoff/anthurium_irb.modes.toml"]
+           "signoff/anthurium_irb.modes.toml",
+           "signoff/anthurium_irb.power.toml"]
 
 design = "design.json"
 

@@ -1,4 +1,5 @@
-include = ["signoff/anthurium_irb_fast.limits.toml", "signoff/anthurium_irb.common.toml"]
+include = ["signoff/anthurium_irb_fast.limits.toml", "signoff/anthurium_irb.common.toml",
+           "signoff/anthurium_irb_fast.power.toml"]
 
 design = "designs/anthurium_irb_fast.json"
 

@@ -1,5 +1,6 @@
 include = ["signoff/anthurium_irb_metal_eco.limits.toml", "signoff/anthurium_irb.common.toml",
-           "signoff/anthurium_irb.modes.toml"]
+           "signoff/anthurium_irb.modes.toml",
+           "signoff/anthurium_irb.power.toml"]
 design = "designs/anthurium_irb_metal_eco.json"
 
 [vars]

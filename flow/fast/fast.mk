@@ -9,3 +9,23 @@ FAST_VARS  = DESIGN_JSON=designs/anthurium_irb_fast.json FLOW_CONFIG=flow/fast/c
 
 fast-%: kit-update
 	$(MAKE) --no-print-directory $* $(FAST_VARS)
+
+# POWER TABLES
+# Each level's [power] table lists the chip's bumps over its core, written by
+# flow/bumps.py from the core area of its flow settings. The check writes them
+# afresh and compares them with the committed ones.
+core_of = $(shell $(MAKE) --no-print-directory -s -f $(1) -f flow/fast/print_core.mk print-core FLOW_ROOT=$(CURDIR))
+released_core = the released core
+fast_core = the 1,250 MHz grade's core
+power_table = python3 flow/bumps.py --core $(1) --note "Written by flow/bumps.py for $(2), $(1) um (make power-tables)."
+.PHONY: power-tables power-tables-check
+power-tables:
+	$(call power_table,$(call core_of,flow/config.mk),$(released_core)) > signoff/anthurium_irb.power.toml
+	$(call power_table,$(call core_of,flow/fast/config.mk),$(fast_core)) > signoff/anthurium_irb_fast.power.toml
+power-tables-check:
+	@mkdir -p build/power_tables
+	@$(call power_table,$(call core_of,flow/config.mk),$(released_core)) > build/power_tables/released.toml
+	@$(call power_table,$(call core_of,flow/fast/config.mk),$(fast_core)) > build/power_tables/fast.toml
+	@cmp build/power_tables/released.toml signoff/anthurium_irb.power.toml \
+	  && cmp build/power_tables/fast.toml signoff/anthurium_irb_fast.power.toml \
+	  && echo "the power tables are those of the cores in the flow settings"

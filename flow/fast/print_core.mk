@@ -1,0 +1,2 @@
+print-core:
+	@echo $(CORE_AREA)
