@@ -53,16 +53,29 @@ spread [ports act_out_tdata* act_out_tlast act_out_tvalid act_out_tready] bottom
 spread [ports noc_tdata* noc_tlast noc_tvalid noc_tready] left \
   [expr {0.16 * $height}] [expr {0.51 * $height}]
 
+# RESETS
+# Both resets gate the stream handshakes at once on assertion. In the released
+# grade they sit on the north edge; the 1,250 MHz grade (RESET_PINS = streams)
+# puts each beside the handshake outputs that it gates, since its bound leaves
+# 300 ps from noc_rst_n to noc_tready and 425 ps to the activation handshakes.
+set resets_at_streams [expr {[info exists ::env(RESET_PINS)] && $::env(RESET_PINS) eq "streams"}]
+if {$resets_at_streams} {
+  spread {core_rst_n} bottom [expr {0.47 * $width}] [expr {0.53 * $width}]
+  spread {noc_rst_n} left [expr {0.51 * $height}] [expr {0.53 * $height}]
+}
+
 # NORTH
 # Chain i starts and ends in slot i, as the chains are stitched in strips
 # from west to east. The NoC clock and reset sit above the NoC ingress, the
 # core clock, reset and test controls in the middle.
 set chains [llength [ports scan_in*]]
 set slot [expr {$width / ($chains + 1)}]
-spread {noc_clk noc_rst_n} top 0 [expr {0.5 * $slot}]
+spread [expr {$resets_at_streams ? "noc_clk" : "noc_clk noc_rst_n"}] top 0 [expr {0.5 * $slot}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set from [expr {($chain + 0.5 + ($chain >= $chains / 2)) * $slot}]
   spread [list scan_in\[$chain\] scan_out\[$chain\]] top $from [expr {$from + 0.5 * $slot}]
 }
 set middle [expr {($chains / 2 + 0.5) * $slot}]
-spread {core_clk core_rst_n scan_en scan_mode status_error} top $middle [expr {$middle + $slot}]
+set controls [expr {$resets_at_streams ? {core_clk scan_en scan_mode status_error}
+                                        : {core_clk core_rst_n scan_en scan_mode status_error}}]
+spread $controls top $middle [expr {$middle + $slot}]

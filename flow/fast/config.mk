@@ -9,6 +9,15 @@ export FLOW_SDC_FILE = $(FLOW_ROOT)/constraints/fast/flow.sdc
 # and in every repair (make kit-update writes the list).
 FLOW_DONT_USE += $(shell cat $(FLOW_ROOT)/build/kit/banned_cells.txt)
 
+# FLOORPLAN
+# From the grade's first synthesis at 0.8 ns (runs/fast_floorplan.rst): 14,017 um2
+# of standard cells with scan flops and 29,775 um2 of macros at 50% of the core,
+# 1.6 times as wide as high, on the released grid of 8 rows and 8 sites. The
+# die is 3.7% larger than the released one, so the grade has its own slot.
+export DIE_AREA   = 0 0 381.456 239.760
+export CORE_AREA  = 2.160 2.160 379.296 237.600
+export RESET_PINS = streams
+
 # PLACEMENT
 # Setup slack that timing repair aims at (ps): 5% of the 800 ps period.
 export SETUP_SLACK_MARGIN = 40
