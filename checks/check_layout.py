@@ -14,7 +14,6 @@ UTILIZATION = 0.50
 UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
-HALO = 1.0
 MIN_ROW = 14.0
 CHAINS = 32
 CHAIN_SPREAD = 8
@@ -155,22 +154,88 @@ def read_def(path):
 
 
 def read_config(path):
-    settings = {}
+    """Reads a flow config.mk as make reads its assignments: include lines
+    are followed, a later assignment wins, += appends, ?= sets only an unset
+    name, and $(NAME) is expanded when read, or at once after :=."""
+    raw = {}
+    read_assignments(path, raw)
+
+    def expand(text, depth=0):
+        if depth > 16:
+            return text
+        return re.sub(r"\$\((\w+)\)",
+                      lambda match: expand(raw[match.group(1)], depth + 1) if match.group(1) in raw else match.group(0),
+                      text)
+
+    return {name: expand(value) for name, value in raw.items()}
+
+
+def read_assignments(path, raw):
+    here = os.path.dirname(os.path.abspath(path))
+
+    def expand(text):
+        # The one function that the configs use: the folder of the file being read.
+        text = text.replace("$(dir $(lastword $(MAKEFILE_LIST)))", here + "/")
+        return re.sub(r"\$\((\w+)\)", lambda match: raw.get(match.group(1), match.group(0)), text)
+
     with open(path) as config:
         for line in config:
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
+            line = line.split("#", 1)[0]
+            include = re.match(r"\s*-?include\s+(.+?)\s*$", line)
+            if include:
+                for name in expand(include.group(1)).split():
+                    name = os.path.normpath(os.path.join(here, name))
+                    if not os.path.isfile(name):
+                        raise FileNotFoundError(f"{path} includes {name}, which is missing")
+                    read_assignments(name, raw)
+                continue
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*([?:+]?)=\s*(.*?)\s*$", line)
+            if not match:
+                continue
+            name, kind, value = match.groups()
+            if kind == "?" and name in raw:
+                continue
+            if kind == ":":
+                value = expand(value)
+            raw[name] = f"{raw[name]} {value}".strip() if kind == "+" and name in raw else value
 
 
 # FLOORPLAN
-def check_floorplan(design, start, sizes, classes):
+ROW_HEIGHT = 0.27
+OUTLINE_TOLERANCE = 0.001
+
+
+def outline(design):
+    """Die and core in um; the core is the box of the rows."""
     dbu = design["dbu"]
-    die = [v / dbu for v in design["die"]]
-    # The core is the die less its margin, which the first row shows.
-    margin = min(r[0] for r in design["rows"]) / dbu - die[0]
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    die = tuple(v / dbu for v in design["die"])
+    rows = design["rows"]
+    core = (min(r[0] for r in rows) / dbu, min(r[1] for r in rows) / dbu,
+            max(r[0] + r[2] * r[3] for r in rows) / dbu, max(r[1] for r in rows) / dbu + ROW_HEIGHT)
+    return die, core
+
+
+def check_outline(design, start, settings):
+    die, core = outline(design)
+    wanted = {}
+    for key in ("DIE_AREA", "CORE_AREA"):
+        numbers = settings.get(key, "").split()
+        try:
+            wanted[key] = tuple(float(n) for n in numbers)
+        except ValueError:
+            wanted[key] = ()
+    for label, layout in (("layout", design), ("floorplan", start)):
+        if layout is None:
+            continue
+        die, core = outline(layout)
+        for key, have in (("DIE_AREA", die), ("CORE_AREA", core)):
+            same = len(wanted[key]) == 4 and all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(have, wanted[key]))
+            check(same, f"{label} {key.lower().replace('_', ' ')} as the config sets it: "
+                        f"{' '.join(f'{v:.3f}' for v in have)} (config {settings.get(key)})")
+    return outline(design)[1]
+
+
+def check_floorplan(design, start, core, sizes, classes):
     width, height = core[2] - core[0], core[3] - core[1]
     check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
           f"outline: core {width:.2f} x {height:.2f} um, {width / height:.3f}:1 (target {ASPECT}:1)")
@@ -182,12 +247,23 @@ def check_floorplan(design, start, sizes, classes):
               f"macros {macros:.0f} um2)")
     cells, macros = cell_area(design, sizes, classes)
     print(f"note: utilization after placement {100 * (cells + macros) / (width * height):.1f}%")
-    logic = [m for m, p in design["components"].values()
-             if m.endswith(("_R", "_L", "_SL")) and not m.startswith(("TAPCELL", "FILLER", "DECAP"))]
-    slvt = sum(1 for m in logic if m.endswith("_SL"))
-    check(slvt <= SLVT_SHARE * len(logic),
-          f"SLVT {100 * slvt / max(1, len(logic)):.1f}% of {len(logic)} cells (at most {100 * SLVT_SHARE:.0f}%)")
-    return core
+    slvt, logic = slvt_count((m for m, p in design["components"].values()), classes)
+    check(slvt <= SLVT_SHARE * logic,
+          f"SLVT {100 * slvt / max(1, logic):.1f}% of {logic} cells (at most {100 * SLVT_SHARE:.0f}%)")
+
+
+# The cells that the share counts are those of the kit update's ECO round:
+# every core cell and tie cell, without taps, fillers and decaps.
+SLVT_CLASSES = ("CORE", "CORE TIEHIGH", "CORE TIELOW")
+
+
+def slvt_count(masters, classes):
+    slvt = logic = 0
+    for master in masters:
+        if classes.get(master) in SLVT_CLASSES:
+            logic += 1
+            slvt += master.endswith("_SL")
+    return slvt, logic
 
 
 def cell_area(design, sizes, classes):
@@ -219,13 +295,24 @@ def grow(b, margin):
 
 
 # MACROS AND KEEP-OUTS
-def check_macros(design, core, sizes, classes):
+# The MAC array's registers give its place; each weight bank must turn its
+# pin edge (west in R0) towards it.
+ARRAY_CELLS = "u_pointwise.u_array."
+
+
+def check_macros(design, start, core, halo, sizes, classes):
     dbu = design["dbu"]
     macros = {n: (m, p) for n, (m, p) in design["components"].items() if classes.get(m, "").startswith("BLOCK")}
     counts = {master: sum(1 for m, p in macros.values() if m == master) for master in MACROS}
     check(counts == MACROS, f"macros: {counts}")
+    if start is not None:
+        planned = {n: (m, p) for n, (m, p) in start["components"].items() if classes.get(m, "").startswith("BLOCK")}
+        moved = [f"{n} {macros.get(n)} in the floorplan {planned.get(n)}" for n in sorted(set(planned) | set(macros))
+                 if macros.get(n) is None or planned.get(n) is None or macros[n][0] != planned[n][0]
+                 or macros[n][1][1:] != planned[n][1][1:]]
+        check(planned and not moved, f"macros where the floorplan put them ({len(planned)}): {moved[:3]}")
     boxes = {}
-    turned, outside, facing = [], [], []
+    turned, outside = [], []
     for name, (master, place) in sorted(macros.items()):
         if place is None:
             outside.append(f"{name} unplaced")
@@ -237,15 +324,27 @@ def check_macros(design, core, sizes, classes):
         if b[0] < core[0] - 1e-6 or b[1] < core[1] - 1e-6 or b[2] > core[2] + 1e-6 or b[3] > core[3] + 1e-6:
             outside.append(name)
         boxes[name] = b
-        bank = re.search(r"u_wbank\D*(\d+)", name)
-        if bank and orient != ("FN" if int(bank.group(1)) % 2 == 0 else "N"):
-            facing.append(f"{name} {orient}")
     check(not turned, f"macros in R0 or MY only: {turned[:3]}")
     check(not outside, f"macros placed inside the core: {outside[:3]}")
-    check(not facing, f"weight banks face the array, even ones MY and odd ones R0: {facing[:3]}")
+
+    array = [box(p, sizes[m], dbu) for n, (m, p) in design["components"].items()
+             if n.startswith(ARRAY_CELLS) and p is not None and m in sizes]
+    facing = []
+    if array:
+        array_x = sum(b[0] + b[2] for b in array) / (2 * len(array))
+        for name, b in sorted(boxes.items()):
+            if not re.search(r"u_wbank\D*\d+", name):
+                continue
+            wanted = "FN" if (b[0] + b[2]) / 2 < array_x else "N"
+            if macros[name][1][3] != wanted:
+                facing.append(f"{name} {macros[name][1][3]} at x {b[0]:.1f}")
+        check(not facing, f"weight banks face the array at x {array_x:.1f} um, MY west of it and R0 east: "
+                          f"{facing[:3]}")
+    else:
+        check(False, f"weight banks face the array: no cell {ARRAY_CELLS}* placed")
     names = sorted(boxes)
-    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlap(grow(boxes[a], HALO), boxes[b])]
-    check(not clashes, f"macros keep {2 * HALO:.0f} um apart (halos): {clashes[:3]}")
+    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlap(grow(boxes[a], halo), boxes[b])]
+    check(not clashes, f"macros keep {2 * halo:g} um apart (halos): {clashes[:3]}")
 
     intruders = []
     for name, (master, place) in design["components"].items():
@@ -253,17 +352,17 @@ def check_macros(design, core, sizes, classes):
             continue
         b = box(place, sizes[master], dbu)
         for macro, mb in boxes.items():
-            if overlap(b, grow(mb, HALO)):
+            if overlap(b, grow(mb, halo)):
                 intruders.append(name)
                 break
-    check(not intruders, f"no cell within the {HALO:.0f} um halo of a macro: {intruders[:3]}")
+    check(not intruders, f"no cell within the {halo:g} um halo of a macro: {intruders[:3]}")
 
     short, covered = [], []
     for x, y, count, step in design["rows"]:
-        rb = (x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + 0.27)
+        rb = (x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + ROW_HEIGHT)
         if rb[2] - rb[0] < MIN_ROW - 1e-6:
             short.append((rb[0], rb[1]))
-        if any(overlap(rb, grow(mb, HALO)) for mb in boxes.values()):
+        if any(overlap(rb, grow(mb, halo)) for mb in boxes.values()):
             covered.append((rb[0], rb[1]))
     check(not short, f"no row piece under {MIN_ROW:.0f} um: {short[:3]}")
     check(not covered, f"no row within the halo of a macro: {covered[:3]}")
@@ -665,9 +764,18 @@ def main():
         sorted(glob.glob(os.path.join(LEF_DIR, "asap7sc7p5t_28_*_1x_220121a.lef"))) + \
         [os.path.join(LEF_DIR, f"{m}.lef") for m in MACROS]
     sizes, classes = read_lefs(lefs)
-    settings = read_config(args.config)
+    if not os.path.isfile(args.config):
+        print(f"FAIL cannot read {args.config}")
+        return 1
+    try:
+        settings = read_config(args.config)
+    except FileNotFoundError as error:
+        print(f"FAIL {error}")
+        return 1
     halo = settings.get("MACRO_PLACE_HALO", "").split()
-    check(halo == ["1", "1"], f"macro halo setting 1 um ({settings.get('MACRO_PLACE_HALO')})")
+    halo_ok = len(halo) == 2 and halo[0] == halo[1] and re.fullmatch(r"\d+(\.\d*)?", halo[0]) and float(halo[0]) > 0
+    check(bool(halo_ok), f"macro halo setting, the same on every side ({settings.get('MACRO_PLACE_HALO')})")
+    halo = float(halo[0]) if halo_ok else 0.0
 
     used = None
     if args.used_spares:
@@ -679,8 +787,9 @@ def main():
 
     design = read_def(args.placed)
     start = read_def(args.floorplan) if args.floorplan else None
-    core = check_floorplan(design, start, sizes, classes)
-    check_macros(design, core, sizes, classes)
+    core = check_outline(design, start, settings)
+    check_floorplan(design, start, core, sizes, classes)
+    check_macros(design, start, core, halo, sizes, classes)
     check_pins(design, core)
     check_layers(design, settings, sizes)
     check_scan(design, used or ())

@@ -29,3 +29,6 @@ power-tables-check:
 	@cmp build/power_tables/released.toml signoff/anthurium_irb.power.toml \
 	  && cmp build/power_tables/fast.toml signoff/anthurium_irb_fast.power.toml \
 	  && echo "the power tables are those of the cores in the flow settings"
+
+# CHECKS
+include flow/fast/checks.mk
