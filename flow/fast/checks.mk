@@ -5,8 +5,10 @@
 # period. They read the files that the flow left and build nothing, so a
 # missing file fails the check.
 CHECK_DIR     = $(FLOW_BUILD)/checks
+CELL_DEFS    ?= $(FINAL_DEF) $(PLACE_DEF)
+CELL_LIMIT   ?= $(ECO_SLVT_LIMIT)
 
-.PHONY: layout-check-routed check-bad-floorplan
+.PHONY: layout-check-routed check-bad-floorplan cells cells-bad
 
 check_files = @for file in $(1); do test -f $$file || { echo "FAIL cannot read $$file"; exit 1; }; done
 
@@ -35,3 +37,28 @@ check-bad-floorplan:
 	@test $$(grep -c "^FAIL" $(CHECK_DIR)/bad/floorplan.log) -eq 4 || { echo "check failed on more than the planted faults"; exit 1; }
 	rm -f $(CHECK_DIR)/bad/turned_bank.def
 	@echo "the layout check fails on the mirrored bank and the other die, as it must"
+
+# CELLS
+# No cell of the kit update's banned list, and the SLVT share counted over
+# the cells that the ECO round counts.
+cells:
+	$(call check_files,$(CELL_DEFS) $(BANNED_CELLS))
+	python3 checks/check_cells.py --def $(CELL_DEFS) --banned $(BANNED_CELLS) --slvt-limit $(CELL_LIMIT)
+
+# Two copies of the first layout: one with an SLVT scan flop, one with the
+# SLVT share one cell over the limit. Each must fail its own rule alone.
+cells-bad:
+	$(call check_files,$(firstword $(CELL_DEFS)) $(BANNED_CELLS))
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 checks/check_cells.py --def $(firstword $(CELL_DEFS)) --banned $(BANNED_CELLS) \
+	  --slvt-limit $(CELL_LIMIT) --plant $(CHECK_DIR)/bad
+	@for case in "banned:no banned cell" "slvt:SLVT"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; log=$(CHECK_DIR)/bad/$$name.log; \
+	  python3 checks/check_cells.py --def $(CHECK_DIR)/bad/$$name.def --banned $(BANNED_CELLS) \
+	    --slvt-limit $(CELL_LIMIT) > $$log; \
+	  status=$$?; grep -A2 "^FAIL" $$log; test $$status -eq 1 || exit 1; \
+	  grep -q "^FAIL .*: $$expected" $$log || { echo "check missed: $$name"; exit 1; }; \
+	  test $$(grep -c "^FAIL" $$log) -eq 1 || { echo "$$name.def failed more than its own check"; exit 1; }; \
+	done
+	rm -f $(CHECK_DIR)/bad/banned.def $(CHECK_DIR)/bad/slvt.def
+	@echo "the cell check fails on the SLVT flop and on the SLVT share, as it must"
