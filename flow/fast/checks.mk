@@ -5,10 +5,21 @@
 # period. They read the files that the flow left and build nothing, so a
 # missing file fails the check.
 CHECK_DIR     = $(FLOW_BUILD)/checks
+CHECK_RULES  ?= $(KIT_RULES)
 CELL_DEFS    ?= $(FINAL_DEF) $(PLACE_DEF)
 CELL_LIMIT   ?= $(ECO_SLVT_LIMIT)
 
-.PHONY: layout-check-routed check-bad-floorplan cells cells-bad
+# Port registers within 5% of the clock's period of the mean arrival, or
+# 30 ps where that is more; clock-pin slew at the typical corner.
+CLOCK_PORT_SKEW_PCT   ?= 5
+CLOCK_PORT_SKEW_FLOOR ?= 30
+CLOCK_SLEW_LIMIT      ?= $(ECO_CLOCK_SLEW_LIMIT)
+CLOCK_CORNERS          = SS TT FF
+clock_libs_SS = $(ECO_SLOW_LIBS)
+clock_libs_TT = $(ECO_TYPICAL_LIBS)
+clock_libs_FF = $(ECO_FAST_LIBS)
+
+.PHONY: layout-check-routed check-bad-floorplan cells cells-bad clock-parasitics clock-check clock-check-bad
 
 check_files = @for file in $(1); do test -f $$file || { echo "FAIL cannot read $$file"; exit 1; }; done
 
@@ -62,3 +73,47 @@ cells-bad:
 	done
 	rm -f $(CHECK_DIR)/bad/banned.def $(CHECK_DIR)/bad/slvt.def
 	@echo "the cell check fails on the SLVT flop and on the SLVT share, as it must"
+
+# CLOCKS
+# Parasitics of the routed database from the given rules, then each corner
+# in a session of its own with the functional mode at the grade's period.
+define clock_check
+	@DB=$(FINAL_DB) SPEF=$(CHECK_DIR)/6_final.spef SDC=$(MODE_SDC_DIR)/func.sdc SET_RC=$(TIMING_SET_RC) \
+	  LIBS='$(clock_libs_$(1))' CORNER=$(1) REPORT=$(CHECK_DIR)/$(2)_$(1).rpt SLEW_JUDGED=$(if $(filter TT,$(1)),1,0) \
+	  PORT_SKEW_PCT=$(CLOCK_PORT_SKEW_PCT) PORT_SKEW_FLOOR=$(CLOCK_PORT_SKEW_FLOOR) \
+	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) PLANT=$(3) \
+	  $(run_layout_tcl) flow/clock_check.tcl > $(CHECK_DIR)/$(2)_$(1).log 2>&1; status=$$?; \
+	  test -s $(CHECK_DIR)/$(2)_$(1).rpt || { tail -20 $(CHECK_DIR)/$(2)_$(1).log; echo "FAIL clock check at $(1) did not run"; }; \
+	  cat $(CHECK_DIR)/$(2)_$(1).rpt 2>/dev/null; exit $$status
+endef
+FINAL_DB = $(FLOW_BUILD)/6_final.odb
+
+clock-parasitics:
+	$(call check_files,$(FINAL_DB) $(CHECK_RULES) $(TIMING_SET_RC))
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/6_final.spef $(CHECK_DIR)/clock_*.rpt
+	@echo "parasitics of $(FINAL_DB), rules $(CHECK_RULES)"
+	@DB=$(FINAL_DB) RULES=$(CHECK_RULES) SPEF=$(CHECK_DIR)/6_final.spef \
+	  $(run_layout_tcl) flow/handoff/parasitics.tcl > $(CHECK_DIR)/parasitics.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/parasitics.log; exit 1; }
+
+clock-check: clock-parasitics
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  $(MAKE) --no-print-directory clock-check-$$corner || status=1; \
+	done; exit $$status
+
+clock-check-%:
+	$(call clock_check,$*,clock)
+
+# A weak delay cell planted in front of the leaf net of one core_clk port
+# register, in the session and not in the database: core_clk's port skew and
+# the clock-pin slew at the typical corner must fail, and noc_clk pass.
+clock-check-bad: clock-parasitics
+	@$(MAKE) --no-print-directory clock-bad-TT; test $$? -ne 0 || { echo "check passed the planted buffer"; exit 1; }
+	@for expected in "FAIL port skew core_clk TT" "FAIL clock-pin slew TT" "PASS port skew noc_clk TT"; do \
+	  grep -q "^$$expected" $(CHECK_DIR)/planted_TT.rpt || { echo "check missed: $$expected"; exit 1; }; done
+	@echo "the clock check fails on the planted clock buffer, as it must"
+
+clock-bad-%:
+	$(call clock_check,$*,planted,HB1xp67_ASAP7_75t_R)
