@@ -19,9 +19,19 @@ clock_libs_SS = $(ECO_SLOW_LIBS)
 clock_libs_TT = $(ECO_TYPICAL_LIBS)
 clock_libs_FF = $(ECO_FAST_LIBS)
 
-.PHONY: layout-check-routed check-bad-floorplan cells cells-bad clock-parasitics clock-check clock-check-bad
+.PHONY: checks layout-check-routed check-bad-floorplan cells cells-bad clock-parasitics clock-check clock-check-bad
 
 check_files = @for file in $(1); do test -f $$file || { echo "FAIL cannot read $$file"; exit 1; }; done
+
+# ALL THREE
+# Every check runs, and the target fails if any of them did.
+checks:
+	@status=0; \
+	$(MAKE) --no-print-directory layout-check-routed || status=1; \
+	$(MAKE) --no-print-directory cells || status=1; \
+	$(MAKE) --no-print-directory clock-check || status=1; \
+	if [ $$status -eq 0 ]; then echo "checks of $(FLOW_BUILD) passed"; else echo "checks of $(FLOW_BUILD) failed"; fi; \
+	exit $$status
 
 # LAYOUT AND FLOORPLAN
 layout-check-routed:
