@@ -369,7 +369,11 @@ def check_macros(design, start, core, halo, sizes, classes):
 
 
 # PINS
-def check_pins(design, core):
+# With RESET_PINS = streams each reset stands on the edge of the handshakes
+# that it gates: core_rst_n between the activation streams, noc_rst_n beside
+# the NoC stream. Otherwise the resets are on the north edge.
+def check_pins(design, core, settings):
+    resets_at_streams = settings.get("RESET_PINS") == "streams"
     dbu = design["dbu"]
     die = [v / dbu for v in design["die"]]
     width = die[2] - die[0]
@@ -388,13 +392,18 @@ def check_pins(design, core):
             wanted, layer, stretch = "bottom", "M5", (width / 2, width)
         elif name.startswith("noc_t"):
             wanted, layer, stretch = "left", "M4", None
+        elif name == "core_rst_n" and resets_at_streams:
+            wanted, layer, stretch = "bottom", "M5", None
+        elif name == "noc_rst_n" and resets_at_streams:
+            wanted, layer, stretch = "left", "M4", None
         else:
             wanted, layer, stretch = "top", "M5", None
         if side != wanted or pin.get("layer") != layer:
             wrong.append(f"{name} on {side} {pin.get('layer')}")
         elif stretch and not stretch[0] <= x - die[0] <= stretch[1]:
             wrong.append(f"{name} at x {x:.1f} outside its stretch")
-    check(not wrong, f"pins on their sides and layers ({len(design['pins'])} pins): {wrong[:4]}")
+    check(not wrong, f"pins on their sides and layers ({len(design['pins'])} pins, resets "
+                     f"{'beside the streams' if resets_at_streams else 'north'}): {wrong[:4]}")
 
 
 # LAYERS AND THE M7 RESERVATION
@@ -790,7 +799,7 @@ def main():
     core = check_outline(design, start, settings)
     check_floorplan(design, start, core, sizes, classes)
     check_macros(design, start, core, halo, sizes, classes)
-    check_pins(design, core)
+    check_pins(design, core, settings)
     check_layers(design, settings, sizes)
     check_scan(design, used or ())
     check_spares(design, sizes, classes, used)
