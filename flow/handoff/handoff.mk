@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, SPEF and Liberty at each corner, and the SDC of each
-# mode, for the frozen database, the ECO database and the metal fix, each in
-# a folder of its own under HANDOFF_DIR.
+# mode, for the frozen database, the ECO database, the metal fix and the
+# 1,250 MHz grade, each in a folder of its own under HANDOFF_DIR.
 HANDOFF_FROZEN ?= $(CURDIR)/build/flow
 HANDOFF_ECO    ?= $(CURDIR)/build/eco
 HANDOFF_METAL  ?= $(CURDIR)/build/metal_eco
+HANDOFF_FAST   ?= $(if $(FAST_BUILD),$(FAST_BUILD),$(CURDIR)/build/fast)
 HANDOFF_DIR    ?= $(CURDIR)/build/handoff
 FROZEN_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_RULES      ?= $(KIT_RULES)
@@ -19,7 +20,7 @@ HANDOFF_CLOCKS  = core_clk noc_clk
 # corner list takes the 211120 one, so the views do too.
 handoff_libs = $(filter-out %_nldm_250407.lib.gz,$(call cell_libs,$(1))) $(MACRO_LIBS)
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-check-bad handoff-derates
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-fast handoff-check-bad handoff-derates
 
 handoff: handoff-frozen handoff-eco handoff-metal
 
@@ -40,14 +41,22 @@ handoff-metal:
 	  test -f $$file || { echo "handoff-metal: $$file is missing; the metal fix is not built"; exit 1; }; done
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views-metal_eco
 
+# The grade's views come from its own database and mode files, with the
+# updated rules.
+handoff-fast:
+	@test -f $(ECO_RULES) || { echo "handoff-fast: $(ECO_RULES) is missing; make kit-update writes it"; exit 1; }
+	@for file in $(addprefix $(HANDOFF_FAST)/,$(handoff_inputs)); do \
+	  test -f $$file || { echo "handoff-fast: $$file is missing; make fast-finish builds it"; exit 1; }; done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views-fast
+
 handoff-frozen:
 	@for file in $(addprefix $(HANDOFF_FROZEN)/,$(handoff_inputs)); do \
 	  test -f $$file || { echo "handoff-frozen: $$file is missing; make finish builds it"; exit 1; }; done
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views-frozen
 
 # ONE DATABASE
-# $(1) names the folder under HANDOFF_DIR, $(2) is the database's folder and
-# $(3) the extraction rules.
+# $(1) names the folder under HANDOFF_DIR, $(2) is the database's folder, $(3)
+# the extraction rules and $(4) the folder of the mode constraints.
 define handoff_views
 $(1)_out = $(HANDOFF_DIR)/$(1)
 
@@ -94,12 +103,12 @@ $$($(1)_out)/spef/$(DESIGN)_%.spef: $(2)/6_final.odb $(3) flow/handoff/parasitic
 # write_sdc names the first corner's library on every set_driving_cell, which
 # chip integration does not load at the other corners, so the name is
 # dropped and the cell is found by its own name.
-$$($(1)_out)/sdc/%.sdc: constraints/%.sdc $(MODE_SDC_FILES) $(2)/6_final.odb $(2)/6_final.v \
+$$($(1)_out)/sdc/%.sdc: $(4)/%.sdc constraints/%.sdc $(MODE_SDC_FILES) $(2)/6_final.odb $(2)/6_final.v \
   $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_out)/spef/$(DESIGN)_$$(corner).spef) \
   flow/handoff/constraints.tcl flow/handoff/read_back.tcl checks/check_sdc.py
 	@mkdir -p $$(@D) $$($(1)_out)/work
 	@echo "constraints of $$* on $(2)"
-	@MODE=$$* SDC=constraints/$$*.sdc DB=$(2)/6_final.odb OUT=$$($(1)_out)/work/$$*.written.sdc \
+	@MODE=$$* SDC=$(4)/$$*.sdc DB=$(2)/6_final.odb OUT=$$($(1)_out)/work/$$*.written.sdc \
 	  $$(foreach corner,$(HANDOFF_CORNERS),LIBS_$$(corner)='$$(call handoff_libs,$$(corner))' \
 	  SPEF_$$(corner)=$$($(1)_out)/spef/$(DESIGN)_$$(corner).spef) \
 	  $(run_layout_tcl) flow/handoff/constraints.tcl > $$($(1)_out)/work/sdc_$$*.log 2>&1 \
@@ -170,9 +179,10 @@ $$($(1)_out)/work/derates.checked: \
 	touch $$@
 endef
 
-$(eval $(call handoff_views,frozen,$(HANDOFF_FROZEN),$(FROZEN_RULES)))
-$(eval $(call handoff_views,eco,$(HANDOFF_ECO),$(ECO_RULES)))
-$(eval $(call handoff_views,metal_eco,$(HANDOFF_METAL),$(ECO_RULES)))
+$(eval $(call handoff_views,frozen,$(HANDOFF_FROZEN),$(FROZEN_RULES),constraints))
+$(eval $(call handoff_views,eco,$(HANDOFF_ECO),$(ECO_RULES),constraints))
+$(eval $(call handoff_views,metal_eco,$(HANDOFF_METAL),$(ECO_RULES),constraints))
+$(eval $(call handoff_views,fast,$(HANDOFF_FAST),$(ECO_RULES),constraints/fast))
 
 handoff-derates: handoff-derates-frozen handoff-derates-eco handoff-derates-metal_eco
 
