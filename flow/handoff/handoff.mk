@@ -67,18 +67,26 @@ handoff-views-$(1): $$($(1)_out)/$(DESIGN).gds $$($(1)_out)/$(DESIGN).v $$($(1)_
   $$($(1)_out)/work/views.checked $$($(1)_out)/work/derates.checked
 	@echo "hand-off views of $(2) in $$($(1)_out)"
 
-$$($(1)_out)/$(DESIGN).gds: $(2)/6_final.gds
+# Every view also depends on the content of the database's files, so that
+# views of one database are never mixed with those of another that the same
+# folder name pointed at before (FAST_BUILD).
+$(1)_database = $$($(1)_out)/work/database.hash
+$$($(1)_database): FORCE
+	$$(call content_stamp,$(2),$(addprefix $(2)/,$(handoff_inputs)))
+
+$$($(1)_out)/$(DESIGN).gds: $(2)/6_final.gds $$($(1)_database)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_out)/$(DESIGN).v: $(2)/6_final.v
+$$($(1)_out)/$(DESIGN).v: $(2)/6_final.v $$($(1)_database)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # ABSTRACT
 # Written to the work folder and moved into place only once the check of the
 # reserved M7 tracks has passed.
-$$($(1)_out)/$(DESIGN).lef: $(2)/6_final.odb $(2)/6_final.def flow/handoff/abstract.tcl checks/check_abstract.py
+$$($(1)_out)/$(DESIGN).lef: $(2)/6_final.odb $(2)/6_final.def $$($(1)_database) flow/handoff/abstract.tcl \
+  checks/check_abstract.py
 	@mkdir -p $$($(1)_out)/work
 	@echo "abstract of $(2)"
 	@DB=$(2)/6_final.odb LEF=$$($(1)_out)/work/$(DESIGN).lef \
@@ -90,7 +98,7 @@ $$($(1)_out)/$(DESIGN).lef: $(2)/6_final.odb $(2)/6_final.def flow/handoff/abstr
 # PARASITICS
 # The kit's rules hold one model, so the three corners' files carry the same
 # RC; each is extracted in a session of its own all the same.
-$$($(1)_out)/spef/$(DESIGN)_%.spef: $(2)/6_final.odb $(3) flow/handoff/parasitics.tcl
+$$($(1)_out)/spef/$(DESIGN)_%.spef: $(2)/6_final.odb $(3) $$($(1)_database) flow/handoff/parasitics.tcl
 	@mkdir -p $$(@D) $$($(1)_out)/work
 	@echo "parasitics of $(2) at $$*, rules $(3)"
 	@DB=$(2)/6_final.odb RULES=$(3) SPEF=$$@.part \
@@ -103,7 +111,7 @@ $$($(1)_out)/spef/$(DESIGN)_%.spef: $(2)/6_final.odb $(3) flow/handoff/parasitic
 # write_sdc names the first corner's library on every set_driving_cell, which
 # chip integration does not load at the other corners, so the name is
 # dropped and the cell is found by its own name.
-$$($(1)_out)/sdc/%.sdc: $(4)/%.sdc constraints/%.sdc $(MODE_SDC_FILES) $(2)/6_final.odb $(2)/6_final.v \
+$$($(1)_out)/sdc/%.sdc: $(4)/%.sdc constraints/%.sdc $(MODE_SDC_FILES) $(2)/6_final.odb $(2)/6_final.v $$($(1)_database) \
   $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_out)/spef/$(DESIGN)_$$(corner).spef) \
   flow/handoff/constraints.tcl flow/handoff/read_back.tcl checks/check_sdc.py
 	@mkdir -p $$(@D) $$($(1)_out)/work
@@ -129,7 +137,7 @@ $$($(1)_out)/work/view.sdc: $$($(1)_out)/sdc/func.sdc
 	! grep -q set_driving_cell $$@
 
 $$($(1)_out)/lib/$(DESIGN)_%.lib: $$($(1)_out)/spef/$(DESIGN)_%.spef $$($(1)_out)/work/view.sdc $(2)/6_final.odb \
-  flow/handoff/timing_model.tcl
+  $$($(1)_database) flow/handoff/timing_model.tcl
 	@mkdir -p $$(@D)
 	@echo "timing model of $(2) at $$*"
 	@DB=$(2)/6_final.odb SPEF=$$< SDC=$$($(1)_out)/work/view.sdc LIBS='$$(call handoff_libs,$$*)' \
@@ -159,7 +167,7 @@ $$($(1)_out)/work/no_derate.sdc: $$($(1)_out)/work/view.sdc
 	! grep -q set_timing_derate $$@
 
 $$($(1)_out)/work/no_derate/$(DESIGN)_%.lib: $$($(1)_out)/spef/$(DESIGN)_%.spef $$($(1)_out)/work/no_derate.sdc \
-  $(2)/6_final.odb flow/handoff/timing_model.tcl
+  $(2)/6_final.odb $$($(1)_database) flow/handoff/timing_model.tcl
 	@mkdir -p $$(@D)
 	@echo "timing model of $(2) at $$* without the derates"
 	@DB=$(2)/6_final.odb SPEF=$$< SDC=$$($(1)_out)/work/no_derate.sdc LIBS='$$(call handoff_libs,$$*)' \
