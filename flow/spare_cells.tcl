@@ -54,6 +54,19 @@ dict for {bin entries} $bins {
   lappend centers $center
 }
 
+# RESERVED SITES
+# With the sites reserved before global placement (spare_sites.tcl), the
+# clusters go where the blockages kept the logic out, in place of the seeds
+# above, and the blockages go.
+if {[info exists ::env(SPARE_SITES)]} {
+  set sites [open $::env(SPARE_SITES)]
+  set centers [lmap line [split [string trim [read $sites]] "\n"] { list {*}$line }]
+  close $sites
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # COVER
 set distances [lmap entry $logic { expr {1e12} }]
 set seeds [llength $centers]

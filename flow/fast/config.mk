@@ -17,6 +17,8 @@ FLOW_DONT_USE += $(shell cat $(FLOW_ROOT)/build/kit/banned_cells.txt)
 export DIE_AREA   = 0 0 381.456 239.760
 export CORE_AREA  = 2.160 2.160 379.296 237.600
 export RESET_PINS = streams
+# The pooling store moves onto a VSS bump row (macros.tcl).
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/fast/macros.tcl
 
 # PLACEMENT
 # Setup slack that timing repair aims at (ps): 5% of the 800 ps period.
@@ -28,3 +30,20 @@ export POST_RESIZE_TCL       = $(FLOW_ROOT)/flow/fast/place_repair.tcl
 export POST_CTS_TCL          = $(FLOW_ROOT)/flow/fast/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/fast/no_slvt_flops.tcl
 FLOW_EXTRA_INPUTS = $(wildcard $(FLOW_ROOT)/flow/fast/*.tcl)
+
+# SPARE CELLS
+# The clusters' sites are reserved before global placement (spare_sites.tcl)
+# and filled after it (spare_cells.tcl). The reserved clusters cover the free
+# core area to 25 um, since the points stand up to 1.5 um from a placed cell
+# and the cover after placement still adds a cluster for any logic cell beyond
+# 27 um. Seeds need a bin with 50 free points.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/fast/spare_sites.tcl
+# After global placement: scan stitching, spares and the handshake gates at
+# their pins (port_gates.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/fast/post_global_place.tcl
+export SPARE_SITES           = $(FLOW_BUILD)/spare_sites.txt
+export SPARE_SITE_REACH      = 25
+export SPARE_SEED_MIN_POINTS = 50
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/fast/pre_cts.tcl

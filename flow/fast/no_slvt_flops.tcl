@@ -9,4 +9,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr swapped
   }
 }
-utl::info FLW 931 "SLVT flops: $swapped swapped to LVT"
+utl::info FLW 934 "SLVT flops: $swapped swapped to LVT"
