@@ -174,7 +174,7 @@ check-bad:
 check-bad-spares: $(STAMPS)/place.done
 	@mkdir -p $(FLOW_BUILD)
 	python3 checks/remove_spare_cluster.py $(PLACE_DEF) $(FLOW_BUILD)/no_cluster.def
-	@python3 checks/check_layout.py --def $(FLOW_BUILD)/no_cluster.def --config flow/config.mk \
+	@python3 checks/check_layout.py --def $(FLOW_BUILD)/no_cluster.def --config $(FLOW_CONFIG) \
 	  > $(FLOW_BUILD)/check_bad_spares.log; status=$$?; grep FAIL $(FLOW_BUILD)/check_bad_spares.log; test $$status -eq 1
 	@grep -q "FAIL every logic cell within 30 um of a spare cluster" $(FLOW_BUILD)/check_bad_spares.log \
 	  || { echo "check missed: a spare cluster removed"; exit 1; }
@@ -187,6 +187,11 @@ early: $(STAMPS)/place.done
 # The ECO level's corners read the updated extraction rules of make kit-update.
 early-eco: $(STAMPS)/place.done kit-update
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --early $(PLACE_DEF) --out build/signoff/$(DESIGN)_eco.early
+
+# The 1,250 MHz grade's level on its placed layout, in a folder of its own.
+early-fast:
+	$(MAKE) --no-print-directory fast-place
+	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --early $(FAST_BUILD)/3_place.def --out build/signoff/$(DESIGN)_fast.early
 
 equivalence: $(STAMPS)/place.done
 	$(run_equivalence)
@@ -248,7 +253,21 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-flush
 	$(MAKE) --no-print-directory scan-flush-bad
-	@echo "9 passed, 0 failed"
+	$(MAKE) --no-print-directory ci-fast
+	@echo "10 passed, 0 failed"
+
+# The 1,250 MHz grade: its bench at 0.8 ns, its flow through placement with
+# the legality and supply check, the layout check with its bad cases, the cell
+# check's bad cases, and its level's early sign-off.
+ci-fast:
+	$(MAKE) --no-print-directory sim-fast
+	$(MAKE) --no-print-directory fast-place
+	$(MAKE) --no-print-directory fast-verify
+	$(MAKE) --no-print-directory fast-check
+	$(MAKE) --no-print-directory fast-check-bad-spares
+	$(MAKE) --no-print-directory fast-check-bad-floorplan
+	$(MAKE) --no-print-directory fast-cells-bad CELL_DEFS=$(FAST_BUILD)/3_place.def
+	$(MAKE) --no-print-directory early-fast
 
 # TIMING
 # Each mode at the slow corner after placement; each mode at both corners
@@ -323,9 +342,10 @@ scan-flush-bad: $(STAMPS)/place.done
 # to every sign-off run (--record for a release).
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
-.PHONY: signoff-frozen signoff-eco signoff-metal eco-database
-signoff: signoff-frozen signoff-eco signoff-metal
+.PHONY: signoff-frozen signoff-eco signoff-metal signoff-fast eco-database early-fast ci-fast
+signoff: signoff-frozen signoff-eco signoff-metal signoff-fast
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-fast
 
 signoff-frozen: $(STAMPS)/finish.done
 	python3 checks/check_layout.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --config flow/config.mk
@@ -351,6 +371,16 @@ signoff-metal: signoff-eco
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_BUILD)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_metal
 	$(MAKE) --no-print-directory sim-revision
 	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The 1,250 MHz grade after the frozen level, beside the ECO and the fix:
+# its flow to the GDS, its checks on the routed layout, the scan shift
+# simulation of its routed netlist, its bench at 0.8 ns and its sign-off.
+signoff-fast: signoff-frozen
+	$(MAKE) --no-print-directory fast-finish
+	$(MAKE) --no-print-directory fast-checks
+	$(MAKE) --no-print-directory fast-scan-flush SCAN_NETLIST=$(FAST_BUILD)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_fast
+	$(MAKE) --no-print-directory sim-fast
+	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # KIT UPDATE AND ECO CHECKS
 include flow/kit/kit.mk
