@@ -30,5 +30,12 @@ power-tables-check:
 	  && cmp build/power_tables/fast.toml signoff/anthurium_irb_fast.power.toml \
 	  && echo "the power tables are those of the cores in the flow settings"
 
+# PICTURE
+# The grade's routed layout as the released floorplan picture shows it.
+.PHONY: fast-floorplan-picture
+fast-floorplan-picture: doc/anthurium_irb_fast_floorplan.png
+doc/anthurium_irb_fast_floorplan.png: $(FAST_BUILD)/6_final.def flow/picture_floorplan.tcl
+	DEF=$(FAST_BUILD)/6_final.def PNG=$@ $(run_picture_tcl) flow/picture_floorplan.tcl
+
 # CHECKS
 include flow/fast/checks.mk
