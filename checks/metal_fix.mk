@@ -90,3 +90,16 @@ metal-check-bad:
 	  -- $(call check_metal_eco,$(planted)/resized.def,$(no_spares),$(banned_absent))
 	rm -f $(planted)/*.def
 	@echo "the layout and ECO checks fail on each planted fault of a metal fix, each on its own, as they must"
+
+# DRC COVERAGE OF THE FIX
+# The windows of the deck that hold the fix's changed wiring or a used spare,
+# against the windows drawn by the DRC runs named in FIX_DRC_RUNS (sign-off
+# output folders, such as build/signoff/r31_drc_seed1). It fails until the
+# drawn windows cover them all, and on any marker in a changed window.
+FIX_DRC_RUNS ?= $(CURDIR)/build/signoff/$(DESIGN)_metal_eco
+.PHONY: fix-windows
+fix-windows:
+	python3 flow/metal_eco/fix_windows.py --start $(METAL_START_DEF) --fix $(METAL_DEF) \
+	  --touched $(CURDIR)/build/metal_eco/touched_nets.txt --used $(METAL_USED_SPARES) \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(foreach run,$(FIX_DRC_RUNS),--drc $(run))
