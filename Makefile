@@ -200,16 +200,15 @@ verify: $(STAMPS)/place.done
 	DB=$(ORFS_RESULTS)/3_place.odb $(run_layout_tcl) flow/verify.tcl
 
 # CI
-# Synthesis, floorplan and placement; legality and supplies of the placed
-# design; equivalence of its netlist with the RTL; the early sign-off of both
-# levels, which fails on an unconstrained endpoint or a constraint that
-# matches nothing; the ECO result check and the metal fix checks on planted
-# faults in the placed layout; then the layout check and its bad cases.
+# Synthesis, floorplan and placement of the released flow, whose scripts the
+# grade shares; legality and supplies of the placed design; the ECO result
+# check and the metal fix checks on planted faults in the placed layout; then
+# the layout check and its bad cases. The equivalence of the placed netlist
+# with the frozen RTL and the early sign-off of the released levels (make
+# equivalence, make early, make early-eco) have inputs that do not change, and
+# the whole sign-off runs of make signoff cover them.
 ci-flow: place
 	$(MAKE) --no-print-directory verify
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory early-eco
 	$(MAKE) --no-print-directory eco-check-bad ECO_FROZEN_DEF=$(PLACE_DEF)
 	$(MAKE) --no-print-directory metal-check-bad METAL_START_DEF=$(PLACE_DEF)
 	$(MAKE) --no-print-directory check
@@ -233,33 +232,30 @@ model-check:
 	python3 model/check_model.py
 
 # CI
-# The model's self-check, the bench in four-state simulation, the revision
-# 1.2 bench on the patched RTL and on the release 1.1 RTL, the sign-off
-# command's function checks with coverage and mutants on the frozen RTL, the
-# kit update's comparison with its bad cases, the same function checks on the
-# patched RTL (whose level reads the updated RC rules), the flow through
-# placement with its checks,
-# and the scan shift simulation of the placed netlist with its bad case.
-# The last line counts the steps.
+# The model's self-check, the revision 1.2 bench on the patched RTL and on
+# the release 1.1 RTL, the kit update's comparison with its bad cases, the
+# released flow through placement with its checks, the scan shift simulation
+# of the placed netlist with its bad case, and the 1,250 MHz grade below.
+# The frozen levels' own bench and the sign-off command's function checks on
+# their RTL, whose inputs do not change, run in make signoff (signoff-frozen,
+# signoff-eco, signoff-metal). The last line counts the steps.
 ci:
 	$(MAKE) --no-print-directory model-check
-	$(MAKE) --no-print-directory sim
 	$(MAKE) --no-print-directory revision-check
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 	$(MAKE) --no-print-directory kit-update-bad
 	$(MAKE) --no-print-directory kit-update
-	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
-	  --out build/signoff/ci_metal_eco
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-flush
 	$(MAKE) --no-print-directory scan-flush-bad
 	$(MAKE) --no-print-directory ci-fast
-	@echo "10 passed, 0 failed"
+	@echo "8 passed, 0 failed"
 
-# The 1,250 MHz grade: its bench at 0.8 ns, its flow through placement with
-# the legality and supply check, the layout check with its bad cases, the cell
-# check's bad cases, and its level's early sign-off.
+# The 1,250 MHz grade: the sign-off command's lock and design checks on its
+# level, its bench at 0.8 ns, its flow through placement with the legality
+# and supply check, the layout check with its bad cases, the cell check's bad
+# cases, and its level's early sign-off.
 ci-fast:
+	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --only lock,design -j $(NUM_CORES) --out build/signoff/ci_fast
 	$(MAKE) --no-print-directory sim-fast
 	$(MAKE) --no-print-directory fast-place
 	$(MAKE) --no-print-directory fast-verify
