@@ -363,3 +363,34 @@ stands. The capture logic of two registers (``u_decoder.status_error`` and
 must be simulated again on the fix's netlist, and patterns must be added for
 the faults of the 13 gates, which the release 1.1 patterns do not target.
 
+
+1,250 MHz grade
+---------------
+
+The grade (level ``anthurium_irb_fast``, routed database r32 in ``build/fast``)
+runs ``core_clk`` at 0.8 ns on the updated kit. Its ports, modes, chains,
+memories and function are those of revision 1.2, and its port budgets are the
+released ones in ns, so the stream timing above holds unchanged; the
+crossing and reset bound is 0.8 ns.
+
+It does not drop into the released slot. Its first synthesis at 0.8 ns needs
+14,017 um2 of cells with scan flops, so at 50% starting utilization and 1.6:1
+its die is 381.456 x 239.760 um, 3.7% larger than r29's 374.544 x 235.440 um.
+The chip gives it a slot of its own: the outline, the pin places and the
+reserved M7 tracks are those of its abstract, and its resets stand beside the
+streams that they gate (``core_rst_n`` on the south edge on M5,
+``noc_rst_n`` on the west edge on M4), not on the north edge. The bump
+pattern over it is the chip's checkerboard, as signoff/anthurium_irb_fast.power.toml
+lists it; the pooling store is centred on a VSS bump row (runs/fast_floorplan.rst).
+
+``make handoff-fast`` writes its views into ``build/handoff/fast`` from
+``build/fast`` (``FAST_BUILD`` names another database) with the updated
+extraction rules: the same files as the table above, each corner's timing
+view in a session of its own, and the mode SDCs from the grade's own mode
+files (``constraints/fast``). The build runs the abstract, SDC, view and
+derate checks of the other databases on them. In the run recorded in
+runs/fast_signoff.rst, clock-to-output was ordered slow over typical over
+fast on all 165 arcs, and the views' delay arcs carried no derate.
+
+The grade's scan chains are 32 of 710 to 711 flops, flushed on its routed
+netlist, so the chip's test patterns for the grade are its own.

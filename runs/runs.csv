@@ -24,3 +24,9 @@ r28,d454d05 on r27,sign-off,57.2,0.0,9.8,,0,14696,kit-update ECO; SIGNOFF PASS w
 r29,6fb6458 (RTL ab7247f),sign-off,71.6,0.0,7.8,,0,13775,frozen database with 74 spare clusters (1258 cells) from make -j 2 signoff in a clean clone; SIGNOFF PASS with --record; IR 0.82% VDD and 2.27% VSS; clock-pin slew 37.1 ps at TT; port skew 19.3 ps; 7809 hold buffers; SLVT 13.0%; 82898 cells
 r30,6fb6458 on r29,sign-off,61.0,0.0,4.5,,0,15004,kit-update ECO of r29 with a hold margin of -0.01 ps; SIGNOFF PASS with --record; 4211 FAx1 to 12633 gates; 1 hold buffer (960 in a trial at the 10 ps margin and 946 at 0 ps); spares as frozen; 91328 cells; SLVT 15.5%; IR 0.82%/2.28%
 r31,51a56d3 on r30 (patched RTL),sign-off,53.8,0.0,4.5,,0,15004,metal-only fix of revision 1.2 on r30; 13 spares of clusters 17 18 20 wired; 31 nets rerouted on M2 to M4 with every other net held; 0 cells added/removed/resized/moved; masks V1 M2 V2 M3 V3 M4; SIGNOFF PASS with --record
+trial0,released RTL with revision 1.2 at 0.8 ns,placement,-51.7,,,,,,1250 MHz grade trial on r29's die; noc_tready from noc_rst_n; u_scale product add at -33.0 ps
+trial1,314dd77,placement,-67.0,,,,,,1250 MHz grade trial on r29's die; noc_tready -67.0; u_scale -32.2 ps
+trial1b,314dd77,sign-off,52.8,,7.3,,,,trial 1 routed on r29's die and grid; port skew 16.1 ps; slew 36.5 ps; 207.1 mW; IR 0.96% VDD and 2.66% VSS over the limit at the pooling store
+g1,6456e43,clock tree,-14.1,,,,,,grade die; spares after placement; placed -20.5 ps; 80 clusters of 1360 spares
+g2,6456e43,clock tree,-7.8,,,,,,spare sites reserved before global placement; placed -12.2 ps; 16 clusters added after placement of which 7 in north-row channels
+r32,c55f01d (grade RTL 6456e43),sign-off,52.1,0.0,5.6,,0,15829,1250 MHz grade; SIGNOFF PASS with --record; pooling store on a VSS bump row; IR 1.61% VDD and 1.13% VSS; 9039 hold buffers; 97254 cells; SLVT 9.5%; 89 spare clusters of 1424 spares; port skew 19.4 ps; slew 36.3 ps; 207.2 mW
