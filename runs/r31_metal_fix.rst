@@ -257,6 +257,36 @@ bottom to the error registers at the top (``make metal-picture``).
 
 .. image:: ../doc/anthurium_irb_metal_fix.png
 
+DRC coverage of the fix
+-----------------------
+
+The deck runs on 183 of the die's 912 windows, a draw that ``--seed`` changes.
+``make fix-windows`` (flow/metal_eco/fix_windows.py) lists the 17 windows of
+the 38 x 24 grid that hold the fix's added or removed wiring or a used spare
+(columns c15 and c16, rows r2 to r13), and compares them with the windows
+that each DRC run drew, found from its clips. The runs were made on r31 as
+rebuilt from a clean clone at 7866e3d, each as ``signoff run
+signoff/anthurium_irb_metal_eco.toml --only drc --seed N --out
+build/signoff/r31_drc_seedN -j 3``, beside the whole run of the level:
+
+==============  ======  ================================================  =======
+run             drc     changed windows drawn                             markers
+==============  ======  ================================================  =======
+whole run       pass    c15r3 c15r4 c15r5 c15r7 c15r8 c15r9 c15r10        0
+(no seed)               c15r12 c15r13 c16r2 c16r10 (11)
+seed 1          pass    c15r3 c15r4 c15r7 c15r8 c15r9 c15r10 c15r11       0
+                        c15r12 c15r13 c16r2 c16r10 c16r12 (12)
+==============  ======  ================================================  =======
+
+Together they drew 13 of the 17 windows; c15r2, c15r6, c16r11 and c16r13
+were not drawn by these runs, and the check fails until they are. No judged
+marker lay in any drawn window. Markers of the rules that stock blocks break
+too, which sign-off does not judge, lie in the changed windows as elsewhere
+(7,175 and 7,359 in the two runs); 5 and 6 of them, all M4.S.5, touch the
+fix's added M4 wiring. Whether r30 shows that stock rule at the same places
+of its own wiring was not compared. Seed 2 was started after seed 1; its
+result is in the closing lines of the README's status if it ended in time.
+
 Open
 ----
 
@@ -264,11 +294,10 @@ Open
   margin of r31, because the spares stand 18 um from them. The flow's timing
   puts the loss at about 115 ps (from +139.3 and +160.9 ps to +23.9 and +24.4
   ps); sign-off's figure for them in r30 was not read.
-* The deck ran on 183 of the die's 912 windows. 19 of them overlap the area
-  that the fix changes (x 148.8 to 162.4 um, y 20.9 to 135.4 um), so parts of
-  that area were not checked by the deck. The router reported no violation
-  there, and the checks that read the whole layout (routing, LVS, the GDS
-  against the database) passed.
+* Four of the fix's 17 changed windows (c15r2, c15r6, c16r11, c16r13) were
+  not drawn by the DRC runs above, so the deck has not checked them. The
+  router reported no violation there, and the checks that read the whole
+  layout (routing, LVS, the GDS against the database) passed.
 * No spare flop was used, so the chain procedure for one stays untried.
 * The used spares' distances come from their origins, not their pins.
 * RV-8 of the design review stays open: revision 1.2 keeps the clearing rule.

@@ -61,20 +61,23 @@ with its 10% derate) are estimates.
 
 ## Use
 
-The test command is `make ci`. It runs the model's self-check, the testbench in
-four-state simulation with the RTL assertions, the revision 1.2 testbench on
-the patched RTL and on the release 1.1 RTL (which must miss exactly the listed
-flag checks), the sign-off command's lock, design, bench, coverage and mutant
-checks on the frozen RTL, and the kit update's RC comparison with its bad
-cases, then the same sign-off checks on the patched RTL. It then runs the flow
-through placement with its checks (legality and supplies, equivalence of the
-placed netlist with the RTL, the early sign-off of both release 1.1 levels, the
-ECO result check and the metal fix checks on planted faults, and the
-floorplan, scan and spare-cell check with its bad cases), and the scan shift
-simulation of the placed netlist with its bad case. `.ci/run` installs what it
-needs and calls it. On a clean clone at 5b4ee07 with an empty HOME and no
-other environment it passed in 25 min 32 s, while two sign-off runs shared the
-machine.
+The test command is `make ci`. It runs the model's self-check, the revision
+1.2 testbench on the patched RTL and on the release 1.1 RTL (which must miss
+exactly the listed flag checks), and the kit update's RC comparison with its
+bad cases. It then runs the released flow through placement with its checks
+(legality and supplies, the ECO result check and the metal fix checks on
+planted faults, and the floorplan, scan and spare-cell check with its bad
+cases) and the scan shift simulation of the placed netlist with its bad case.
+Last comes the 1,250 MHz grade: the sign-off command's lock and design checks
+on its level, its testbench at 0.8 ns in four-state simulation, its flow
+through placement with the legality, layout and cell checks and their bad
+cases, and its level's early sign-off. The frozen levels' own testbench runs,
+the sign-off function checks on their RTL, the equivalence of the released
+placed netlist and the early sign-off of the released levels have inputs that
+do not change, and run in `make signoff` as part of its whole sign-off runs.
+`.ci/run` installs what it needs and calls it. On a clean clone at 6a87508
+with an empty HOME and no other environment it passed in 34 min 22 s, while
+two sign-off runs and a DRC run shared the machine.
 
 | command | result |
 |---|---|
@@ -92,11 +95,19 @@ machine.
 | `make metal-picture` | doc/anthurium_irb_metal_fix.png, the fix's wiring against the ECO database |
 | `make metal-check-bad`, `make mask-compare-bad`, `make metal-match-bad` | those checks on planted faults |
 | `make handoff-metal` | the hand-off views of the metal fix in build/handoff/metal_eco |
-| `make -j 2 signoff` | every database and view above from a clean checkout, pictures aside, with the layout checks, scan flushes, four-state simulations and the three whole sign-off runs, the frozen level beside the other two; `SIGNOFF_ARGS=--record` records the figures |
+| `make fast-finish` | the 1,250 MHz grade's routed database and GDS in build/fast (`make fast-TARGET` runs any flow target for the grade) |
+| `make fast-checks` | the grade's layout and floorplan check, cell check (banned cells, SLVT share) and clock check (port-register skew, clock slew) on its routed database |
+| `make sim-fast` | the grade's testbench runs at 0.8 ns in four-state simulation |
+| `make early-fast` | the grade's level's early sign-off on its placed layout |
+| `make handoff-fast` | the grade's hand-off views in build/handoff/fast, with their checks |
+| `make fast-floorplan-picture` | doc/anthurium_irb_fast_floorplan.png from the grade's routed database |
+| `make fix-windows FIX_DRC_RUNS='...'` | the DRC windows of the metal fix against those drawn by the named DRC runs |
+| `make -j 2 signoff` | every database and view above from a clean checkout, pictures aside, with the layout checks, scan flushes, four-state simulations and the four whole sign-off runs, the frozen level beside the ECO and the fix, and the grade after the frozen level; `SIGNOFF_ARGS=--record` records the figures |
 
 `signoff run signoff/anthurium_irb.toml` judges the frozen database,
 `signoff run signoff/anthurium_irb_eco.toml` the ECO database and
-`signoff run signoff/anthurium_irb_metal_eco.toml` the metal fix.
+`signoff run signoff/anthurium_irb_metal_eco.toml` the metal fix and
+`signoff run signoff/anthurium_irb_fast.toml` the 1,250 MHz grade.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
@@ -107,8 +118,9 @@ mask comparison and the fix's picture.
 | folder | content |
 |---|---|
 | rtl/ | the RTL, one module per file, frozen at ab7247f |
+| rtl_fast/ | the 1,250 MHz grade's changed modules, each under its released name |
 | eco/ | the RTL and test changes of an ECO, each as one patch (revision 1.2 to the frozen RTL) |
-| designs/ | the design file of the metal fix's level, on the patched RTL |
+| designs/ | the design files of the metal fix's level (patched RTL) and of the 1,250 MHz grade |
 | tb/ | the top-level testbench and the macro simulation models |
 | model/ | the bit-exact reference model and the case generator |
 | tests/cases/ | the generated cases the testbench reads |
@@ -122,7 +134,73 @@ mask comparison and the fix's picture.
 
 ## Status
 
-Release 1.2 is the metal fix r31 below, on top of release 1.1. It makes the
+Release 1.3 adds a 1,250 MHz speed grade, the level `anthurium_irb_fast`: a
+new implementation of the same block with `core_clk` at 0.8 ns, on the
+updated kit from synthesis on, for the part that pairs the engine with
+LPDDR5X at 7,500 MT/s. Its routed database r32 (flow at c55f01d, grade RTL of
+6456e43 in rtl_fast/ beside the frozen rtl/) gave SIGNOFF PASS with
+`--record` in `signoff run signoff/anthurium_irb_fast.toml -j 6 --record`,
+28 checks passed; the excerpt is runs/fast_signoff.txt and the record
+runs/fast_signoff.rst. The released levels stay as they were: a rebuild of
+r29, r30 and r31 from a clean clone at 7866e3d (`make -j 2 signoff
+SIGNOFF_JOBS=4`) gave SIGNOFF PASS at all three, each record check finding
+its figures as recorded.
+
+| target | limit | r32 | run |
+|---|---|---|---|
+| benchmark layer | at most 68,000 core cycles | 65,924 (model 65,884) | r32 sign-off bench; `make sim-fast` |
+| setup, every mode, SS | no violation at 0.8 ns | +52.1 ps (func, scan_capture), +265.0 ps (scan_shift) | r32 |
+| hold, every mode, FF | no violation | +5.6 ps | r32 |
+| setup at placement | within 5% of 0.8 ns | +40.0 ps (the repair's aim, reached) | r32 flow log |
+| clock slew, TT | at most 60 ps | 36.3 ps | r32 |
+| port-register skew | at most 40 ps | 19.4 ps | r32 |
+| static IR drop | at most 2.5% per rail | 1.61% VDD, 1.13% VSS | r32, bumps as the chip's checkerboard |
+| SLVT share | at most 35% | 9.5% of 97,254 cells | `make fast-checks` on r32 |
+| banned cells (adders, SLVT flops) | none | none | `make fast-checks` on r32 |
+| scan chains | 32, within 8 flops | 32 of 710 to 711, flushed on the routed netlist | `make fast-scan-flush` on r32 |
+| spares | a cluster within about 30 um, 1 to 2% of cells | 89 clusters, 1,424 spares (1.49%), farthest logic cell 25.2 um | `make fast-checks` on r32 |
+| router violations, DRC, LVS | none | 0, pass, pass | r32 |
+| die area | no goal in the locked limits yet | 91,458 um2 (381.456 x 239.760 um) | r32 |
+| power at the workload | | 207.2 mW, 169.3 mW of it in the macros | r32 |
+| hold buffers | | 9,039 (7,809 in r29, 5,994 in r27) | r32 flow logs |
+
+Closed in release 1.3:
+
+- The grade in the specification as its own clocking and budget section, its
+  RTL as a diff against ab7247f with another stage inside each multiplier and
+  revision 1.2 written into the decoder (runs/fast_rtl.rst), and its review
+  by reading (RV-16 to RV-27 in the design review).
+- The path classes of r30's reports under 137.5 ps, with their fixes and
+  their slack in r32 (runs/fast_trials.rst); the 32-bit accumulate loop stays
+  one cycle with +70.3 ps at 0.8 ns.
+- The grade's own outline at 50% from its first synthesis, 3.7% larger than
+  r29's, so the grade has its own slot (integration notes); its resets stand
+  beside the streams they gate, and the handshake gates at their pins.
+- The pooling store on a VSS bump row: VSS drop 2.66% in trial 1b, 1.13% in
+  r32 (runs/fast_floorplan.rst).
+- Spare sites reserved before global placement; the frame-buffer read-data
+  clock gates placed at their registers before the tree.
+- The grade's checks, each with its bad case in CI or in `make fast-checks`:
+  layout and floorplan, banned cells and SLVT share, port skew and clock slew,
+  scan flush, four-state simulation, and the hand-off views with their checks
+  (`make handoff-fast`, each corner's view in a session of its own).
+- The block keeps an ECO's RTL change as a patch in eco/.
+
+Open in release 1.3:
+
+- The release run of the grade: see the closing lines of this section.
+- Hold buffers: 9,039 in r32, 16% more than r29; the cause was not traced.
+- The grid is the released one: no power run of the synthesized grade set a
+  grid target, the drop was judged on the routed database, and the macro
+  arrangement was not re-derived beyond the pooling store's move.
+- The locked limits of the grade hold no die-area goal.
+- The bench does not hold the line-size and bank-fit limits closely: either
+  limit raised by 64 still passes every run, in the grade as in the released
+  RTL.
+- DRC coverage of the metal fix: see runs/r31_metal_fix.rst for the seeds
+  drawn and the windows still undrawn.
+
+Release 1.2 (project main at 714e941) is the metal fix r31 below, on top of release 1.1. It makes the
 decoder follow revision 1.2 of the specification: a header ahead of the
 expected sequence number, and a WEIGHTS, LATE or DWPARAM beat dropped past the
 end of the banks or the parameter store, now set `status_error`. The RTL stays
