@@ -298,7 +298,7 @@ Revision 1.2 review
 
 Revision 1.2 changes only ``status_error``. A header ahead of the expected sequence
 number sets it, and so does a WEIGHTS, LATE or DWPARAM beat that is dropped past
-pair-word 1023 or parameter-store word 255. We worked each case below through the
+pair-word 1023 or parameter-store word 255. Each case below was worked through the
 Packet handling section of the specification and through the decoder with the patch,
 cycle by cycle where the decision step matters. A fix of "none needed" names the rule
 that settles the case. A scan of the eleven committed case streams found no sequence
@@ -560,10 +560,10 @@ One review hunted faults at the limits and mode changes of this change: the pipe
 against the issue logic, stalls, flush, resets mid-layer, the cycle budget, and the
 bounds that follow the core period.
 
-We read the released RTL, the grade's changed modules as first written (column,
+The review read the released RTL, the grade's changed modules as first written (column,
 array, lane, depthwise issue, depthwise unit, decoder), the specification, the
 reference model, the testbench and the released constraints, and took slacks from
-the sign-off timing of r30 (func, SS) and r31. We also ran the twelve testbench runs of
+the sign-off timing of r30 (func, SS) and r31. It also ran the twelve testbench runs of
 the grade's design on its RTL at ``+period_ns=0.8``, and ``test=workload`` and
 ``test=largest`` on the released RTL with the revision 1.2 decoder at 0.9375 and
 0.8 ns. A probe of the sequencer's phase, kept outside the project, split the cycle

@@ -233,7 +233,7 @@ functional constraints without ``set_driving_cell``, so that the clock-to-output
 one corner and the driver of the clock port do not leak into the arcs. The views
 hold the functional mode only. The derates of the constraints (the 5% OCV and the
 10% on the SRAMs) reach the timing checks of the views and none of their delay
-arcs. We wrote each corner's view a second time without the ``set_timing_derate``
+arcs. Each corner's view was written a second time without the ``set_timing_derate``
 lines, for the release 1.0 views of the frozen and ECO databases, and compared the
 two value by value. At every corner the clock-to-output, input-to-output and clock
 tree arcs were the same, as the earlier test of the r13 layout found for the
