@@ -8,7 +8,8 @@ gate, and the 1x1 projection with the residual add. Activations and weights are
 INT8. The block is implemented flat on ASAP7 at 1,066.7 MHz with 21
 256x128 SRAMs and one 128x64 register file. Its streams are 128-bit AXI4-Stream:
 activations on the core clock, weights and configuration packets from the NoC
-on an asynchronous 800 MHz clock.
+on an asynchronous 800 MHz clock. Release 1.3 adds a 1,250 MHz speed grade of
+the same block on the updated kit, with its own die and slot.
 
 ![Floorplan of the routed layout: SRAMs in yellow, standard cells in red, spare clusters ringed in cyan, M8 and M9 straps in blue and white](doc/anthurium_irb_floorplan.png)
 
