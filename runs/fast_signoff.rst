@@ -16,8 +16,8 @@ to the GDS the flow took about 8 minutes. Then, on the same database:
   28 checks passed, 15 figures written to runs/signoff.csv. Excerpt:
   runs/fast_signoff.txt.
 - ``signoff run signoff/anthurium_irb_fast.toml -j 4 --release --out
-  build/signoff/anthurium_irb_fast.release``: see the README's status for its
-  verdict.
+  build/signoff/anthurium_irb_fast.release``: SIGNOFF PASS, 29 checks passed,
+  the record check finding 17 of 17 figures as recorded.
 - ``make handoff-fast``: the views in ``build/handoff/fast`` with their
   abstract, SDC, view and derate checks, all passed.
 

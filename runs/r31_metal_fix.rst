@@ -276,16 +276,19 @@ whole run       pass    c15r3 c15r4 c15r5 c15r7 c15r8 c15r9 c15r10        0
 (no seed)               c15r12 c15r13 c16r2 c16r10 (11)
 seed 1          pass    c15r3 c15r4 c15r7 c15r8 c15r9 c15r10 c15r11       0
                         c15r12 c15r13 c16r2 c16r10 c16r12 (12)
+seed 2          pass    c15r2 c15r4 c15r5 c15r6 c15r7 c15r8 c15r9         0
+                        c15r10 c15r11 c15r13 c16r2 c16r10 c16r11
+                        c16r12 c16r13 (15)
 ==============  ======  ================================================  =======
 
-Together they drew 13 of the 17 windows; c15r2, c15r6, c16r11 and c16r13
-were not drawn by these runs, and the check fails until they are. No judged
-marker lay in any drawn window. Markers of the rules that stock blocks break
-too, which sign-off does not judge, lie in the changed windows as elsewhere
-(7,175 and 7,359 in the two runs); 5 and 6 of them, all M4.S.5, touch the
-fix's added M4 wiring. Whether r30 shows that stock rule at the same places
-of its own wiring was not compared. Seed 2 was started after seed 1; its
-result is in the closing lines of the README's status if it ended in time.
+Together the three runs drew all 17 windows (``make fix-windows`` with the
+three folders: "union: 17 of 17 changed windows drawn"), and no judged marker
+lay in any of them, so the fix has no marker to mend. Markers of the rules
+that stock blocks break too, which sign-off does not judge, lie in the
+changed windows as elsewhere (7,175, 7,359 and 8,920 in the three runs); 5,
+6 and 5 of them, all M4.S.5, touch the fix's added M4 wiring. Whether r30
+shows that stock rule at the same places of its own wiring was not compared.
+With the three folders the check prints no failure and exits 0.
 
 Open
 ----
@@ -294,10 +297,8 @@ Open
   margin of r31, because the spares stand 18 um from them. The flow's timing
   puts the loss at about 115 ps (from +139.3 and +160.9 ps to +23.9 and +24.4
   ps); sign-off's figure for them in r30 was not read.
-* Four of the fix's 17 changed windows (c15r2, c15r6, c16r11, c16r13) were
-  not drawn by the DRC runs above, so the deck has not checked them. The
-  router reported no violation there, and the checks that read the whole
-  layout (routing, LVS, the GDS against the database) passed.
+* Stock-rule markers (M4.S.5) touch the fix's added M4 wiring; sign-off does
+  not judge that rule, and r30 was not compared at the same places.
 * No spare flop was used, so the chain procedure for one stays untried.
 * The used spares' distances come from their origins, not their pins.
 * RV-8 of the design review stays open: revision 1.2 keeps the clearing rule.

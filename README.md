@@ -142,7 +142,9 @@ LPDDR5X at 7,500 MT/s. Its routed database r32 (flow at c55f01d, grade RTL of
 6456e43 in rtl_fast/ beside the frozen rtl/) gave SIGNOFF PASS with
 `--record` in `signoff run signoff/anthurium_irb_fast.toml -j 6 --record`,
 28 checks passed; the excerpt is runs/fast_signoff.txt and the record
-runs/fast_signoff.rst. The released levels stay as they were: a rebuild of
+runs/fast_signoff.rst. On the same database `signoff run
+signoff/anthurium_irb_fast.toml -j 4 --release` then passed, 29 checks, its
+record check finding 17 of 17 figures as recorded. The released levels stay as they were: a rebuild of
 r29, r30 and r31 from a clean clone at 7866e3d (`make -j 2 signoff
 SIGNOFF_JOBS=4`) gave SIGNOFF PASS at all three, each record check finding
 its figures as recorded.
@@ -186,10 +188,12 @@ Closed in release 1.3:
   scan flush, four-state simulation, and the hand-off views with their checks
   (`make handoff-fast`, each corner's view in a session of its own).
 - The block keeps an ECO's RTL change as a patch in eco/.
+- DRC coverage of the metal fix r31: the whole run and `--seed 1` and
+  `--seed 2` of its DRC drew all 17 windows that the fix changes, all clean
+  (`make fix-windows`, runs/r31_metal_fix.rst).
 
 Open in release 1.3:
 
-- The release run of the grade: see the closing lines of this section.
 - Hold buffers: 9,039 in r32, 16% more than r29; the cause was not traced.
 - The grid is the released one: no power run of the synthesized grade set a
   grid target, the drop was judged on the routed database, and the macro
@@ -198,8 +202,6 @@ Open in release 1.3:
 - The bench does not hold the line-size and bank-fit limits closely: either
   limit raised by 64 still passes every run, in the grade as in the released
   RTL.
-- DRC coverage of the metal fix: see runs/r31_metal_fix.rst for the seeds
-  drawn and the windows still undrawn.
 
 Release 1.2 (project main at 714e941) is the metal fix r31 below, on top of release 1.1. It makes the
 decoder follow revision 1.2 of the specification: a header ahead of the
