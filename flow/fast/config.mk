@@ -20,6 +20,13 @@ export RESET_PINS = streams
 # The pooling store moves onto a VSS bump row (macros.tcl).
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/fast/macros.tcl
 
+# POWER GRID
+# The released grid with more M5, M6 and landings over the parameter and
+# pooling stores, and a margin of 5 um around them (runs/fast_floorplan.rst).
+export PDN_TCL           = $(FLOW_ROOT)/flow/fast/pdn.tcl
+export POST_PDN_TCL      = $(FLOW_ROOT)/flow/fast/pdn_landings.tcl
+export GRID_STORE_MARGIN = 5
+
 # PLACEMENT
 # Setup slack that timing repair aims at (ps): 5% of the 800 ps period.
 export SETUP_SLACK_MARGIN = 40
@@ -47,3 +54,11 @@ export SPARE_SEED_MIN_POINTS = 50
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/fast/pre_cts.tcl
+# Two buffers between the root and the SRAMs' tree, not three. With three,
+# r32's SRAMs were clocked about 17 ps less ahead of the registers than r29's
+# at the tree (SRAM tree 167 to 172 ps against 140 to 145, register tree 297
+# to 313 against 290 to 300), 628 SRAM inputs were under the hold margin
+# before repair against none in r29, and 1,543 hold buffers stood in front of
+# the macros' inputs against 127 (make fast-macro-paths). One buffer is about
+# 20 ps at the slow corner (runs/r23).
+export SRAM_CLOCK_DELAY_STAGES = 2
