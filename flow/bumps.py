@@ -42,7 +42,18 @@ def main():
     parser.add_argument("--core", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"),
                         help="core area in um, as CORE_AREA")
     parser.add_argument("--note", default="", help="a line that says which outline the list is for")
+    parser.add_argument("--vsrc", metavar="NET",
+                        help="write the net's feed points as the drop analysis's source file instead: "
+                             "x, y, size in um and volts a line")
+    parser.add_argument("--volts", type=float, default=0.7, help="supply voltage of VDD for --vsrc")
     args = parser.parse_args()
+
+    if args.vsrc:
+        # Each feed point as a square of the M9 strap's width.
+        volts = args.volts if args.vsrc == "VDD" else 0.0
+        for x, y in points(args.vsrc, args.core):
+            print(f"{x:.3f}, {y:.3f}, 2.0, {volts}")
+        return
 
     print(HEADER)
     if args.note:

@@ -39,3 +39,38 @@ doc/anthurium_irb_fast_floorplan.png: $(FAST_BUILD)/6_final.def flow/picture_flo
 
 # CHECKS
 include flow/fast/checks.mk
+
+# MACROS IN THE DATA FLOW
+# Each macro's read and write paths on the routed database at SS, with the
+# parasitics of the clock check, for the floorplan record (make
+# fast-macro-paths).
+.PHONY: macro-paths
+macro-paths:
+	@DB=$(FINAL_DB) SPEF=$(CHECK_DIR)/6_final.spef SDC=$(MODE_SDC_DIR)/func.sdc SET_RC=$(TIMING_SET_RC) \
+	  LIBS='$(clock_libs_SS)' REPORT=$(CHECK_DIR)/macro_paths.rpt \
+	  $(run_layout_tcl) flow/fast/report/macro_paths.tcl > $(CHECK_DIR)/macro_paths.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/macro_paths.log; exit 1; }
+	@cat $(CHECK_DIR)/macro_paths.rpt
+
+# POWER AND DROP BEFORE ROUTING
+# The power run of the placed grade at TT on the updated RC, without vectors,
+# and each rail's static drop fed at the chip's bumps (make fast-grid-power),
+# then the grid's target from it (flow/fast/grid_target.py).
+GRID_ACTIVITY ?= 0.1
+GRID_STAGE    ?= 4_cts
+GRID_POWER_DIR = $(FLOW_BUILD)/grid_power
+GRID_LIMITS    = signoff/anthurium_irb_fast.limits.toml
+GRID_STATED_MW = $(shell python3 -c 'import tomllib; p = tomllib.load(open("$(GRID_LIMITS)", "rb"))["power"]["macro_mw"]; print(" ".join(f"{k}={v}" for k, v in p.items()))')
+.PHONY: grid-power
+grid-power:
+	$(call check_files,$(ORFS_RESULTS)/$(GRID_STAGE).odb)
+	@rm -rf $(GRID_POWER_DIR) && mkdir -p $(GRID_POWER_DIR)
+	@for net in VDD VSS; do \
+	  python3 flow/bumps.py --core $(call core_of,$(FLOW_CONFIG)) --vsrc $$net > $(GRID_POWER_DIR)/$$net.vsrc || exit 1; \
+	done
+	@DB=$(ORFS_RESULTS)/$(GRID_STAGE).odb SDC=$(MODE_SDC_DIR)/func.sdc SET_RC=$(TIMING_SET_RC) LIBS='$(clock_libs_TT)' \
+	  ACTIVITY=$(GRID_ACTIVITY) STAGE=$(GRID_STAGE) OUT=$(GRID_POWER_DIR) STATED_MW='$(GRID_STATED_MW)' \
+	  $(run_layout_tcl) flow/fast/report/grid_power.tcl > $(GRID_POWER_DIR)/run.log 2>&1 \
+	  || { tail -20 $(GRID_POWER_DIR)/run.log; exit 1; }
+	python3 flow/fast/grid_target.py --dir $(GRID_POWER_DIR) --def $(FLOW_BUILD)/$(GRID_STAGE).def \
+	  --limits $(GRID_LIMITS) --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
