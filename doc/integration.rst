@@ -367,7 +367,7 @@ the faults of the 13 gates, which the release 1.1 patterns do not target.
 1,250 MHz grade
 ---------------
 
-The grade (level ``anthurium_irb_fast``, routed database r32 in ``build/fast``)
+The grade (level ``anthurium_irb_fast``, routed database r33 in ``build/fast``)
 runs ``core_clk`` at 0.8 ns on the updated kit. Its ports, modes, chains,
 memories and function are those of revision 1.2, and its port budgets are the
 released ones in ns, so the stream timing above holds unchanged; the
@@ -381,7 +381,10 @@ reserved M7 tracks are those of its abstract, and its resets stand beside the
 streams that they gate (``core_rst_n`` on the south edge on M5,
 ``noc_rst_n`` on the west edge on M4), not on the north edge. The bump
 pattern over it is the chip's checkerboard, as signoff/anthurium_irb_fast.power.toml
-lists it; the pooling store is centred on a VSS bump row (runs/fast_floorplan.rst).
+lists it; the pooling store is centred between a VDD and a VSS bump row, and
+the grid over the pooling and parameter stores is denser than the released
+one (runs/fast_floorplan.rst). The chip's grid joins the block's M9 straps as
+for the released levels.
 
 ``make handoff-fast`` writes its views into ``build/handoff/fast`` from
 ``build/fast`` (``FAST_BUILD`` names another database) with the updated

@@ -78,7 +78,23 @@ g2         g1 with spare sites reserved        -12.2             -7.8 after the 
                                                                  north-row channels: led to the row fix in
                                                                  spare_sites.tcl
 r32        c55f01d                             +40.0             sign-off setup +52.1 (runs/fast_signoff.rst)
+g3         r32's flow, grade grid over the     +40.0             +38.5 after the clock tree; hold before repair
+           stores, two SRAM clock delay                          after the tree 2,860 scan, 910 functional and 160
+           stages                                                SRAM endpoints (r32: 2,143, 930, 628); 4,951 hold
+                                                                 buffers at the tree; pooling store 9.8 mV VDD at
+                                                                 the tree stage (r32 11.3): led to the store's move
+ab         r32's placement, clock tree step    (r32's)           SRAM class 628 to 0 endpoints, scan and functional
+           alone with two SRAM clock delay                       unchanged; 3,446 hold buffers at the tree against
+           stages                                                4,469: the SRAM lead is the cause (below)
+g4 (r33)   g3 with the pooling store centred   +53.5             +32.0 after the clock tree; 30 + 3,321 + 4,164 =
+           between a VDD and a VSS bump row                      7,515 hold buffers; pooling store 8.9 mV VDD and
+                                                                 7.1 mV VSS at the tree stage (runs/fast_signoff.rst)
 =========  ==================================  ================  ===================================================
+
+g3, ab and g4 were built at NUM_CORES=6 into their own build folders (ab in a
+copy of r32's folder, with the flow's clock tree step alone run again). The
+drop figures of this table are the power run before routing
+(``make fast-grid-power``, runs/fast_floorplan.rst).
 
 The placed WNS is the flow's own figure at the end of repair after placement
 (3_4_place_resized.log), with 5% OCV and 30 ps of uncertainty. r32's +40.0 ps
@@ -88,14 +104,44 @@ was ``u_scale.high_by_high_q[23]``.
 The hold-buffer counts of g1 and g2 are as their logs were read then; which
 repair stages they summed was not kept, so they are not compared below.
 
+Hold buffers
+------------
+
 r32 in its own flow: the repair inserted 41 hold buffers after placement,
 4,469 after the clock tree and 4,529 after global routing, 9,039 in all, and
-the routed DEF holds 9,039 cells named as hold buffers. That is 16% more than
-r29 (7,809) and 51% more than r27 (5,994). The cause was not traced: the
-grade has 22,921 sequential cells against r29's 20,849, its chains are 710
-long against 647, and the repair after global routing added as many buffers
-as the one after the tree, which suggests that hold read at the global
-route's parasitics differs from hold after the tree on many paths; 89 spare
-clusters, 82 of them on reserved sites and 7 added for logic beyond 27 um,
-with 1,424 spares (1.49% of the logic cells); detailed routing ended with 0
-violations.
+the routed DEF holds 9,039 cells named as hold buffers: 16% more than r29
+(7,809) and 51% more than r27 (5,994).
+
+The cause is the SRAMs' clock lead. The flow gives the SRAMs a tree of their
+own behind a chain of delay buffers from the register tree's root, so that
+they are clocked ahead of the registers, as their inputs need 50 ps of hold at
+every corner (runs/r23). With the released three buffers, the grade's SRAM
+tree came out 166 to 172 ps deep against 140 to 145 ps in r29, and its
+register tree 297 to 313 ps against 290 to 300 (the tree builder's CTS-0901
+lines), so the SRAMs were clocked about 17 ps less ahead. The figures that
+show it, each from the run named:
+
+======================================  ==========  ==========  ==========  ==========
+figure                                  r29         r32         ab          r33 (g4)
+======================================  ==========  ==========  ==========  ==========
+SRAM clock delay stages                 3           3           2           2
+SRAM inputs under the hold margin       0           628         0           0
+before repair after the tree            (0 ns)      (1.96 ns)   (0 ns)      (0 ns)
+scan endpoints under it                 2,507       2,143       2,143       1,997
+functional endpoints under it           1,108       930         930         967
+hold buffers after the tree             3,802       4,469       3,446       3,321
+hold buffers after global routing       4,007       4,529       not run     4,164
+hold buffers in front of macro inputs   127         1,543       not run     711
+in the routed layout
+======================================  ==========  ==========  ==========  ==========
+
+The r29 column comes from the clean rebuild of r29 at 922b53e (its flow logs,
+and ``flow/fast/report/macro_paths.tcl`` run on its routed database with its
+sign-off parasitics); the others from each run's flow logs and ``make
+fast-macro-paths``. ab is r32's placement with only the tree step run again
+with two stages: the SRAM class went to zero and the scan and functional
+classes did not move, so the stage alone saved 1,023 buffers at the tree. The
+grade now uses two stages (flow/fast/config.mk); r33 has 30 + 3,321 + 4,164 =
+7,515 hold buffers, 4% fewer than r29. The rest of the difference from r27
+is the spare clusters' share (runs/r29_spare_cells.rst). Why the grade's SRAM
+tree is 26 ps deeper than r29's with the same 23 sinks was not traced.

@@ -30,3 +30,6 @@ trial1b,314dd77,sign-off,52.8,,7.3,,,,trial 1 routed on r29's die and grid; port
 g1,6456e43,clock tree,-14.1,,,,,,grade die; spares after placement; placed -20.5 ps; 80 clusters of 1360 spares
 g2,6456e43,clock tree,-7.8,,,,,,spare sites reserved before global placement; placed -12.2 ps; 16 clusters added after placement of which 7 in north-row channels
 r32,c55f01d (grade RTL 6456e43),sign-off,52.1,0.0,5.6,,0,15829,1250 MHz grade; SIGNOFF PASS with --record; pooling store on a VSS bump row; IR 1.61% VDD and 1.13% VSS; 9039 hold buffers; 97254 cells; SLVT 9.5%; 89 spare clusters of 1424 spares; port skew 19.4 ps; slew 36.3 ps; 207.2 mW
+g3,1b05b57 flow without the store's move (grade RTL 6456e43),clock tree,38.5,,,,,,grade grid over the stores and two SRAM clock delay stages; placed +40.0 ps; 4951 hold buffers at the tree; hold before repair 2860 scan 910 functional 160 SRAM endpoints; pooling store 1.41% VDD at the tree stage (power run before routing)
+ab,c55f01d with two SRAM clock delay stages,clock tree,51.7,,,,,,r32's placement with the tree step alone run again; SRAM endpoints under the hold margin 628 to 0; scan and functional classes unchanged; 3446 hold buffers at the tree against 4469
+r33,1b05b57 (grade RTL 6456e43),sign-off,42.0,0.0,8.9,,0,15682,1250 MHz grade; SIGNOFF PASS with --record (28 checks); grid over the stores and pooling store between a VDD and a VSS bump row; IR 1.19% VDD and 1.11% VSS; two SRAM clock delay stages; 7515 hold buffers; 95669 cells; SLVT 8.3%; 88 spare clusters of 1408 spares; port skew 15.3 ps; slew 37.4 ps; 207.0 mW; placed +53.5 ps

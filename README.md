@@ -76,9 +76,10 @@ cases, and its level's early sign-off. The frozen levels' own testbench runs,
 the sign-off function checks on their RTL, the equivalence of the released
 placed netlist and the early sign-off of the released levels have inputs that
 do not change, and run in `make signoff` as part of its whole sign-off runs.
-`.ci/run` installs what it needs and calls it. On a clean clone at 6a87508
-with an empty HOME and no other environment it passed in 34 min 22 s, while
-two sign-off runs and a DRC run shared the machine.
+`.ci/run` installs what it needs and calls it. On a clean clone at 9d05ecd
+with an empty HOME and no other environment it passed in 32 min 11 s, while
+three sign-off runs shared the machine; later commits change records and
+documents only. That is over the 20 minutes that CI aims at.
 
 | command | result |
 |---|---|
@@ -87,6 +88,8 @@ two sign-off runs and a DRC run shared the machine.
 | `make eco` | the ECO database, GDS and timing reports in build/eco |
 | `make eco-check` | the ECO result check against the frozen database |
 | `make handoff` | GDS, abstract, netlist, SPEF and Liberty per corner, and mode SDCs of the three databases in build/handoff, with their checks |
+| `make fast-grid-power` | the grade's power run before routing, each rail's drop fed at the bumps, and the grid's target, in build/fast/grid_power |
+| `make fast-macro-paths` | each macro's paths in the data flow of the grade's routed database, in build/fast/checks/macro_paths.rpt |
 | `make handoff-derates` | the comparison of each timing view with one written without the SDC derates |
 | `make floorplan-picture` | doc/anthurium_irb_floorplan.png from the frozen routed database |
 | `make patched-rtl` | the RTL with eco/revision_1_2.patch applied, in build/metal_eco/rtl |
@@ -138,34 +141,43 @@ mask comparison and the fix's picture.
 Release 1.3 adds a 1,250 MHz speed grade, the level `anthurium_irb_fast`: a
 new implementation of the same block with `core_clk` at 0.8 ns, on the
 updated kit from synthesis on, for the part that pairs the engine with
-LPDDR5X at 7,500 MT/s. Its routed database r32 (flow at c55f01d, grade RTL of
-6456e43 in rtl_fast/ beside the frozen rtl/) gave SIGNOFF PASS with
-`--record` in `signoff run signoff/anthurium_irb_fast.toml -j 6 --record`,
-28 checks passed; the excerpt is runs/fast_signoff.txt and the record
-runs/fast_signoff.rst. On the same database `signoff run
-signoff/anthurium_irb_fast.toml -j 4 --release` then passed, 29 checks, its
-record check finding 17 of 17 figures as recorded. The released levels stay as they were: a rebuild of
-r29, r30 and r31 from a clean clone at 7866e3d (`make -j 2 signoff
-SIGNOFF_JOBS=4`) gave SIGNOFF PASS at all three, each record check finding
-its figures as recorded.
+LPDDR5X at 7,500 MT/s. Its routed database is r33 (flow at 1b05b57, grade
+RTL of 6456e43 in rtl_fast/ beside the frozen rtl/); its figures below come
+from `signoff run signoff/anthurium_irb_fast.toml -j 5 --record` on r33, which
+gave SIGNOFF PASS with 28 checks passed (excerpt runs/fast_signoff.txt, record
+runs/fast_signoff.rst). The release run of r33 is reported in
+runs/fast_signoff.rst. r33 follows r32 (flow at c55f01d), which passed sign-off
+and its release run at the first round of the release, with a grid designed
+from a power run, the pooling store between a VDD and a VSS bump row, and
+the SRAMs' clock lead restored.
 
-| target | limit | r32 | run |
+The released levels stay as they were. One `make -j 2 signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 NUM_CORES=6` in a clean clone at 922b53e
+(the commit before r33's flow) built r29, r30, r31 and the grade as r32, and
+gave SIGNOFF PASS at r29 (27 checks), r30 (28) and the grade (27, setup +52.1
+ps as r32); the metal fix's sign-off in that make was stopped by the machine
+for memory while four sign-off runs shared it, so make ended there, before
+the hand-off views. The metal fix's sign-off was then run again by its own
+command in the same clone (see runs/fast_signoff.rst). The released levels'
+inputs are the same at 922b53e and at r33's commit.
+
+| target | limit | r33 | run |
 |---|---|---|---|
-| benchmark layer | at most 68,000 core cycles | 65,924 (model 65,884) | r32 sign-off bench; `make sim-fast` |
-| setup, every mode, SS | no violation at 0.8 ns | +52.1 ps (func, scan_capture), +265.0 ps (scan_shift) | r32 |
-| hold, every mode, FF | no violation | +5.6 ps | r32 |
-| setup at placement | within 5% of 0.8 ns | +40.0 ps (the repair's aim, reached) | r32 flow log |
-| clock slew, TT | at most 60 ps | 36.3 ps | r32 |
-| port-register skew | at most 40 ps | 19.4 ps | r32 |
-| static IR drop | at most 2.5% per rail | 1.61% VDD, 1.13% VSS | r32, bumps as the chip's checkerboard |
-| SLVT share | at most 35% | 9.5% of 97,254 cells | `make fast-checks` on r32 |
-| banned cells (adders, SLVT flops) | none | none | `make fast-checks` on r32 |
-| scan chains | 32, within 8 flops | 32 of 710 to 711, flushed on the routed netlist | `make fast-scan-flush` on r32 |
-| spares | a cluster within about 30 um, 1 to 2% of cells | 89 clusters, 1,424 spares (1.49%), farthest logic cell 25.2 um | `make fast-checks` on r32 |
-| router violations, DRC, LVS | none | 0, pass, pass | r32 |
-| die area | no goal in the locked limits yet | 91,458 um2 (381.456 x 239.760 um) | r32 |
-| power at the workload | | 207.2 mW, 169.3 mW of it in the macros | r32 |
-| hold buffers | | 9,039 (7,809 in r29, 5,994 in r27) | r32 flow logs |
+| benchmark layer | at most 68,000 core cycles | 65,924 (model 65,884) | r33 sign-off bench; `make sim-fast` |
+| setup, every mode, SS | no violation at 0.8 ns | +42.0 ps (func, scan_capture; a scan input port path), +49.3 ps inside the core | r33 |
+| hold, every mode, FF | no violation | +8.9 ps | r33 |
+| setup at placement | within 5% of 0.8 ns | +53.5 ps | r33 flow log |
+| clock slew, TT | at most 60 ps | 37.4 ps | r33 |
+| port-register skew | at most 40 ps | 15.3 ps | r33 |
+| static IR drop | at most 2.5% per rail; grid target 1.25% | 1.19% VDD, 1.11% VSS | r33, bumps as the chip's checkerboard |
+| SLVT share | at most 35% | 8.3% of 95,669 cells | `make fast-checks` on r33 |
+| banned cells (adders, SLVT flops) | none | none | `make fast-checks` on r33 |
+| scan chains | 32, within 8 flops | 32 of 710 to 711, flushed on the routed netlist | `make fast-scan-flush` on r33 |
+| spares | a cluster within about 30 um, 1 to 2% of cells | 88 clusters, 1,408 spares (1.50%), farthest logic cell 25.2 um | `make fast-checks` on r33 |
+| router violations, DRC, LVS | none | 0, pass, pass | r33 |
+| die area | no goal in the locked limits yet | 91,458 um2 (381.456 x 239.760 um) | r33 |
+| power at the workload | | 207.0 mW, 169.2 mW of it in the macros | r33 |
+| hold buffers | | 7,515 (7,809 in r29, 5,994 in r27) | r33 flow logs |
 
 Closed in release 1.3:
 
@@ -174,13 +186,26 @@ Closed in release 1.3:
   revision 1.2 written into the decoder (runs/fast_rtl.rst), and its review
   by reading (RV-16 to RV-27 in the design review).
 - The path classes of r30's reports under 137.5 ps, with their fixes and
-  their slack in r32 (runs/fast_trials.rst); the 32-bit accumulate loop stays
-  one cycle with +70.3 ps at 0.8 ns.
+  their slack (runs/fast_trials.rst); the 32-bit accumulate loop stays one
+  cycle.
 - The grade's own outline at 50% from its first synthesis, 3.7% larger than
   r29's, so the grade has its own slot (integration notes); its resets stand
   beside the streams they gate, and the handshake gates at their pins.
-- The pooling store on a VSS bump row: VSS drop 2.66% in trial 1b, 1.13% in
-  r32 (runs/fast_floorplan.rst).
+- The macro arrangement measured in the data flow at 0.8 ns (`make
+  fast-macro-paths`): each macro's read and write paths and the register hops
+  before and after them keep +80 ps or more, so no bank moved for timing
+  (runs/fast_floorplan.rst, Macros).
+- The grid's target from a power run of the placed grade at 0.8 ns on the
+  updated RC (`make fast-grid-power`): the pooling store at 33 W/mm2, six times
+  an SRAM; target 1.25% a rail. The grid adds M5, M6 and landings over the
+  parameter and pooling stores, and the pooling store sits between a VDD and a
+  VSS bump row: VDD drop 1.61% in r32, 1.19% in r33; VSS 1.13% and 1.11%
+  (runs/fast_floorplan.rst, Grid).
+- Hold buffers traced: the grade's SRAMs were clocked about 17 ps less ahead
+  of the registers than r29's, so 628 SRAM inputs missed hold before repair
+  and 1,543 hold buffers stood in front of macro inputs. Two SRAM clock delay
+  stages in place of three took them to 0 and 711, and the total from 9,039 to
+  7,515 (runs/fast_trials.rst, Hold buffers).
 - Spare sites reserved before global placement; the frame-buffer read-data
   clock gates placed at their registers before the tree.
 - The grade's checks, each with its bad case in CI or in `make fast-checks`:
@@ -194,14 +219,19 @@ Closed in release 1.3:
 
 Open in release 1.3:
 
-- Hold buffers: 9,039 in r32, 16% more than r29; the cause was not traced.
-- The grid is the released one: no power run of the synthesized grade set a
-  grid target, the drop was judged on the routed database, and the macro
-  arrangement was not re-derived beyond the pooling store's move.
+- `make signoff` was not run in one piece at r33's commit: the one make at
+  922b53e built all four levels with the grade as r32 and lost its metal-fix
+  sign-off to memory; r33 was signed off by its own steps on the main
+  checkout.
 - The locked limits of the grade hold no die-area goal.
 - The bench does not hold the line-size and bank-fit limits closely: either
   limit raised by 64 still passes every run, in the grade as in the released
   RTL.
+- One control mutant survives (the activation source's entry-count reset), as
+  in the released levels.
+- Why the grade's SRAM clock tree is 26 ps deeper than r29's, and why r33's
+  first flop of scan chain 25 leaves +42.0 ps where r32's scan inputs kept
+  +96 ps, were not traced.
 
 Release 1.2 (project main at 714e941) is the metal fix r31 below, on top of release 1.1. It makes the
 decoder follow revision 1.2 of the specification: a header ahead of the
