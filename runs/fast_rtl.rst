@@ -132,7 +132,8 @@ Open
 - The bench does not cover the line-size and bank-fit limits closely: either
   limit moved up by 64 still passes every run, as it does on the released RTL.
 - Coverage, mutants and the gate-level runs of the grade were not run with
-  the runs above. They ran in the whole sign-off of r32 (runs/fast_signoff.rst):
+  the runs above. They ran in the whole sign-offs of r32 and of r33 (runs/fast_signoff.rst),
+  with the same figures:
   99.5% of lines and 99.0% of branches, every mutant killed and 95% of the
   control mutants, with one survivor (the reset of the activation source's
   entry count, as in the released levels), and gatesim passed 24 of 24 items.
