@@ -22,7 +22,10 @@ shared machine. Then, on the same database:
   twelve runs at 0.8 ns; the grade's RTL and bench are those of r32, whose
   ``make sim-fast`` gave BENCH PASS in all twelve.
 - ``signoff run signoff/anthurium_irb_fast.toml -j 5 --release --out
-  build/signoff/anthurium_irb_fast.release``: see the end of this record.
+  build/signoff/anthurium_irb_fast.release``: SIGNOFF PASS, 29 checks passed,
+  the record check finding 17 of 17 figures as recorded (103 minutes; started
+  before the record run ended, its record check ran after that run had
+  written runs/signoff.csv). Excerpt at the end of runs/fast_signoff.txt.
 - ``make handoff-fast``: the views in ``build/handoff/fast`` with their
   abstract, SDC, view and derate checks, all passed; clock-to-output ordered
   slow over typical over fast on all 165 arcs.

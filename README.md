@@ -145,8 +145,9 @@ LPDDR5X at 7,500 MT/s. Its routed database is r33 (flow at 1b05b57, grade
 RTL of 6456e43 in rtl_fast/ beside the frozen rtl/); its figures below come
 from `signoff run signoff/anthurium_irb_fast.toml -j 5 --record` on r33, which
 gave SIGNOFF PASS with 28 checks passed (excerpt runs/fast_signoff.txt, record
-runs/fast_signoff.rst). The release run of r33 is reported in
-runs/fast_signoff.rst. r33 follows r32 (flow at c55f01d), which passed sign-off
+runs/fast_signoff.rst). On the same database `signoff run
+signoff/anthurium_irb_fast.toml -j 5 --release` then passed, 29 checks, its
+record check finding 17 of 17 figures as recorded. r33 follows r32 (flow at c55f01d), which passed sign-off
 and its release run at the first round of the release, with a grid designed
 from a power run, the pooling store between a VDD and a VSS bump row, and
 the SRAMs' clock lead restored.
