@@ -159,7 +159,9 @@ gave SIGNOFF PASS at r29 (27 checks), r30 (28) and the grade (27, setup +52.1
 ps as r32); the metal fix's sign-off in that make was stopped by the machine
 for memory while four sign-off runs shared it, so make ended there, before
 the hand-off views. The metal fix's sign-off was then run again by its own
-command in the same clone (see runs/fast_signoff.rst). The released levels'
+command in the same clone (`signoff run signoff/anthurium_irb_metal_eco.toml
+-j 6 --record`) and gave SIGNOFF PASS, 28 checks. The hand-off views of that
+clone were not written. The released levels'
 inputs are the same at 922b53e and at r33's commit.
 
 | target | limit | r33 | run |
