@@ -95,8 +95,16 @@ Setup fell by 10 ps from r32 because a scan input port's path now leads the
 table: ``scan_in[25]`` to the first flop of its chain, a line bank's read
 register, at +42.0 ps, where r32's scan input paths kept +96.0 ps or more
 (r32's figures here from the rebuild of r32 in the clean clone at 922b53e,
-whose worst setup equals r32's +52.1 ps). Why this chain's first flop gives
-less room in r33 was not traced. The arithmetic classes are within 3 ps of
+whose worst setup equals r32's +52.1 ps). The path carries five hold
+buffers (``hold18594`` to ``hold18596``, ``hold21040``, ``hold22326``; 0.21 ns
+at SS), all put in by the repair at global routing: none is in r33's
+``4_cts.odb`` and all five are in its ``5_1_grt.odb``. After routing the path
+keeps +73.0 ps of hold at FF in sign-off, where every other scan input's
+closest hold path keeps +22.3 ps or more, so the five give more than sign-off
+needs. The flow's own view of ``5_1_grt.odb`` (placement estimates, updated RC,
+the flow's constraints) reads +77.8 ps of hold at the fast corner alone and
++110.1 ps with both corners loaded. What the repair saw before the buffers went
+in was not reproduced, so the cause of the surplus is not known. The arithmetic classes are within 3 ps of
 r32's (+49.3 against +52.1 ps). Hold gained 3.3 ps and the hold buffers fell by 1,524
 with the SRAMs' clock lead restored; the IR drop on VDD fell from 1.61% to
 1.19% with the grid over the stores and the pooling store's move.
@@ -106,6 +114,10 @@ Open
 
 - One control mutant survives in sign-off's mutant check, the reset of the
   activation source's entry count, as in the released levels.
-- Why the grade's SRAM clock tree is 26 ps deeper than r29's with the same 23
-  sinks was not traced; two delay stages in place of three restore the lead.
+- The grade's SRAM clock tree is one buffer level deeper than r29's
+  (runs/fast_trials.rst, Hold buffers); why the tree builder chose the extra
+  level was not found. Two delay stages in place of three restore the lead.
+- Why the repair at global routing put five hold buffers on ``scan_in[25]``'s
+  path, which then keeps +73.0 ps of hold at FF where the repair aims at 10 ps
+  beyond the uncertainty, was not found.
 - The grade's locked limits hold no die-area goal.

@@ -143,5 +143,15 @@ with two stages: the SRAM class went to zero and the scan and functional
 classes did not move, so the stage alone saved 1,023 buffers at the tree. The
 grade now uses two stages (flow/fast/config.mk); r33 has 30 + 3,321 + 4,164 =
 7,515 hold buffers, 4% fewer than r29. The rest of the difference from r27
-is the spare clusters' share (runs/r29_spare_cells.rst). Why the grade's SRAM
-tree is 26 ps deeper than r29's with the same 23 sinks was not traced.
+is the spare clusters' share (runs/r29_spare_cells.rst).
+
+The SRAM trees were then read in the tree step's databases (``4_1_cts.odb``)
+of r29's rebuild at 922b53e and of r32. Both have 29 buffers for the 23 SRAM
+clock pins, 22 of them leaf buffers, but the tree builder put one more level
+at the top of the grade's tree: a BUFx16f (``clkbuf_0_clknet_sram_root_0``)
+31 um below the SRAM root buffer, which then splits in two, where r29's root
+buffer drives three branch buffers itself. Path depth is 4 against 3
+(CTS-0102) and wire 1,456 against 1,400 um; the extra level is the 26 ps.
+The tree builder's log gives no reason for it. The grade's die is 3.7% larger
+and its flow estimates with the updated RC; which of these, if either, led to
+the extra level was not tried.

@@ -232,9 +232,12 @@ Open in release 1.3:
   RTL.
 - One control mutant survives (the activation source's entry-count reset), as
   in the released levels.
-- Why the grade's SRAM clock tree is 26 ps deeper than r29's, and why r33's
-  first flop of scan chain 25 leaves +42.0 ps where r32's scan inputs kept
-  +96 ps, were not traced.
+- The grade's SRAM clock tree is one buffer level deeper than r29's (26 ps),
+  and r33's `scan_in[25]` path carries five hold buffers from the repair at
+  global routing, which leave it +73.0 ps of hold at FF where the repair aims
+  at 10 ps (+42.0 ps of setup, against +96 ps on r32's scan inputs). Both
+  were read down to these cells; why the tree builder and the repair chose so
+  was not found (runs/fast_trials.rst, Hold buffers; runs/fast_signoff.rst).
 
 Release 1.2 (project main at 714e941) is the metal fix r31 below, on top of release 1.1. It makes the
 decoder follow revision 1.2 of the specification: a header ahead of the
