@@ -109,6 +109,20 @@ r32's (+49.3 against +52.1 ps). Hold gained 3.3 ps and the hold buffers fell by 
 with the SRAMs' clock lead restored; the IR drop on VDD fell from 1.61% to
 1.19% with the grid over the stores and the pooling store's move.
 
+Rebuild from a clean checkout
+-----------------------------
+
+One ``make -j 2 signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 NUM_CORES=6`` in
+a clean clone at f276dc7 built the grade again beside r29, r30 and r31 and
+gave SIGNOFF PASS at all four levels, with the grade at +42.0 ps of setup and
++8.9 ps of hold, 207.0 mW and 95,669 cells, as r33 (excerpt
+runs/release_1_3_signoff.txt). Its routed DEF and netlist are r33's byte for
+byte; its GDS differs from r33's only in the dates of the library and
+structure records (a record-by-record comparison of the two files). The
+hand-off views that the make wrote passed their checks. In the same clone
+``signoff run signoff/anthurium_irb_fast.toml -j 5 --release`` then passed,
+29 checks, the record check finding 17 of 17 figures as recorded.
+
 Open
 ----
 

@@ -33,3 +33,4 @@ r32,c55f01d (grade RTL 6456e43),sign-off,52.1,0.0,5.6,,0,15829,1250 MHz grade; S
 g3,1b05b57 flow without the store's move (grade RTL 6456e43),clock tree,38.5,,,,,,grade grid over the stores and two SRAM clock delay stages; placed +40.0 ps; 4951 hold buffers at the tree; hold before repair 2860 scan 910 functional 160 SRAM endpoints; pooling store 1.41% VDD at the tree stage (power run before routing)
 ab,c55f01d with two SRAM clock delay stages,clock tree,51.7,,,,,,r32's placement with the tree step alone run again; SRAM endpoints under the hold margin 628 to 0; scan and functional classes unchanged; 3446 hold buffers at the tree against 4469
 r33,1b05b57 (grade RTL 6456e43),sign-off,42.0,0.0,8.9,,0,15682,1250 MHz grade; SIGNOFF PASS with --record (28 checks); grid over the stores and pooling store between a VDD and a VSS bump row; IR 1.19% VDD and 1.11% VSS; two SRAM clock delay stages; 7515 hold buffers; 95669 cells; SLVT 8.3%; 88 spare clusters of 1408 spares; port skew 15.3 ps; slew 37.4 ps; 207.0 mW; placed +53.5 ps
+r33 rebuilt,f276dc7 clean clone (grade RTL 6456e43),sign-off,42.0,0.0,8.9,,0,15682,one make -j 2 signoff with --record built r29 r30 r31 and the grade; SIGNOFF PASS at all four (27 28 28 27 checks; lock not applicable with no lock beside the clone); grade DEF and netlist equal to r33; hand-off views of all four passed their checks; release runs of r31 (30 checks) and the grade (29) passed; 3 h 27 min

@@ -78,8 +78,9 @@ placed netlist and the early sign-off of the released levels have inputs that
 do not change, and run in `make signoff` as part of its whole sign-off runs.
 `.ci/run` installs what it needs and calls it. On a clean clone at 9d05ecd
 with an empty HOME and no other environment it passed in 32 min 11 s, while
-three sign-off runs shared the machine; later commits change records and
-documents only. That is over the 20 minutes that CI aims at.
+three sign-off runs shared the machine, and the CI service's run at f276dc7
+passed in 21 min 47 s; later commits change records and documents only. Both
+are over the 20 minutes that CI aims at.
 
 | command | result |
 |---|---|
@@ -153,16 +154,29 @@ from a power run, the pooling store between a VDD and a VSS bump row, and
 the SRAMs' clock lead restored.
 
 The released levels stay as they were. One `make -j 2 signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 NUM_CORES=6` in a clean clone at 922b53e
-(the commit before r33's flow) built r29, r30, r31 and the grade as r32, and
-gave SIGNOFF PASS at r29 (27 checks), r30 (28) and the grade (27, setup +52.1
-ps as r32); the metal fix's sign-off in that make was stopped by the machine
-for memory while four sign-off runs shared it, so make ended there, before
-the hand-off views. The metal fix's sign-off was then run again by its own
-command in the same clone (`signoff run signoff/anthurium_irb_metal_eco.toml
--j 6 --record`) and gave SIGNOFF PASS, 28 checks. The hand-off views of that
-clone were not written. The released levels'
-inputs are the same at 922b53e and at r33's commit.
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 NUM_CORES=6` in a clean clone at f276dc7
+built r29, r30, r31 and the grade from committed files in 3 h 27 min, gave
+SIGNOFF PASS at all four levels, and wrote the hand-off views of all four with
+their checks passed (excerpt runs/release_1_3_signoff.txt):
+
+| level | database | checks | setup, SS | hold, FF |
+|---|---|---|---|---|
+| `anthurium_irb` | r29 | 27 passed | +71.6 ps | +7.8 ps |
+| `anthurium_irb_eco` | r30 | 28 passed | +61.0 ps | +4.5 ps |
+| `anthurium_irb_metal_eco` | r31 | 28 passed | +53.8 ps | +4.5 ps |
+| `anthurium_irb_fast` | the grade, as r33 | 27 passed | +42.0 ps | +8.9 ps |
+
+No lock stood beside the clone, so the lock check was not applicable in those
+four runs. None of the four `--record` runs changed runs/signoff.csv. The
+grade that the make built is r33: the same routed DEF and netlist, and a GDS
+whose records differ only in the dates of the library and its structures; r29,
+r30 and r31 have the routed DEFs of the clean clone at 922b53e. In the same
+clone, with the lock beside it, `signoff run --release` then passed at r31
+(30 checks) and at the grade (29 checks), each record check finding 17 of 17
+figures as recorded (84 and 87 minutes, side by side).
+The release runs of r29 and r30 were not repeated at f276dc7; they passed at
+51a56d3 (release 1.2 below) with the figures that these runs gave again.
+Commits after f276dc7 change records and documents only.
 
 | target | limit | r33 | run |
 |---|---|---|---|
@@ -184,6 +198,9 @@ inputs are the same at 922b53e and at r33's commit.
 
 Closed in release 1.3:
 
+- One `make signoff` from a clean checkout at f276dc7 built r29, r30, r31 and
+  the grade and gave SIGNOFF PASS at all four levels, with their hand-off
+  views (above).
 - The grade in the specification as its own clocking and budget section, its
   RTL as a diff against ab7247f with another stage inside each multiplier and
   revision 1.2 written into the decoder (runs/fast_rtl.rst), and its review
@@ -222,10 +239,6 @@ Closed in release 1.3:
 
 Open in release 1.3:
 
-- `make signoff` was not run in one piece at r33's commit: the one make at
-  922b53e built all four levels with the grade as r32 and lost its metal-fix
-  sign-off to memory; r33 was signed off by its own steps on the main
-  checkout.
 - The locked limits of the grade hold no die-area goal.
 - The bench does not hold the line-size and bank-fit limits closely: either
   limit raised by 64 still passes every run, in the grade as in the released
