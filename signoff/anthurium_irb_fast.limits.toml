@@ -65,3 +65,7 @@ load_ff = 4.0
 figure = "bench_layer_cycles"      # FIGURE layer_cycles from the workload run
 max = 68000
 
+[[goal]]
+figure = "die_area_um2"            # the grade's outline, fixed in release 1.3: 381.456 x 239.760 um, 50% starting utilization
+min = 89300
+max = 91500

@@ -3,6 +3,13 @@ include = ["signoff/anthurium_irb_fast.limits.toml", "signoff/anthurium_irb.comm
 
 design = "designs/anthurium_irb_fast.json"
 
+# POWER
+# Release 1.4 brings the grade's workload power, stated macro power
+# included, to that of the released part at 1,066.7 MHz (175.2 mW).
+[[goal]]
+figure = "power_mw"
+max = 175.0
+
 [vars]
 layout = "6_final"                 # -D layout=3_place judges an earlier stage
 flow = "build/fast"                # -D flow=FOLDER judges a trial build
