@@ -5,6 +5,7 @@
     "rtl/anthurium_act_source.sv",
     "rtl/anthurium_async_fifo.sv",
     "rtl/anthurium_clock_gate.sv",
+    "rtl_fast/anthurium_macro_clock_gate.sv",
     "rtl_fast/anthurium_decoder.sv",
     "rtl_fast/anthurium_depthwise.sv",
     "rtl/anthurium_dw_controller.sv",
@@ -32,11 +33,11 @@
     "rtl_fast/anthurium_requantizer.sv",
     "rtl/anthurium_reset_cross.sv",
     "rtl/anthurium_reset_sync.sv",
-    "rtl/anthurium_rf_128x64.sv",
+    "rtl_fast/anthurium_rf_128x64.sv",
     "rtl_fast/anthurium_scale.sv",
     "rtl/anthurium_sequencer.sv",
     "rtl/anthurium_squeeze_reg.sv",
-    "rtl/anthurium_sram_256x128.sv",
+    "rtl_fast/anthurium_sram_256x128.sv",
     "rtl/anthurium_strip_walker.sv",
     "rtl/anthurium_sync2.sv",
     "rtl/anthurium_weight_banks.sv"

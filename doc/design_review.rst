@@ -724,3 +724,91 @@ counts by phase. Figures at 0.8 ns in the sign-off rows are the released slack l
        chains are balanced with the new flops.
      - the grade's first synthesis and floorplan record, and the chain check
      - open
+
+Macro clock gate review
+-----------------------
+
+Release 1.4 gates the clock of every macro of the grade. Each 256x128 wrapper puts a
+clock gate in front of its macro's clock pin, enabled by the registered access that
+drives the chip enable, and the register file gets one gate on its read clock and one
+on its write clock. The chip enables stay connected, and the test enable is
+``scan_en``. One review read the change as proposed, with the released wrappers, their
+users, the specification, the interface notes, the clock tree hooks and r33's records,
+before the RTL was written. It worked the enable cycle, back-to-back accesses, stalls,
+the first access after each reset, a reset mid-layer, scan shift and capture, the
+enable's setup against the SRAM clock lead at 0.8 ns, and hold at the macro inputs.
+Its figures come from the Liberty views and r33's tree-stage database. PR-1 and PR-2
+were found in the plan of the change; PR-3 to PR-5 are this review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - PR-1
+     - The block's clock gate wrapper fixes ICGx1, which into the 25 fF macro clock
+       pin gives a 220 ps transition at TT and 357 ps at SS, with 179 ps of delay at
+       SS and 77 ps at FF. The two SRAM clock delay stages give back only about 35 and
+       23 ps, so the lead of the SRAMs on the registers would fall to about 10 ps at FF
+       and every macro input would miss its 50 ps of hold. The pre-tree hook takes the
+       SRAM clock pins by macro master, which would leave the new gates on the register
+       tree.
+     - high
+     - A wrapper of its own for the macro gate with ICGx8DC (34.5 ps of transition at
+       TT into 28 fF by its Liberty), placed beside the pin before the tree. The gates'
+       clock pins become the SRAM tree's sinks, and the lead is measured at SS and FF
+       in tree-only trials before the full flow.
+     - tree-only trials with ``make fast-sram-lead``, sign-off clock slew and hold
+     - open
+   * - PR-2
+     - An estimate from the array's reads alone misses the pointwise parameter reads
+       on a second weight-bank pair, 9,408 cycles in which four banks are clocked.
+     - low
+     - The estimate takes each macro's share of clocked cycles from the enables in
+       the workload run, which counts those reads (27.25% for each bank).
+     - the power record's table by memory, estimate against measured
+     - open
+   * - PR-3
+     - The plan's lead of about 100 ps at SS and 62 to 69 ps at FF is that of the
+       released grade. r33's tree-stage database gives 87.0 to 91.0 ps at SS and 41.7
+       to 55.7 ps at FF. The gate adds 50.5 ps at SS and 25.2 ps at FF, and the two
+       stages give back 34 and 22 ps, so with the tree as in r33 every macro pin would
+       lose about 3 ps of lead at FF with no stage left to give.
+     - medium
+     - r33's lead per pin as the bar, and tree-only trials with none, one and two
+       stages on one placement. The stage count follows the hold of the macro inputs
+       and of the read registers together.
+     - the trials' lead reports and hold classes
+     - open
+   * - PR-4
+     - The plan puts every gate at the macro's left edge, but 11 of the 22 macros are
+       mirrored and have their pins on the east edge. A gate there would land in a
+       back-to-back gap with no rows, or across the macro.
+     - low
+     - The hook places each gate on the side of its pin, with a message of its own.
+     - the lead report's distance from each gate to its pin
+     - open
+   * - PR-5
+     - With a gate on each port, the register file's two clocks come from two cells,
+       so a read and a write of one word in one cycle no longer return the old word by
+       construction. The pooling store never issues them.
+     - low
+     - The wrapper asserts that the case never arises, and its comment and the
+       interface notes say so in place of the old-word rule.
+     - every testbench run with the assertion in place
+     - open
+
+The review found no fault in the other cases it worked. An access requested at edge N
+is passed at edge N+1, the edge at which the macro samples its chip enable today, and
+back-to-back accesses and long stalls clock the macro every cycle as before. Every
+owner's enable is a register with a synchronous reset, so an access registered at a
+reset edge still completes, and the first access after a reset is passed. In scan
+shift the gates pass every edge. The enable's setup at the gate is about +350 ps at
+SS and its hold about +120 ps at FF. The write-data and read-data gates of the
+wrappers do not change. A macro whose clock stops holds its outputs in its model,
+and its Liberty view charges the clock pin's energy on every edge that reaches it.

@@ -285,6 +285,9 @@ line buffer                    a depthwise read and an expansion write to one   
                                                                                  macro is not read
 pooling store                  an update of a word while the previous update     the sum in flight is forwarded
                                of that word is still in its read-modify-write
+pooling store                  a read and a write of one word in one cycle       never issued. The 1,250 MHz grade clocks the
+                                                                                 two ports through gates of their own, and its
+                                                                                 wrapper asserts that the case never arises
 frame buffer                   a strip edge inside a 16-byte word                the merge register joins the partial word,
                                                                                  which is written by read-modify-write, keeping
                                                                                  the neighbouring strip's bytes

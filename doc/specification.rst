@@ -798,3 +798,14 @@ are, so a weight still reaches its multiplier at most four cycles after its bank
 read. The latency from the operands to the accumulator therefore grows by one
 cycle in the columns and in the lanes. The accumulate loop stays one cycle, and
 the issue rules, the result order and the memory maps are those of revision 1.2.
+
+From release 1.4 every macro clock pin of the grade has a clock gate of its own.
+Each 256x128 wrapper gates its macro's clock with the registered access that
+drives the chip enable, and the register file gates its read and write clocks with
+the registered read and write enables. The chip enables stay connected, and
+``scan_en`` opens every gate in shift. A macro is therefore clocked only in the
+cycles in which it is accessed, and the port behaviour and cycle counts do not
+change. The gates are cells of higher drive than the block's other clock gates and
+stand beside the macro pins, so that the pins' transition stays under 50 ps at TT.
+The SRAM clock tree drives the gates' clock pins and keeps its lead on the
+registers, which is measured with the gates in the power record of the grade.
