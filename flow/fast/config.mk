@@ -53,12 +53,14 @@ export SPARE_SITE_REACH      = 25
 export SPARE_SEED_MIN_POINTS = 50
 
 # CLOCK TREE
+# The SRAM tree's sinks are the clock pins of the macros' own clock gates
+# (pre_cts.tcl), which sit beside the macro pins and add 49 to 57 ps at SS and
+# 28 to 29 ps at FF. Two buffers stay between the root and the SRAM tree: in
+# the tree-only trials on one placement with the gates, none, one and two
+# gave the SRAM pins a lead of 124 to 135, 110 to 121 and 96 to 108 ps at SS
+# and 2,011 scan plus 1,254, 953 and 948 functional endpoints under the hold
+# margin before repair, for 4,627, 3,077 and 2,967 hold buffers after the
+# tree. No macro input was under the margin in any of them
+# (runs/fast_power.rst).
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/fast/pre_cts.tcl
-# Two buffers between the root and the SRAMs' tree, not three. With three,
-# r32's SRAMs were clocked about 17 ps less ahead of the registers than r29's
-# at the tree (SRAM tree 167 to 172 ps against 140 to 145, register tree 297
-# to 313 against 290 to 300), 628 SRAM inputs were under the hold margin
-# before repair against none in r29, and 1,543 hold buffers stood in front of
-# the macros' inputs against 127 (make fast-macro-paths). One buffer is about
-# 20 ps at the slow corner (runs/r23).
 export SRAM_CLOCK_DELAY_STAGES = 2

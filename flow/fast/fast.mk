@@ -52,6 +52,26 @@ macro-paths:
 	  || { tail -20 $(CHECK_DIR)/macro_paths.log; exit 1; }
 	@cat $(CHECK_DIR)/macro_paths.rpt
 
+# SRAM CLOCK LEAD
+# The macro clock pins' lead on the registers, their gates' delay and the
+# macro inputs' hold at SS and FF, each in a session of its own, on a stage's
+# database with placement parasitics (make fast-sram-lead LEAD_STAGE=4_cts).
+LEAD_STAGE ?= 4_cts
+lead_libs_SS = $(clock_libs_SS)
+lead_libs_FF = $(clock_libs_FF)
+.PHONY: sram-lead
+sram-lead:
+	$(call check_files,$(ORFS_RESULTS)/$(LEAD_STAGE).odb)
+	@mkdir -p $(CHECK_DIR)
+	@for corner in SS FF; do \
+	  DB=$(ORFS_RESULTS)/$(LEAD_STAGE).odb SDC=$(MODE_SDC_DIR)/func.sdc SET_RC=$(TIMING_SET_RC) \
+	    LIBS="$$(test $$corner = SS && echo '$(lead_libs_SS)' || echo '$(lead_libs_FF)')" CORNER=$$corner \
+	    HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) REPORT=$(CHECK_DIR)/sram_lead_$(LEAD_STAGE)_$$corner.rpt \
+	    $(run_layout_tcl) flow/fast/report/sram_lead.tcl > $(CHECK_DIR)/sram_lead_$$corner.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/sram_lead_$$corner.log; exit 1; }; \
+	  tail -n 3 $(CHECK_DIR)/sram_lead_$(LEAD_STAGE)_$$corner.rpt; \
+	done
+
 # POWER AND DROP BEFORE ROUTING
 # The power run of the placed grade at TT on the updated RC, without vectors,
 # and each rail's static drop fed at the chip's bumps (make fast-grid-power),
