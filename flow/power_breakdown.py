@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Workload power of a sign-off run by part, from its power/instances.tsv."""
+"""Workload power of a sign-off run by part and by unit, from its power/instances.tsv."""
 import argparse
+import json
 import re
 import sys
 
@@ -12,44 +13,95 @@ PARTS = [
     ("macros, Liberty", lambda name, cell: cell.startswith(("fakeram", "fakeregfile"))),
     ("spare cells", lambda name, cell: name.startswith("spare_")),
     ("hold buffers", lambda name, cell: re.match(r"hold\d", name) is not None),
-    ("clock network (buffers and clock gates)",
-     lambda name, cell: name.startswith(("clkbuf", "clkload")) or cell.startswith("ICG")),
+    ("clock buffers", lambda name, cell: name.startswith(("clkbuf", "clkload"))),
+    ("clock gates", lambda name, cell: cell.startswith("ICG")),
     ("registers", lambda name, cell: cell.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC"))),
     ("other logic", lambda name, cell: True),
 ]
+UNIT_PARTS = ("macros, Liberty", "clock gates", "registers", "other logic")
+VT_SUFFIX = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+def unit_of(name):
+    return name.split(".", 1)[0] if "." in name else "top"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
-    parser.add_argument("--stated-mw", type=float, required=True,
-                        help="stated macro power that sign-off adds, in mW")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--stated-mw", type=float, help="stated macro power that sign-off adds, in mW")
+    source.add_argument("--report", help="the run's report.json, whose macro power less the table's gives it")
     args = parser.parse_args()
 
     totals = {part: 0.0 for part, _ in PARTS}
+    by_unit = {}
+    macros = {}
+    leakage = {}
     rows = 0
     with open(args.instances) as table:
         header = table.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+        if header[:2] != ["instance", "cell"] or not {"total_w", "leakage_w"} <= set(header):
             sys.exit(f"{args.instances}: not a power instance table")
-        column = header.index("total_w")
+        total_column = header.index("total_w")
+        leakage_column = header.index("leakage_w")
         for line in table:
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(header):
                 sys.exit(f"{args.instances}: unparsed line {line.strip()!r}")
+            name, cell = fields[0], fields[1]
+            power = float(fields[total_column]) * 1e3
             for part, matches in PARTS:
-                if matches(fields[0], fields[1]):
-                    totals[part] += float(fields[column]) * 1e3
+                if matches(name, cell):
                     break
+            totals[part] += power
+            if part in UNIT_PARTS:
+                unit = by_unit.setdefault(unit_of(name), dict.fromkeys(UNIT_PARTS, 0.0))
+                unit[part] += power
+            if part == "macros, Liberty":
+                memory = unit_of(name)
+                macros[memory] = macros.get(memory, 0.0) + power
+            else:
+                flavor = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+                vt = VT_SUFFIX[flavor.group(1)] if flavor else "other"
+                leakage[vt] = leakage.get(vt, 0.0) + float(fields[leakage_column]) * 1e3
             rows += 1
     if rows == 0:
         sys.exit(f"{args.instances}: no instance")
+    if args.report:
+        figures = json.load(open(args.report)).get("figures", {})
+        if "macro_power_mw" not in figures or "power_mw" not in figures:
+            sys.exit(f"{args.report}: no power figures")
+        args.stated_mw = figures["macro_power_mw"] - totals[PARTS[0][0]]
+        if abs(sum(totals.values()) + args.stated_mw - figures["power_mw"]) > 0.05:
+            sys.exit(f"{args.report}: power_mw {figures['power_mw']:.2f} is not the table's sum")
+
     print(f"{'part':<42} {'mW':>8}")
     print(f"{PARTS[0][0]:<42} {totals[PARTS[0][0]]:8.1f}")
     print(f"{'macros, stated power added':<42} {args.stated_mw:8.1f}")
     for part, _ in PARTS[1:]:
         print(f"{part:<42} {totals[part]:8.1f}")
     print(f"{'total':<42} {sum(totals.values()) + args.stated_mw:8.1f}")
+
+    # BY UNIT
+    print()
+    print(f"{'unit':<16}" + "".join(f" {part:>16}" for part in UNIT_PARTS) + f" {'sum':>8}")
+    for unit in sorted(by_unit, key=lambda u: -sum(by_unit[u].values())):
+        parts = by_unit[unit]
+        print(f"{unit:<16}" + "".join(f" {parts[p]:16.2f}" for p in UNIT_PARTS)
+              + f" {sum(parts.values()):8.2f}")
+
+    # MACROS BY MEMORY
+    print()
+    print(f"{'memory':<16} {'macros, Liberty mW':>20}")
+    for memory in sorted(macros):
+        print(f"{memory:<16} {macros[memory]:20.2f}")
+
+    # LEAKAGE BY THRESHOLD
+    print()
+    print(f"{'leakage, standard cells':<24} {'mW':>8}")
+    for vt in sorted(leakage):
+        print(f"{vt:<24} {leakage[vt]:8.3f}")
 
 
 if __name__ == "__main__":
