@@ -252,16 +252,17 @@ ci:
 
 # The 1,250 MHz grade: the sign-off command's lock and design checks on its
 # level, its bench at 0.8 ns, its flow through placement with the legality
-# and supply check, the layout check with its bad cases, the cell check's bad
-# cases, and its level's early sign-off.
+# and supply check, the layout check against release 1.3's pins with its bad
+# cases, the cell check's bad cases, and its level's early sign-off.
 ci-fast:
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --only lock,design -j $(NUM_CORES) --out build/signoff/ci_fast
 	$(MAKE) --no-print-directory sim-fast
 	$(MAKE) --no-print-directory fast-place
 	$(MAKE) --no-print-directory fast-verify
-	$(MAKE) --no-print-directory fast-check
+	$(MAKE) --no-print-directory fast-layout-check-placed
 	$(MAKE) --no-print-directory fast-check-bad-spares
 	$(MAKE) --no-print-directory fast-check-bad-floorplan
+	$(MAKE) --no-print-directory fast-check-bad-pins
 	$(MAKE) --no-print-directory fast-cells-bad CELL_DEFS=$(FAST_BUILD)/3_place.def
 	$(MAKE) --no-print-directory early-fast
 

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import pin_list
+
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LEF_DIR = os.path.join(FLOW_HOME, "platforms/asap7/lef")
 
@@ -406,6 +408,71 @@ def check_pins(design, core, settings):
                      f"{'beside the streams' if resets_at_streams else 'north'}): {wrong[:4]}")
 
 
+# PINS OF AN EARLIER RELEASE
+# The die, every port's shapes and place, and the order along each edge must
+# be those of the pin list, so that the level keeps its slot on the chip.
+def pin_places(pin):
+    return sorted((shape, port["at"] or (), port["orient"] or "") for port in pin["ports"]
+                  for shape in port["shapes"] or [()])
+
+
+def pin_change(name, have, listed, dbu):
+    if have is None:
+        return f"{name} missing"
+    if listed is None:
+        return f"{name} extra"
+    if have["direction"] != listed["direction"]:
+        return f"{name} {have['direction']}, listed {listed['direction']}"
+    now, then = pin_places(have), pin_places(listed)
+    if now == then:
+        return None
+    if len(now) != 1 or len(then) != 1 or () in (now[0][0], then[0][0]):
+        return f"{name} {len(now)} shapes differ from the {len(then)} listed"
+    (shape, at, orient), (listed_shape, listed_at, listed_orient) = now[0], then[0]
+    changes = []
+    if shape[0] != listed_shape[0]:
+        changes.append(f"on {shape[0]}, listed {listed_shape[0]}")
+    if shape[1:] != listed_shape[1:]:
+        changes.append(f"shape {' '.join(f'{v / dbu:g}' for v in shape[1:])}, listed "
+                       f"{' '.join(f'{v / dbu:g}' for v in listed_shape[1:])}")
+    if at != listed_at:
+        where = f"moved to {at[0] / dbu:g} {at[1] / dbu:g}" if at else "unplaced"
+        changes.append(f"{where}, listed at {listed_at[0] / dbu:g} {listed_at[1] / dbu:g}"
+                       if listed_at else f"{where}, listed unplaced")
+    if orient != listed_orient:
+        changes.append(f"turned {orient}, listed {listed_orient}")
+    return f"{name} {', '.join(changes)}"
+
+
+def check_pin_list(path, listing):
+    try:
+        have = pin_list.read_pins(path)
+        listed = pin_list.read_list(listing)
+    except (OSError, pin_list.PinListError) as error:
+        check(False, f"die and pins as in {listing}: {error}")
+        return
+    differences = []
+    if (have["die"], have["dbu"]) != (listed["die"], listed["dbu"]):
+        differences.append(f"die {' '.join(map(str, have['die']))} units {have['dbu']}, listed "
+                           f"{' '.join(map(str, listed['die']))} units {listed['dbu']}")
+    dbu = listed["dbu"]
+    for name in sorted(set(have["pins"]) | set(listed["pins"])):
+        change = pin_change(name, have["pins"].get(name), listed["pins"].get(name), dbu)
+        if change:
+            differences.append(change)
+    for edge in pin_list.EDGES:
+        both = set(have["order"][edge]) & set(listed["order"][edge])
+        now = [name for name in have["order"][edge] if name in both]
+        then = [name for name in listed["order"][edge] if name in both]
+        if now != then:
+            swapped = [a for a, b in zip(now, then) if a != b]
+            differences.append(f"order on the {edge} edge: {len(swapped)} pins out of order ({' '.join(swapped[:4])})")
+    for difference in differences:
+        print(f"note: pin list: {difference}")
+    check(not differences, f"die and pins as in {listing} ({len(listed['pins'])} pins): "
+                           f"{len(differences)} differ {differences[:3]}")
+
+
 # LAYERS AND THE M7 RESERVATION
 def check_layers(design, settings, sizes):
     dbu = design["dbu"]
@@ -767,6 +834,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--used-spares", help="spare cells that a metal fix uses, one a line")
+    parser.add_argument("--pins", help="pin list of an earlier release, written by checks/pin_list.py")
     args = parser.parse_args()
 
     lefs = args.lef or [os.path.join(LEF_DIR, "asap7_tech_1x_201209.lef")] + \
@@ -800,6 +868,8 @@ def main():
     check_floorplan(design, start, core, sizes, classes)
     check_macros(design, start, core, halo, sizes, classes)
     check_pins(design, core, settings)
+    if args.pins:
+        check_pin_list(args.placed, args.pins)
     check_layers(design, settings, sizes)
     check_scan(design, used or ())
     check_spares(design, sizes, classes, used)

@@ -9,6 +9,11 @@ CHECK_RULES  ?= $(KIT_RULES)
 CELL_DEFS    ?= $(FINAL_DEF) $(PLACE_DEF)
 CELL_LIMIT   ?= $(ECO_SLVT_LIMIT)
 
+# The grade keeps the die, ports, pin shapes and pin order of release 1.3, so
+# that it keeps its slot on the chip. The list was written by checks/pin_list.py
+# from release 1.3's routed database, and its placed one gives the same list.
+PIN_LIST     ?= flow/fast/pins_release_1_3.txt
+
 # Port registers within 5% of the clock's period of the mean arrival, or
 # 30 ps where that is more; clock-pin slew at the typical corner.
 CLOCK_PORT_SKEW_PCT   ?= 5
@@ -19,7 +24,7 @@ clock_libs_SS = $(ECO_SLOW_LIBS)
 clock_libs_TT = $(ECO_TYPICAL_LIBS)
 clock_libs_FF = $(ECO_FAST_LIBS)
 
-.PHONY: checks layout-check-routed check-bad-floorplan cells cells-bad clock-parasitics clock-check clock-check-bad
+.PHONY: checks layout-check-routed layout-check-placed check-bad-floorplan check-bad-pins cells cells-bad clock-parasitics clock-check clock-check-bad
 
 check_files = @for file in $(1); do test -f $$file || { echo "FAIL cannot read $$file"; exit 1; }; done
 
@@ -35,10 +40,16 @@ checks:
 
 # LAYOUT AND FLOORPLAN
 layout-check-routed:
-	$(call check_files,$(FINAL_DEF) $(FLOORPLAN_DEF) $(FLOW_CONFIG))
+	$(call check_files,$(FINAL_DEF) $(FLOORPLAN_DEF) $(FLOW_CONFIG) $(PIN_LIST))
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/check_layout.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
-	  > $(CHECK_DIR)/layout.log; status=$$?; grep -v "^note: spare" $(CHECK_DIR)/layout.log; exit $$status
+	  --pins $(PIN_LIST) > $(CHECK_DIR)/layout.log; status=$$?; grep -v "^note: spare" $(CHECK_DIR)/layout.log; exit $$status
+
+# The same check on the placed DEF, as CI runs it.
+layout-check-placed:
+	$(call check_files,$(PLACE_DEF) $(FLOORPLAN_DEF) $(FLOW_CONFIG) $(PIN_LIST))
+	python3 checks/check_layout.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) \
+	  --pins $(PIN_LIST)
 
 # The check must fail on a copy of the placed layout whose first weight bank
 # is mirrored, against a configuration that includes the real one and then
@@ -58,6 +69,22 @@ check-bad-floorplan:
 	@test $$(grep -c "^FAIL" $(CHECK_DIR)/bad/floorplan.log) -eq 4 || { echo "check failed on more than the planted faults"; exit 1; }
 	rm -f $(CHECK_DIR)/bad/turned_bank.def
 	@echo "the layout check fails on the mirrored bank and the other die, as it must"
+
+# The check must fail on a copy of the placed layout with act_in_tdata[5]
+# moved three M5 tracks east along the south edge: the pin comparison fails,
+# naming that pin, and nothing else.
+check-bad-pins:
+	$(call check_files,$(PLACE_DEF) $(FLOORPLAN_DEF) $(FLOW_CONFIG) $(PIN_LIST))
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 checks/move_pin.py $(PLACE_DEF) $(CHECK_DIR)/bad/moved_pin.def --pin 'act_in_tdata[5]' --tracks 3
+	@python3 checks/check_layout.py --def $(CHECK_DIR)/bad/moved_pin.def --floorplan $(FLOORPLAN_DEF) \
+	  --config $(FLOW_CONFIG) --pins $(PIN_LIST) > $(CHECK_DIR)/bad/pins.log; \
+	  status=$$?; grep FAIL $(CHECK_DIR)/bad/pins.log; test $$status -eq 1
+	@grep -q "^FAIL die and pins as in $(PIN_LIST) .*: 1 differ \['act_in_tdata\[5\] moved to " $(CHECK_DIR)/bad/pins.log \
+	  || { echo "check missed: the moved pin"; exit 1; }
+	@test $$(grep -c "^FAIL" $(CHECK_DIR)/bad/pins.log) -eq 1 || { echo "check failed on more than the moved pin"; exit 1; }
+	rm -f $(CHECK_DIR)/bad/moved_pin.def
+	@echo "the layout check fails on the moved pin, as it must"
 
 # CELLS
 # No cell of the kit update's banned list, and the SLVT share counted over
