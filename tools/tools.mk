@@ -72,6 +72,78 @@ define run_equivalence
 	  status=$$?; tail -5 run.log; exit $$status
 endef
 
+# MUTANT PROOF
+# The activation source's count with one clear lost ($(1): rst_n, init or
+# flush) against the original, in the pointwise unit from reset. eqcheck
+# refutes a real change there but found no relation for the lost reset in
+# 1,385 s (logs/mutant_proof_eqcheck.txt), so the proof is split. eqcheck
+# shows, register by register, that the issue logic reads the FIFO's
+# available flag only while a projection or SE phase runs, and the grep that
+# nothing else in the unit reads it. sby then proves on the original unit,
+# with the mutant's count beside its own, that the two agree whenever such a
+# phase runs. The FIFO's push and pop and the phase done flags are cut to
+# free inputs, so the clock-gated banks behind them leave the cone, which
+# must hold core clock registers alone.
+MUTANT_DIR = $(CURDIR)/build/mutant_proof
+MUTANT_LIB = $(filter %_SEQ_RVT_SS_nldm_220123.lib,$(SLOW_CELL_LIBS))
+MUTANT_CUTS = u_issue.act_pop act_pop u_act_source.pop u_act_source.push \
+	u_lb_writer.exp_done exp_done u_squeeze.fc1_done fc1_done u_gate_writer.fc2_done fc2_done \
+	u_packer.proj_done proj_done u_packer.reject_done reject_done
+mutant_rtl = $(patsubst $(CURDIR)/rtl/anthurium_act_source.sv,$(1),$(addprefix $(CURDIR)/,$(RTL_FILES)))
+define run_mutant_proof
+	rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)/in
+	@test $$(grep -cw act_available rtl/anthurium_pointwise.sv) -eq 3 \
+	  || { echo "the pointwise unit reads act_available outside the issue logic"; exit 1; }
+	tclsh tools/gated_issue.tcl rtl/anthurium_pw_issue.sv $(MUTANT_DIR)/$(1)/gated_issue.sv
+	@$(GATESYN) ref --top anthurium_pw_issue --lib $(MUTANT_LIB) -o $(MUTANT_DIR)/$(1)/in/issue.v \
+	  --findings $(MUTANT_DIR)/$(1)/in/issue.found $(RTL_FILES) > $(MUTANT_DIR)/$(1)/issue_ref.log 2>&1 \
+	  || { tail -20 $(MUTANT_DIR)/$(1)/issue_ref.log; exit 1; }
+	@printf '%s\n' \
+	  "read_liberty -lib $(MUTANT_LIB)" \
+	  "read_slang --ignore-assertions --top anthurium_pw_issue $(patsubst $(CURDIR)/rtl/anthurium_pw_issue.sv,$(MUTANT_DIR)/$(1)/gated_issue.sv,$(addprefix $(CURDIR)/,$(RTL_FILES)))" \
+	  "hierarchy -top anthurium_pw_issue" \
+	  "proc" "flatten" "memory -nomap" "memory_map" "opt_clean" "techmap" "setundef -zero" "opt_clean" \
+	  "write_verilog -noattr -noexpr $(MUTANT_DIR)/$(1)/in/gated.v" > $(MUTANT_DIR)/$(1)/gated.ys
+	TMPDIR=/tmp yosys -q -l $(MUTANT_DIR)/$(1)/gated.log $(MUTANT_DIR)/$(1)/gated.ys
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/issue.v', 'in/issue.v.boxes']" \
+	  "  - ['in/gated.v', 'in/issue.v.boxes']" \
+	  "verilog_design1_top: 'anthurium_pw_issue'" \
+	  "verilog_design2_top: 'anthurium_pw_issue'" \
+	  "liberty_files: ['$(MUTANT_LIB)']" \
+	  "mode: strict" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "fine_cells: both" \
+	  "clock: [clk]" \
+	  "threads: 2" \
+	  "budget_wall_s: 600" \
+	  "report_json: issue.json" \
+	  "log_file: issue_eqcheck.log" > $(MUTANT_DIR)/$(1)/issue.yaml
+	cd "$$(realpath $(MUTANT_DIR)/$(1))" && $(EQCHECK) --config issue.yaml > issue_run.log 2>&1; \
+	  status=$$?; tail -1 issue_run.log; exit $$status
+	tclsh tools/mutant_copy.tcl $(1) shadow rtl/anthurium_act_source.sv $(MUTANT_DIR)/$(1)/act_source.sv
+	@printf '%s\n' \
+	  "[options]" "mode prove" "" "[engines]" "abc pdr" "" "[script]" \
+	  "read_liberty -lib $(MUTANT_LIB)" \
+	  "read_slang --ignore-assertions --top anthurium_pointwise $(call mutant_rtl,$(MUTANT_DIR)/$(1)/act_source.sv)" \
+	  "hierarchy -top anthurium_pointwise" \
+	  "proc" "opt_clean" \
+	  "select -assert-count $(words $(MUTANT_CUTS)) $(addprefix w:,$(MUTANT_CUTS))" \
+	  "cutpoint $(addprefix w:,$(MUTANT_CUTS))" \
+	  "flatten" "opt_clean" \
+	  "add -assert u_act_source.proof_agrees -if u_act_source.running" \
+	  "add -assume u_act_source.proof_start" \
+	  'select -set proof t:$$assert t:$$assume %u %ci*:-$$dff[CLK]' \
+	  'select -assert-none @proof t:$$dff %i w:clk %co:+$$dff[CLK] %d' \
+	  'tee -o cone.txt select -list @proof t:$$dff %i' \
+	  'delete t:* @proof %d' \
+	  "opt_clean" > $(MUTANT_DIR)/$(1)/count.sby
+	cd $(MUTANT_DIR)/$(1) && TMPDIR=/tmp timeout 600 sby -f count.sby > count.log 2>&1; \
+	  status=$$?; grep "summary\|DONE" count.log | tail -4; exit $$status
+endef
+
 # SIMULATION
 # One testbench run in four-state simulation with the RTL assertions on: $(1)
 # is the file list, $(2) the run's plusargs, $(3) its log, and $(4) the core
