@@ -196,6 +196,25 @@ early-fast:
 equivalence: $(STAMPS)/place.done
 	$(run_equivalence)
 
+# The activation source's FIFO count without its reset must equal the
+# original in the pointwise unit from reset. It runs outside CI, as the RTL it
+# reads is frozen. The bad case drops the count's clear by the phase start,
+# which a phase start with bytes still queued can show, and the proof must
+# refuse it with a counterexample.
+.PHONY: mutant-proof mutant-proof-bad
+MUTANT_LOST ?= rst_n
+mutant-proof:
+	$(call run_mutant_proof,$(MUTANT_LOST))
+
+mutant-proof-bad:
+	@mkdir -p $(MUTANT_DIR)
+	@$(MAKE) --no-print-directory mutant-proof MUTANT_LOST=init > $(MUTANT_DIR)/bad.log 2>&1; \
+	  status=$$?; grep "DONE" $(MUTANT_DIR)/bad.log; \
+	  test $$status -ne 0 || { echo "the proof passed a mutant that changes behaviour"; exit 1; }
+	@grep -q "DONE (FAIL" $(MUTANT_DIR)/init/count.log || { echo "the proof stopped before its property"; exit 1; }
+	@test -s $(MUTANT_DIR)/init/count/engine_0/trace.vcd || { echo "no counterexample trace"; exit 1; }
+	@echo "the proof refuses the count without its clear by the phase start, as it must"
+
 verify: $(STAMPS)/place.done
 	DB=$(ORFS_RESULTS)/3_place.odb $(run_layout_tcl) flow/verify.tcl
 
