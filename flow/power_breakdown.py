@@ -18,7 +18,9 @@ PARTS = [
     ("registers", lambda name, cell: cell.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC"))),
     ("other logic", lambda name, cell: True),
 ]
-UNIT_PARTS = ("macros, Liberty", "clock gates", "registers", "other logic")
+# Combinational cells carry no unit in their synthesized names, so only these
+# parts are split by unit.
+UNIT_PARTS = ("macros, Liberty", "clock gates", "registers")
 VT_SUFFIX = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 
@@ -36,7 +38,6 @@ def main():
 
     totals = {part: 0.0 for part, _ in PARTS}
     by_unit = {}
-    macros = {}
     leakage = {}
     rows = 0
     with open(args.instances) as table:
@@ -59,12 +60,11 @@ def main():
                 unit = by_unit.setdefault(unit_of(name), dict.fromkeys(UNIT_PARTS, 0.0))
                 unit[part] += power
             if part == "macros, Liberty":
-                memory = unit_of(name)
-                macros[memory] = macros.get(memory, 0.0) + power
+                vt = "macros"
             else:
                 flavor = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
                 vt = VT_SUFFIX[flavor.group(1)] if flavor else "other"
-                leakage[vt] = leakage.get(vt, 0.0) + float(fields[leakage_column]) * 1e3
+            leakage[vt] = leakage.get(vt, 0.0) + float(fields[leakage_column]) * 1e3
             rows += 1
     if rows == 0:
         sys.exit(f"{args.instances}: no instance")
@@ -88,18 +88,14 @@ def main():
     print(f"{'unit':<16}" + "".join(f" {part:>16}" for part in UNIT_PARTS) + f" {'sum':>8}")
     for unit in sorted(by_unit, key=lambda u: -sum(by_unit[u].values())):
         parts = by_unit[unit]
+        if sum(parts.values()) < 0.005:
+            continue
         print(f"{unit:<16}" + "".join(f" {parts[p]:16.2f}" for p in UNIT_PARTS)
               + f" {sum(parts.values()):8.2f}")
 
-    # MACROS BY MEMORY
-    print()
-    print(f"{'memory':<16} {'macros, Liberty mW':>20}")
-    for memory in sorted(macros):
-        print(f"{memory:<16} {macros[memory]:20.2f}")
-
     # LEAKAGE BY THRESHOLD
     print()
-    print(f"{'leakage, standard cells':<24} {'mW':>8}")
+    print(f"{'leakage':<24} {'mW':>8}")
     for vt in sorted(leakage):
         print(f"{vt:<24} {leakage[vt]:8.3f}")
 

@@ -55,8 +55,10 @@ macro-paths:
 # SRAM CLOCK LEAD
 # The macro clock pins' lead on the registers, their gates' delay and the
 # macro inputs' hold at SS and FF, each in a session of its own, on a stage's
-# database with placement parasitics (make fast-sram-lead LEAD_STAGE=4_cts).
+# database with placement parasitics (make fast-sram-lead LEAD_STAGE=4_cts),
+# or with LEAD_SPEF's (the clock check's for 6_final).
 LEAD_STAGE ?= 4_cts
+LEAD_SPEF  ?=
 lead_libs_SS = $(clock_libs_SS)
 lead_libs_FF = $(clock_libs_FF)
 .PHONY: sram-lead
@@ -64,7 +66,7 @@ sram-lead:
 	$(call check_files,$(ORFS_RESULTS)/$(LEAD_STAGE).odb)
 	@mkdir -p $(CHECK_DIR)
 	@for corner in SS FF; do \
-	  DB=$(ORFS_RESULTS)/$(LEAD_STAGE).odb SDC=$(MODE_SDC_DIR)/func.sdc SET_RC=$(TIMING_SET_RC) \
+	  DB=$(ORFS_RESULTS)/$(LEAD_STAGE).odb SPEF=$(LEAD_SPEF) SDC=$(MODE_SDC_DIR)/func.sdc SET_RC=$(TIMING_SET_RC) \
 	    LIBS="$$(test $$corner = SS && echo '$(lead_libs_SS)' || echo '$(lead_libs_FF)')" CORNER=$$corner \
 	    HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) REPORT=$(CHECK_DIR)/sram_lead_$(LEAD_STAGE)_$$corner.rpt \
 	    $(run_layout_tcl) flow/fast/report/sram_lead.tcl > $(CHECK_DIR)/sram_lead_$$corner.log 2>&1 \
