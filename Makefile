@@ -218,22 +218,6 @@ mutant-proof-bad:
 verify: $(STAMPS)/place.done
 	DB=$(ORFS_RESULTS)/3_place.odb $(run_layout_tcl) flow/verify.tcl
 
-# CI
-# Synthesis, floorplan and placement of the released flow, whose scripts the
-# grade shares; legality and supplies of the placed design; the ECO result
-# check and the metal fix checks on planted faults in the placed layout; then
-# the layout check and its bad cases. The equivalence of the placed netlist
-# with the frozen RTL and the early sign-off of the released levels (make
-# equivalence, make early, make early-eco) have inputs that do not change, and
-# the whole sign-off runs of make signoff cover them.
-ci-flow: place
-	$(MAKE) --no-print-directory verify
-	$(MAKE) --no-print-directory eco-check-bad ECO_FROZEN_DEF=$(PLACE_DEF)
-	$(MAKE) --no-print-directory metal-check-bad METAL_START_DEF=$(PLACE_DEF)
-	$(MAKE) --no-print-directory check
-	$(MAKE) --no-print-directory check-bad
-	$(MAKE) --no-print-directory check-bad-spares
-
 # SIMULATION
 # Every bench run of design.json, in four-state simulation with assertions.
 SIM_DIR  = $(CURDIR)/build/sim
@@ -254,36 +238,70 @@ model-check:
 # The model's self-check, the revision 1.2 bench on the patched RTL and on
 # the release 1.1 RTL, the kit update's comparison with its bad cases, the
 # released flow through placement with its checks, the scan shift simulation
-# of the placed netlist with its bad case, and the 1,250 MHz grade below.
-# The frozen levels' own bench and the sign-off command's function checks on
-# their RTL, whose inputs do not change, run in make signoff (signoff-frozen,
+# of the placed netlist with its bad case, and the 1,250 MHz grade. The frozen
+# levels' own bench, the sign-off command's function checks on their RTL, the
+# equivalence of the placed netlist with the frozen RTL and the early sign-off
+# of the released levels (make equivalence, make early, make early-eco) have
+# inputs that do not change, and run in make signoff (signoff-frozen,
 # signoff-eco, signoff-metal). The last line counts the steps.
+#
+# The steps run side by side on the cores that nproc gives (CI_CORES). Each
+# layout flow takes half of them, and the grade's early sign-off, which comes
+# last, takes them all.
+CI_CORES      ?= $(shell nproc)
+CI_FLOW_CORES  = $(shell echo $$(( ($(CI_CORES) + 1) / 2 )))
+
+# The stock flow runs its stages as goals of one make, which must not run in
+# parallel, so each layout flow gets a make without the job server.
+serial_make = MAKEFLAGS='$(filter-out -j% --jobserver%,$(MAKEFLAGS))' $(MAKE) --no-print-directory
+
+.PHONY: ci-kit ci-place ci-fast-lock ci-fast-layout ci-fast-early
 ci:
-	$(MAKE) --no-print-directory model-check
-	$(MAKE) --no-print-directory revision-check
-	$(MAKE) --no-print-directory kit-update-bad
-	$(MAKE) --no-print-directory kit-update
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory scan-flush
-	$(MAKE) --no-print-directory scan-flush-bad
-	$(MAKE) --no-print-directory ci-fast
+	$(MAKE) --no-print-directory -j $(CI_CORES) --output-sync=target NUM_CORES=$(CI_FLOW_CORES) \
+	  ci-kit ci-flow ci-fast model-check revision-check
 	@echo "8 passed, 0 failed"
 
-# The 1,250 MHz grade: the sign-off command's lock and design checks on its
-# level, its bench at 0.8 ns, its flow through placement with the legality
-# and supply check, the layout check against release 1.3's pins with its bad
+# The kit update, once and before either flow reads it. make fast-TARGET
+# would write it again for every target.
+ci-kit:
+	$(MAKE) --no-print-directory kit-update-bad
+	$(MAKE) --no-print-directory kit-update
+
+# RELEASED FLOW
+# Synthesis, floorplan and placement of the released flow, whose scripts the
+# grade shares, then its checks side by side: legality and supplies of the
+# placed design, the ECO result check and the metal fix checks on planted
+# faults in the placed layout, the layout check and its bad cases, and the
+# scan shift simulation with its bad case. The checks share one make, because
+# each would otherwise rewrite the stage stamps while the others read them.
+CI_FLOW_CHECKS = verify eco-check-bad metal-check-bad check check-bad check-bad-spares scan-flush scan-flush-bad
+ci-place:
+	$(serial_make) place
+
+ci-flow: ci-place ci-kit
+	$(MAKE) --no-print-directory $(CI_FLOW_CHECKS) ECO_FROZEN_DEF=$(PLACE_DEF) METAL_START_DEF=$(PLACE_DEF)
+
+# 1,250 MHZ GRADE
+# The sign-off command's lock and design checks on its level, its bench at
+# 0.8 ns and its flow through placement, then side by side the legality and
+# supply check, the layout check against release 1.3's pins with its bad
 # cases, the cell check's bad cases, and its level's early sign-off.
-ci-fast:
+CI_FAST_CHECKS = verify layout-check-placed check-bad-spares check-bad-floorplan check-bad-pins cells-bad
+ci-fast: ci-fast-lock sim-fast ci-fast-layout
+
+# The design check reads the grade's corners, whose extraction rules come
+# from the kit update.
+ci-fast-lock: ci-kit
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --only lock,design -j $(NUM_CORES) --out build/signoff/ci_fast
-	$(MAKE) --no-print-directory sim-fast
-	$(MAKE) --no-print-directory fast-place
-	$(MAKE) --no-print-directory fast-verify
-	$(MAKE) --no-print-directory fast-layout-check-placed
-	$(MAKE) --no-print-directory fast-check-bad-spares
-	$(MAKE) --no-print-directory fast-check-bad-floorplan
-	$(MAKE) --no-print-directory fast-check-bad-pins
-	$(MAKE) --no-print-directory fast-cells-bad CELL_DEFS=$(FAST_BUILD)/3_place.def
-	$(MAKE) --no-print-directory early-fast
+
+ci-fast-layout: ci-kit
+	$(serial_make) place $(FAST_VARS)
+	$(MAKE) --no-print-directory $(CI_FAST_CHECKS) ci-fast-early $(FAST_VARS) CELL_DEFS=$(FAST_BUILD)/3_place.def
+
+# make early-fast without its fast-place, which would run the kit update again.
+ci-fast-early:
+	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --early $(FAST_BUILD)/3_place.def -j $(CI_CORES) \
+	  --out build/signoff/$(DESIGN)_fast.early
 
 # TIMING
 # Each mode at the slow corner after placement; each mode at both corners

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes a copy of a DEF without the spare cluster that is nearest to the most logic cells."""
+"""Writes a copy of a DEF without the spare cluster whose loss leaves a logic cell farthest from the others."""
 import argparse
+import math
 import re
 import sys
 
@@ -35,11 +36,14 @@ def main():
 
     centers = {c: (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
                for c, cells in clusters.items()}
-    population = dict.fromkeys(centers, 0)
+    # For each cluster, the farthest that one of the logic cells nearest to it
+    # stands from the next cluster, which is its reach once the cluster is gone.
+    reach = dict.fromkeys(centers, 0.0)
     for x, y in logic:
-        nearest = min(centers, key=lambda c: (centers[c][0] - x) ** 2 + (centers[c][1] - y) ** 2)
-        population[nearest] += 1
-    victim = max(population, key=population.get)
+        ranked = sorted(centers, key=lambda c: math.hypot(centers[c][0] - x, centers[c][1] - y))
+        second = centers[ranked[1]] if len(ranked) > 1 else centers[ranked[0]]
+        reach[ranked[0]] = max(reach[ranked[0]], math.hypot(second[0] - x, second[1] - y))
+    victim = max(reach, key=reach.get)
 
     prefix = f"spare_{victim}_"
     pin = re.compile(r"\(\s*" + prefix + r"\S+\s+\S+\s*\)")
@@ -59,7 +63,9 @@ def main():
             copy.write(pin.sub("", line))
     if removed != len(clusters[victim]):
         sys.exit(f"removed {removed} of the {len(clusters[victim])} cells of spare_{victim}")
-    print(f"removed cluster spare_{victim} ({removed} cells, nearest cluster of {population[victim]} logic cells)")
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", open(args.source).read(), re.M).group(1))
+    print(f"removed cluster spare_{victim} ({removed} cells); a logic cell now stands "
+          f"{reach[victim] / units:.1f} um from the nearest other cluster")
 
 
 if __name__ == "__main__":
