@@ -285,8 +285,9 @@ ci-flow: ci-place ci-kit
 # The sign-off command's lock and design checks on its level, its bench at
 # 0.8 ns and its flow through placement, then side by side the legality and
 # supply check, the layout check against release 1.3's pins with its bad
-# cases, the cell check's bad cases, and its level's early sign-off.
-CI_FAST_CHECKS = verify layout-check-placed check-bad-spares check-bad-floorplan check-bad-pins cells-bad
+# cases, the cell check's bad cases, the equivalence of the placed netlist
+# with the grade's RTL, and its level's early sign-off.
+CI_FAST_CHECKS = verify layout-check-placed check-bad-spares check-bad-floorplan check-bad-pins cells-bad equivalence
 ci-fast: ci-fast-lock sim-fast ci-fast-layout
 
 # The design check reads the grade's corners, whose extraction rules come
