@@ -31,19 +31,19 @@ anthurium_irb_eco,timed_endpoints,134325
 anthurium_irb_eco,wire_length_um,873746
 anthurium_irb_fast,bench_cycles,67350
 anthurium_irb_fast,bench_layer_cycles,65924
-anthurium_irb_fast,cell_area_um2,15682.2
+anthurium_irb_fast,cell_area_um2,15729.4
 anthurium_irb_fast,core_area_um2,88792.9
 anthurium_irb_fast,die_area_um2,91457.9
 anthurium_irb_fast,excepted_endpoints,9458
 anthurium_irb_fast,exceptions,22
-anthurium_irb_fast,hold_slack_ns,0.00893
+anthurium_irb_fast,hold_slack_ns,0.005672
 anthurium_irb_fast,max_delays_ns,0.8
 anthurium_irb_fast,period_ns,0.8
-anthurium_irb_fast,power_mw,207.006
-anthurium_irb_fast,setup_slack_ns,0.041962
-anthurium_irb_fast,synth_cells,76997
-anthurium_irb_fast,timed_endpoints,146688
-anthurium_irb_fast,wire_length_um,881775
+anthurium_irb_fast,power_mw,142.179
+anthurium_irb_fast,setup_slack_ns,0.057154
+anthurium_irb_fast,synth_cells,76629
+anthurium_irb_fast,timed_endpoints,146757
+anthurium_irb_fast,wire_length_um,882707
 anthurium_irb_metal_eco,bench_cycles,67125
 anthurium_irb_metal_eco,bench_layer_cycles,65902
 anthurium_irb_metal_eco,cell_area_um2,15003.6
