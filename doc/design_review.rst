@@ -764,7 +764,9 @@ were found in the plan of the change; PR-3 to PR-5 are this review's.
        clock pins become the SRAM tree's sinks, and the lead is measured at SS and FF
        in tree-only trials before the full flow.
      - tree-only trials with ``make fast-sram-lead``, sign-off clock slew and hold
-     - open
+     - fixed: in r34 the macro pins' transition is at most 41.1 ps at SS, the lead
+       96.2 to 110.5 ps at SS and 64.3 to 75.8 ps at FF, no macro input is under the
+       margin, and the sign-off of r34 passes hold at +5.7 ps
    * - PR-2
      - An estimate from the array's reads alone misses the pointwise parameter reads
        on a second weight-bank pair, 9,408 cycles in which four banks are clocked.
@@ -772,7 +774,7 @@ were found in the plan of the change; PR-3 to PR-5 are this review's.
      - The estimate takes each macro's share of clocked cycles from the enables in
        the workload run, which counts those reads (27.25% for each bank).
      - the power record's table by memory, estimate against measured
-     - open
+     - fixed: estimate 65.10 mW, measured 65.10 mW (runs/fast_power.rst)
    * - PR-3
      - The plan's lead of about 100 ps at SS and 62 to 69 ps at FF is that of the
        released grade. r33's tree-stage database gives 87.0 to 91.0 ps at SS and 41.7
@@ -784,7 +786,9 @@ were found in the plan of the change; PR-3 to PR-5 are this review's.
        stages on one placement. The stage count follows the hold of the macro inputs
        and of the read registers together.
      - the trials' lead reports and hold classes
-     - open
+     - fixed: the register tree of the new placement is 32 ps slower than r33's, so
+       the lead grew. Two stages kept: 2,967 hold buffers after the tree against
+       4,627 with none, and 34 in front of macro inputs against 711 in r33
    * - PR-4
      - The plan puts every gate at the macro's left edge, but 11 of the 22 macros are
        mirrored and have their pins on the east edge. A gate there would land in a
@@ -792,7 +796,7 @@ were found in the plan of the change; PR-3 to PR-5 are this review's.
      - low
      - The hook places each gate on the side of its pin, with a message of its own.
      - the lead report's distance from each gate to its pin
-     - open
+     - fixed: the gates stand 2.5 to 4.6 um from their pins in r34
    * - PR-5
      - With a gate on each port, the register file's two clocks come from two cells,
        so a read and a write of one word in one cycle no longer return the old word by
@@ -801,7 +805,9 @@ were found in the plan of the change; PR-3 to PR-5 are this review's.
      - The wrapper asserts that the case never arises, and its comment and the
        interface notes say so in place of the old-word rule.
      - every testbench run with the assertion in place
-     - open
+     - fixed: all twelve runs pass with it (``make sim-fast`` and the sign-off bench),
+       and a unit run outside the project that reads and writes one word in one cycle
+       fails on it
 
 The review found no fault in the other cases it worked. An access requested at edge N
 is passed at edge N+1, the edge at which the macro samples its chip enable today, and

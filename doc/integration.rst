@@ -367,8 +367,9 @@ the faults of the 13 gates, which the release 1.1 patterns do not target.
 1,250 MHz grade
 ---------------
 
-The grade (level ``anthurium_irb_fast``, routed database r33 in ``build/fast``)
-runs ``core_clk`` at 0.8 ns on the updated kit. Its ports, modes, chains,
+The grade (level ``anthurium_irb_fast``, routed database r34 in ``build/fast``
+from release 1.4 on, r33 in release 1.3) runs ``core_clk`` at 0.8 ns on the
+updated kit. Its ports, modes, chains,
 memories and function are those of revision 1.2, and its port budgets are the
 released ones in ns, so the stream timing above holds unchanged; the
 crossing and reset bound is 0.8 ns.
@@ -386,14 +387,25 @@ the grid over the pooling and parameter stores is denser than the released
 one (runs/fast_floorplan.rst). The chip's grid joins the block's M9 straps as
 for the released levels.
 
+Release 1.4 gates the clock of every macro of the grade, which takes its power
+at the benchmark workload from 207.0 to 142.2 mW (runs/fast_power.rst). The
+slot of release 1.3 stands: the die, the pins with their shapes, layers and
+order, and the reserved M7 tracks are unchanged, and the grade's layout check
+compares every pin of r34 with release 1.3's pin list
+(flow/fast/pins_release_1_3.txt, written from r33 by checks/pin_list.py). The
+chip takes r34's views in place of r33's. Its scan chains are new (32 of 710
+to 711 flops), so the test patterns must be generated again for r34.
+
 ``make handoff-fast`` writes its views into ``build/handoff/fast`` from
 ``build/fast`` (``FAST_BUILD`` names another database) with the updated
 extraction rules: the same files as the table above, each corner's timing
 view in a session of its own, and the mode SDCs from the grade's own mode
 files (``constraints/fast``). The build runs the abstract, SDC, view and
-derate checks of the other databases on them. In the run recorded in
-runs/fast_signoff.rst, clock-to-output was ordered slow over typical over
-fast on all 165 arcs, and the views' delay arcs carried no derate.
+derate checks of the other databases on them. In the run on r34 at aad3b7a,
+recorded in runs/fast_signoff.rst, every check passed: the abstract is the
+381.456 x 239.760 um die with 1,987 reserved M7 tracks, clock-to-output was
+ordered slow over typical over fast on all 165 arcs, and the views' delay arcs
+carried no derate.
 
 The grade's scan chains are 32 of 710 to 711 flops, flushed on its routed
 netlist, so the chip's test patterns for the grade are its own.

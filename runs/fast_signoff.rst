@@ -30,12 +30,11 @@ shared machine. Then, on the same database:
   abstract, SDC, view and derate checks, all passed; clock-to-output ordered
   slow over typical over fast on all 165 arcs.
 
-.. image:: ../doc/anthurium_irb_fast_floorplan.png
-
-The picture is r33 drawn by ``make fast-floorplan-picture``: SRAMs in yellow,
-standard cells in red, spare clusters ringed in cyan, M8 and M9 straps in blue
-and white. The pooling store is the small macro at the east edge, centred at
-y = 189.0 um.
+``make fast-floorplan-picture`` drew r33 as doc/anthurium_irb_fast_floorplan.png
+in release 1.3: SRAMs in yellow, standard cells in red, spare clusters ringed
+in cyan, M8 and M9 straps in blue and white. The pooling store is the small
+macro at the east edge, centred at y = 189.0 um. From release 1.4 on the file
+shows r34 (runs/r34_signoff.rst), whose macros stand in the same places.
 
 Against r30
 -----------

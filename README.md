@@ -9,7 +9,9 @@ INT8. The block is implemented flat on ASAP7 at 1,066.7 MHz with 21
 256x128 SRAMs and one 128x64 register file. Its streams are 128-bit AXI4-Stream:
 activations on the core clock, weights and configuration packets from the NoC
 on an asynchronous 800 MHz clock. Release 1.3 adds a 1,250 MHz speed grade of
-the same block on the updated kit, with its own die and slot.
+the same block on the updated kit, with its own die and slot, and release 1.4
+gates the grade's macro clocks, which brings its power to that of the
+released part.
 
 ![Floorplan of the routed layout: SRAMs in yellow, standard cells in red, spare clusters ringed in cyan, M8 and M9 straps in blue and white](doc/anthurium_irb_floorplan.png)
 
@@ -65,22 +67,30 @@ with its 10% derate) are estimates.
 The test command is `make ci`. It runs the model's self-check, the revision
 1.2 testbench on the patched RTL and on the release 1.1 RTL (which must miss
 exactly the listed flag checks), and the kit update's RC comparison with its
-bad cases. It then runs the released flow through placement with its checks
+bad cases. It runs the released flow through placement with its checks
 (legality and supplies, the ECO result check and the metal fix checks on
 planted faults, and the floorplan, scan and spare-cell check with its bad
 cases) and the scan shift simulation of the placed netlist with its bad case.
-Last comes the 1,250 MHz grade: the sign-off command's lock and design checks
-on its level, its testbench at 0.8 ns in four-state simulation, its flow
-through placement with the legality, layout and cell checks and their bad
-cases, and its level's early sign-off. The frozen levels' own testbench runs,
-the sign-off function checks on their RTL, the equivalence of the released
-placed netlist and the early sign-off of the released levels have inputs that
-do not change, and run in `make signoff` as part of its whole sign-off runs.
-`.ci/run` installs what it needs and calls it. On a clean clone at 9d05ecd
-with an empty HOME and no other environment it passed in 32 min 11 s, while
-three sign-off runs shared the machine, and the CI service's run at f276dc7
-passed in 21 min 47 s; later commits change records and documents only. Both
-are over the 20 minutes that CI aims at.
+Beside it runs the 1,250 MHz grade: the sign-off command's lock and design
+checks on its level, its testbench at 0.8 ns in four-state simulation, its
+flow through placement with the legality, layout, pin and cell checks and
+their bad cases, the equivalence of its placed netlist with its RTL, and its
+level's early sign-off. The frozen levels' own testbench runs, the sign-off
+function checks on their RTL, the equivalence of the released placed netlist
+and the early sign-off of the released levels have inputs that do not change,
+and run in `make signoff` as part of its whole sign-off runs.
+
+These steps run side by side on the cores that `nproc` gives (`CI_CORES`).
+Each layout flow takes half of them, and the grade's early sign-off takes
+them all. The longest chain is the kit update, the grade's flow through
+placement and its early sign-off. `.ci/run` installs what it needs and calls
+`make ci`. On a clean clone at edd1684 with an empty HOME and `CI_CORES=6`
+it passed in 12 min 14 s, while a whole sign-off run shared the machine; run
+one step after another, the sources of d31d30b had taken 26 min 49 s on four
+cores. The requirements also give CI the sign-off command's bench, coverage
+and mutant checks. They take about 27, 20 and 60 minutes on the grade (the
+seconds of r33's whole run), so CI runs the testbench in four-state
+simulation in their place, and `make signoff` runs them (open below).
 
 | command | result |
 |---|---|
@@ -139,7 +149,86 @@ mask comparison and the fix's picture.
 
 ## Status
 
-Release 1.3 adds a 1,250 MHz speed grade, the level `anthurium_irb_fast`: a
+Release 1.4 gates the clock of every macro of the 1,250 MHz grade, which brings
+its power at the benchmark workload from 207.0 mW (r33) to 142.2 mW, under the
+175.2 mW of the released part. Each macro's Liberty view charges its clock pin
+on every edge, and the macros were clocked every cycle; now each 256x128 wrapper
+gates its macro's clock with the registered access, and the register file gates
+its read and write clocks (runs/fast_power.rst). The grade keeps release 1.3's
+die, pins and slot. Its routed database is r34 (flow at e95a594, grade RTL of
+8db6779), and its figures below come from `signoff run
+signoff/anthurium_irb_fast.toml -j 6 --record` on r34 at aad3b7a, which gave SIGNOFF PASS
+with 28 checks passed (excerpt runs/r34_signoff.txt, record
+runs/r34_signoff.rst). The released levels r29, r30 and r31 do not change.
+
+| target | limit | r34 | run |
+|---|---|---|---|
+| power at the workload | at most 175.0 mW (the grade's goal) | 142.2 mW, 104.1 mW of it in the macros | r34 |
+| benchmark layer | at most 68,000 core cycles | 65,924 (model 65,864) | r34 sign-off bench; `make sim-fast` |
+| setup, every mode, SS | no violation at 0.8 ns | +57.2 ps (func, scan_capture), +322.8 ps (scan_shift) | r34 |
+| hold, every mode, FF | no violation | +5.7 ps | r34 |
+| setup at placement | within 5% of 0.8 ns | +54.2 ps | r34 flow log |
+| clock slew, TT | at most 60 ps, macro clock pins included | 46.9 ps | r34 |
+| port-register skew | at most 40 ps | 11.4 ps | r34 |
+| static IR drop | at most 2.5% per rail | 1.00% VDD, 0.92% VSS | r34, bumps as the chip's checkerboard |
+| die area | 89,300 to 91,500 um2 | 91,458 um2 (381.456 x 239.760 um) | r34 |
+| pins and slot | those of release 1.3 | 0 of 466 pins differ | `make fast-checks` on r34 |
+| SLVT share | at most 35% | 11.7% of 95,189 cells | `make fast-checks` on r34 |
+| banned cells (adders, SLVT flops) | none | none | `make fast-checks` on r34 |
+| scan chains | 32, within 8 flops | 32 of 710 to 711, flushed on the routed netlist | `make fast-scan-flush` on r34 |
+| spares | a cluster within about 30 um, 1 to 2% of cells | 89 clusters, 1,424 spares (1.52%), farthest logic cell 25.8 um | `make fast-checks` on r34 |
+| router violations, DRC, LVS | none | 0, pass, pass | r34 |
+| equivalence of the placed netlist | a full proof | equivalent (the checker's certificate) | `make fast-equivalence` on r34 |
+| hold buffers | | 7,378 (7,515 in r33) | r34 flow logs |
+
+Closed in release 1.4:
+
+- The grade at 142.2 mW against the goal of 175.0 mW, which signoff/anthurium_irb_fast.toml
+  holds so that every whole run judges it. The estimate from each macro's
+  accesses in the workload (65.10 mW saved) equals the measured saving per
+  memory (runs/fast_power.rst).
+- The change was reviewed by reading before the RTL was written (PR-1 to PR-5
+  in the design review). The gates are ICGx8DC beside each pin, 2.5 to 4.6 um
+  away, in a wrapper of their own, and their clock pins are the SRAM tree's
+  sinks. Tree-only trials with none, one and two delay stages kept two: the
+  SRAMs lead the registers by 96 to 111 ps at SS and 64 to 76 ps at FF in r34,
+  no macro input is under the hold margin, and 34 hold buffers stand in front
+  of macro inputs against 711 in r33.
+- The power breakdown by part, unit and threshold voltage (`flow/power_breakdown.py`)
+  and the register groups by how often they are clocked (`flow/register_groups.py`).
+  Leakage of the standard cells (0.14 mW) and the hold buffers (0.5 mW) show no
+  gain worth a change.
+- The grade's layout check compares the die, pins, shapes and pin order with
+  release 1.3's pin list, written from r33 by `checks/pin_list.py`, and CI
+  fails a copy with one pin moved.
+- CI runs its chains side by side and proves the grade's placed netlist equal
+  to its RTL (12 min 14 s on six cores, Use above).
+- `scan_in[25]`'s surplus hold buffers of r33 are gone in r34 (one buffer,
+  +21.1 ps of hold at FF); the path is no longer the worst.
+- The surviving control mutant is proved unobservable from reset in the
+  pointwise unit (`make mutant-proof`, runs/signoff_function.rst).
+
+Open in release 1.4:
+
+- One `make signoff` from a clean checkout that builds r29, r30, r31 and the
+  grade at this release has not been run. The three released levels' inputs
+  are those of f276dc7, where such a run passed.
+- The register groups that are clocked every cycle and hold their value were
+  not gated: the largest five would save about 0.5 mW (runs/fast_power.rst,
+  Registers).
+- The register tree of r34's placement is 32 ps slower than r33's at the same
+  depth, and its clock-pin slew (46.9 ps) and SLVT share (11.7%) are higher;
+  the cause was not traced.
+- CI runs the grade's testbench in four-state simulation in place of the
+  sign-off command's bench, coverage and mutant checks, which `make signoff`
+  runs (27, 19 and 62 minutes in r34's whole run).
+- The bench does not hold the line-size and bank-fit limits closely: either
+  limit raised by 64 still passes every run. The bench is locked and was not
+  changed in this release.
+- The sign-off's RTL check rests 16 of 71,440 compare points on random cycles
+  (as in r33); the equivalence checker proves them.
+
+Release 1.3 (project main at d31d30b) adds a 1,250 MHz speed grade, the level `anthurium_irb_fast`: a
 new implementation of the same block with `core_clk` at 0.8 ns, on the
 updated kit from synthesis on, for the part that pairs the engine with
 LPDDR5X at 7,500 MT/s. Its routed database is r33 (flow at 1b05b57, grade
@@ -180,7 +269,7 @@ Commits after f276dc7 change records and documents only.
 
 | target | limit | r33 | run |
 |---|---|---|---|
-| benchmark layer | at most 68,000 core cycles | 65,924 (model 65,884) | r33 sign-off bench; `make sim-fast` |
+| benchmark layer | at most 68,000 core cycles | 65,924 (model 65,864) | r33 sign-off bench; `make sim-fast` |
 | setup, every mode, SS | no violation at 0.8 ns | +42.0 ps (func, scan_capture; a scan input port path), +49.3 ps inside the core | r33 |
 | hold, every mode, FF | no violation | +8.9 ps | r33 |
 | setup at placement | within 5% of 0.8 ns | +53.5 ps | r33 flow log |
