@@ -13,7 +13,7 @@ save roughly 2,500 to 3,000 cells, which still leaves the block far above the
 estimate. The cycle budget decides instead:
 
 =======  ==============================================  ====================
-columns  benchmark effect (32-160-32, Cout = 32)        outcome
+columns  benchmark effect (32-160-32, Cout = 32)         outcome
 =======  ==============================================  ====================
 24, 28   the projection needs two groups a pixel, so     misses 68,000
          about 31,360 more cycles

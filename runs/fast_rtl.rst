@@ -34,13 +34,13 @@ anthurium_dw_lane          The tap product is split in the same way, with its ow
 anthurium_dw_issue         ``partial_load`` joins the lane enables and ``pipe_busy``.
                            ``HOLD_PHASE`` 10 to 11. Ten requantizer stages instead of
                            eight, ``pair_ahead`` stays four cycles ahead of
-                           ``pair_valid``, and the word descriptor is taken two cycles
-                           after pair 0 is selected, once the last pair of the word
-                           before has reached the requantizer outputs.
+                           ``pair_valid``, and the word descriptor is taken two
+                           cycles after pair 0 is selected, once the last pair of the
+                           word before has reached the requantizer outputs.
 anthurium_depthwise        Four lane clock gates and ten requantizer stage gates.
                            Assertion that the holding register loads in the cycle
                            after the last tap's accumulate.
-anthurium_dw_requantizer   Its 16x8 products are built from registered 16x4 products  +2
+anthurium_dw_requantizer   Its 16x8 products are built from registered 16x4 products   +2
                            (``clk_nibble``), and the hard-swish product is split by
                            the gate's nibbles (``clk_term``).
 anthurium_scale            The same 16x4 split, one stage more. It serves both the     +1

@@ -40,13 +40,13 @@ Extracted parasitics, 5% derates, each mode and corner in its own session.
 The mean clock arrival at the registers is 286 ps for core_clk and 263 ps for
 noc_clk at the slow corner.
 
-=============  ========  ========  ========
-Mode           setup SS  hold SS   hold FF
-=============  ========  ========  ========
-func           +81.6 ps  +19.2 ps  +1.7 ps
-scan_capture   +81.6 ps  +19.2 ps  +1.7 ps
-scan_shift     +488.7 ps +19.2 ps  +1.7 ps
-=============  ========  ========  ========
+=============  =========  ========  ========
+Mode           setup SS   hold SS   hold FF
+=============  =========  ========  ========
+func           +81.6 ps   +19.2 ps  +1.7 ps
+scan_capture   +81.6 ps   +19.2 ps  +1.7 ps
+scan_shift     +488.7 ps  +19.2 ps  +1.7 ps
+=============  =========  ========  ========
 
 The worst setup path is a depthwise product (``u_depthwise.g_lane[0].u_lane``,
 operand_w to product). The worst hold is the NoC input ``noc_tdata[119]``

@@ -16,19 +16,19 @@ The tree reported 283 - 296 ps of latency and 12.8 ps of skew for core_clk,
 and 267 - 271 ps with 3.9 ps for noc_clk. Detailed routing finished with no
 violation, and the scan flush passed on the routed netlist.
 
-=========================  =======  =======
-Figure                     r12      r13
-=========================  =======  =======
-Hold buffers, tree         12,014   10,102
-Hold buffers, global route 3,897    3,580
-Cells                      89,061   86,906
-SLVT share                 11.9%    12.9%
-Standard-cell area (um2)   14,259   14,100
-Overflow (edges)           27       23
-Router violations          0        0
-Setup at global route      +62.5    +61.5
-Worst clock-pin slew (TT)  124.7    64.6
-=========================  =======  =======
+==========================  =======  =======
+Figure                      r12      r13
+==========================  =======  =======
+Hold buffers, tree          12,014   10,102
+Hold buffers, global route  3,897    3,580
+Cells                       89,061   86,906
+SLVT share                  11.9%    12.9%
+Standard-cell area (um2)    14,259   14,100
+Overflow (edges)            27       23
+Router violations           0        0
+Setup at global route       +62.5    +61.5
+Worst clock-pin slew (TT)   124.7    64.6
+==========================  =======  =======
 
 The SRAMs' reads and writes are no longer clocked late, so hold into their
 inputs needed about 2,200 fewer buffers. The slew row is the sign-off figure
