@@ -84,13 +84,13 @@ These steps run side by side on the cores that `nproc` gives (`CI_CORES`).
 Each layout flow takes half of them, and the grade's early sign-off takes
 them all. The longest chain is the kit update, the grade's flow through
 placement and its early sign-off. `.ci/run` installs what it needs and calls
-`make ci`. On a clean clone at edd1684 with an empty HOME and `CI_CORES=6`
-it passed in 12 min 14 s, while a whole sign-off run shared the machine; run
+`make ci`. On a clean clone at cdc8923 with an empty HOME and `CI_CORES=6`
+it passed in 11 min 24 s, while a whole sign-off run shared the machine; run
 one step after another, the sources of d31d30b had taken 26 min 49 s on four
 cores. The requirements also give CI the sign-off command's bench, coverage
-and mutant checks. They take about 27, 20 and 60 minutes on the grade (the
-seconds of r33's whole run), so CI runs the testbench in four-state
-simulation in their place, and `make signoff` runs them (open below).
+and mutant checks. They took 27, 19 and 62 minutes in r34's whole run, so CI
+runs the testbench in four-state simulation in their place, and `make
+signoff` runs them (open below).
 
 | command | result |
 |---|---|
@@ -177,7 +177,7 @@ runs/r34_signoff.rst). The released levels r29, r30 and r31 do not change.
 | banned cells (adders, SLVT flops) | none | none | `make fast-checks` on r34 |
 | scan chains | 32, within 8 flops | 32 of 710 to 711, flushed on the routed netlist | `make fast-scan-flush` on r34 |
 | spares | a cluster within about 30 um, 1 to 2% of cells | 89 clusters, 1,424 spares (1.52%), farthest logic cell 25.8 um | `make fast-checks` on r34 |
-| router violations, DRC, LVS | none | 0, pass, pass | r34 |
+| router violations, DRC, LVS | none | 0, pass (the deck on 188 of 936 windows), pass | r34 |
 | equivalence of the placed netlist | a full proof | equivalent (the checker's certificate) | `make fast-equivalence` on r34 |
 | hold buffers | | 7,378 (7,515 in r33) | r34 flow logs |
 
@@ -202,7 +202,7 @@ Closed in release 1.4:
   release 1.3's pin list, written from r33 by `checks/pin_list.py`, and CI
   fails a copy with one pin moved.
 - CI runs its chains side by side and proves the grade's placed netlist equal
-  to its RTL (12 min 14 s on six cores, Use above).
+  to its RTL (11 min 24 s on six cores, Use above).
 - `scan_in[25]`'s surplus hold buffers of r33 are gone in r34 (one buffer,
   +21.1 ps of hold at FF); the path is no longer the worst.
 - The surviving control mutant is proved unobservable from reset in the
