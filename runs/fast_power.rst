@@ -120,7 +120,8 @@ hold buffers; which registers they were was not traced. Two stages stay.
 The lead came out larger than the plan expected (PR-3 of the design review),
 because the register tree of this placement is slower: 331.9 to 344.2 ps at the
 tree builder's slow corner, against 299.3 to 313.0 ps in r33, at the same depth
-of 8 to 10 levels. The cause of the difference was not traced. The SRAM tree has
+of 8 to 10 levels. Moving the gates beside their pins makes the builder choose a
+weaker root away from the port (runs/r34_signoff.rst). The SRAM tree has
 4 levels and 11 buffers over the 23 gate clock pins, against 29 buffers over the
 23 macro pins in r33. The gates stand 2.5 to 4.6 um from their pins, and the
 macro pins' transition is at most 41.1 ps at SS and 18.8 ps at FF in r34.

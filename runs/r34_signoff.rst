@@ -83,10 +83,27 @@ and the next two are the depthwise requantizer's and the same multiplier's.
 Hold at FF is +5.7 ps after the 8 ps of hold uncertainty. The SLVT share, the
 clock-pin slew and the mean clock arrival all rose from r33. The slew's worst
 pin is a parameter register (``u_pointwise.u_params.g_entry[2].param_q[0][4]``),
-not a macro pin, whose transition is at most 41.1 ps at SS. The register tree
-of r34's placement is 32 ps slower than r33's at the same depth; which change
-of the placement made it so, and whether the SLVT share follows from it, was
-not traced.
+not a macro pin, whose transition is at most 41.1 ps at SS.
+
+The register tree of r34 is 32 ps slower than r33's at the same depth, and the
+delay lies in its top two stages. Rebuilt on copies of r34's placement, with
+the flow's tree options:
+
+- With the macro gates left where global placement put them, the builder gives
+  r33's latency (303.8 to 315.2 ps against 331.9 to 344.2 ps).
+- With the gates moved beside their pins, as the hook does, the builder adds
+  the CKINVDCx10 family to the cells it may use (its CTS-0934 line), and drives
+  the tree from a BUFx4 root 14 um from the port into a 104 um wire, where
+  r33's root was a BUFx6f 2.4 um from the port. The finished tree holds no
+  CKINVDC cell.
+- Limiting the builder to the BUF family with the gates moved gives 303.4 to
+  318.3 ps. The eight weight-bank gates alone give about 20 ps of the 32.
+
+Why the builder changes its cell families was not found. The worst slew pin's
+branch was rebuilt with fewer, larger leaves, so the pin now stands 25 um from
+its leaf buffer (1.4 um in r33). Of the extra SLVT cells, almost all came in
+the repair after global routing (4,272 cells swapped to SLVT against 1,443),
+mostly unnamed synthesized logic; that the later tree caused them is not shown.
 
 Scan input 25
 -------------
@@ -107,3 +124,5 @@ Open
   levels from a clean checkout at this release was not run yet.
 - The register groups that are clocked every cycle and hold their value were
   not gated (runs/fast_power.rst, Registers).
+- A tree built from the BUF family alone would give back the register tree's
+  32 ps; it was tried on copies of the placement only, not in the flow.

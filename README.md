@@ -216,9 +216,12 @@ Open in release 1.4:
 - The register groups that are clocked every cycle and hold their value were
   not gated: the largest five would save about 0.5 mW (runs/fast_power.rst,
   Registers).
-- The register tree of r34's placement is 32 ps slower than r33's at the same
-  depth, and its clock-pin slew (46.9 ps) and SLVT share (11.7%) are higher;
-  the cause was not traced.
+- The register tree of r34 is 32 ps slower than r33's. Rebuilds on copies of
+  the placement show that moving the macro gates beside their pins makes the
+  tree builder take a weak root away from the port, and that a tree of the BUF
+  family alone gives the 32 ps back; that was not tried in the flow. The
+  clock-pin slew (46.9 ps) and SLVT share (11.7%) are higher than r33's, and
+  their link to the tree is not shown (runs/r34_signoff.rst).
 - CI runs the grade's testbench in four-state simulation in place of the
   sign-off command's bench, coverage and mutant checks, which `make signoff`
   runs (27, 19 and 62 minutes in r34's whole run).
