@@ -22,6 +22,10 @@ by part and unit. Then, on the same database:
   goals check found the power at 142.18 mW against the 175.0 mW goal, and the
   die at 91,458 um2 inside the locked goal of 89,300 to 91,500 um2. Excerpt:
   runs/r34_signoff.txt.
+- ``signoff run signoff/anthurium_irb_fast.toml -j 6 --release --out
+  build/signoff/anthurium_irb_fast.release`` at b04f07d, with the lock beside the
+  checkout: SIGNOFF PASS, 29 checks passed, the record check finding 17 of 17
+  figures as recorded (68 minutes). Excerpt at the end of runs/r34_signoff.txt.
 - ``make handoff-fast``: the views in ``build/handoff/fast`` with their
   abstract, SDC, view and derate checks, all passed; clock-to-output ordered
   slow over typical over fast on all 165 arcs.
@@ -120,8 +124,8 @@ traced further.
 Open
 ----
 
-- The release run of r34 is in the excerpt. One ``make signoff`` of all four
-  levels from a clean checkout at this release was not run yet.
+- One ``make signoff`` of all four levels from a clean checkout at this
+  release was not run.
 - The register groups that are clocked every cycle and hold their value were
   not gated (runs/fast_power.rst, Registers).
 - A tree built from the BUF family alone would give back the register tree's

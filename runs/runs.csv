@@ -37,4 +37,4 @@ r33 rebuilt,f276dc7 clean clone (grade RTL 6456e43),sign-off,42.0,0.0,8.9,,0,156
 t0,drafts of e95a594 and 8db6779 (the register file without its assertion) with no SRAM clock delay stage,clock tree,,,,,,,macro clock gates; tree step of one placement; placed +54.2 ps; SRAM lead 124.1 to 135.3 ps SS and 78.1 to 97.0 ps FF; hold before repair 2011 scan 1254 functional 0 SRAM endpoints; 4627 hold buffers at the tree; 19 in front of macro inputs
 t1,as t0 with one stage,clock tree,,,,,,,lead 110.2 to 121.4 ps SS and 68.9 to 87.7 ps FF; 953 functional endpoints under the margin; 3077 hold buffers at the tree; 30 in front of macro inputs
 t2,as t0 with two stages,clock tree,,,,,,,lead 95.5 to 107.8 ps SS and 58.9 to 78.4 ps FF; 948 functional endpoints under the margin; 2967 hold buffers at the tree against 3321 in r33; 34 in front of macro inputs against 711
-r34,e95a594 (grade RTL 8db6779),sign-off,57.2,0.0,5.7,,0,15729,1250 MHz grade with a clock gate at every macro clock pin; SIGNOFF PASS with --record (28 checks); 142.2 mW against 207.0 in r33; IR 1.00% VDD and 0.92% VSS; two SRAM clock delay stages; SRAM lead 96.2 to 110.5 ps SS and 64.3 to 75.8 ps FF; 7378 hold buffers; 95189 cells; SLVT 11.7%; 89 spare clusters of 1424 spares; port skew 11.4 ps; slew 46.9 ps; placed +54.2 ps; 6 min synthesis to GDS
+r34,e95a594 (grade RTL 8db6779),sign-off,57.2,0.0,5.7,,0,15729,1250 MHz grade with a clock gate at every macro clock pin; SIGNOFF PASS with --record (28 checks) and --release at b04f07d (29 checks; record 17 of 17); 142.2 mW against 207.0 in r33; IR 1.00% VDD and 0.92% VSS; two SRAM clock delay stages; SRAM lead 96.2 to 110.5 ps SS and 64.3 to 75.8 ps FF; 7378 hold buffers; 95189 cells; SLVT 11.7%; 89 spare clusters of 1424 spares; port skew 11.4 ps; slew 46.9 ps; placed +54.2 ps; 6 min synthesis to GDS

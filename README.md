@@ -159,7 +159,10 @@ die, pins and slot. Its routed database is r34 (flow at e95a594, grade RTL of
 8db6779), and its figures below come from `signoff run
 signoff/anthurium_irb_fast.toml -j 6 --record` on r34 at aad3b7a, which gave SIGNOFF PASS
 with 28 checks passed (excerpt runs/r34_signoff.txt, record
-runs/r34_signoff.rst). The released levels r29, r30 and r31 do not change.
+runs/r34_signoff.rst). On the same database, with the lock beside the
+checkout, `signoff run signoff/anthurium_irb_fast.toml -j 6 --release` then
+passed at b04f07d, 29 checks, its record check finding 17 of 17 figures as
+recorded. The released levels r29, r30 and r31 do not change.
 
 | target | limit | r34 | run |
 |---|---|---|---|
@@ -183,6 +186,9 @@ runs/r34_signoff.rst). The released levels r29, r30 and r31 do not change.
 
 Closed in release 1.4:
 
+- r34 passed its whole sign-off with `--record` (28 checks) and its release
+  run with the lock beside the checkout (29 checks, 17 of 17 figures as
+  recorded).
 - The grade at 142.2 mW against the goal of 175.0 mW, which signoff/anthurium_irb_fast.toml
   holds so that every whole run judges it. The estimate from each macro's
   accesses in the workload (65.10 mW saved) equals the measured saving per
