@@ -121,11 +121,21 @@ one hold buffer (``hold22508``): +21.1 ps of hold at FF and +134.1 ps of setup
 at SS. The surplus is gone with the new placement, so its cause in r33 was not
 traced further.
 
+Whole build
+-----------
+
+One ``make -j 2 signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 NUM_CORES=6`` in a
+clean clone at a3fe4c6, with the lock beside it, built r29, r30, r31 and the
+grade from committed files in 3 h 20 min and gave SIGNOFF PASS at all four
+levels (excerpt runs/release_1_4_signoff.txt). The grade that it built is r34:
+its routed DEF and netlist are r34's byte for byte, and every figure of its
+report equals that of r34's run above except the RTL simulation time. None of
+the four ``--record`` runs changed runs/signoff.csv. The hand-off views of all
+four databases were written and passed their checks.
+
 Open
 ----
 
-- One ``make signoff`` of all four levels from a clean checkout at this
-  release was not run.
 - The register groups that are clocked every cycle and hold their value were
   not gated (runs/fast_power.rst, Registers).
 - A tree built from the BUF family alone would give back the register tree's

@@ -87,7 +87,7 @@ placement and its early sign-off. `.ci/run` installs what it needs and calls
 `make ci`. On a clean clone at cdc8923 with an empty HOME and `CI_CORES=6`
 it passed in 11 min 24 s, while a whole sign-off run shared the machine; run
 one step after another, the sources of d31d30b had taken 26 min 49 s on four
-cores. The requirements also give CI the sign-off command's bench, coverage
+cores. On the CI service, CI passed at a3fe4c6 in 9 min 43 s. The requirements also give CI the sign-off command's bench, coverage
 and mutant checks. They took 27, 19 and 62 minutes in r34's whole run, so CI
 runs the testbench in four-state simulation in their place, and `make
 signoff` runs them (open below).
@@ -164,6 +164,22 @@ checkout, `signoff run signoff/anthurium_irb_fast.toml -j 6 --release` then
 passed at b04f07d, 29 checks, its record check finding 17 of 17 figures as
 recorded. The released levels r29, r30 and r31 do not change.
 
+One `make -j 2 signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 NUM_CORES=6` in a
+clean clone at a3fe4c6, with the lock beside it, built r29, r30, r31 and the
+grade from committed files in 3 h 20 min, gave SIGNOFF PASS at all four levels,
+and wrote the hand-off views of all four with their checks passed (excerpt
+runs/release_1_4_signoff.txt). The grade that it built has r34's routed DEF
+and netlist byte for byte, and none of the four `--record` runs changed
+runs/signoff.csv, so every level gave the figures recorded before. Commits
+after a3fe4c6 change records and documents only.
+
+| level | database | checks | setup, SS | hold, FF |
+|---|---|---|---|---|
+| `anthurium_irb` | r29 | 28 passed | +71.6 ps | +7.8 ps |
+| `anthurium_irb_eco` | r30 | 29 passed | +61.0 ps | +4.5 ps |
+| `anthurium_irb_metal_eco` | r31 | 29 passed | +53.8 ps | +4.5 ps |
+| `anthurium_irb_fast` | the grade, as r34 | 28 passed | +57.2 ps | +5.7 ps |
+
 | target | limit | r34 | run |
 |---|---|---|---|
 | power at the workload | at most 175.0 mW (the grade's goal) | 142.2 mW, 104.1 mW of it in the macros | r34 |
@@ -189,6 +205,8 @@ Closed in release 1.4:
 - r34 passed its whole sign-off with `--record` (28 checks) and its release
   run with the lock beside the checkout (29 checks, 17 of 17 figures as
   recorded).
+- One `make signoff` from a clean checkout at a3fe4c6 built r29, r30, r31 and
+  the grade and gave SIGNOFF PASS at all four levels, the lock check included.
 - The grade at 142.2 mW against the goal of 175.0 mW, which signoff/anthurium_irb_fast.toml
   holds so that every whole run judges it. The estimate from each macro's
   accesses in the workload (65.10 mW saved) equals the measured saving per
@@ -208,7 +226,8 @@ Closed in release 1.4:
   release 1.3's pin list, written from r33 by `checks/pin_list.py`, and CI
   fails a copy with one pin moved.
 - CI runs its chains side by side and proves the grade's placed netlist equal
-  to its RTL (11 min 24 s on six cores, Use above).
+  to its RTL. It passed on the CI service at a3fe4c6 in 9 min 43 s, against
+  21 min 47 s at release 1.3 (Use above).
 - `scan_in[25]`'s surplus hold buffers of r33 are gone in r34 (one buffer,
   +21.1 ps of hold at FF); the path is no longer the worst.
 - The surviving control mutant is proved unobservable from reset in the
@@ -216,9 +235,6 @@ Closed in release 1.4:
 
 Open in release 1.4:
 
-- One `make signoff` from a clean checkout that builds r29, r30, r31 and the
-  grade at this release has not been run. The three released levels' inputs
-  are those of f276dc7, where such a run passed.
 - The register groups that are clocked every cycle and hold their value were
   not gated: the largest five would save about 0.5 mW (runs/fast_power.rst,
   Registers).
