@@ -131,7 +131,9 @@ levels (excerpt runs/release_1_4_signoff.txt). The grade that it built is r34:
 its routed DEF and netlist are r34's byte for byte, and every figure of its
 report equals that of r34's run above except the RTL simulation time. None of
 the four ``--record`` runs changed runs/signoff.csv. The hand-off views of all
-four databases were written and passed their checks.
+four databases were written and passed their checks. In the same clone at
+cc6088f, ``signoff run signoff/anthurium_irb_fast.toml -j 12 --release`` then
+passed on that database (29 checks, record 17 of 17, 42 min).
 
 Open
 ----

@@ -38,4 +38,4 @@ t0,drafts of e95a594 and 8db6779 (the register file without its assertion) with 
 t1,as t0 with one stage,clock tree,,,,,,,lead 110.2 to 121.4 ps SS and 68.9 to 87.7 ps FF; 953 functional endpoints under the margin; 3077 hold buffers at the tree; 30 in front of macro inputs
 t2,as t0 with two stages,clock tree,,,,,,,lead 95.5 to 107.8 ps SS and 58.9 to 78.4 ps FF; 948 functional endpoints under the margin; 2967 hold buffers at the tree against 3321 in r33; 34 in front of macro inputs against 711
 r34,e95a594 (grade RTL 8db6779),sign-off,57.2,0.0,5.7,,0,15729,1250 MHz grade with a clock gate at every macro clock pin; SIGNOFF PASS with --record (28 checks) and --release at b04f07d (29 checks; record 17 of 17); 142.2 mW against 207.0 in r33; IR 1.00% VDD and 0.92% VSS; two SRAM clock delay stages; SRAM lead 96.2 to 110.5 ps SS and 64.3 to 75.8 ps FF; 7378 hold buffers; 95189 cells; SLVT 11.7%; 89 spare clusters of 1424 spares; port skew 11.4 ps; slew 46.9 ps; placed +54.2 ps; 6 min synthesis to GDS
-r34 rebuilt,a3fe4c6 clean clone (grade RTL 8db6779),sign-off,57.2,0.0,5.7,,0,15729,one make -j 2 signoff with --record and the lock beside the clone built r29 r30 r31 and the grade; SIGNOFF PASS at all four (28 29 29 28 checks); grade DEF and netlist equal to r34; no change to runs/signoff.csv; hand-off views of all four passed their checks; 3 h 20 min
+r34 rebuilt,a3fe4c6 clean clone (grade RTL 8db6779),sign-off,57.2,0.0,5.7,,0,15729,one make -j 2 signoff with --record and the lock beside the clone built r29 r30 r31 and the grade; SIGNOFF PASS at all four (28 29 29 28 checks); grade DEF and netlist equal to r34; no change to runs/signoff.csv; hand-off views of all four passed their checks; 3 h 20 min; then --release on the grade at cc6088f passed (29 checks; record 17 of 17)

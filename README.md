@@ -170,8 +170,11 @@ grade from committed files in 3 h 20 min, gave SIGNOFF PASS at all four levels,
 and wrote the hand-off views of all four with their checks passed (excerpt
 runs/release_1_4_signoff.txt). The grade that it built has r34's routed DEF
 and netlist byte for byte, and none of the four `--record` runs changed
-runs/signoff.csv, so every level gave the figures recorded before. Commits
-after a3fe4c6 change records and documents only.
+runs/signoff.csv, so every level gave the figures recorded before. In the
+same clone at cc6088f, `signoff run signoff/anthurium_irb_fast.toml -j 12
+--release` then passed on the grade that the make had built, 29 checks, its
+record check finding 17 of 17 figures as recorded (42 min). Commits after
+a3fe4c6 change records and documents only.
 
 | level | database | checks | setup, SS | hold, FF |
 |---|---|---|---|---|
