@@ -151,9 +151,10 @@ endef
 # RTL instantiates come from the kit's own models. SIM_INCLUDE_DIRS holds the
 # bench's include folders.
 SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_TOP ?= anthurium_irb_tb
 define run_simulation
 	$(POPPY) sim -f $(1) $(addprefix +incdir+,$(SIM_INCLUDE_DIRS)) -v $(SIM_CELL_MODELS) \
-	  --timescale 1ns/1ps --top anthurium_irb_tb $(2) +period_ns=$(or $(4),0.9375) > $(3) 2>&1; status=$$?; \
+	  --timescale 1ns/1ps --top $(SIM_TOP) $(2) +period_ns=$(or $(4),0.9375) > $(3) 2>&1; status=$$?; \
 	  tail -1 $(3); test $$status -eq 0 && test "$$(tail -1 $(3))" = "BENCH PASS"
 endef
 
