@@ -1,6 +1,6 @@
 --- a/rtl/anthurium_decoder.sv
 +++ b/rtl/anthurium_decoder.sv
-@@ -152,6 +152,7 @@
+@@ -153,6 +153,7 @@
    // PACKET DECISION
    logic [15:0] seq_distance;
    logic        behind;
@@ -8,7 +8,7 @@
    logic        se_match;
    logic [15:0] se_length;
    logic [15:0] fill_length;
-@@ -171,6 +172,9 @@
+@@ -172,6 +173,9 @@
  
    assign seq_distance = expected - header_seq;
    assign behind = expected_valid && seq_distance != '0 && !seq_distance[15];
@@ -18,7 +18,7 @@
    assign se_match = layer == LAYER_RUNNING ? header_type == {1'b0, se_wanted} : header_type == PKT_FC1;
  
    always_comb begin
-@@ -423,15 +427,20 @@
+@@ -428,15 +432,20 @@
    // ERRORS
    logic long_error;
    logic short_error;
@@ -40,7 +40,7 @@
      end else if (long_error || short_error) begin
        packet_error <= 1'b1;
      end
-@@ -442,7 +451,8 @@
+@@ -447,7 +456,8 @@
        status_error <= 1'b0;
      end else if (check_end) begin
        status_error <= packet_error || check_fail;

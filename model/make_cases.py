@@ -613,6 +613,13 @@ def resets_case():
         filler_layer(607),
     ]
 
+    # Layers 7 to 25 each take a NoC reset at a later offset after their FC2 header. FC1 is
+    # staged at pair-words 565 to 772 during its own phase, whose second group waits for the
+    # last of them, so that a reset soon after the FC2 header can meet FC1 between its last
+    # write and its delivery.
+    layers += [legal_layer(seed, 2, 2, 58, 96, 34, 63, staged=True, bases={"se": 565})
+               for seed in range(1301, 1320)]
+
     # The numbers pass from 65535 to 0 inside the loads of layer 0, so the NoC reset in
     # its FC1 resends packets from before the wrap that must be discarded.
     return Case("resets", layers, wrap_at=(601, "prj_p"))

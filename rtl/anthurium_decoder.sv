@@ -36,6 +36,7 @@ module anthurium_decoder
   output logic [127:0] se_data,
   input  logic         se_ready,
   output logic         se_abort,
+  output logic         se_abort_fc1,   // the cut packet is FC1
 
   output logic         status_error
 );
@@ -411,12 +412,16 @@ module anthurium_decoder
       layer_reject <= 1'b0;
       late_done <= 1'b0;
       se_abort <= 1'b0;
+      se_abort_fc1 <= 1'b0;
     end else begin
       layer_go <= decide_apply && decide_go;
       layer_reject <= check_end && check_fail;
       late_done <= delivered && se_wanted == PKT_LATE[2:0];
       se_abort <= !noc_rst_n && step == PAYLOAD && (sink == SINK_SE || sink == SINK_STAGE) && se_packet &&
                   started;
+      // The flush follows the packet named here. An FC1 whose last write has
+      // gone out still counts as cut until the cycle of its delivery.
+      se_abort_fc1 <= se_wanted == PKT_FC1[2:0];
     end
   end
 

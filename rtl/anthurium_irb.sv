@@ -121,6 +121,7 @@ module anthurium_irb
   logic [127:0] se_data;
   logic         se_ready;
   logic         se_abort;
+  logic         se_abort_fc1;
   logic [10:0]  stage_end;
   logic         stage_open;
   logic         wb_rd_en;
@@ -159,6 +160,7 @@ module anthurium_irb
     .se_data      (se_data),
     .se_ready     (se_ready),
     .se_abort     (se_abort),
+    .se_abort_fc1 (se_abort_fc1),
     .status_error (status_error)
   );
 
@@ -258,6 +260,7 @@ module anthurium_irb
     .se_data         (se_data),
     .se_ready        (se_ready),
     .se_abort        (se_abort),
+    .se_abort_fc1    (se_abort_fc1),
     .stage_end       (stage_end),
     .lb_wr_valid     (lb_wr_valid),
     .lb_wr_row       (lb_wr_row),

@@ -39,6 +39,7 @@ module anthurium_pointwise
   input  logic [127:0] se_data,
   output logic         se_ready,
   input  logic         se_abort,
+  input  logic         se_abort_fc1,
   input  logic [10:0]  stage_end,
 
   output logic         lb_wr_valid,
@@ -112,18 +113,17 @@ module anthurium_pointwise
   assign run_proj = proj_q && settle_q == 3'd0;
 
   // With staged weights, a cut FC2 packet leaves FC1 running, because FC1
-  // reads only pair-words that are already staged.
+  // reads only pair-words that are already staged. The decoder names the cut
+  // packet, so that both units agree on it.
   logic [9:0] fc1_words_q;
   logic [9:0] fc2_base_q;
-  logic       fc1_staged_q;
 
   always_ff @(posedge clk) begin
     fc1_words_q <= (geom.sq_groups[1] ? {cfg.cexp, 1'b0} : {1'b0, cfg.cexp}) + 10'((10'(cfg.csq) + 10'd3) >> 2);
     fc2_base_q <= cfg.se_base + fc1_words_q;
-    fc1_staged_q <= stage_end >= {1'b0, fc2_base_q};
   end
 
-  assign flush = se_abort && run_se && (!cfg.stage_se || run_fc2 || !fc1_staged_q);
+  assign flush = se_abort && run_se && (!cfg.stage_se || run_fc2 || se_abort_fc1);
 
   // DERIVED SIZES
   // The first strip starts at column 0, inner strips carry one overlap column

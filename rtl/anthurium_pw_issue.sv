@@ -148,7 +148,9 @@ module anthurium_pw_issue (
   // step. Its parameter words are then fetched on the parameter port while
   // the next group runs, and the array yields whenever that fetch wants its
   // pair. The check is made while the group waits at its first step, where
-  // addr_q is the group's first pair-word.
+  // addr_q is the group's first pair-word. Once set, the flag holds until the
+  // group's last step, because the check is never made again after the first
+  // step. Only a flush or init clears it early.
   logic        stage_mode;
   logic        direct;
   logic [8:0]  span_full_q;      // pair-words of a full group
@@ -178,7 +180,7 @@ module anthurium_pw_issue (
     end else begin
       if (stage_go && step_last_q) begin
         group_staged_q <= 1'b0;
-      end else if (stage_mode && step_q == 8'd0) begin
+      end else if (stage_mode && step_q == 8'd0 && !group_staged_q) begin
         group_staged_q <= stage_end >= group_limit;
       end
       if (stage_go && step_last_q && group_last_q) begin
@@ -386,5 +388,12 @@ module anthurium_pw_issue (
   end
 
   assign last_in_flight = stage_go && step_last_q || delay_last_valid;
+
+  // CHECKS
+  // A staged group that has passed its check reads only staged pair-words, so a cut
+  // that takes them back must flush the phase in the same cycle. addr_q has moved on
+  // by one for each step taken.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    stage_mode && group_staged_q && !flush |-> stage_end >= group_limit - 11'(step_q));
 
 endmodule

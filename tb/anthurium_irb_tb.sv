@@ -27,6 +27,16 @@ module anthurium_irb_tb;
   localparam real NOC_START_NS = 0.3119;
   localparam real RESET_DELAY_NS = 0.2;
 
+  // test=noc_reset: seven layers for the reset points, then one staged layer for each
+  // offset of a noc_rst_n pulse after the layer's FC2 header
+  localparam int RESET_POINT_LAYERS = 7;
+  localparam int CUT_LAYERS = 19;
+  localparam real CUT_FIRST_NS = 0.75;
+  localparam real CUT_STEP_NS = 0.1;
+  localparam real CUT_EDGE_NS = 0.025;       // least distance of the assertion from a clock edge
+  localparam int CUT_NOC_CYCLES = 5;
+  localparam int CUT_LAYER_CYCLES = 12000;   // core cycles from the reset to the end of the frame
+
   // PACKET TYPES
   localparam logic [3:0] TYPE_CONFIG = 4'd1;
   localparam logic [3:0] TYPE_WEIGHTS = 4'd2;
@@ -749,6 +759,8 @@ module anthurium_irb_tb;
   task automatic noc_reset_test();
     int target;
     int limit;
+    if (layer_count != RESET_POINT_LAYERS + CUT_LAYERS)
+      fail($sformatf("case has %0d layers, the noc_reset test needs %0d", layer_count, RESET_POINT_LAYERS + CUT_LAYERS));
 
     // in the FC1 payload of layer 0
     if (fc1_beat[0] == int'(NO_BEAT)) fail("case has no FC1 packet in layer 0");
@@ -758,7 +770,6 @@ module anthurium_irb_tb;
     pulse_noc_reset("FC1 payload of layer 0");
 
     // in a weight packet of layer 1, once layer 0 has finished
-    if (layer_count < 2) fail("case has one layer, the noc_reset test needs two");
     wait (out_layer >= 1);
     limit = fc1_beat[1] != int'(NO_BEAT) ? fc1_beat[1] : (layer_count > 2 ? cfg_beat[2] : noc_total);
     target = -1;
@@ -770,12 +781,12 @@ module anthurium_irb_tb;
     pulse_noc_reset("weights of layer 1");
 
     // in the FC2 payload of layer 2, while the array reads it from the stream
-    if (layer_count < 7) fail($sformatf("case has %0d layers, the noc_reset test needs seven", layer_count));
     cut_streamed_fc(2, TYPE_FC2);
 
     cut_past_end(3);
     cut_after_config(4);
     cut_rejected(5);
+    cut_staged_fc1(RESET_POINT_LAYERS);
   endtask
 
   // first WEIGHTS or LATE packet of a layer that starts inside the banks and ends past them
@@ -912,6 +923,61 @@ module anthurium_irb_tb;
     wait_noc_accepted(packet_middle(head));
     if (out_layer != layer_of_noc_beat(head)) fail("bench: the late load's layer is not running at the reset");
     pulse_noc_reset("late projection load");
+  endtask
+
+  function automatic real edge_distance(input real at, input real first, input real half);
+    real phase;
+    phase = at - first;
+    phase = phase - half * $floor(phase / half);
+    return phase < half - phase ? phase : half - phase;
+  endfunction
+
+  // The FC2 header of a staged layer is taken at the port while the decoder writes the
+  // last pair-words of FC1, so the resets fall on either side of the FC1 delivery. An
+  // assertion time within CUT_EDGE_NS of a clock edge moves on by twice that, so that
+  // no flop samples the reset in the time step of its clock. Gaps in the streams would
+  // move the FC1 delivery against the header, so the layers from first on run without.
+  task automatic cut_staged_fc1(input int first);
+    int fc2;
+    real header_ns;
+    real at_ns;
+    longint reset_cycle;
+    noc_idle_rate = 0;
+    noc_se_idle_rate = 0;
+    in_gap_rate = 0;
+    in_residual_gap_rate = 0;
+    out_stall_rate = 0;
+    for (int layer = first; layer < layer_count; layer++) begin
+      fc2 = packet_in_layer(layer, TYPE_FC2);
+      if (fc2 < 0) fail($sformatf("case has no FC2 packet in layer %0d", layer));
+      wait (noc_last >= fc2);
+      if (noc_last != fc2 || out_layer != layer)
+        fail($sformatf("bench: the FC2 header of layer %0d was not the last NoC beat taken while the layer ran (NoC beat %0d, layer %0d running)",
+                       layer, noc_last, out_layer));
+      header_ns = $realtime;
+      at_ns = header_ns + CUT_FIRST_NS + (layer - first) * CUT_STEP_NS;
+      while (edge_distance(at_ns, 0.0, core_period_ns / 2.0) < CUT_EDGE_NS ||
+             edge_distance(at_ns, NOC_START_NS, NOC_PERIOD_NS / 2.0) < CUT_EDGE_NS)
+        at_ns = at_ns + 2.0 * CUT_EDGE_NS;
+      #(at_ns - $realtime);
+      noc_resend = cfg_beat[layer];
+      $display("noc_rst_n asserted at %0.3f ns, %0.3f ns after the FC2 header of layer %0d, for %0d noc_clk cycles: resend from beat %0d",
+               $realtime, $realtime - header_ns, layer, CUT_NOC_CYCLES, noc_resend);
+      noc_rst_n = 1'b0;
+      repeat (CUT_NOC_CYCLES) @(posedge noc_clk);
+      #(RESET_DELAY_NS);
+      noc_rst_n = 1'b1;
+
+      reset_cycle = core_cycle;
+      while (out_layer <= layer) begin
+        @(posedge core_clk);
+        if (core_cycle - reset_cycle > longint'(CUT_LAYER_CYCLES))
+          fail($sformatf("time-out: layer %0d not complete %0d core cycles after the reset %0.3f ns after its FC2 header; act_out beat %0d of %0d of its frame, act_in beat %0d of %0d, last NoC beat taken %0d",
+                         layer, CUT_LAYER_CYCLES, at_ns - header_ns, out_ptr - out_first[layer],
+                         out_first[layer + 1] - out_first[layer], in_next - in_first[layer],
+                         in_first[layer + 1] - in_first[layer], noc_last));
+      end
+    end
   endtask
 
   // TEST SEQUENCE
