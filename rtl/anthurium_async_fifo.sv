@@ -24,9 +24,17 @@ module anthurium_async_fifo (
   // synchronized write pointer, which empties the FIFO. The write side accepts
   // nothing while that flush is seen on wr_clk, so that a beat written after a
   // reset is never flushed by the read side's late view of the same reset.
+  //
+  // The NoC reset asserts between wr_clk edges, and neither the write pointers nor
+  // the entries are cleared by it alone. The write side therefore sees it only
+  // through wr_rst_q, so that the pointers and the entry gates take a write whole or
+  // not at all. While wr_rst_q is low, wr_bin is rebuilt from wr_gray, the pointer
+  // that the read side follows. The read side reloads both of its pointers at every
+  // edge of its own reset, so it needs neither.
 
   logic [3:0] wr_bin;
   logic [3:0] wr_gray;
+  logic [3:0] wr_gray_bin;   // Gray write pointer in binary
   logic [3:0] rd_bin;
   logic [3:0] rd_gray;
   logic [3:0] wr_gray_rd;    // write pointer on rd_clk
@@ -35,6 +43,7 @@ module anthurium_async_fifo (
   logic       flushing_wr;
 
   // WRITE SIDE
+  logic       wr_rst_q;      // write-side reset on wr_clk edges
   logic       wr_open;
   logic       full;
   logic       write;
@@ -52,16 +61,28 @@ module anthurium_async_fifo (
     .q   (flushing_wr)
   );
 
-  assign wr_open = wr_rst_n & wr_peer_rst_n & ~flushing_wr;
+  always_ff @(posedge wr_clk) begin
+    wr_rst_q <= wr_rst_n;
+  end
+
+  assign wr_open = wr_rst_q & wr_peer_rst_n & ~flushing_wr;
   assign full = wr_gray == {~rd_gray_wr[3:2], rd_gray_wr[1:0]};
   assign wr_ready = wr_open & ~full;
   assign write = wr_valid & wr_ready;
   assign wr_bin_next = wr_bin + 4'd1;
 
+  // Gray to binary
+  assign wr_gray_bin[3] = wr_gray[3];
+  assign wr_gray_bin[2] = wr_gray_bin[3] ^ wr_gray[2];
+  assign wr_gray_bin[1] = wr_gray_bin[2] ^ wr_gray[1];
+  assign wr_gray_bin[0] = wr_gray_bin[1] ^ wr_gray[0];
+
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n && !wr_peer_rst_n) begin
+    if (!wr_rst_q && !wr_peer_rst_n) begin
       wr_bin <= '0;
       wr_gray <= '0;
+    end else if (!wr_rst_q) begin
+      wr_bin <= wr_gray_bin;
     end else if (write) begin
       wr_bin <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
