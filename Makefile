@@ -236,14 +236,15 @@ model-check:
 
 # CI
 # The model's self-check, the revision 1.2 bench on the patched RTL and on
-# the release 1.1 RTL, the kit update's comparison with its bad cases, the
-# released flow through placement with its checks, the scan shift simulation
-# of the placed netlist with its bad case, and the 1,250 MHz grade. The frozen
-# levels' own bench, the sign-off command's function checks on their RTL, the
-# equivalence of the placed netlist with the frozen RTL and the early sign-off
-# of the released levels (make equivalence, make early, make early-eco) have
-# inputs that do not change, and run in make signoff (signoff-frozen,
-# signoff-eco, signoff-metal). The last line counts the steps.
+# the release 1.1 RTL, the FIFO's reset test, the kit update's comparison
+# with its bad cases, the released flow through placement with its checks,
+# the scan shift simulation of the placed netlist with its bad case, and the
+# 1,250 MHz grade. The released levels' own bench, the sign-off command's
+# function checks on their RTL, the equivalence of the placed netlist with
+# the released RTL and the early sign-off of the released levels (make
+# equivalence, make early, make early-eco) run in make signoff
+# (signoff-frozen, signoff-eco, signoff-metal). The last line counts the
+# steps.
 #
 # The steps run side by side on the cores that nproc gives (CI_CORES). Each
 # layout flow takes half of them, and the grade's early sign-off, which comes
@@ -258,8 +259,8 @@ serial_make = MAKEFLAGS='$(filter-out -j% --jobserver%,$(MAKEFLAGS))' $(MAKE) --
 .PHONY: ci-kit ci-place ci-fast-lock ci-fast-layout ci-fast-early
 ci:
 	$(MAKE) --no-print-directory -j $(CI_CORES) --output-sync=target NUM_CORES=$(CI_FLOW_CORES) \
-	  ci-kit ci-flow ci-fast model-check revision-check
-	@echo "8 passed, 0 failed"
+	  ci-kit ci-flow ci-fast model-check revision-check fifo-test
+	@echo "9 passed, 0 failed"
 
 # The kit update, once and before either flow reads it. make fast-TARGET
 # would write it again for every target.
@@ -270,16 +271,16 @@ ci-kit:
 # RELEASED FLOW
 # Synthesis, floorplan and placement of the released flow, whose scripts the
 # grade shares, then its checks side by side: legality and supplies of the
-# placed design, the ECO result check and the metal fix checks on planted
-# faults in the placed layout, the layout check and its bad cases, and the
+# placed design, the ECO result check on planted faults in the placed
+# layout, the layout check and its bad cases, and the
 # scan shift simulation with its bad case. The checks share one make, because
 # each would otherwise rewrite the stage stamps while the others read them.
-CI_FLOW_CHECKS = verify eco-check-bad metal-check-bad check check-bad check-bad-spares scan-flush scan-flush-bad
+CI_FLOW_CHECKS = verify eco-check-bad check check-bad check-bad-spares scan-flush scan-flush-bad
 ci-place:
 	$(serial_make) place
 
 ci-flow: ci-place ci-kit
-	$(MAKE) --no-print-directory $(CI_FLOW_CHECKS) ECO_FROZEN_DEF=$(PLACE_DEF) METAL_START_DEF=$(PLACE_DEF)
+	$(MAKE) --no-print-directory $(CI_FLOW_CHECKS) ECO_FROZEN_DEF=$(PLACE_DEF)
 
 # 1,250 MHZ GRADE
 # The sign-off command's lock and design checks on its level, its bench at
@@ -368,16 +369,17 @@ scan-flush-bad: $(STAMPS)/place.done
 # From a clean checkout: every stage to the GDS, the layout check and the scan
 # shift simulation on the routed layout, the four-state simulation and the
 # whole sign-off run of the frozen database. Beside it the kit update and the
-# ECO with its result checks and scan shift simulation, the ECO level's
-# sign-off, then the metal fix of revision 1.2 with its checks and its level's
-# sign-off. Last come the hand-off views of the three databases. make -j 2 runs
-# the frozen level beside the other two; the fix's sign-off waits for the
-# ECO's, because three sign-off runs at once took more than the machine's 47 GB
-# and one was stopped for memory. Runs outside CI. SIGNOFF_ARGS passes options
-# to every sign-off run (--record for a release).
+# ECO with its result checks and scan shift simulation and the ECO level's
+# sign-off, then the revision 1.2 level, whose flow and ECO run with the same
+# checks, and its sign-off. Last come the hand-off views of the databases.
+# make -j 2 runs the frozen level beside the other two; the revision 1.2
+# level's sign-off waits for the ECO's, because three sign-off runs at once
+# took more than the machine's 47 GB and one was stopped for memory. Runs
+# outside CI. SIGNOFF_ARGS passes options to every sign-off run (--record for
+# a release).
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
-.PHONY: signoff-frozen signoff-eco signoff-metal signoff-fast eco-database early-fast ci-fast
+.PHONY: signoff-frozen signoff-eco signoff-metal signoff-fast eco-database metal-database early-fast ci-fast
 signoff: signoff-frozen signoff-eco signoff-metal signoff-fast
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-fast
@@ -398,12 +400,15 @@ eco-database: $(STAMPS)/finish.done
 signoff-eco: eco-database
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-metal: signoff-eco
+metal-database: eco-database
+	$(MAKE) --no-print-directory metal-finish
 	$(MAKE) --no-print-directory metal-eco
-	$(MAKE) --no-print-directory metal-match-bad
-	$(MAKE) --no-print-directory metal-check
-	$(MAKE) --no-print-directory mask-compare
-	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_BUILD)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_metal
+	$(MAKE) --no-print-directory metal-eco-check
+	python3 checks/check_layout.py --def $(METAL_BUILD)/6_final.def --floorplan $(METAL_FLOW)/2_floorplan.def \
+	  --config flow/config.mk
+	$(MAKE) --no-print-directory metal-scan-flush SCAN_NETLIST=$(METAL_BUILD)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_metal
+
+signoff-metal: metal-database signoff-eco
 	$(MAKE) --no-print-directory sim-revision
 	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
@@ -420,13 +425,13 @@ signoff-fast: signoff-frozen
 # KIT UPDATE AND ECO CHECKS
 include flow/kit/kit.mk
 include flow/eco/eco.mk
-include flow/metal_eco/metal_eco.mk
+include flow/revision_1_2.mk
 
 # HAND-OFF
 include flow/handoff/handoff.mk
 
-# REVISION 1.2 BENCH AND METAL FIX CHECKS
+# REVISION 1.2 BENCH AND FIFO TEST
 include tests/revision.mk
-include checks/metal_fix.mk
+include tests/fifo.mk
 include flow/fast/fast.mk
 include tests/fast.mk

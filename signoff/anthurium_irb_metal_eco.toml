@@ -4,22 +4,23 @@ include = ["signoff/anthurium_irb_metal_eco.limits.toml", "signoff/anthurium_irb
 design = "designs/anthurium_irb_metal_eco.json"
 
 [vars]
-fix = "build/metal_eco"            # -D fix=FOLDER judges a trial fix
-start = "build/eco"                # the kit-update database that the fix starts from
+level = "build/metal_eco"          # -D level=FOLDER judges a trial build
 kit = "build/kit"                  # the updated kit views of make kit-update
 
-# The synthesized design is the patched RTL through the flow's own synthesis.
+# The patched RTL runs the released flow in $level/flow, and the kit-update
+# ECO writes the level's database in $level.
 [files]
-synth = "$fix/synth/anthurium_irb.v"
-def = "$fix/6_final.def"
-gds = "$fix/6_final.gds"
+synth = "$level/flow/synth/anthurium_irb.v"
+def = "$level/6_final.def"
+gds = "$level/6_final.gds"
 
-# KIT-UPDATE DATABASE
-# The fix changes wiring and vias only: every cell, fill included, stays as it
-# was, and so do ports, pins, the outline and the power layers.
+# FLOW DATABASE
+# The ECO replaces cells and reroutes signals on the routed database of the
+# patched RTL. Ports, pins, the outline and the power layers above the signal
+# stack stay as they were.
 [frozen]
-start = "$start/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+start = "$level/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 
 # CORNERS
