@@ -19,7 +19,10 @@ set noc_output_delay 500
 source constraints/interfaces.sdc
 
 # SCAN ENABLE
-# scan_en changes only between shift and capture, on the slow shift clock,
-# and each sign-off mode holds it or times it at 10 ns: here its buffer tree
-# gets ten core cycles, into either clock's flops.
+# scan_en changes only between shift and capture, on the slow shift clock.
+# The functional and capture modes hold it, and scan shift times it with half
+# of the 10 ns shift period outside the block. Here its buffer tree gets ten
+# core cycles into either clock's flops, which keeps it out of the core
+# clock's port budget. That bound is looser than the shift budget, so the
+# shift mode is the one that binds, and hold is checked from 0 in both.
 set_max_delay [expr {10 * $core_period}] -from [get_ports scan_en]

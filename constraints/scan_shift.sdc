@@ -10,9 +10,11 @@ source constraints/clocks.sdc
 # MODE
 # The tester holds scan_mode high through shift and capture.
 set_case_analysis 1 [get_ports scan_mode]
-# It holds scan_en high while shifting.
-set_case_analysis 1 [get_ports scan_en]
-# It holds both resets high while shifting.
+# scan_en is left free, because the tester switches it on the shift clock
+# before and after each capture. Its tree to the flops' scan enables and the
+# clock gates' test enables is timed here, and nowhere else, with half the
+# shift period outside the block like every other port of this mode.
+# The tester holds both resets high while shifting.
 set_case_analysis 1 [get_ports core_rst_n]
 # The same holds for the NoC reset.
 set_case_analysis 1 [get_ports noc_rst_n]
