@@ -425,7 +425,7 @@ signoff-fast: signoff-frozen
 # KIT UPDATE AND ECO CHECKS
 include flow/kit/kit.mk
 include flow/eco/eco.mk
-include flow/revision_1_2.mk
+include flow/revision_1_2/revision.mk
 
 # HAND-OFF
 include flow/handoff/handoff.mk

@@ -103,7 +103,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/revision_1_2/config.mk",
     "sdc": [
       "constraints/flow.sdc"
     ]

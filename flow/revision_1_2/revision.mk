@@ -1,14 +1,16 @@
 # REVISION 1.2 LEVEL
 # Revision 1.2 of the specification is one patch to the released RTL, applied
 # to a copy in the build folder. The patched RTL runs the released flow in a
-# folder of its own and then the kit-update ECO, whose database in
-# build/metal_eco the level anthurium_irb_metal_eco judges. make metal-TARGET
-# runs any flow or ECO target on it, such as metal-finish or metal-eco.
+# folder of its own, with the settings of flow/revision_1_2/config.mk, and
+# then the kit-update ECO, whose database in build/metal_eco the level
+# anthurium_irb_metal_eco judges. make metal-TARGET runs any flow or ECO
+# target on it, such as metal-finish or metal-eco.
 METAL_BUILD ?= $(CURDIR)/build/metal_eco
 METAL_FLOW   = $(METAL_BUILD)/flow
 RTL_PATCH    = eco/revision_1_2.patch
 PATCHED_RTL  = $(METAL_BUILD)/rtl
-METAL_VARS   = DESIGN_JSON=designs/anthurium_irb_metal_eco.json FLOW_BUILD=$(METAL_FLOW) \
+METAL_VARS   = DESIGN_JSON=designs/anthurium_irb_metal_eco.json FLOW_CONFIG=flow/revision_1_2/config.mk \
+               FLOW_BUILD=$(METAL_FLOW) \
                ECO_BUILD=$(METAL_BUILD) ECO_DEF=$(METAL_BUILD)/6_final.def \
                ECO_CHECK_DIR=$(CURDIR)/build/metal_eco_check
 
