@@ -412,13 +412,15 @@ signoff-metal: metal-database signoff-eco
 	$(MAKE) --no-print-directory sim-revision
 	$(SIGNOFF) run signoff/$(DESIGN)_metal_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# The 1,250 MHz grade after the frozen level, beside the ECO and the fix:
-# its flow to the GDS, its checks on the routed layout, the scan shift
-# simulation of its routed netlist, its bench at 0.8 ns and its sign-off.
+# The 1,250 MHz grade after the frozen level, beside the ECO and the
+# revision 1.2 level: its flow to the GDS and its hold ECO, its checks on the
+# ECO's layout, the scan shift simulation of its netlist, its bench at 0.8 ns
+# and its sign-off.
 signoff-fast: signoff-frozen
 	$(MAKE) --no-print-directory fast-finish
-	$(MAKE) --no-print-directory fast-checks
-	$(MAKE) --no-print-directory fast-scan-flush SCAN_NETLIST=$(FAST_BUILD)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_fast
+	$(MAKE) --no-print-directory fast-hold-eco
+	$(MAKE) --no-print-directory fast-checks FINAL_DEF=$(FAST_FINAL)/6_final.def FINAL_DB=$(FAST_FINAL)/6_final.odb
+	$(MAKE) --no-print-directory fast-scan-flush SCAN_NETLIST=$(FAST_FINAL)/6_final.v SCAN_DIR=$(CURDIR)/build/scan_fast
 	$(MAKE) --no-print-directory sim-fast
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 

@@ -11,14 +11,15 @@ figure = "power_mw"
 max = 175.0
 
 [vars]
-layout = "6_final"                 # -D layout=3_place judges an earlier stage
+layout = "6_final"                 # -D final=. -D layout=3_place judges an earlier stage
 flow = "build/fast"                # -D flow=FOLDER judges a trial build
+final = "eco"                      # the hold ECO's copy of the routed database
 kit = "build/kit"                  # the updated kit views of make kit-update
 
 [files]
 synth = "$flow/synth/anthurium_irb.v"
-def = "$flow/$layout.def"
-gds = "$flow/6_final.gds"
+def = "$flow/$final/$layout.def"
+gds = "$flow/$final/6_final.gds"
 
 # MODES
 # The grade's mode files set the 800 ps core period and source the released ones.

@@ -27,6 +27,12 @@ ECO_SLVT_LIMIT       = 35
 # still pads the endpoints that meet hold narrowly (1,266 endpoints and 946
 # buffers in the r29 trial); 0.01 ps below zero repairs the misses alone.
 ECO_HOLD_MARGIN      = -0.01
+# Setup slack that the repair aims at, the flow's by default (ps).
+ECO_SETUP_MARGIN ?= $(SETUP_SLACK_MARGIN)
+# Pins that get a hold buffer of their own, and its cell.
+ECO_HOLD_PINS   ?=
+ECO_HOLD_BUFFER  = BUFx2_ASAP7_75t_R
+ECO_SDC         ?= $(FLOW_SDC)
 ECO_FILL_CELLS  = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 .PHONY: eco eco-timing eco-picture
@@ -38,7 +44,7 @@ eco: $(ECO_BUILD)/6_final.gds eco-timing
 # The rounds rerun when the content of the start database, the kit files or
 # the scripts changes, since make kit-update rewrites its files every time.
 $(ECO_BUILD)/inputs.hash: FORCE
-	$(call content_stamp,$(ECO_ROUNDS),$(ECO_START) $(KIT_FILES) $(ECO_SCRIPTS))
+	$(call content_stamp,$(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_PINS),$(ECO_START) $(ECO_SDC) $(KIT_FILES) $(ECO_SCRIPTS))
 
 $(ECO_DB): $(ECO_BUILD)/inputs.hash
 	@mkdir -p $(@D)
@@ -49,7 +55,8 @@ $(ECO_DB): $(ECO_BUILD)/inputs.hash
 	  START_DB=$$start OUT_DB=$$stem.odb ROUND_SPEF=$$stem.spef ROUTE_DRC=$${stem}_drc.rpt KIT_DIR=$(KIT_BUILD) \
 	  SLOW_LIBS='$(ECO_SLOW_LIBS)' FAST_LIBS='$(ECO_FAST_LIBS)' DONT_USE='$(FLOW_DONT_USE)' \
 	  TYPICAL_LIBS='$(ECO_TYPICAL_LIBS)' CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) SLVT_LIMIT=$(ECO_SLVT_LIMIT) \
-	  FILL_CELLS='$(ECO_FILL_CELLS)' SETUP_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  FILL_CELLS='$(ECO_FILL_CELLS)' SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SDC=$(ECO_SDC) HOLD_PINS='$(ECO_HOLD_PINS)' HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
 	  NUM_CORES=$(NUM_CORES) /usr/bin/time -f '%e s, %M KB' -o $$stem.time \
 	    $(run_layout_tcl) flow/eco/round.tcl > $$stem.log 2>&1 \
 	    || { tail -20 $$stem.log; exit 1; }; \
@@ -88,7 +95,7 @@ ECO_TIMING = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(ECO_BUILD)/tim
              $(ECO_BUILD)/timing/func_typical.rpt
 define eco_report
 	@mkdir -p $(@D)
-	@MODE=$(1) CORNER=$(2) LIBS='$(3)' SDC=constraints/$(1).sdc DB=$(ECO_BUILD)/6_final.odb \
+	@MODE=$(1) CORNER=$(2) LIBS='$(3)' SDC=$(MODE_SDC_DIR)/$(1).sdc DB=$(ECO_BUILD)/6_final.odb \
 	SPEF=$(ECO_BUILD)/6_final.spef REPORT=$@ \
 	$(run_layout_tcl) flow/eco/report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 endef

@@ -13,7 +13,7 @@ foreach lib $::env(TYPICAL_LIBS) {
 }
 read_db $::env(START_DB)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_ROOT)/constraints/flow.sdc
+read_sdc $::env(SDC)
 
 # NEW KIT
 source $::env(KIT_DIR)/set_rc.tcl
@@ -297,6 +297,19 @@ foreach pin [get_pins -hierarchical {*/CLK */clk */wclk */rclk}] {
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $pin -buffer_name clkbuf_eco -net_name clknet_eco
   puts "eco: clock pin [get_full_name $pin] at $typical_slew ps (typical) gets a buffer"
   incr clock_buffers
+}
+# HOLD PINS
+# A pin that the sign-off found short of hold, by less than the timer's
+# spread between the round and the sign-off, gets a buffer of its own.
+set hold_buffers 0
+foreach name $::env(HOLD_PINS) {
+  set pins [get_pins $name]
+  if {[llength $pins] != 1} {
+    utl::error FLW 966 "hold pin $name matches [llength $pins] pins"
+  }
+  insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins $pins -buffer_name hold_eco -net_name hold_eco_net
+  puts "eco: hold pin [get_full_name $pins] gets a buffer"
+  incr hold_buffers
 }
 if {$estimated} {
   estimate_parasitics -global_routing

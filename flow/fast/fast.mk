@@ -10,6 +10,19 @@ FAST_VARS  = DESIGN_JSON=designs/anthurium_irb_fast.json FLOW_CONFIG=flow/fast/c
 fast-%: kit-update
 	$(MAKE) --no-print-directory $* $(FAST_VARS)
 
+# HOLD ECO
+# The grade's routed database takes one round of the ECO on a copy, in
+# build/fast/eco, whose database the level's sign-off, checks and views read.
+# Each pin of FAST_HOLD_PINS gets a buffer of its own, and the repair takes
+# hold misses only. r38's sign-off found u_ingress.skid_data[7] short of hold
+# at FF by 9 fs, from noc_tdata[7], where the round's own timer saw it met.
+FAST_FINAL     = $(FAST_BUILD)/eco
+FAST_HOLD_PINS = u_ingress.skid_data[7]*/D
+
+.PHONY: fast-hold-eco
+fast-hold-eco:
+	$(MAKE) --no-print-directory fast-eco ECO_BUILD=$(FAST_FINAL) ECO_SETUP_MARGIN=0 ECO_HOLD_PINS='$(FAST_HOLD_PINS)'
+
 # POWER TABLES
 # Each level's [power] table lists the chip's bumps over its core, written by
 # flow/bumps.py from the core area of its flow settings. The check writes them
@@ -34,8 +47,8 @@ power-tables-check:
 # The grade's routed layout as the released floorplan picture shows it.
 .PHONY: fast-floorplan-picture
 fast-floorplan-picture: doc/anthurium_irb_fast_floorplan.png
-doc/anthurium_irb_fast_floorplan.png: $(FAST_BUILD)/6_final.def flow/picture_floorplan.tcl
-	DEF=$(FAST_BUILD)/6_final.def PNG=$@ $(run_picture_tcl) flow/picture_floorplan.tcl
+doc/anthurium_irb_fast_floorplan.png: $(FAST_FINAL)/6_final.def flow/picture_floorplan.tcl
+	DEF=$(FAST_FINAL)/6_final.def PNG=$@ $(run_picture_tcl) flow/picture_floorplan.tcl
 
 # CHECKS
 include flow/fast/checks.mk

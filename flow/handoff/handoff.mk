@@ -5,7 +5,7 @@
 HANDOFF_FROZEN ?= $(CURDIR)/build/flow
 HANDOFF_ECO    ?= $(CURDIR)/build/eco
 HANDOFF_METAL  ?= $(CURDIR)/build/metal_eco
-HANDOFF_FAST   ?= $(if $(FAST_BUILD),$(FAST_BUILD),$(CURDIR)/build/fast)
+HANDOFF_FAST   ?= $(if $(FAST_FINAL),$(FAST_FINAL),$(CURDIR)/build/fast/eco)
 HANDOFF_DIR    ?= $(CURDIR)/build/handoff
 FROZEN_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_RULES      ?= $(KIT_RULES)
