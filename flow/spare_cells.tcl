@@ -67,15 +67,31 @@ if {[info exists ::env(SPARE_SITES)]} {
   }
 }
 
+# ROW POINTS
+# Repair places buffers after the clusters, so with SPARE_COVER_ROWS set the
+# cover takes a point every SPARE_ROW_STEP um along each row as well, and a
+# cell placed later anywhere in the rows is within reach too.
+set targets $logic
+if {[info exists ::env(SPARE_COVER_ROWS)] && $::env(SPARE_COVER_ROWS)} {
+  set step [expr {$::env(SPARE_ROW_STEP) * $units}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {set x [expr {$x + $step}]} {
+      lappend targets [list $x $y {}]
+    }
+  }
+}
+
 # COVER
-set distances [lmap entry $logic { expr {1e12} }]
+set distances [lmap entry $targets { expr {1e12} }]
 set seeds [llength $centers]
 set added 0
 set last 0
 while 1 {
   foreach center [lrange $centers $last end] {
     lassign $center center_x center_y
-    set distances [lmap entry $logic distance $distances {
+    set distances [lmap entry $targets distance $distances {
       expr {min($distance, hypot([lindex $entry 0] - $center_x, [lindex $entry 1] - $center_y))}
     }]
   }
@@ -90,11 +106,11 @@ while 1 {
     incr at
   }
   if {$farthest <= $reach} break
-  lappend centers [lrange [lindex $logic $far_at] 0 1]
+  lappend centers [lrange [lindex $targets $far_at] 0 1]
   incr added
 }
 utl::info FLW 941 "spares: [llength $centers] clusters ($seeds seeds, $added for cover),\
-  farthest logic cell [format %.1f [expr {double($farthest) / $units}]] um from a cluster before legalization"
+  farthest point [format %.1f [expr {double($farthest) / $units}]] um from a cluster before legalization"
 
 # CLUSTER CONTENT
 # One cell of each kind a gate-level fix usually needs, more of the simple

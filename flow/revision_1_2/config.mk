@@ -2,8 +2,9 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 # SPARE CELLS
-# At 27 um this level's first run left one repair buffer, which the repair
-# placed after the clusters in the channel under the south-west weight bank,
-# 33.3 um from the nearest cluster. Covering to 25 um leaves 5 um of the
-# 30 um reach for the cells that repair and the tree add later.
-export SPARE_REACH = 25
+# The placement repair, which runs after the clusters, put a buffer of an
+# input port's net in the channel under the south-west weight bank, 33.3 um
+# from the nearest cluster, in this level's first run. The cover therefore
+# takes the rows as well as the logic, a point every 5 um.
+export SPARE_COVER_ROWS = 1
+export SPARE_ROW_STEP   = 5
