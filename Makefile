@@ -365,6 +365,33 @@ scan-flush-bad: $(STAMPS)/place.done
 	@test $$(grep -c "^FAIL" $(SCAN_DIR)/broken.log) -eq 3 || { echo "check failed on more than chain 5"; exit 1; }
 	@echo "the scan flush fails on the broken chain, as it must"
 
+# SCAN ENABLE
+# The scan_en tree of a level's routed database in scan shift, at SS and FF,
+# on the parasitics of the level's last sign-off run: the delay from the port
+# to every scan and test enable, and the worst slack (make scan-en-timing
+# SCAN_EN_LEVEL=anthurium_irb_fast).
+SCAN_EN_LEVEL ?= $(DESIGN)
+scan_en_db_anthurium_irb           = build/flow/6_final.odb
+scan_en_db_anthurium_irb_eco       = build/eco/6_final.odb
+scan_en_db_anthurium_irb_metal_eco = build/metal_eco/6_final.odb
+scan_en_db_anthurium_irb_fast      = build/fast/eco/6_final.odb
+scan_en_sdc = $(if $(filter %_fast,$(SCAN_EN_LEVEL)),constraints/fast,constraints)/scan_shift.sdc
+scan_en_libs_SS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+scan_en_libs_FF = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+
+.PHONY: scan-en-timing
+scan-en-timing:
+	@mkdir -p build/scan_en
+	@for corner in SS FF; do \
+	  spef=build/signoff/$(SCAN_EN_LEVEL)/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "FAIL $$spef is missing: run the level's sign-off first"; exit 1; }; \
+	  libs="$(scan_en_libs_SS)"; test $$corner = FF && libs="$(scan_en_libs_FF)"; \
+	  MODE=scan_shift CORNER=$$corner DB=$(scan_en_db_$(SCAN_EN_LEVEL)) SDC=$(scan_en_sdc) SPEF=$$spef LIBS="$$libs" \
+	  REPORT=build/scan_en/$(SCAN_EN_LEVEL)_$$corner.rpt $(run_layout_tcl) flow/report_scan_en.tcl \
+	    > build/scan_en/$(SCAN_EN_LEVEL)_$$corner.log 2>&1 || { tail -5 build/scan_en/$(SCAN_EN_LEVEL)_$$corner.log; exit 1; }; \
+	  grep "^scan_en" build/scan_en/$(SCAN_EN_LEVEL)_$$corner.log; \
+	done
+
 # SIGN-OFF
 # From a clean checkout: every stage to the GDS, the layout check and the scan
 # shift simulation on the routed layout, the four-state simulation and the
