@@ -818,3 +818,108 @@ shift the gates pass every edge. The enable's setup at the gate is about +350 ps
 SS and its hold about +120 ps at FF. The write-data and read-data gates of the
 wrappers do not change. A macro whose clock stops holds its outputs in its model,
 and its Liberty view charges the clock pin's energy on every edge that reaches it.
+
+Reset repair review
+-------------------
+
+Release 1.5 repairs two faults of the resets and times ``scan_en``, and lays every
+level out again. RR-1 to RR-3 are the faults as they were found on the released RTL,
+the grade and the constraints. A review then read the repair (the decoder names the
+cut SE packet with ``se_abort_fc1``, the issue unit keeps a staged group's flag to its
+last step, and the ingress FIFO's write side takes ``noc_rst_n`` through a register
+and rebuilds ``wr_bin`` from ``wr_gray``) against the specification's Resets section
+and the integration notes, and worked each reset alone and both together around every
+FC delivery, a cut LATE packet, short and long reset pulses at swept phases, and scan
+shift and capture. It ran the FIFO's unit test at nine seeds and both core periods,
+the twelve runs of the released and revision 1.2 benches, a sweep of cuts around each
+FC delivery in a copy of the bench, and a mutant of the decoder's new output, all
+outside the project. RR-4 to RR-6 are its findings. It found no fault in the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - RR-1
+     - A staged layer (H 2, W 2, 58-96-34 channels, Csq 63, ``se_base`` 565). The
+       FC2 header is taken, and ``noc_rst_n`` reaches ``core_clk`` in the cycle in
+       which FC1, all of whose pair-words are written, would be delivered. The decoder
+       counts FC1 as cut and takes ``stage_end`` back to 565, while the pointwise unit
+       judges from a staged count one cycle old that FC2 was cut and keeps FC1 running.
+       Group 1 samples its staged flag from the rewound count and waits at its second
+       step for ever.
+     - high
+     - The decoder gives ``se_abort_fc1`` beside ``se_abort`` and the flush follows
+       it. A staged group's flag holds from its check to its last step, a flush or
+       init, and an assertion in the issue unit checks the staged count under it.
+     - ``test=noc_reset``, its last part: 19 staged layers, ``noc_rst_n`` 0.75 to
+       2.55 ns after each FC2 header
+     - fixed: ``test=noc_reset`` times out at layer 10 (four-state) or 12 (Verilator)
+       on the RTL before the repair, and passes in the bench and gate-level checks of
+       all four levels' sign-off (r35, r36, r40, r41)
+   * - RR-2
+     - ``noc_rst_n`` alone falls just before a ``noc_clk`` edge at which a beat is
+       written. The synchronizer output falls at once and removes the enable of
+       ``wr_bin``, ``wr_gray`` and the entry's clock gate, which this reset does not
+       clear, between two edges, so some pointer bits advance and others do not. The
+       read side follows ``wr_gray``, so after the release it delivers a stale beat
+       or skips the first resent one.
+     - high
+     - The write side takes the NoC reset through ``wr_rst_q``, so a write at the
+       assertion edge is taken whole or not at all, and loads ``wr_bin`` from
+       ``wr_gray`` while ``wr_rst_q`` is low. The crossing entries from the two resets
+       list each register with its reason.
+     - ``make fifo-test``, which sets each split at the assertion edge, and the
+       crossing check of every level
+     - fixed: ``make fifo-test`` fails on the FIFO before the repair and passes on
+       the repaired one, and the crossing check passes at all four levels. The
+       registered reset itself is argued, not shown: a zero-delay simulation cannot
+       half-fire an entry gate
+   * - RR-3
+     - Every sign-off mode held ``scan_en`` by case analysis, so no path from it to
+       the scan flops' enables or the clock gates' test enables was timed, and the
+       timing views carry none either.
+     - medium
+     - Scan shift leaves ``scan_en`` free, with half the shift period outside the
+       block. The integration notes give the tree's routed delays, and say that the
+       chip times the pin from the netlist, the SPEF and the scan shift SDC.
+     - the timing checks of every level's sign-off
+     - fixed: every level's scan shift timing passes with ``scan_en`` free; the
+       tree's figures are in the integration notes (Port timing)
+   * - RR-4
+     - At the first ``noc_clk`` edge after ``noc_rst_n`` falls, ``wr_rst_q`` is still
+       high, so a beat can be written while the reset is asserted. The read side drops
+       it only if the reset lasts about a core cycle and two synchronizer flops beyond
+       that write. In a probe at swept phases, pulses of 2.5 ns and longer passed and
+       a 2.0 ns pulse read the beat after the release, where the FIFO before the repair
+       passed. Both fail at 1.5 ns.
+     - low
+     - None. The integration notes ask for at least four ``noc_clk`` cycles (5 ns),
+       about twice the point of failure.
+     - no committed test asserts a pulse of the minimum width just before a write
+       edge
+     - open
+   * - RR-5
+     - No committed test cuts the other deliveries: streamed FC1 and FC2, and a staged
+       FC2 with the pointwise unit in FC1 or in FC2. The review's sweep of cuts zero
+       to five cycles after the second-to-last beat of each FC packet passed in every
+       layer.
+     - low
+     - None in the RTL. The sweep belongs in the bench.
+     - the review's sweep, outside the project
+     - open
+   * - RR-6
+     - With ``se_abort_fc1`` forced to 0, every frame still matches, because the banks
+       hold the same pair-words again. Only the issue unit's assertion fails (768
+       times), so the mutant is caught only where assertions run.
+     - low
+     - None in the RTL.
+     - the assertion in every four-state run
+     - open: the sign-off's mutant check draws 30 mutants of its own and did not
+       draw this one, so whether its Verilator bench runs the assertion is not
+       shown

@@ -53,7 +53,9 @@ Each reset alone needs the chip to resend traffic:
   progress ends without ``act_out_tlast`` and must be discarded.
 * After ``noc_rst_n`` alone, the NoC resends every packet from the running layer's
   CONFIG on, or from the last CONFIG when no layer runs, with the original sequence
-  numbers. The block discards the packets that it had completed.
+  numbers. The ingress FIFO is emptied, so the first beat that the block parses
+  after the release is the first one accepted after it. The block discards the
+  packets that it had completed.
 
 The state of each port after each reset alone is tabulated in the interface notes
 (section Resets).
@@ -100,6 +102,37 @@ The activation delays are short because the tile buffer abuts the south edge.
 Timing assumes that a BUFx2_ASAP7_75t_R drives every input and that every output
 sees 4 fF, except ``noc_tready`` at 8 fF. A weaker driver or a larger load must be
 checked against the block's Liberty views.
+
+``scan_en`` changes only between shift and capture, on the shift clock. The
+functional and capture modes hold it, and scan shift leaves it free and times
+it against the budget of the last row: the chip must deliver each edge within
+5 ns of the shift clock edge, and not before that edge. Its buffer tree reaches
+the scan enables of the scan flops and the test enables of the clock gates.
+``make scan-en-timing`` measured it on each level's routed database with the
+parasitics of its sign-off run, from the ``scan_en`` pin to the nearest and
+the farthest enable, on the latest arrival for setup and the earliest for hold:
+
+=====================  ======  ===========  ============  ===========  ==========
+level                  corner  nearest pin  farthest pin  setup slack  hold slack
+=====================  ======  ===========  ============  ===========  ==========
+frozen (r35)           SS      180 ps       2,276 ps      2,561 ps     120 ps
+frozen (r35)           FF      91 ps        1,161 ps      3,736 ps     58 ps
+ECO (r36)              SS      189 ps       2,336 ps      2,482 ps     131 ps
+ECO (r36)              FF      95 ps        1,190 ps      3,706 ps     65 ps
+revision 1.2 (r40)     SS      214 ps       1,578 ps      3,250 ps     150 ps
+revision 1.2 (r40)     FF      101 ps       787 ps        4,111 ps     55 ps
+grade (r41)            SS      300 ps       2,642 ps      2,185 ps     244 ps
+grade (r41)            FF      159 ps       1,303 ps      3,584 ps     109 ps
+=====================  ======  ===========  ============  ===========  ==========
+
+The released levels have 20,935 enables, 243 of them on clock gates, and the
+grade 23,037, 301 on clock gates. Every level meets the budget with more than
+2 ns to spare. The tree is a chain of buffers more than a balanced tree, so
+the spread from the nearest to the farthest pin is wide.
+
+The timing views hold the functional mode, where ``scan_en`` is low, so they
+carry no check on it. The chip times it with the block's netlist, SPEF and
+``sdc/scan_shift.sdc``, or budgets its own wiring with the figures above.
 
 Pins and layers
 ---------------
@@ -201,13 +234,14 @@ Hand-off views
 
 ``make handoff`` builds the views of the frozen database (``build/flow``) into
 ``build/handoff/frozen``, those of the ECO database (``build/eco``) into
-``build/handoff/eco`` and those of the metal fix (``build/metal_eco``) into
-``build/handoff/metal_eco``. ``make handoff-frozen``, ``make handoff-eco`` and
-``make handoff-metal`` build one of them. ``HANDOFF_FROZEN``, ``HANDOFF_ECO``,
-``HANDOFF_METAL`` and ``HANDOFF_DIR`` name other folders. The ECO and fix parts
-fail, rather than being skipped, until the updated extraction rules
-(``build/kit/rcx_patterns.rules``, from ``make kit-update``) and their database
-exist.
+``build/handoff/eco`` and those of the revision 1.2 level (``build/metal_eco``)
+into ``build/handoff/metal_eco``. ``make handoff-frozen``, ``make handoff-eco``
+and ``make handoff-metal`` build one of them, and ``make handoff-fast`` those of
+the grade (``build/fast/eco``) into ``build/handoff/fast``. ``HANDOFF_FROZEN``,
+``HANDOFF_ECO``, ``HANDOFF_METAL``, ``HANDOFF_FAST`` and ``HANDOFF_DIR`` name
+other folders. The parts on the updated kit fail, rather than being skipped,
+until the updated extraction rules (``build/kit/rcx_patterns.rules``, from
+``make kit-update``) and their database exist.
 
 ==============================  =================================================
 file                            content
@@ -243,8 +277,8 @@ the block's delay arcs and must not derate its checks again. ``make handoff-dera
 repeats the comparison, and ``make handoff`` runs it on every build of the views.
 The timing model leaves out the exceptions given with ``-through`` or ``-to`` (the
 FIFO crossing and the lockup latches), which makes it tighter than the block's own
-constraints on those paths. The scan modes are timed from the netlist, the SPEF and
-the mode SDCs.
+constraints on those paths. The scan modes, and ``scan_en`` with them, are timed
+from the netlist, the SPEF and the mode SDCs.
 
 The frozen database is extracted with the kit's rules and the ECO database with the
 updated ones. The kit's rules hold one model, so the three SPEF files of a database
@@ -274,16 +308,16 @@ shows each check failing on a spoiled copy:
   each timing check is larger (bad case: the SS view with every table scaled by
   1.05)
 
-The views of the release 1.1 databases, built as above, gave these
-clock-to-output figures for ``act_out_tvalid`` (the largest entry of each table):
+The views of the four levels, built as above at 4b632b6, gave these clock-to-output
+figures for ``act_out_tvalid`` (the largest entry of each table):
 
-======  ===============  ==================  ==================
-corner  operating point  frozen (r29)        ECO (r30)
-======  ===============  ==================  ==================
-SS      0.63 V, 100 C    813.3 ps            826.1 ps
-TT      0.70 V, 25 C     595.9 ps            605.6 ps
-FF      0.77 V, 0 C      474.8 ps            482.5 ps
-======  ===============  ==================  ==================
+======  ===============  ============  ==========  ====================  ============
+corner  operating point  frozen (r35)  ECO (r36)   revision 1.2 (r40)    grade (r41)
+======  ===============  ============  ==========  ====================  ============
+SS      0.63 V, 100 C    808.6 ps      835.3 ps    856.6 ps              764.4 ps
+TT      0.70 V, 25 C     616.6 ps      634.0 ps    642.9 ps              562.9 ps
+FF      0.77 V, 0 C      517.1 ps      529.1 ps    531.3 ps              453.8 ps
+======  ===============  ============  ==========  ====================  ============
 
 Figures in these views that involve a macro rest on the typical-only SRAM timing
 views and are estimates.
@@ -306,77 +340,67 @@ map and port timing above therefore hold for both databases. The ECO's Liberty a
 SPEF rest on the updated extraction rules, so the chip takes the ECO's views as one
 set and never mixes them with the frozen database's files.
 
-The ECO (``make kit-update``, then ``make eco``) swaps each of the 56 SLVT flops
-for its LVT twin of the same footprint in place, and replaces each of the 4,211
-full adders by an XOR2, an AOI22 and an XNOR2 of the adder's own Vt at its site.
-Repair at the new RC then moves and resizes only new cells, and adds hold
-buffers only where an endpoint misses hold. Registers keep their names and
-places, and the clock tree is unchanged. ``make eco-check`` compares the ECO
-database with the frozen one and fails on any banned cell, and on any difference
-in macro placement, spare cells, block pins or VDD and VSS special wiring.
+The ECO (``make kit-update``, then ``make eco``) swaps each SLVT flop for its
+LVT twin of the same footprint in place (815 in r36), and replaces each full
+and half adder by gates of the adder's own Vt at its site (4,206 adders by
+12,611 gates in r36). Repair at the new RC then moves and resizes only new
+cells, adds hold buffers only where an endpoint misses hold, and puts a buffer
+in front of a clock pin whose slew at TT passes 60 ps. Registers keep their
+names and places. ``make eco-check`` compares the ECO database with the frozen
+one and fails on any banned cell, and on any difference in macro placement,
+spare cells, block pins or VDD and VSS special wiring.
 
 The two databases differ at the block's boundary only in timing:
 
 ==========================  =============  =============
-Figure                      Frozen (r29)   ECO (r30)
+Figure                      Frozen (r35)   ECO (r36)
 ==========================  =============  =============
-Setup, slow corner          +71.6 ps       +61.0 ps
-Hold, fast corner           +7.8 ps        +4.5 ps
-Cells                       82,898         91,328
+Setup, slow corner          +52.6 ps       +66.3 ps
+Hold, fast corner           +0.9 ps        +2.7 ps
+Cells                       82,432         90,849
 ==========================  =============  =============
 
-Both databases hold the same 74 clusters of spare cells, placed so that every
+Both databases hold the same 80 clusters of spare cells, placed so that every
 logic cell has one within 30 um (Anthurium-IRB specification, Spare cells). A
 later fix that uses them changes only the block's metal and vias, so its
 outline, pins, power grid and base layers stay as delivered, and the block's
 views are written again with the fix.
 
-``make handoff-eco`` writes the ECO's views with the updated extraction rules
-into ``build/handoff/eco``. Both view sets were built and checked from the
-same clean clone as the two sign-off runs.
+Revision 1.2 level
+------------------
 
-Metal fix of release 1.2
-------------------------
-
-Release 1.2 changes the decoder to revision 1.2 of the specification (Packet
+Revision 1.2 changes the decoder as the specification describes (Packet
 handling, Revision 1.2): a header ahead of the expected sequence number and a
-bank or parameter-store write past the end set ``status_error``. The change is
-made on the ECO database with spare cells and wiring only, so the chip takes
-the metal fix (``build/metal_eco``) and its views from ``make handoff-metal``
-in place of the ECO database, and never mixes their files. Its outline, pins,
-power grid, cells and fill are those of the ECO database, and so are the port
-timing and the reserved M7 tracks above. The fix needs new masks for V1, M2,
-V2, M3, V3 and M4 only (run r31).
+bank or parameter-store write past the end set ``status_error``. The level
+``anthurium_irb_metal_eco`` (r40 in ``build/metal_eco``) lays the patched RTL
+out with the released flow on the current kit and takes it through the same
+kit-update ECO, so the chip takes r40 and its views from ``make
+handoff-metal``. Its die, pins, port timing, reserved M7 tracks, bump map and
+chains are those of the released levels. Its cells, scan order and spare
+clusters (87) are its own, so the chip's test patterns are generated on its
+netlist.
 
-==========================  =============  =============
-Figure                      ECO (r30)      Fix (r31)
-==========================  =============  =============
-Setup, slow corner          +61.0 ps       +53.8 ps
-Hold, fast corner           +4.5 ps        +4.5 ps
-Cells                       91,328         91,328
-==========================  =============  =============
-
-The fix uses 13 spare gates and no spare flop, so every scan chain keeps its
-flops, order and length, and the shift part of the chip's test patterns
-stands. The capture logic of two registers (``u_decoder.status_error`` and
-``u_decoder.packet_error``) changes, so the expected responses of the patterns
-must be simulated again on the fix's netlist, and patterns must be added for
-the faults of the 13 gates, which the release 1.1 patterns do not target.
-
+==========================  =============  ===================
+Figure                      ECO (r36)      revision 1.2 (r40)
+==========================  =============  ===================
+Setup, slow corner          +66.3 ps       +64.3 ps
+Hold, fast corner           +2.7 ps        +1.2 ps
+Cells                       90,849         90,044
+==========================  =============  ===================
 
 1,250 MHz grade
 ---------------
 
-The grade (level ``anthurium_irb_fast``, routed database r34 in ``build/fast``
-from release 1.4 on, r33 in release 1.3) runs ``core_clk`` at 0.8 ns on the
-updated kit. Its ports, modes, chains,
+The grade (level ``anthurium_irb_fast``, database r41 in ``build/fast/eco``:
+the routed r38 with one ECO round for a hold miss) runs ``core_clk`` at 0.8 ns
+on the updated kit. Its ports, modes, chains,
 memories and function are those of revision 1.2, and its port budgets are the
 released ones in ns, so the stream timing above holds unchanged; the
 crossing and reset bound is 0.8 ns.
 
 It does not drop into the released slot. Its first synthesis at 0.8 ns needs
 14,017 um2 of cells with scan flops, so at 50% starting utilization and 1.6:1
-its die is 381.456 x 239.760 um, 3.7% larger than r29's 374.544 x 235.440 um.
+its die is 381.456 x 239.760 um, 3.7% larger than the released 374.544 x 235.440 um.
 The chip gives it a slot of its own: the outline, the pin places and the
 reserved M7 tracks are those of its abstract, and its resets stand beside the
 streams that they gate (``core_rst_n`` on the south edge on M5,
@@ -387,25 +411,20 @@ the grid over the pooling and parameter stores is denser than the released
 one (runs/fast_floorplan.rst). The chip's grid joins the block's M9 straps as
 for the released levels.
 
-Release 1.4 gates the clock of every macro of the grade, which takes its power
-at the benchmark workload from 207.0 to 142.2 mW (runs/fast_power.rst). The
-slot of release 1.3 stands: the die, the pins with their shapes, layers and
-order, and the reserved M7 tracks are unchanged, and the grade's layout check
-compares every pin of r34 with release 1.3's pin list
-(flow/fast/pins_release_1_3.txt, written from r33 by checks/pin_list.py). The
-chip takes r34's views in place of r33's. Its scan chains are new (32 of 710
-to 711 flops), so the test patterns must be generated again for r34.
+The grade gates the clock of every macro, which takes its power at the
+benchmark workload to 141.6 mW (runs/fast_power.rst). The die, the
+pins with their shapes, layers and order, and the reserved M7 tracks are those
+of the slot given to the grade, and the grade's layout check compares every
+pin of its layout with that pin list (flow/fast/pins_release_1_3.txt, written
+by checks/pin_list.py).
 
 ``make handoff-fast`` writes its views into ``build/handoff/fast`` from
-``build/fast`` (``FAST_BUILD`` names another database) with the updated
+``build/fast/eco`` (``HANDOFF_FAST`` names another database) with the updated
 extraction rules: the same files as the table above, each corner's timing
 view in a session of its own, and the mode SDCs from the grade's own mode
 files (``constraints/fast``). The build runs the abstract, SDC, view and
-derate checks of the other databases on them. In the run on r34 at aad3b7a,
-recorded in runs/fast_signoff.rst, every check passed: the abstract is the
-381.456 x 239.760 um die with 1,987 reserved M7 tracks, clock-to-output was
-ordered slow over typical over fast on all 165 arcs, and the views' delay arcs
-carried no derate.
+derate checks of the other databases on them, and every check passed on the
+views of r41.
 
 The grade's scan chains are 32 of 710 to 711 flops, flushed on its routed
 netlist, so the chip's test patterns for the grade are its own.

@@ -219,7 +219,9 @@ port or state       ``core_rst_n`` alone                       ``noc_rst_n`` alo
                     that was open at the port, through
                     ``noc_tlast``
 ``status_error``    cleared                                    unchanged
-ingress FIFO        emptied                                    emptied
+ingress FIFO        emptied. After the release it delivers     emptied. The first beat read after the
+                    only the beats that the port keeps after   release is the first beat accepted at
+                    the release, in order                      the port after it
 decoder             idle, configuration cleared, nothing       drops the packet in progress and stops
                     expected                                   bank and parameter-store writes once
                                                                the reset reaches ``core_clk``. The
@@ -240,9 +242,11 @@ layer's CONFIG, or the end of an FC1 packet that the NoC has finished sending wh
 it sends FC2. The resent packets that were completed are discarded by sequence
 number. The cut packet is taken again, and the phase that was consuming it (FC1, FC2
 or the late load) restarts from its first step. A cut FC packet of a staged layer is
-staged again from its first pair-word. Gates are written only in FC2, so
-FC1 can restart from the pooling sums. The activation ports carry on, and a layer
-that needs the resent packets waits for them.
+staged again from its first pair-word. A staged packet counts as cut until the core
+cycle after its last bank write, so an FC1 that is written in full can still be
+cut, and an FC1 phase that reads it then restarts. Gates are written only in FC2,
+so FC1 can restart from the pooling sums. The activation ports carry on, and a
+layer that needs the resent packets waits for them.
 
 With both resets asserted, each port behaves as under its own reset. The packet-open
 flag is cleared, so the first NoC beat after release is a header, and the NoC and
@@ -263,6 +267,17 @@ The testbench checks these cases:
 * ``noc_rst_n`` before and after the first beat of a write past the end of the
   banks, at four delays after the last beat of a CONFIG, and in a rejected layer
   after its FC2 and after the next layer's CONFIG
+* ``noc_rst_n`` for five ``noc_clk`` cycles in each of 19 staged layers, from 0.75 to
+  2.55 ns after the FC2 header in steps of 0.1 ns, so that it reaches the core on
+  either side of the FC1 delivery, with each layer complete within 12,000 core
+  cycles of its reset (the last part of ``test=noc_reset``)
+
+A unit testbench of the ingress FIFO with the four reset synchronizers (``make
+fifo-test``) streams numbered beats and checks that no beat is stale, torn or out
+of order. It asserts each reset alone in mid-stream 0.1 ns before a clock edge,
+with the pointers of the side that the reset stops set at that edge to each split
+of a half-taken increment, asserts both resets at random phases, and offers a beat
+in the first ``noc_clk`` cycle after each reset ends.
 
 Where requests meet
 -------------------

@@ -458,10 +458,12 @@ are ready, and the array never stalls after issue:
   room for every result of the group; with the residual on, the last step of each
   group waits until the group's residual bytes are in the pixel buffer;
 * SE, streamed: two weight beats are in the decoder.
-* SE, staged: every pair-word of the group is staged. The weights are read one
-  pair-word a step, and the group's parameter words are read on the parameter port
-  after its last step, while the next group runs. The array skips a cycle when
-  such a parameter read wants the pair of its next step.
+* SE, staged: every pair-word of the group is staged. The check is made while the
+  group waits at its first step, and once it has passed, the group runs to its
+  last step unless the phase restarts. The weights are read one pair-word a step,
+  and the group's parameter words are read on the parameter port after its last
+  step, while the next group runs. The array skips a cycle when such a parameter
+  read wants the pair of its next step.
 
 A staged SE phase can overlap the staging of its own packets and the late load. A
 bank write of the decoder that meets an array or parameter read on the same pair
@@ -543,10 +545,25 @@ are bypassed.
   CONFIG when the engine is idle or loading). Completed packets are discarded by sequence number. A phase
   that was consuming the cut packet (FC1, FC2 or the late load) restarts from that
   packet's first step. Gates are written only in FC2, so FC1 can always restart
-  from the pooling sums. A staged packet that is cut returns the staged count to
-  the packet's first pair-word and is staged again when it is resent. An SE phase
+  from the pooling sums. A packet is cut when the reset reaches the core domain
+  before the decoder has delivered it, and the decoder delivers a staged packet
+  in the cycle after its last bank write. An FC1 whose pair-words are all written
+  can therefore still be cut. A staged packet that is cut returns the staged count
+  to the packet's first pair-word and is staged again when it is resent. The
+  decoder tells the pointwise unit which packet it cut (FC1 or FC2). An SE phase
   that reads that packet's pair-words restarts from its first step, and an FC1
   phase goes on when the cut packet is FC2.
+
+The ingress FIFO has no common reset. Its pointers return to 0 only while both
+resets are asserted, and under either reset alone the read pointer follows the
+synchronized Gray write pointer, which empties the FIFO. The write side accepts
+nothing until that flush has been seen on ``noc_clk``. It takes the NoC reset
+through a register of its own, one ``noc_clk`` edge after the synchronizer output,
+so that the write pointers and entry gates take a write at the assertion edge whole
+or not at all. While that register is low, the binary write pointer is rebuilt from
+the Gray one, which the read side follows, so the first write after the release
+lands where the read side looks. The read side needs neither, because it reloads
+both of its pointers at every edge of its reset.
 
 Units
 -----
@@ -704,9 +721,11 @@ route to its spares. The clusters are placed after global placement. The first o
 go to the logic cell nearest the centroid of each bin of a 9 x 6 grid over the core
 that holds 50 logic cells or more. The logic cell farthest from every cluster then
 gets a cluster of its own until none is left beyond 27 um. The last 3 um are left
-for the legalizer. The release 1.1 layout has 74 clusters and 1,184 spares, 1.8%
-of the synthesized cells and 1.45% of the routed logic cells. The metal fix of
-release 1.2 uses 13 spare gates of clusters 17, 18 and 20 and no spare flop.
+for the legalizer. The placement repair adds buffers after the clusters, so the
+revision 1.2 level's cover also takes a point every 5 um along each row. The
+frozen layout r35 has 80 clusters and 1,280 spares (1.43% of its routed logic
+cells), and the revision 1.2 layout r40 has 87 clusters and 1,392 spares
+(1.57%).
 
 A cluster ``spare_NN`` contains the cells ``spare_NN_inv0`` to ``spare_NN_flop1``
 and the tie cell ``spare_NN_tie``, which drives the net ``spare_NN_low``. Spare
