@@ -197,10 +197,9 @@ equivalence: $(STAMPS)/place.done
 	$(run_equivalence)
 
 # The activation source's FIFO count without its reset must equal the
-# original in the pointwise unit from reset. It runs outside CI, as the RTL it
-# reads is frozen. The bad case drops the count's clear by the phase start,
-# which a phase start with bytes still queued can show, and the proof must
-# refuse it with a counterexample.
+# original in the pointwise unit from reset. It runs outside CI. The bad case
+# drops the count's clear by the phase start, which a phase start with bytes
+# still queued can show, and the proof must refuse it with a counterexample.
 .PHONY: mutant-proof mutant-proof-bad
 MUTANT_LOST ?= rst_n
 mutant-proof:

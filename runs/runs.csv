@@ -39,3 +39,10 @@ t1,as t0 with one stage,clock tree,,,,,,,lead 110.2 to 121.4 ps SS and 68.9 to 8
 t2,as t0 with two stages,clock tree,,,,,,,lead 95.5 to 107.8 ps SS and 58.9 to 78.4 ps FF; 948 functional endpoints under the margin; 2967 hold buffers at the tree against 3321 in r33; 34 in front of macro inputs against 711
 r34,e95a594 (grade RTL 8db6779),sign-off,57.2,0.0,5.7,,0,15729,1250 MHz grade with a clock gate at every macro clock pin; SIGNOFF PASS with --record (28 checks) and --release at b04f07d (29 checks; record 17 of 17); 142.2 mW against 207.0 in r33; IR 1.00% VDD and 0.92% VSS; two SRAM clock delay stages; SRAM lead 96.2 to 110.5 ps SS and 64.3 to 75.8 ps FF; 7378 hold buffers; 95189 cells; SLVT 11.7%; 89 spare clusters of 1424 spares; port skew 11.4 ps; slew 46.9 ps; placed +54.2 ps; 6 min synthesis to GDS
 r34 rebuilt,a3fe4c6 clean clone (grade RTL 8db6779),sign-off,57.2,0.0,5.7,,0,15729,one make -j 2 signoff with --record and the lock beside the clone built r29 r30 r31 and the grade; SIGNOFF PASS at all four (28 29 29 28 checks); grade DEF and netlist equal to r34; no change to runs/signoff.csv; hand-off views of all four passed their checks; 3 h 20 min; then --release on the grade at cc6088f passed (29 checks; record 17 of 17)
+r35,68631b9 (reset repair),sign-off,52.6,0.0,0.9,,0,13748,frozen level anthurium_irb on the repaired RTL; SIGNOFF PASS with --record (28 checks) at 092786e; scan_en timed in scan shift; 82432 cells; 80 spare clusters at 26.8 um; 7992 hold buffers; IR 0.82% VDD 2.27% VSS; 172.2 mW; rebuilt byte for byte at 4cc3343
+r36,68631b9 on r35,sign-off,66.3,0.0,2.7,,0,14974,kit-update ECO of r35; SIGNOFF PASS with --record (29 checks); 815 SLVT flops swapped and 4206 adders replaced; 90849 cells; SLVT 15.0%; 175.4 mW; rebuilt byte for byte at 4cc3343
+r37,68631b9 (patched RTL),ECO,,,,,,,revision 1.2 level by the released flow and the kit-update ECO; layout check failed: rebuffer6798 from the placement repair 33.3 um from a spare cluster; not signed off
+r38,68631b9 (grade RTL),sign-off,,,,,0,,1250 MHz grade on the repaired RTL; sign-off failed hold at FF by 9 fs at noc_tdata[7] to u_ingress.skid_data[7] in every mode and was stopped
+r39,0bb55ac (patched RTL),ECO,49.4,0.0,-0.7,,,,as r37 with the cover at 25 um; 89 clusters; the same buffer 33.4 um from a cluster; not signed off; hold is the ECO timer's
+r40,6969321 (patched RTL),sign-off,64.3,0.0,1.2,,0,14905,revision 1.2 level with the rows in the spare cover (87 clusters at 26.3 um); SIGNOFF PASS with --record (29 checks); 90044 cells; IR 1.11% VDD 2.31% VSS; 174.1 mW
+r41,1268019 on r38,sign-off,53.0,0.0,2.2,,0,15808,grade after one ECO round (a buffer in front of u_ingress.skid_data[7]/D and one clock-pin buffer; 4 nets routed again); SIGNOFF PASS with --record (28 checks); 96655 cells; 92 spare clusters at 25.4 um; port skew 24.3 ps; IR 0.73% VDD 1.06% VSS; 141.6 mW
