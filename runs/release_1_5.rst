@@ -144,11 +144,14 @@ the reset of the activation source's entry count, which ``make
 mutant-proof`` proves unobservable from reset on the repaired RTL
 (``make mutant-proof-bad`` refuses the planted fault).
 
-r35 and r36 were built again from a second clean clone at 4cc3343, and their
-routed DEF and netlist are equal byte for byte to the ones signed off.
-@@REBUILD2@@
+All four databases were built again in a second clean clone at 4cc3343 with
+``NUM_CORES=4``, as the signed-off ones were, and every routed DEF and netlist
+(r35, r36, r40, r41) equals the signed-off one byte for byte. In that clone
+``make equivalence`` and ``make metal-equivalence`` proved the placed netlists
+of the frozen and revision 1.2 flows equal to their RTL, each with the
+checker's certificate.
 
 Not run in this release: a whole ``make -j 2 signoff`` from a clean checkout
-of the final commit, ``make equivalence`` on the released levels' placed
-netlists, and the DRC deck on windows other than those it draws by default
-(183 of 912 on the released die, 188 of 936 on the grade's).
+of the final commit (its stages ran one by one as above), and the DRC deck on
+windows other than those it draws by default (183 of 912 on the released die,
+188 of 936 on the grade's).

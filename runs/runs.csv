@@ -44,5 +44,5 @@ r36,68631b9 on r35,sign-off,66.3,0.0,2.7,,0,14974,kit-update ECO of r35; SIGNOFF
 r37,68631b9 (patched RTL),ECO,,,,,,,revision 1.2 level by the released flow and the kit-update ECO; layout check failed: rebuffer6798 from the placement repair 33.3 um from a spare cluster; not signed off
 r38,68631b9 (grade RTL),sign-off,,,,,0,,1250 MHz grade on the repaired RTL; sign-off failed hold at FF by 9 fs at noc_tdata[7] to u_ingress.skid_data[7] in every mode and was stopped
 r39,0bb55ac (patched RTL),ECO,49.4,0.0,-0.7,,,,as r37 with the cover at 25 um; 89 clusters; the same buffer 33.4 um from a cluster; not signed off; hold is the ECO timer's
-r40,6969321 (patched RTL),sign-off,64.3,0.0,1.2,,0,14905,revision 1.2 level with the rows in the spare cover (87 clusters at 26.3 um); SIGNOFF PASS with --record (29 checks); 90044 cells; IR 1.11% VDD 2.31% VSS; 174.1 mW
-r41,1268019 on r38,sign-off,53.0,0.0,2.2,,0,15808,grade after one ECO round (a buffer in front of u_ingress.skid_data[7]/D and one clock-pin buffer; 4 nets routed again); SIGNOFF PASS with --record (28 checks); 96655 cells; 92 spare clusters at 25.4 um; port skew 24.3 ps; IR 0.73% VDD 1.06% VSS; 141.6 mW
+r40,6969321 (patched RTL),sign-off,64.3,0.0,1.2,,0,14905,revision 1.2 level with the rows in the spare cover (87 clusters at 26.3 um); SIGNOFF PASS with --record (29 checks); 90044 cells; IR 1.11% VDD 2.31% VSS; 174.1 mW; rebuilt byte for byte at 4cc3343
+r41,1268019 on r38,sign-off,53.0,0.0,2.2,,0,15808,grade after one ECO round (a buffer in front of u_ingress.skid_data[7]/D and one clock-pin buffer; 4 nets routed again); SIGNOFF PASS with --record (28 checks); 96655 cells; 92 spare clusters at 25.4 um; port skew 24.3 ps; IR 0.73% VDD 1.06% VSS; 141.6 mW; rebuilt byte for byte at 4cc3343
