@@ -42,8 +42,8 @@ runs/release_1_5.rst):
 
 ## Targets and results
 
-Figures come from the sign-off runs above unless the run column names
-another. Figures that rest on the typical-only SRAM views (macro power, SRAM
+Figures come from the sign-off runs above, except those that the note below
+the table gives to the project's own checks. Figures that rest on the typical-only SRAM views (macro power, SRAM
 timing with its 10% derate) are estimates.
 
 | target | limit | r35 | r36 | r40 | r41 (grade) |
@@ -92,12 +92,12 @@ It runs side by side, on the cores that `nproc` gives (`CI_CORES`):
   sign-off.
 
 The requirements also give CI the sign-off command's bench, coverage and
-mutant checks, and the early sign-off of every level. They take about an hour
-for each level (in r41's whole run the bench, coverage and mutant checks ended 14, 18 and
-43 minutes in), so CI runs the testbench in four-state
-simulation in their place, and `make signoff` runs them.
-On a clean clone of 4b632b6 with an empty HOME and `CI_CORES=6`, `.ci/run`
-passed in 8 min 10 s while a sign-off run shared the machine.
+mutant checks, and the early sign-off of every level. The three checks end 14,
+18 and 43 minutes into r41's whole run, so CI runs the testbench in
+four-state simulation in their place, and `make signoff` runs them in the
+whole run of every level. CI runs the grade's early sign-off only. On a
+clean clone of 4b632b6 with an empty HOME and `CI_CORES=6`, `.ci/run` passed
+in 8 min 10 s while a sign-off run shared the machine.
 
 | command | result |
 |---|---|
@@ -202,8 +202,10 @@ Open:
   The `scan_en` tree is a chain of buffers, 0.2 to 2.6 ns from port to pin at
   SS, inside its 5 ns.
 - CI runs the testbench in four-state simulation in place of the sign-off
-  command's bench, coverage and mutant checks, and runs the early sign-off of
-  the grade only; `make signoff` runs the rest.
+  command's bench, coverage and mutant checks, which `make signoff` runs. The
+  early sign-off runs in CI for the grade alone (`make early` and `make
+  early-eco` run the released levels' by hand), and was not run on the
+  released levels in this release.
 - The sign-off's RTL check rests 979 of 65,290 compare points of the released
   levels (`u_decoder.exp_w_words`) and 17 of 71,444 of the grade
   (`u_decoder.frame_pixels`) on random cycles. The equivalence checker
