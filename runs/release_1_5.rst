@@ -144,6 +144,14 @@ the reset of the activation source's entry count, which ``make
 mutant-proof`` proves unobservable from reset on the repaired RTL
 (``make mutant-proof-bad`` refuses the planted fault).
 
+``signoff run NAME.toml -j 7 --release`` then passed in the same clone on r40
+(30 checks) and r41 (29 checks), each record check finding 17 of 17 figures
+as recorded in runs/signoff.csv (excerpt at the end of
+runs/release_1_5_signoff.txt). The first release run of r40 was stopped for
+memory by the system while the rebuild below ran beside both release runs,
+and passed when run again beside the grade's alone. The release runs of r35
+and r36 were not run.
+
 All four databases were built again in a second clean clone at 4cc3343 with
 ``NUM_CORES=4``, as the signed-off ones were, and every routed DEF and netlist
 (r35, r36, r40, r41) equals the signed-off one byte for byte. In that clone

@@ -39,6 +39,11 @@ runs/release_1_5.rst):
 | `anthurium_irb_metal_eco` | r40 | 29 passed | +64.3 ps | +1.2 ps | 174.1 mW |
 | `anthurium_irb_fast` | r41 | 28 passed | +53.0 ps | +2.2 ps | 141.6 mW (goal 175.0 mW) |
 
+In the same clone, `signoff run --release` then passed on the two levels that
+chip integration takes: r40 with 30 checks and r41 with 29, each record
+check finding 17 of 17 figures as recorded. The release runs of r35 and r36
+were not run in this release.
+
 
 ## Targets and results
 
