@@ -64,20 +64,20 @@ gates) and 23,037 in the grade (301), with 2.2 ns or more of setup slack at SS
 Layouts
 -------
 
-=====  ==========================  ======================  ==============================
-run    level                       built by                result
-=====  ==========================  ======================  ==============================
-r35    ``anthurium_irb``           ``make finish``         sign-off PASS
-r36    ``anthurium_irb_eco``       ``make eco`` on r35     sign-off PASS
-r37    ``anthurium_irb_metal_eco`` ``make metal-finish``,  layout check failed: a logic
-                                   ``metal-eco``           cell 33.3 um from a cluster
-r38    ``anthurium_irb_fast``      ``make fast-finish``    sign-off failed hold at FF by
-                                                           9 fs at one endpoint
-r39    ``anthurium_irb_metal_eco`` as r37, cover to 25 um  layout check failed: 33.4 um
-r40    ``anthurium_irb_metal_eco`` as r37, rows covered    sign-off PASS
-r41    ``anthurium_irb_fast``      ``make fast-hold-eco``  sign-off PASS
-                                   on r38
-=====  ==========================  ======================  ==============================
+=====  =============================  ========================  ==============================
+run    level                          built by                  result
+=====  =============================  ========================  ==============================
+r35    ``anthurium_irb``              ``make finish``           sign-off PASS
+r36    ``anthurium_irb_eco``          ``make eco`` on r35       sign-off PASS
+r37    ``anthurium_irb_metal_eco``    ``make metal-finish``,    layout check failed: a logic
+                                      ``metal-eco``             cell 33.3 um from a cluster
+r38    ``anthurium_irb_fast``         ``make fast-finish``      sign-off failed hold at FF by
+                                                                9 fs at one endpoint
+r39    ``anthurium_irb_metal_eco``    as r37, cover to 25 um    layout check failed: 33.4 um
+r40    ``anthurium_irb_metal_eco``    as r37, rows covered      sign-off PASS
+r41    ``anthurium_irb_fast``         ``make fast-hold-eco``    sign-off PASS
+                                      on r38
+=====  =============================  ========================  ==============================
 
 Each flow took three to four minutes from synthesis to the GDS at four
 threads, and each ECO round under a minute and a half.
