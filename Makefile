@@ -463,3 +463,4 @@ include tests/revision.mk
 include tests/fifo.mk
 include flow/fast/fast.mk
 include tests/fast.mk
+include tests/pace.mk
