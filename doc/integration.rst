@@ -48,12 +48,18 @@ No handshake completes at a port while the logic behind it is in reset.
 and ``noc_tready`` falls as soon as ``noc_rst_n`` asserts, without a clock edge.
 Each reset alone needs the chip to resend traffic:
 
-* After ``core_rst_n`` alone, the NoC resends from the layer's CONFIG packet, and
-  the tile buffer resends the input frame from its start. The output frame in
-  progress ends without ``act_out_tlast`` and must be discarded.
-* After ``noc_rst_n`` alone, the NoC resends every packet from the running layer's
-  CONFIG on, or from the last CONFIG when no layer runs, with the original sequence
-  numbers. The ingress FIFO is emptied, so the first beat that the block parses
+* After ``core_rst_n`` alone, the NoC first completes the packet whose header or
+  beat it offers at the assertion, and then resends from the layer's CONFIG with
+  sequence numbers that continue from the last packet it sent. For a layer with the
+  late load it also resends, after the CONFIG, WEIGHTS packets that restore the
+  expansion weights and parameters that its LATE packet overwrote. The tile buffer
+  resends the input frame from its start. The output frame in progress ends without
+  ``act_out_tlast`` and must be discarded. The specification (section Resets) gives
+  the reasons.
+* After ``noc_rst_n`` alone, the NoC resends every packet from the CONFIG of the
+  running or rejected layer (the oldest whose output frame has not ended) on, or
+  from the last CONFIG when the engine is idle or loading, with the original
+  sequence numbers. The ingress FIFO is emptied, so the first beat that the block parses
   after the release is the first one accepted after it. The block discards the
   packets that it had completed.
 

@@ -226,11 +226,16 @@ decoder             idle, configuration cleared, nothing       drops the packet 
                     expected                                   bank and parameter-store writes once
                                                                the reset reaches ``core_clk``. The
                                                                layer and the expected number are kept
-recovery            the NoC resends from the layer's CONFIG    the NoC resends from the CONFIG of the
-                    and the source resends the input frame     running or rejected layer (the oldest
-                    from its start                             whose output frame has not ended), or
-                                                               from the last CONFIG when the engine is
-                                                               idle or loading
+recovery            the NoC first completes the packet whose   the NoC resends from the CONFIG of the
+                    header or beat it offers at the            running or rejected layer (the oldest
+                    assertion, then resends from the layer's   whose output frame has not ended), or
+                    CONFIG with sequence numbers that          from the last CONFIG when the engine is
+                    continue from the last packet it sent,     idle or loading, with the original
+                    with the late load also the WEIGHTS        sequence numbers
+                    packets that restore the expansion
+                    region that the LATE packet overwrote.
+                    The source resends the input frame from
+                    its start
 ==================  =========================================  =========================================
 
 After ``core_rst_n`` alone, every beat accepted at the NoC port from the assertion

@@ -135,10 +135,11 @@ header and the rest is the payload.
 bits        field     meaning
 ==========  ========  =====================================================
 3:0         type      1 CONFIG, 2 WEIGHTS, 3 DWPARAM, 4 FC1, 5 FC2, 6 LATE
+7:4         0         reserved, ignored
 23:8        seq       packet sequence number, one more for every packet sent
 39:24       length    payload beats
 55:40       address   first word written (WEIGHTS, LATE, DWPARAM)
-127:56      0         reserved
+127:56      0         reserved, ignored
 ==========  ========  =====================================================
 
 Every other type is unknown.
@@ -162,7 +163,7 @@ beat  bytes  field
              1 ReLU, 2 hard-swish)
 1     8      Ws (``strip_cols``)
 1     9      ``dw_shift`` (bits 5:0)
-1     10-11  ``pool_mult``
+1     10-11  ``pool_mult`` (unsigned)
 1     12     ``pool_shift`` (bits 5:0)
 2     0-3    ``zp_in``, ``zp_exp``, ``zp_dw``, ``zp_out``
 2     4-5    ``exp_w_base`` (bits 9:0)
@@ -172,7 +173,9 @@ beat  bytes  field
 2     12-13  ``se_base`` (bits 9:0)
 ====  =====  ===============================================================
 
-Other bytes are reserved and ignored.
+Other bytes are reserved and ignored, and so are the bits outside the named
+fields: Cexp bits 15:9, flags bits 7:6, ``dw_shift`` and ``pool_shift`` bits 7:6,
+and bits 15:10 of each base.
 
 Weight-bank packets (WEIGHTS, LATE)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +230,8 @@ projection parameters  ``prj_p_base + k/4``, bytes 8(k mod 4) to +7
 
 Weights for channels beyond Cexp or Cout are zero. A parameter entry is 8 bytes:
 bias (4 bytes, little-endian, signed), multiplier (2 bytes, unsigned), shift (1
-byte, bits 5:0), one reserved byte.
+byte, bits 5:0), one reserved byte. The reserved byte and shift bits 7:6 are
+ignored.
 
 Staged SE weights
 ~~~~~~~~~~~~~~~~~
@@ -250,11 +254,11 @@ Parameter store
 ~~~~~~~~~~~~~~~
 
 Each 16-channel group q (0 to Wd-1) takes 15 words from 15q. Word ``15q + t`` holds
-tap t (t = 3*dy + dx, dy and dx from 0 to 2, dy = 0 being the row above) for
-channels 16q to 16q+15, byte i for channel 16q+i. Words 15q+9 to 15q+14 hold 96
-bytes of depthwise parameters, 6 bytes a channel from byte 6i: bias (4 bytes,
-signed) and multiplier (2 bytes, unsigned). Byte n of these 96 is byte n mod 16 of
-word 15q+9+n/16, so a channel's parameters can span two words.
+tap t (t = 3*dy + dx, dy and dx from 0 to 2, dy = 0 being the row above and dx = 0
+the left column) for channels 16q to 16q+15, byte i for channel 16q+i. Words 15q+9
+to 15q+14 hold 96 bytes of depthwise parameters, 6 bytes a channel from byte 6i:
+bias (4 bytes, signed) and multiplier (2 bytes, unsigned). Byte n of these 96 is
+byte n mod 16 of word 15q+9+n/16, so a channel's parameters can span two words.
 
 Line buffer
 ~~~~~~~~~~~
@@ -448,15 +452,18 @@ Pointwise issue
 The array takes one step a cycle: one activation byte for every column and one
 pair-word of 32 weights. A group of 32 output channels accumulates over the
 group's inputs and then drains its sums in channel order, one a cycle, through the
-requantizer, while the next group accumulates. A group takes max(inputs, channels
-of the previous group) cycles. The sequencer issues a step only when its operands
-are ready, and the array never stalls after issue:
+requantizer, while the next group accumulates. A group takes max(inputs, drain slots
+of the previous group) cycles. The drain takes one slot for each channel of the
+group, except that a pixel's last expansion group takes 16 slots when it has up to
+16 channels and 32 otherwise, so a layer with Cexp up to 16 expands at max(Cin, 16)
+cycles a pixel. This group time is a lower bound. The sequencer issues a step only
+when its operands are ready, and the array never stalls after issue:
 
 * expansion: the pixel is complete in the pixel buffer, and line-buffer row R mod 4
   is free (below);
-* projection: the frame-buffer bytes are read and gated, and the output packer has
-  room for every result of the group; with the residual on, the last step of each
-  group waits until the group's residual bytes are in the pixel buffer;
+* projection: the frame-buffer bytes are read and gated; the last step of each
+  group waits until the output packer has room for all of the group's beats and,
+  with the residual on, until the group's residual bytes are in the pixel buffer;
 * SE, streamed: two weight beats are in the decoder.
 * SE, staged: every pair-word of the group is staged. The check is made while the
   group waits at its first step, and once it has passed, the group runs to its
@@ -468,6 +475,35 @@ are ready, and the array never stalls after issue:
 A staged SE phase can overlap the staging of its own packets and the late load. A
 bank write of the decoder that meets an array or parameter read on the same pair
 therefore waits until the pair is free, which takes a few cycles at most.
+
+In the projection the output packer can set the pace. It holds two beats, a group
+needs one for up to 16 channels and two otherwise, and a beat is freed when it
+leaves on ``act_out``. With the sink always ready, a group of two beats and n
+channels takes at least n + 21 cycles, and with Cout up to 16 a pixel's single group
+of one beat takes about (n + 21) / 2 on average. In the 1,250 MHz grade, whose
+pipeline from the last step to the packer is three cycles longer, the floor is
+n + 24. The projection runs at the floor wherever the group time is below it: with
+Cout 32, for Cexp up to 52 (up to 55 in the grade). At Cexp 160 and Cout 32, as in
+the benchmark, it runs at the group time. ``make pace`` measured these paces at
+commit bebaeba in four-state simulation, in core cycles a pixel, with the sink
+always ready:
+
+==========  ===  ====  ====  ==========  ========  =====
+phase       Cin  Cexp  Cout  group time  released  grade
+==========  ===  ====  ====  ==========  ========  =====
+expansion   6    8     16    16          16.00     16.00
+expansion   24   16    16    24          24.00     24.00
+expansion   8    17    16    32          32.00     32.00
+projection  16   8     8     8           14.39     15.86
+projection  16   16    16    16          18.46     19.93
+projection  16   26    19    26          40.00     43.00
+projection  16   31    32    32          53.00     56.00
+projection  16   40    32    40          53.00     56.00
+projection  16   53    32    53          53.00     56.00
+projection  16   56    32    56          56.00     56.00
+projection  16   40    64    80          106.00    112.00
+projection  16   160   32    160         160.00    160.00
+==========  ===  ====  ====  ==========  ========  =====
 
 Line-buffer hand-over
 ~~~~~~~~~~~~~~~~~~~~~
@@ -523,7 +559,8 @@ own domain. Registers behind the synchronizers use synchronous resets. Each rese
 also brought into the other domain through a two-flop synchronizer on both edges.
 A reset pulse lasts at least four cycles of ``noc_clk``. When both are asserted they
 overlap for at least four cycles of ``noc_clk``. In ``scan_mode`` the synchronizers
-are bypassed.
+are bypassed. The weight banks and the parameter store keep their contents through
+either reset.
 
 ``core_rst_n`` alone
   The engine returns to idle: layer state, configuration, expected sequence number
@@ -532,8 +569,23 @@ are bypassed.
   without ``act_out_tlast`` and must be discarded. ``noc_tready`` falls within
   three ``noc_clk`` cycles, from a ``noc_clk`` register. If a NoC packet was open at
   the port, its remaining beats through ``noc_tlast`` are accepted and discarded
-  after the reset. The NoC then resends from the layer's CONFIG packet, and the tile
-  buffer resends the input frame from its start.
+  after the reset.
+
+  Recovery: the NoC first completes the packet whose header or beat it offers at
+  the assertion, and then resends from the layer's CONFIG with sequence numbers that
+  continue from the last packet it sent. For a layer with the late load, the NoC
+  also resends, after the CONFIG, WEIGHTS packets that restore the expansion weights
+  and parameters that its LATE packet overwrote. The tile buffer resends the input
+  frame from its start.
+
+  A header that the NoC offers and the port has not taken at the assertion stays
+  offered, as AXI4-Stream requires. Its packet was not open at the port, so the
+  block takes it after the release as the first header and expects its number plus
+  one, and a resend with the original numbers would lie behind and be discarded.
+  The engine is idle when it takes that packet: a CONFIG is applied and then
+  replaced by the resent one, unless it fails the configuration checks, in which
+  case its rejected layer starts at once and takes the resent input frame. Any other
+  type is dropped with an error, which the resent CONFIG clears.
 
 ``noc_rst_n`` alone
   The NoC side returns to a packet boundary: ``noc_tready`` falls as the reset

@@ -116,6 +116,7 @@ in 8 min 10 s while a sign-off run shared the machine.
 | `make sim`, `make sim-fast`, `make sim-revision` | the testbench's twelve runs in four-state simulation on the release 1.1 RTL, the grade's RTL at 0.8 ns and the patched RTL |
 | `make revision-check` | the revision 1.2 bench on the release 1.1 RTL against its listed misses |
 | `make fifo-test` | the ingress FIFO with the reset synchronizers, each reset alone with the pointers split at its assertion |
+| `make pace` | the expansion and projection cycles a pixel of 19 single-layer shapes beside their group times, on the released and grade RTL (specification, Pointwise issue) |
 | `make handoff`, `make handoff-fast` | GDS, abstract, netlist, SPEF and Liberty per corner, and mode SDCs of r35, r36 and r40, and of r41, in build/handoff, with their checks |
 | `make handoff-derates` | the comparison of each timing view with one written without the SDC derates |
 | `make fast-grid-power`, `make fast-macro-paths` | the grade's power run before routing with the grid's target, and each macro's paths in its data flow |
@@ -136,7 +137,7 @@ only) and Python 3.
 | rtl_fast/ | the 1,250 MHz grade's changed modules, each under its released name |
 | eco/ | revision 1.2 as one patch to rtl/ |
 | designs/ | the design files of the revision 1.2 level and of the grade |
-| tb/ | the top-level testbench, the FIFO's unit testbench and the macro models |
+| tb/ | the top-level testbench, the FIFO's unit testbench, the pace probe and the macro models |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | the generated cases that the testbench reads, and the bench targets |
 | constraints/ | the SDC of each mode and of the flow |
@@ -217,6 +218,14 @@ Open:
   proves the placed netlists of all three flows (CI for the grade, and the
   runs above for the others), but the routed netlists only through the
   sign-off's own check.
+- No test runs the `core_rst_n` recovery of a late-load layer that uses
+  expansion data loaded before its CONFIG, or of a header that the NoC holds
+  at the port as the reset asserts. The specification (Resets) gives the
+  resend that each needs; it rests on the decoder's rules, not on a run.
+- The cycle model paces a group by the channels of the previous group and
+  leaves out the output packer, so it counts too few cycles for a layer with
+  Cexp up to 16 or a projection below the packer's floor. The benchmark has
+  neither, and its count does not change; `make pace` measures such shapes.
 - One control mutant survives in every level, the reset of the activation
   source's entry count, which `make mutant-proof` proves unobservable from
   reset.
