@@ -620,6 +620,14 @@ def resets_case():
     layers += [legal_layer(seed, 2, 2, 58, 96, 34, 63, staged=True, bases={"se": 565})
                for seed in range(1301, 1320)]
 
+    # Layers 26 to 31 each take a NoC reset 0 to 5 noc_clk cycles after the last beat of
+    # their staged FC2. FC1 has a single group, so the issue logic has passed its last
+    # step and waits at the first step of the group beyond it, with that group's staged
+    # flag set, while the FC1 phase drains; the reset then cuts FC2 with beats still in
+    # the FIFO, and the FC1 phase must go on.
+    layers += [legal_layer(seed, 2, 2, 1, 3, 44, 18, stride=2, staged=True, bases={"se": 529})
+               for seed in range(1321, 1327)]
+
     # The numbers pass from 65535 to 0 inside the loads of layer 0, so the NoC reset in
     # its FC1 resends packets from before the wrap that must be discarded.
     return Case("resets", layers, wrap_at=(601, "prj_p"))

@@ -28,9 +28,11 @@ module anthurium_irb_tb;
   localparam real RESET_DELAY_NS = 0.2;
 
   // test=noc_reset: seven layers for the reset points, then one staged layer for each
-  // offset of a noc_rst_n pulse after the layer's FC2 header
+  // offset of a noc_rst_n pulse after the layer's FC2 header, then one for each offset
+  // after the last beat of its FC2
   localparam int RESET_POINT_LAYERS = 7;
   localparam int CUT_LAYERS = 19;
+  localparam int FC2_END_LAYERS = 6;
   localparam real CUT_FIRST_NS = 0.75;
   localparam real CUT_STEP_NS = 0.1;
   localparam real CUT_EDGE_NS = 0.025;       // least distance of the assertion from a clock edge
@@ -759,8 +761,9 @@ module anthurium_irb_tb;
   task automatic noc_reset_test();
     int target;
     int limit;
-    if (layer_count != RESET_POINT_LAYERS + CUT_LAYERS)
-      fail($sformatf("case has %0d layers, the noc_reset test needs %0d", layer_count, RESET_POINT_LAYERS + CUT_LAYERS));
+    if (layer_count != RESET_POINT_LAYERS + CUT_LAYERS + FC2_END_LAYERS)
+      fail($sformatf("case has %0d layers, the noc_reset test needs %0d", layer_count,
+                     RESET_POINT_LAYERS + CUT_LAYERS + FC2_END_LAYERS));
 
     // in the FC1 payload of layer 0
     if (fc1_beat[0] == int'(NO_BEAT)) fail("case has no FC1 packet in layer 0");
@@ -786,7 +789,8 @@ module anthurium_irb_tb;
     cut_past_end(3);
     cut_after_config(4);
     cut_rejected(5);
-    cut_staged_fc1(RESET_POINT_LAYERS);
+    cut_staged_fc1(RESET_POINT_LAYERS, CUT_LAYERS);
+    cut_staged_fc2_end(RESET_POINT_LAYERS + CUT_LAYERS, FC2_END_LAYERS);
   endtask
 
   // first WEIGHTS or LATE packet of a layer that starts inside the banks and ends past them
@@ -937,17 +941,16 @@ module anthurium_irb_tb;
   // assertion time within CUT_EDGE_NS of a clock edge moves on by twice that, so that
   // no flop samples the reset in the time step of its clock. Gaps in the streams would
   // move the FC1 delivery against the header, so the layers from first on run without.
-  task automatic cut_staged_fc1(input int first);
+  task automatic cut_staged_fc1(input int first, input int count);
     int fc2;
     real header_ns;
     real at_ns;
-    longint reset_cycle;
     noc_idle_rate = 0;
     noc_se_idle_rate = 0;
     in_gap_rate = 0;
     in_residual_gap_rate = 0;
     out_stall_rate = 0;
-    for (int layer = first; layer < layer_count; layer++) begin
+    for (int layer = first; layer < first + count; layer++) begin
       fc2 = packet_in_layer(layer, TYPE_FC2);
       if (fc2 < 0) fail($sformatf("case has no FC2 packet in layer %0d", layer));
       wait (noc_last >= fc2);
@@ -968,15 +971,54 @@ module anthurium_irb_tb;
       #(RESET_DELAY_NS);
       noc_rst_n = 1'b1;
 
-      reset_cycle = core_cycle;
-      while (out_layer <= layer) begin
-        @(posedge core_clk);
-        if (core_cycle - reset_cycle > longint'(CUT_LAYER_CYCLES))
-          fail($sformatf("time-out: layer %0d not complete %0d core cycles after the reset %0.3f ns after its FC2 header; act_out beat %0d of %0d of its frame, act_in beat %0d of %0d, last NoC beat taken %0d",
-                         layer, CUT_LAYER_CYCLES, at_ns - header_ns, out_ptr - out_first[layer],
-                         out_first[layer + 1] - out_first[layer], in_next - in_first[layer],
-                         in_first[layer + 1] - in_first[layer], noc_last));
-      end
+      wait_cut_layer(layer, $sformatf("the reset %0.3f ns after its FC2 header", at_ns - header_ns));
+    end
+  endtask
+
+  task automatic wait_cut_layer(input int layer, input string where);
+    longint reset_cycle;
+    reset_cycle = core_cycle;
+    while (out_layer <= layer) begin
+      @(posedge core_clk);
+      if (core_cycle - reset_cycle > longint'(CUT_LAYER_CYCLES))
+        fail($sformatf("time-out: layer %0d not complete %0d core cycles after %s; act_out beat %0d of %0d of its frame, act_in beat %0d of %0d, last NoC beat taken %0d",
+                       layer, CUT_LAYER_CYCLES, where, out_ptr - out_first[layer],
+                       out_first[layer + 1] - out_first[layer], in_next - in_first[layer],
+                       in_first[layer + 1] - in_first[layer], noc_last));
+    end
+  endtask
+
+  // A staged FC2 is cut 0 to 5 noc_clk cycles after its last beat is taken at the port,
+  // for CUT_NOC_CYCLES, while beats of it still wait in the FIFO. FC1 has a single group,
+  // which the issue logic has finished, so the FC1 phase drains on with the flag of the
+  // group beyond its last one set, and the cut must not flush it. The streams run
+  // without gaps, as cut_staged_fc1 left them.
+  task automatic cut_staged_fc2_end(input int first, input int count);
+    int fc2;
+    int fc2_end;
+    real at_ns;
+    for (int layer = first; layer < first + count; layer++) begin
+      fc2 = packet_in_layer(layer, TYPE_FC2);
+      if (fc2 < 0) fail($sformatf("case has no FC2 packet in layer %0d", layer));
+      fc2_end = packet_end(fc2);
+      wait (noc_last >= fc2_end);
+      if (noc_last != fc2_end || out_layer != layer)
+        fail($sformatf("bench: the last FC2 beat of layer %0d was not the last NoC beat taken while the layer ran (NoC beat %0d, layer %0d running)",
+                       layer, noc_last, out_layer));
+      repeat (layer - first) @(posedge noc_clk);
+      at_ns = $realtime + RESET_DELAY_NS;
+      while (edge_distance(at_ns, 0.0, core_period_ns / 2.0) < CUT_EDGE_NS ||
+             edge_distance(at_ns, NOC_START_NS, NOC_PERIOD_NS / 2.0) < CUT_EDGE_NS)
+        at_ns = at_ns + 2.0 * CUT_EDGE_NS;
+      #(at_ns - $realtime);
+      noc_resend = cfg_beat[layer];
+      $display("noc_rst_n asserted at %0.3f ns, %0d noc_clk cycles after the last FC2 beat of layer %0d, for %0d noc_clk cycles: resend from beat %0d",
+               $realtime, layer - first, layer, CUT_NOC_CYCLES, noc_resend);
+      noc_rst_n = 1'b0;
+      repeat (CUT_NOC_CYCLES) @(posedge noc_clk);
+      #(RESET_DELAY_NS);
+      noc_rst_n = 1'b1;
+      wait_cut_layer(layer, $sformatf("the reset %0d noc_clk cycles after its last FC2 beat", layer - first));
     end
   endtask
 
