@@ -392,8 +392,10 @@ module anthurium_pw_issue (
   // CHECKS
   // A staged group that has passed its check reads only staged pair-words, so a cut
   // that takes them back must flush the phase in the same cycle. addr_q has moved on
-  // by one for each step taken.
+  // by one for each step taken. Once the last group has issued, the flag is set again
+  // for a group beyond it that never issues, and a cut of the next packet may then
+  // take stage_end below that group's limit with no flush, so the check stops there.
   assert property (@(posedge clk) disable iff (!rst_n)
-    stage_mode && group_staged_q && !flush |-> stage_end >= group_limit - 11'(step_q));
+    stage_mode && !stage_done_q && group_staged_q && !flush |-> stage_end >= group_limit - 11'(step_q));
 
 endmodule
