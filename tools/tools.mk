@@ -149,13 +149,15 @@ endef
 # is the file list, $(2) the run's plusargs, $(3) its log, and $(4) the core
 # clock period in ns if not the released 0.9375. The two kit cells that the
 # RTL instantiates come from the kit's own models. SIM_INCLUDE_DIRS holds the
-# bench's include folders.
+# bench's include folders. The simulator exits 1 on a failed assertion and 0
+# on BENCH FAIL, so its status is kept in LOG.status for callers that expect
+# a run to fail.
 SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_TOP ?= anthurium_irb_tb
 define run_simulation
 	$(POPPY) sim -f $(1) $(addprefix +incdir+,$(SIM_INCLUDE_DIRS)) -v $(SIM_CELL_MODELS) \
 	  --timescale 1ns/1ps --top $(SIM_TOP) $(2) +period_ns=$(or $(4),0.9375) > $(3) 2>&1; status=$$?; \
-	  tail -1 $(3); test $$status -eq 0 && test "$$(tail -1 $(3))" = "BENCH PASS"
+	  echo $$status > $(3).status; tail -1 $(3); test $$status -eq 0 && test "$$(tail -1 $(3))" = "BENCH PASS"
 endef
 
 # SCAN SHIFT SIMULATION
