@@ -18,10 +18,26 @@ def expected_misses(path):
     return misses
 
 
+def exit_status(log):
+    """The simulator's exit status, which the run writes to LOG.status."""
+    path = log.with_name(log.name + ".status")
+    if not path.exists():
+        return None, "no exit status"
+    text = path.read_text().strip()
+    if not text.isdigit():
+        return None, f"exit status '{text}' is not a number"
+    return int(text), ""
+
+
 def verdict(log, expected):
     """Whether the run ended as expected, and what it printed."""
     if not log.exists():
         return False, "no log"
+    status, problem = exit_status(log)
+    if status is None:
+        return False, problem
+    if status != 0:
+        return False, f"the simulator exited with status {status} (a failed assertion or an error)"
     lines = log.read_text().splitlines()
     last = lines[-1] if lines else ""
     fails = [line for line in lines if line.startswith("BENCH FAIL")]
