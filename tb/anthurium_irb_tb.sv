@@ -989,10 +989,10 @@ module anthurium_irb_tb;
   endtask
 
   // A staged FC2 is cut 0 to 5 noc_clk cycles after its last beat is taken at the port,
-  // for CUT_NOC_CYCLES, while beats of it still wait in the FIFO. FC1 has a single group,
-  // which the issue logic has finished, so the FC1 phase drains on with the flag of the
-  // group beyond its last one set, and the cut must not flush it. The streams run
-  // without gaps, as cut_staged_fc1 left them.
+  // for CUT_NOC_CYCLES, so that the early offsets meet beats of it still in the FIFO.
+  // FC1 has a single group, which the issue logic has finished, so the FC1 phase drains
+  // on with the flag of the group beyond its last one set, and the cut must not flush
+  // it. The streams run without gaps, as cut_staged_fc1 left them.
   task automatic cut_staged_fc2_end(input int first, input int count);
     int fc2;
     int fc2_end;
