@@ -911,8 +911,9 @@ outside the project. RR-4 to RR-6 are its findings. It found no fault in the rep
        layer.
      - low
      - None in the RTL. The sweep belongs in the bench.
-     - the review's sweep, outside the project
-     - open
+     - the review's sweep, outside the project. From release 1.6, ``test=noc_reset``
+       cuts a staged FC2 after its last beat while the FC1 phase drains (RR-7)
+     - open for streamed FC1 and FC2 and for a staged FC2 in the FC2 phase
    * - RR-6
      - With ``se_abort_fc1`` forced to 0, every frame still matches, because the banks
        hold the same pair-words again. Only the issue unit's assertion fails (768
@@ -921,5 +922,45 @@ outside the project. RR-4 to RR-6 are its findings. It found no fault in the rep
      - None in the RTL.
      - the assertion in every four-state run
      - open: the sign-off's mutant check draws 30 mutants of its own and did not
-       draw this one, so whether its Verilator bench runs the assertion is not
-       shown
+       draw this one. Its Verilator bench runs the assertion, because
+       ``test=noc_reset`` failed there on it at 508f1d8 (RR-7), but its help says
+       that mutants are drawn from the RTL without assertions, so a mutant's runs
+       may not hold it
+
+Staged-group assertion
+----------------------
+
+Release 1.6 mends the assertion that RR-1's fix added to the issue unit, which
+failed on legal input. The logic that it guards is unchanged, and so are the
+synthesized netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - RR-7
+     - A staged layer (H 2, W 2, 1-3-44 channels, Csq 18, stride 2, ``se_base`` 529)
+       whose FC1 is a single group. Once that group's last step has issued, the issue
+       unit waits at the first step of a group beyond the last one and sets that
+       group's staged flag, because the partly staged FC2 reaches past its limit
+       (545). ``noc_rst_n`` then cuts FC2 with beats still in the FIFO, and
+       ``stage_end`` falls to 537. FC1 is complete, so no flush follows, which is
+       right, but the assertion fails in every cycle until the phase ends. Every
+       frame still matches.
+     - medium
+     - The assertion holds only until the phase's last group has issued
+       (``stage_done_q``), after which no group reads staged pair-words.
+     - ``test=noc_reset``, its last part: six such layers, ``noc_rst_n`` 0 to 5
+       ``noc_clk`` cycles after the last FC2 beat
+     - fixed: at 508f1d8, before the mend, the four-state run fails at offsets 0,
+       1 and 2 (30, 28 and 27 failures) and the sign-off bench fails
+       ``test=noc_reset`` on the assertion. From 12e398b both pass, and so do the
+       bench and gate-level checks of all four levels' sign-off. With the FC1
+       flush removed (RR-6's mutant), the mended assertion still fails 768 times,
+       in 8 of the 19 layers of the FC1 sweep

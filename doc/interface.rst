@@ -275,7 +275,11 @@ The testbench checks these cases:
 * ``noc_rst_n`` for five ``noc_clk`` cycles in each of 19 staged layers, from 0.75 to
   2.55 ns after the FC2 header in steps of 0.1 ns, so that it reaches the core on
   either side of the FC1 delivery, with each layer complete within 12,000 core
-  cycles of its reset (the last part of ``test=noc_reset``)
+  cycles of its reset
+* ``noc_rst_n`` for five ``noc_clk`` cycles in each of six staged layers with a
+  single FC1 group, from 0 to 5 ``noc_clk`` cycles after the last beat of the FC2
+  packet, so that the early offsets cut FC2 while the FC1 phase drains (the last
+  part of ``test=noc_reset``)
 
 A unit testbench of the ingress FIFO with the four reset synchronizers (``make
 fifo-test``) streams numbered beats and checks that no beat is stale, torn or out

@@ -46,3 +46,7 @@ r38,68631b9 (grade RTL),sign-off,,,,,0,,1250 MHz grade on the repaired RTL; sign
 r39,0bb55ac (patched RTL),ECO,49.4,0.0,-0.7,,,,as r37 with the cover at 25 um; 89 clusters; the same buffer 33.4 um from a cluster; not signed off; hold is the ECO timer's
 r40,6969321 (patched RTL),sign-off,64.3,0.0,1.2,,0,14905,revision 1.2 level with the rows in the spare cover (87 clusters at 26.3 um); SIGNOFF PASS with --record (29 checks); 90044 cells; IR 1.11% VDD 2.31% VSS; 174.1 mW; rebuilt byte for byte at 4cc3343
 r41,1268019 on r38,sign-off,53.0,0.0,2.2,,0,15808,grade after one ECO round (a buffer in front of u_ingress.skid_data[7]/D and one clock-pin buffer; 4 nets routed again); SIGNOFF PASS with --record (28 checks); 96655 cells; 92 spare clusters at 25.4 um; port skew 24.3 ps; IR 0.73% VDD 1.06% VSS; 141.6 mW; rebuilt byte for byte at 4cc3343
+r35 release 1.6,12e398b clean clone,sign-off,52.6,0.0,0.9,,0,13748,r35 built again from the release 1.6 RTL (staged-group assertion mended) equal byte for byte; SIGNOFF PASS with --record at d31a044 (28 checks); every figure as in release 1.5 but bench_max_cycles 165787
+r36 release 1.6,12e398b clean clone,sign-off,66.3,0.0,2.7,,0,14974,r36 built again equal byte for byte; SIGNOFF PASS with --record at d31a044 (29 checks); figures as in release 1.5 but bench_max_cycles
+r40 release 1.6,12e398b clean clone (patched RTL),sign-off,64.3,0.0,1.2,,0,14905,r40 built again equal byte for byte; SIGNOFF PASS with --record at d31a044 (29 checks); figures as in release 1.5 but bench_max_cycles; --release at 89a98c4 PASS (30 checks; record 17 of 17)
+r41 release 1.6,12e398b clean clone (grade RTL),sign-off,53.0,0.0,2.2,,0,15808,r41 built again equal byte for byte; SIGNOFF PASS with --record at d31a044 (28 checks); figures as in release 1.5 but bench_max_cycles 181019; --release at 89a98c4 PASS (29 checks; record 17 of 17)

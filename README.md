@@ -26,11 +26,12 @@ Chip integration takes the revision 1.2 level at 1,066.7 MHz and the grade at
 | `anthurium_irb_metal_eco` | r40 | rtl/ with eco/revision_1_2.patch (revision 1.2) | the released flow with its own spare cover, then the kit-update ECO (`make metal-finish metal-eco`) |
 | `anthurium_irb_fast` | r41 | rtl_fast/ over rtl/ | the grade's flow on the updated kit, then one ECO round for a hold miss (`make fast-finish fast-hold-eco`) |
 
-All four levels were laid out again in release 1.5 from the repaired RTL and
-signed off with SIGNOFF PASS, the lock check included, by whole runs of
-`signoff run signoff/NAME.toml -j 6 --record` in one clean clone of main with
-the lock beside it (excerpt runs/release_1_5_signoff.txt, record
-runs/release_1_5.rst):
+All four levels were laid out in release 1.5 (runs/release_1_5.rst). In
+release 1.6 they were built again from the release 1.6 RTL, equal to release
+1.5's byte for byte, and signed off with SIGNOFF PASS, the lock check
+included, by whole runs of `signoff run signoff/NAME.toml -j 6 --record` in
+one clean clone of main with the lock beside it (excerpt
+runs/release_1_6_signoff.txt, record runs/release_1_6.rst):
 
 | level | database | checks | setup, SS | hold, FF | power at the workload |
 |---|---|---|---|---|---|
@@ -42,7 +43,7 @@ runs/release_1_5.rst):
 In the same clone, `signoff run --release` then passed on the two levels that
 chip integration takes: r40 with 30 checks and r41 with 29, each record
 check finding 17 of 17 figures as recorded. The release runs of r35 and r36
-were not run in this release.
+were not run in releases 1.5 and 1.6.
 
 
 ## Targets and results
@@ -156,12 +157,32 @@ checks it calls) stay in the tree and run at commit 1bba56c
 
 ## Status
 
-Release 1.5 repairs two faults of the resets and times `scan_en`:
+Release 1.6 mends the issue unit's staged-group assertion, which failed on
+legal input and stopped every simulation in which assertions run. Once a
+staged layer's last FC1 group had issued, the issue unit set the staged flag
+of a group beyond it, and a `noc_rst_n` that cut the staged FC2 then took
+the staged count below that group's limit with, rightly, no flush. The
+assertion now holds only until the phase's last group has issued, and the
+logic is unchanged. `test=noc_reset` ends with six such layers, cut 0 to 5
+`noc_clk` cycles after the last FC2 beat. Before the mend it failed on the
+assertion in four-state simulation of the released, grade and patched RTL and
+in the sign-off bench, and it passes after it (runs/release_1_6.rst, design
+review RR-7). The revision check had passed the patched RTL's failing run,
+because it read only the log's last lines; it now fails a run whose
+simulation exits non-zero. Synthesis does not read the assertion, and all
+four databases built again from the release 1.6 RTL equal release 1.5's byte
+for byte, so the levels keep their databases and were signed off again. On
+the release 1.6 RTL, `make sim`, `make sim-fast`, `make sim-revision`, `make
+revision-check`, `make model-check`, `make mutant-proof` and `make
+mutant-proof-bad` passed. The FIFO, its test and the hand-off views did not
+change, and `make fifo-test` and `make handoff` were not run again.
+
+Release 1.5 repaired two faults of the resets and timed `scan_en`:
 
 - A `noc_rst_n` that reached the core as a staged FC1 packet completed could
   hang the layer. The decoder now names the cut SE packet, the pointwise unit
   flushes from that, and a staged group keeps its flag to its last step.
-  `test=noc_reset` ends with a sweep over 19 staged layers, which times out on
+  `test=noc_reset` holds a sweep over 19 staged layers, which times out on
   the RTL before the repair and passes on every level.
 - `noc_rst_n` alone could split the ingress FIFO's binary and Gray write
   pointers. The write side now takes the reset through a register and rebuilds
@@ -178,7 +199,7 @@ ECO round for a hold miss of 9 fs at one endpoint (r38 to r41), and the
 revision 1.2 level covers the rows as well as the logic with its spare
 clusters, after two runs that left a repair buffer 33.3 um from a cluster.
 The design review records the faults and the review of the repair (RR-1 to
-RR-6). On the final RTL, `make sim`, `make sim-fast`, `make revision-check`,
+RR-6). On release 1.5's final RTL, `make sim`, `make sim-fast`, `make revision-check`,
 `make fifo-test`, `make model-check`, `make mutant-proof` and
 `make mutant-proof-bad` passed, and `make handoff` and `make handoff-fast`
 wrote and checked the views of all four databases in the sign-off clone.
@@ -202,8 +223,9 @@ Open:
 - From the design review: a `noc_rst_n` pulse shorter than about 2.5 ns can
   let a beat written at the assertion edge through the FIFO (RR-4, inside the
   5 ns minimum pulse of the integration notes and not tested); no committed
-  test cuts the streamed FC deliveries or a staged FC2 (RR-5); and a missing
-  staged-FC1 flush shows only as an assertion, not at the ports (RR-6).
+  test cuts the streamed FC deliveries, or a staged FC2 in the FC2 phase
+  (RR-5); and a missing staged-FC1 flush shows only as an assertion, not at
+  the ports (RR-6).
 - `scan_mode` is held in every mode, so its port budget is checked nowhere.
   The `scan_en` tree is a chain of buffers, 0.2 to 2.6 ns from port to pin at
   SS, inside its 5 ns.
