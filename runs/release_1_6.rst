@@ -80,7 +80,12 @@ Databases
 The RTL change is inside an assertion, which synthesis does not read. All
 four databases were built again from 12e398b with ``NUM_CORES=4``, as the
 release 1.5 ones were, and every routed DEF and netlist (r35, r36, r40, r41)
-equals release 1.5's byte for byte. The runs keep their names.
+equals release 1.5's byte for byte. The runs keep their names. After the
+sign-off runs, ``make handoff`` and ``make handoff-fast`` wrote the views of
+all four databases in the same clone at 89a98c4 and passed their checks. Of
+the 48 files that they hand over, 44 equal release 1.5's byte for byte, and
+the four GDS files differ only in the dates in their library and cell
+headers (compared record by record with those dates taken out).
 
 Sign-off
 --------
@@ -126,6 +131,9 @@ also their console output, so all four read alike, and the release runs are
 excerpted from their reports.
 
 Not run in this release: a whole ``make -j 2 signoff`` from a clean checkout
-of the final commit (its stages ran one by one as above), the equivalence
-runs of the placed netlists (unchanged from release 1.5, which proved them),
-and the DRC deck on windows other than those it draws by default.
+of the final commit (its stages ran one by one as above), ``make
+equivalence`` and ``make metal-equivalence`` (release 1.5 proved those flows'
+placed netlists; here only the routed databases were compared with release
+1.5's, and CI proved the grade's placed netlist at c1cbc35), ``make
+fifo-test`` on the unchanged FIFO, the release runs of r35 and r36, and the
+DRC deck on windows other than those it draws by default.

@@ -102,8 +102,8 @@ mutant checks, and the early sign-off of every level. The three checks end 14,
 18 and 43 minutes into r41's whole run, so CI runs the testbench in
 four-state simulation in their place, and `make signoff` runs them in the
 whole run of every level. CI runs the grade's early sign-off only. On a
-clean clone of 4b632b6 with an empty HOME and `CI_CORES=6`, `.ci/run` passed
-in 8 min 10 s while a sign-off run shared the machine.
+clean clone of c1cbc35 with an empty HOME and `CI_CORES=8`, `.ci/run` passed
+in 4 min 44 s while the hand-off views were written beside it.
 
 | command | result |
 |---|---|
@@ -174,8 +174,11 @@ four databases built again from the release 1.6 RTL equal release 1.5's byte
 for byte, so the levels keep their databases and were signed off again. On
 the release 1.6 RTL, `make sim`, `make sim-fast`, `make sim-revision`, `make
 revision-check`, `make model-check`, `make mutant-proof` and `make
-mutant-proof-bad` passed. The FIFO, its test and the hand-off views did not
-change, and `make fifo-test` and `make handoff` were not run again.
+mutant-proof-bad` passed. In the sign-off clone, `make handoff` and `make
+handoff-fast` wrote and checked the views of all four databases, and each
+equals release 1.5's byte for byte but the GDS files, which differ only in the
+dates of their library and cell headers. The FIFO did not change, and `make
+fifo-test` was not run again.
 
 Release 1.5 repaired two faults of the resets and timed `scan_en`:
 
