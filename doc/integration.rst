@@ -54,8 +54,11 @@ Each reset alone needs the chip to resend traffic:
   late load it also resends, after the CONFIG, WEIGHTS packets that restore the
   expansion weights and parameters that its LATE packet overwrote. The tile buffer
   resends the input frame from its start. The output frame in progress ends without
-  ``act_out_tlast`` and must be discarded. The specification (section Resets) gives
-  the reasons.
+  ``act_out_tlast`` and must be discarded. When the packet that the NoC completes
+  is a CONFIG that the port had not taken and that fails the configuration checks,
+  the block starts that CONFIG's rejected layer first: the tile buffer sends one
+  frame for it before the resent frame, and the first output frame after the
+  release is discarded. The specification (section Resets) gives the reasons.
 * After ``noc_rst_n`` alone, the NoC resends every packet from the CONFIG of the
   running or rejected layer (the oldest whose output frame has not ended) on, or
   from the last CONFIG when the engine is idle or loading, with the original

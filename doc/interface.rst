@@ -235,7 +235,13 @@ recovery            the NoC first completes the packet whose   the NoC resends f
                     packets that restore the expansion
                     region that the LATE packet overwrote.
                     The source resends the input frame from
-                    its start
+                    its start. When that packet is a CONFIG
+                    that the port had not taken and that
+                    fails the checks, the source first sends
+                    one frame for its rejected layer, and the
+                    sink discards the first output frame
+                    after the release (specification,
+                    section Resets)
 ==================  =========================================  =========================================
 
 After ``core_rst_n`` alone, every beat accepted at the NoC port from the assertion

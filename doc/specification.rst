@@ -583,9 +583,17 @@ either reset.
   block takes it after the release as the first header and expects its number plus
   one, and a resend with the original numbers would lie behind and be discarded.
   The engine is idle when it takes that packet: a CONFIG is applied and then
-  replaced by the resent one, unless it fails the configuration checks, in which
-  case its rejected layer starts at once and takes the resent input frame. Any other
-  type is dropped with an error, which the resent CONFIG clears.
+  replaced by the resent one. Any other type is dropped with an error, which the
+  resent CONFIG clears.
+
+  When that held header is a CONFIG that fails the configuration checks, its
+  rejected layer starts at once, takes the first input frame after the
+  release and sends its ``zp_out`` frame first. The tile buffer therefore sends one
+  frame for that layer (any beats through ``act_in_tlast``, and a second pass when
+  that CONFIG sets the residual flag) before it resends the running layer's frame
+  from its start, and the first output frame after the release is discarded. The
+  resent CONFIG waits until the rejected layer has finished and clears
+  ``status_error``, and its layer runs on its own resent input frame.
 
 ``noc_rst_n`` alone
   The NoC side returns to a packet boundary: ``noc_tready`` falls as the reset
