@@ -104,6 +104,7 @@ class Layer:
     edges: bool = False                   # writes that end exactly at the top, empty packets past it
     ragged: bool = False                  # a short and a long WEIGHTS packet that reach past the end
     probes: tuple = ()                    # after:PACKET or beyond:PACKET, where status_error is checked
+    last_packet: str = ""                 # the rejected layer's last packet, "" for all of them
 
     @property
     def loses_data(self):
@@ -218,12 +219,12 @@ def legal_layer(seed, height, width, cin, cexp, cout, csq, stride=1, residual=Fa
     return Layer(cfg, weights, frame, seed, **options)
 
 
-def rejected_layer(seed, lost=(), probes=(), **fields):
+def rejected_layer(seed, lost=(), probes=(), last_packet="", **fields):
     cfg = LayerConfig(height=3, width=3, cin=16, cout=16, cexp=32, csq=8, strip_cols=3,
                       zp_in=3, zp_exp=-2, zp_dw=5, zp_out=-7, exp_p_base=32, prj_w_base=40, prj_p_base=72)
     cfg = replace(cfg, **fields)
     assert config_check(cfg) != 0
-    return Layer(cfg, seed=seed, rejected=True, lost=lost, probes=probes)
+    return Layer(cfg, seed=seed, rejected=True, lost=lost, probes=probes, last_packet=last_packet)
 
 
 # STREAMS
@@ -397,10 +398,10 @@ def send_rejected(noc, layer):
     rng = random.Random(layer.seed)
     sender = LayerSender(noc, layer, rng)
     config_index = sender.send("config", CONFIG, encode_config(layer.cfg))
-    sender.send("weights", WEIGHTS, [pack_bytes(junk_bytes(rng, 16)) for _ in range(4)], 0)
-    sender.send("dwparam", DWPARAM, [pack_bytes(junk_bytes(rng, 16)) for _ in range(2)], 0)
-    sender.send("fc1", FC1, [pack_bytes(junk_bytes(rng, 16)) for _ in range(6)])
-    sender.send("fc2", FC2, [pack_bytes(junk_bytes(rng, 16)) for _ in range(4)])
+    for name, kind, beats in (("weights", WEIGHTS, 4), ("dwparam", DWPARAM, 2), ("fc1", FC1, 6), ("fc2", FC2, 4)):
+        sender.send(name, kind, [pack_bytes(junk_bytes(rng, 16)) for _ in range(beats)], 0)
+        if name == layer.last_packet:
+            break
     return config_index, NO_INDEX
 
 
@@ -627,6 +628,17 @@ def resets_case():
     # the FIFO, and the FC1 phase must go on.
     layers += [legal_layer(seed, 2, 2, 1, 3, 44, 18, stride=2, staged=True, bases={"se": 529})
                for seed in range(1321, 1327)]
+
+    # Layers 32 to 50 alternate a streamed layer and a rejected one, and end with a
+    # streamed layer. Each rejected layer sends its CONFIG and one WEIGHTS packet, whose
+    # last beat the bench holds back until the rejected frame has ended. The next
+    # layer's CONFIG header follows that beat, and a NoC reset cuts the WEIGHTS packet
+    # while the decoder drops it, with the engine idle, so the NoC resends from that
+    # CONFIG, which must clear status_error.
+    for pair in range(9):
+        layers += [legal_layer(1401 + 2 * pair, 2, 1, 2, 248, 16, 33),
+                   rejected_layer(1402 + 2 * pair, cexp=300, last_packet="weights")]
+    layers.append(legal_layer(1419, 2, 1, 2, 248, 16, 33))
 
     # The numbers pass from 65535 to 0 inside the loads of layer 0, so the NoC reset in
     # its FC1 resends packets from before the wrap that must be discarded.

@@ -29,10 +29,13 @@ module anthurium_irb_tb;
 
   // test=noc_reset: seven layers for the reset points, then one staged layer for each
   // offset of a noc_rst_n pulse after the layer's FC2 header, then one for each offset
-  // after the last beat of its FC2
+  // after the last beat of its FC2, then a streamed and a rejected layer for each offset
+  // after the CONFIG header that follows a rejected layer, and a last streamed layer
   localparam int RESET_POINT_LAYERS = 7;
   localparam int CUT_LAYERS = 19;
   localparam int FC2_END_LAYERS = 6;
+  localparam int IDLE_CUT_PAIRS = 9;
+  localparam real IDLE_CUT_STEP_NS = 0.25;
   localparam real CUT_FIRST_NS = 0.75;
   localparam real CUT_STEP_NS = 0.1;
   localparam real CUT_EDGE_NS = 0.025;       // least distance of the assertion from a clock edge
@@ -761,9 +764,9 @@ module anthurium_irb_tb;
   task automatic noc_reset_test();
     int target;
     int limit;
-    if (layer_count != RESET_POINT_LAYERS + CUT_LAYERS + FC2_END_LAYERS)
+    if (layer_count != RESET_POINT_LAYERS + CUT_LAYERS + FC2_END_LAYERS + 2 * IDLE_CUT_PAIRS + 1)
       fail($sformatf("case has %0d layers, the noc_reset test needs %0d", layer_count,
-                     RESET_POINT_LAYERS + CUT_LAYERS + FC2_END_LAYERS));
+                     RESET_POINT_LAYERS + CUT_LAYERS + FC2_END_LAYERS + 2 * IDLE_CUT_PAIRS + 1));
 
     // in the FC1 payload of layer 0
     if (fc1_beat[0] == int'(NO_BEAT)) fail("case has no FC1 packet in layer 0");
@@ -791,6 +794,7 @@ module anthurium_irb_tb;
     cut_rejected(5);
     cut_staged_fc1(RESET_POINT_LAYERS, CUT_LAYERS);
     cut_staged_fc2_end(RESET_POINT_LAYERS + CUT_LAYERS, FC2_END_LAYERS);
+    cut_after_rejected(RESET_POINT_LAYERS + CUT_LAYERS + FC2_END_LAYERS, IDLE_CUT_PAIRS);
   endtask
 
   // first WEIGHTS or LATE packet of a layer that starts inside the banks and ends past them
@@ -1019,6 +1023,52 @@ module anthurium_irb_tb;
       #(RESET_DELAY_NS);
       noc_rst_n = 1'b1;
       wait_cut_layer(layer, $sformatf("the reset %0d noc_clk cycles after its last FC2 beat", layer - first));
+    end
+  endtask
+
+  // The layers from first on alternate a streamed layer and a rejected one, which sends
+  // its CONFIG and one WEIGHTS packet. The NoC holds that packet's last beat back until
+  // the rejected frame has ended, so the decoder is still dropping the packet when the
+  // engine becomes idle. The beat and the next CONFIG header then follow at full rate,
+  // and noc_rst_n asserts 0 to 2 ns after that header's handshake, one offset for each
+  // rejected layer, while the beat may still be in the FIFO. The engine is idle, so the
+  // NoC resends from that CONFIG, which must clear status_error for its layer. The
+  // streams run without gaps, as cut_staged_fc1 left them.
+  task automatic cut_after_rejected(input int first, input int count);
+    int rejected;
+    int weights_end;
+    int next_config;
+    real header_ns;
+    real at_ns;
+    for (int pair = 0; pair < count; pair++) begin
+      rejected = first + 2 * pair + 1;
+      weights_end = packet_end(packet_in_layer(rejected, TYPE_WEIGHTS));
+      next_config = cfg_beat[rejected + 1];
+      if (packet_in_layer(rejected, TYPE_WEIGHTS) < 0 || weights_end + 1 != next_config)
+        fail($sformatf("case: rejected layer %0d does not end with a WEIGHTS packet", rejected));
+      if (noc_last >= weights_end)
+        fail($sformatf("bench: the last WEIGHTS beat of rejected layer %0d was taken before the hold", rejected));
+      noc_hold = weights_end;
+      wait (out_layer > rejected);
+      noc_hold = next_config + 1;
+      wait (noc_last == next_config);
+      header_ns = $realtime;
+      at_ns = header_ns + pair * IDLE_CUT_STEP_NS;
+      while (edge_distance(at_ns, 0.0, core_period_ns / 2.0) < CUT_EDGE_NS ||
+             edge_distance(at_ns, NOC_START_NS, NOC_PERIOD_NS / 2.0) < CUT_EDGE_NS)
+        at_ns = at_ns + 2.0 * CUT_EDGE_NS;
+      #(at_ns - $realtime);
+      if (out_layer != rejected + 1)
+        fail($sformatf("bench: layer %0d started before the reset that follows its CONFIG header", rejected + 1));
+      noc_resend = next_config;
+      $display("noc_rst_n asserted at %0.3f ns, %0.3f ns after the CONFIG header of layer %0d that follows rejected layer %0d, for %0d noc_clk cycles: resend from beat %0d",
+               $realtime, $realtime - header_ns, rejected + 1, rejected, CUT_NOC_CYCLES, noc_resend);
+      noc_rst_n = 1'b0;
+      noc_hold = pair + 1 < count ? packet_end(packet_in_layer(rejected + 2, TYPE_WEIGHTS)) : -1;
+      repeat (CUT_NOC_CYCLES) @(posedge noc_clk);
+      #(RESET_DELAY_NS);
+      noc_rst_n = 1'b1;
+      wait_cut_layer(rejected + 1, $sformatf("the reset %0.3f ns after its CONFIG header", at_ns - header_ns));
     end
   endtask
 
