@@ -18,7 +18,25 @@
    assign se_match = layer == LAYER_RUNNING ? header_type == {1'b0, se_wanted} : header_type == PKT_FC1;
  
    always_comb begin
-@@ -428,15 +432,20 @@
+@@ -369,11 +373,16 @@
+ 
+   assign next_seq = header_seq + 16'd1;
+ 
++  // Revision 1.2: a packet that is dropped (taken, for no sink and not a fill)
++  // passes its number as soon as it is decided, so that a NoC reset that cuts it
++  // leaves no gap before a resend from a later CONFIG. Other packets pass theirs
++  // when they end.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       expected <= '0;
+       expected_valid <= 1'b0;
+-    end else if (check_end || (payload_done && sink != SINK_CONFIG && taken)) begin
++    end else if (check_end || (payload_done && sink != SINK_CONFIG && taken) ||
++                 (decide_apply && decide_taken && decide_sink == SINK_NONE)) begin
+       expected <= next_seq;
+       expected_valid <= 1'b1;
+     end
+@@ -428,15 +437,20 @@
    // ERRORS
    logic long_error;
    logic short_error;
@@ -40,7 +58,7 @@
      end else if (long_error || short_error) begin
        packet_error <= 1'b1;
      end
-@@ -447,7 +456,8 @@
+@@ -447,7 +461,8 @@
        status_error <= 1'b0;
      end else if (check_end) begin
        status_error <= packet_error || check_fail;

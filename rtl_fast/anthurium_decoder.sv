@@ -378,11 +378,16 @@ module anthurium_decoder
 
   assign next_seq = header_seq + 16'd1;
 
+  // Revision 1.2: a packet that is dropped (taken, for no sink and not a fill)
+  // passes its number as soon as it is decided, so that a NoC reset that cuts it
+  // leaves no gap before a resend from a later CONFIG. Other packets pass theirs
+  // when they end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expected <= '0;
       expected_valid <= 1'b0;
-    end else if (check_end || (payload_done && sink != SINK_CONFIG && taken)) begin
+    end else if (check_end || (payload_done && sink != SINK_CONFIG && taken) ||
+                 (decide_apply && decide_taken && decide_sink == SINK_NONE)) begin
       expected <= next_seq;
       expected_valid <= 1'b1;
     end
