@@ -6,11 +6,16 @@
 # anthurium_irb_metal_eco judges. make metal-TARGET runs any flow or ECO
 # target on it, such as metal-finish or metal-eco.
 METAL_BUILD ?= $(CURDIR)/build/metal_eco
+# The ECO takes two rounds here. On the release 1.7 RTL the first round's
+# route left one hold miss at FF (-3.0 ps, a weight-bank read register to
+# the array's distribution register) and one clock gate at 61.6 ps of slew at
+# TT, which the second round repairs with the routed parasitics.
+METAL_ECO_ROUNDS = 2
 METAL_FLOW   = $(METAL_BUILD)/flow
 RTL_PATCH    = eco/revision_1_2.patch
 PATCHED_RTL  = $(METAL_BUILD)/rtl
 METAL_VARS   = DESIGN_JSON=designs/anthurium_irb_metal_eco.json FLOW_CONFIG=flow/revision_1_2/config.mk \
-               FLOW_BUILD=$(METAL_FLOW) \
+               FLOW_BUILD=$(METAL_FLOW) ECO_ROUNDS=$(METAL_ECO_ROUNDS) \
                ECO_BUILD=$(METAL_BUILD) ECO_DEF=$(METAL_BUILD)/6_final.def \
                ECO_CHECK_DIR=$(CURDIR)/build/metal_eco_check
 
