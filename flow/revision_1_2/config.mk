@@ -8,3 +8,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 # takes the rows as well as the logic, a point every 5 um.
 export SPARE_COVER_ROWS = 1
 export SPARE_ROW_STEP   = 5
+
+# PORT BUFFERS
+# The setup repair after the resize step keeps the port buffers.
+export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/revision_1_2/place_repair.tcl
