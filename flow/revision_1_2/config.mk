@@ -10,5 +10,8 @@ export SPARE_COVER_ROWS = 1
 export SPARE_ROW_STEP   = 5
 
 # PORT BUFFERS
-# The setup repair after the resize step keeps the port buffers.
+# The buffers and inverters of the ports are held from the resize step on.
+# The level's scripts are inputs of its floorplan stage, so an edit of
+# them lays the level out again.
 export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/revision_1_2/place_repair.tcl
+FLOW_EXTRA_INPUTS = $(wildcard $(FLOW_ROOT)/flow/revision_1_2/*.tcl)
