@@ -7,9 +7,8 @@
 # target on it, such as metal-finish or metal-eco.
 METAL_BUILD ?= $(CURDIR)/build/metal_eco
 # The ECO takes two rounds here. On the release 1.7 RTL the first round's
-# route left one hold miss at FF (-3.0 ps, a weight-bank read register to
-# the array's distribution register) and one clock gate at 61.6 ps of slew at
-# TT, which the second round repairs with the routed parasitics.
+# route leaves hold at FF 2.5 ps short, from the routed parasitics, and the
+# second round repairs it from the routed database.
 METAL_ECO_ROUNDS = 2
 METAL_FLOW   = $(METAL_BUILD)/flow
 RTL_PATCH    = eco/revision_1_2.patch
@@ -30,3 +29,10 @@ $(METAL_BUILD)/rtl.hash: FORCE
 
 metal-%: patched-rtl
 	$(MAKE) --no-print-directory $* $(METAL_VARS)
+
+# PICTURE
+# The level's routed layout as the released floorplan picture shows it.
+.PHONY: metal-floorplan-picture
+metal-floorplan-picture: doc/anthurium_irb_metal_eco_floorplan.png
+doc/anthurium_irb_metal_eco_floorplan.png: $(METAL_BUILD)/6_final.def flow/picture_floorplan.tcl
+	DEF=$(METAL_BUILD)/6_final.def PNG=$@ $(run_picture_tcl) flow/picture_floorplan.tcl
