@@ -362,7 +362,9 @@ revision 1.2. The runs below gain the new cases as further layers or cuts.
      - ``test=noc_reset`` (rejected layer 606 whose FC2 is held back from the first
        pass, the reset while the CONFIG of 607 waits for the rejected frame, 0 for
        607 in both releases)
-     - fixed in the specification (Resets, Revision 1.2) and the interface notes; test=noc_reset passes on the patched RTL
+     - fixed in the specification (Resets, Revision 1.2) and the interface notes; test=noc_reset passes on the patched RTL.
+       The case that this rule leaves, a rejected layer that has finished while its
+       last packet is still dropped, is RR-8
    * - RV-4
      - The first header after ``core_rst_n``. The reset clears ``expected_valid``,
        and the patch gates ``ahead`` with it, so that header is never ahead. In
@@ -964,3 +966,53 @@ synthesized netlists.
        bench and gate-level checks of all four levels' sign-off. With the FC1
        flush removed (RR-6's mutant), the mended assertion still fails 768 times,
        in 8 of the 19 layers of the FC1 sweep
+
+Dropped packet after a rejected layer
+-------------------------------------
+
+Release 1.7 mends the decoder of revision 1.2 and of the grade, which reported an
+error for a legal resend after ``noc_rst_n``. The release 1.1 decoder has the same
+gap but does not report headers ahead of the expected number, so it is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - RR-8
+     - A streamed layer (H 2, W 1, 2-248-16 channels, Csq 33) runs, and behind it
+       the NoC sends a CONFIG that fails a check (number n) and a 4-beat WEIGHTS
+       packet (n + 1), whose last beat it holds. The CONFIG is decided when the
+       layer ends, and its rejected layer starts; the WEIGHTS packet is decided in
+       the rejected state and dropped. The rejected frame ends, so the engine is
+       idle, and the NoC sends the last beat and the next CONFIG header (n + 2).
+       ``noc_rst_n`` reaches the core while the last beat is still in the FIFO,
+       and the cut packet keeps n + 1 expected, because the expected number moved
+       only when a packet ended. The NoC resends from the last CONFIG, which lies
+       ahead, and revision 1.2 sets ``status_error`` for a layer that loads and
+       runs correctly.
+     - medium
+     - A packet that the decoder drops for its state or type (taken, for no sink
+       and not a fill) passes its number as soon as it is decided. Packets that
+       write a sink, CONFIGs and fills keep the old rule, so a cut delivery is
+       still resent and taken. The other packets that can be open when the engine
+       becomes idle are a CONFIG that waits in the decision step, which a cut leaves
+       expected and the resend starts from, and a dropped packet of a running layer,
+       which the same rule covers. A packet that still lies wholly in the FIFO when
+       the reset empties it is never decided, and the fix does not cover it. That
+       needs a packet of at most about one payload beat just before the CONFIG
+       header, and no test runs it.
+     - ``test=noc_reset``, its last part: nine pairs of a streamed and a rejected
+       layer that ends with such a WEIGHTS packet, ``noc_rst_n`` 0.05 to 2.0 ns
+       after the next CONFIG header's handshake
+     - fixed: at efff948, before the fix, the four-state run misses 14 status
+       checks on the patched RTL (offsets 0.05 to 1.5 ns) and 12 on the grade's
+       RTL at 0.8 ns (0.1 to 1.3 ns), and the sign-off bench fails
+       ``test=noc_reset`` on both. From 428f538 both pass, and so do the bench
+       and gate-level checks of all four levels' sign-off (r35, r36, r42, r43).
+       The release 1.1 RTL passes before and after

@@ -106,8 +106,9 @@ otherwise.
 Every packet carries a sequence number, one more for every packet sent. The decoder
 discards a packet whose number lies behind the one it expects
 (``(expected - seq) mod 65536`` from 1 to 32767) without an error. It takes any
-other number and expects seq + 1 once that packet ends. After ``core_rst_n`` nothing
-is expected, and the first header is taken. From a layer's CONFIG to the end of
+other number and expects seq + 1 once that packet ends, or in revision 1.2 as soon
+as the packet is decided when the decoder drops it for its state or type. After
+``core_rst_n`` nothing is expected, and the first header is taken. From a layer's CONFIG to the end of
 that layer the NoC sends at most 32767 packets, the CONFIG included, so that a
 resend always lies behind.
 
@@ -118,8 +119,10 @@ layer can run on a corrupted load with ``status_error`` low. Revision 1.2 sets
 ``status_error`` when the decoder decides that header, which for a CONFIG that waits
 for a running or rejected layer is once that layer has finished. The step from 65535
 to 0 and the first header after ``core_rst_n`` are no error in either release.
-After ``noc_rst_n`` the resent packets that were completed lie behind, and the first
-one that was not carries the expected number, so a resend is no error either. A
+After ``noc_rst_n`` the resent packets that were completed, or in revision 1.2
+dropped, lie behind, and the first one that was not carries the expected number, so
+a resend is no error either. That includes a resend from the next CONFIG after a
+rejected layer that finished while the decoder still dropped its last packet. A
 packet lost just before a CONFIG is reported on the layer of that CONFIG too,
 because that CONFIG lies ahead and does not clear the flag.
 
@@ -307,7 +310,8 @@ decoder                        a second CONFIG in the loading state             
 decoder                        a CONFIG in running before FC1, FC2 or LATE       the missing packets count as empty, with an
                                                                                  error, and the layer completes
 decoder                        a resent packet after ``noc_rst_n``               discarded by sequence number if it was
-                                                                                 completed, otherwise taken
+                                                                                 completed (in revision 1.2 also if it was
+                                                                                 dropped), otherwise taken
 ingress FIFO                   full                                              ``noc_tready`` low, no beat lost
 NoC port                       the rest of a cut packet after ``core_rst_n``     accepted and discarded through ``noc_tlast``
 line buffer                    a depthwise read and an expansion write to one    the read goes ahead, and the write waits in a

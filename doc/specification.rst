@@ -292,10 +292,11 @@ The decoder keeps the sequence number that it expects next. A header whose numbe
 lies behind it (``(expected - seq) mod 65536`` from 1 to 32767) belongs to a packet
 that was already completed, and the whole packet is discarded without an error.
 Any other number is taken, and the expected number becomes seq + 1 once that packet
-ends. After ``core_rst_n`` nothing is expected and the first header is taken. From
-a layer's CONFIG to the end of that layer the NoC sends at most 32767 packets, the
-CONFIG included, so that a resend always lies behind. Revision 1.2 reports a header
-that lies ahead (see Revision 1.2 below).
+ends, or in revision 1.2 as soon as the packet is decided when the decoder drops it
+for its state or type. After ``core_rst_n`` nothing is expected and the first header
+is taken. From a layer's CONFIG to the end of that layer the NoC sends at most 32767
+packets, the CONFIG included, so that a resend always lies behind. Revision 1.2
+reports a header that lies ahead (see Revision 1.2 below).
 
 Used length
 ~~~~~~~~~~~
@@ -404,14 +405,21 @@ than in release 1.1: only ``status_error`` differs.
    * - DWPARAM beat beyond parameter-store word 255
      - dropped, no error
      - dropped, and sets ``status_error``
+   * - a packet that the decoder drops for its state or type
+     - its number passes when the packet ends
+     - its number passes when the packet is decided
 
 A header lies ahead of the expected number when a number is expected and
 ``(expected - seq) mod 65536`` is from 32768 to 65535: one packet or more was sent
 and never arrived. A header with the expected number, and so the step from 65535 to
 0, is no error. After ``noc_rst_n`` the NoC resends from the CONFIG of the layer
-that is running or rejected. The packets that the decoder completed lie behind and
-are discarded, and the resend reaches the expected number without a gap, so a
-resend is no error.
+that is running or rejected, or from the last CONFIG when the engine is idle or
+loading. The packets that the decoder completed, and one that it was dropping when
+the reset reached it, lie behind and are discarded, and the resend reaches the
+expected number without a gap, so a resend is no error. This holds as well when a
+rejected layer finishes while the decoder still drops its last packet: the engine
+is then idle, and the resend from the next CONFIG leaves out a packet whose number
+has already passed.
 
 The error is set when the decoder decides the packet, as for a length error. A
 header that waits in the decision step (a CONFIG while a layer runs or a rejected
@@ -602,7 +610,8 @@ either reset.
   domain, keeping the layer and its expected sequence number. The NoC then resends
   every packet from the CONFIG packet of the layer that is running or rejected,
   that is the oldest layer whose output frame has not ended (or from the last
-  CONFIG when the engine is idle or loading). Completed packets are discarded by sequence number. A phase
+  CONFIG when the engine is idle or loading). Completed packets, and in revision
+  1.2 a packet that the decoder was dropping, are discarded by sequence number. A phase
   that was consuming the cut packet (FC1, FC2 or the late load) restarts from that
   packet's first step. Gates are written only in FC2, so FC1 can always restart
   from the pooling sums. A packet is cut when the reset reaches the core domain
@@ -784,8 +793,8 @@ gets a cluster of its own until none is left beyond 27 um. The last 3 um are lef
 for the legalizer. The placement repair adds buffers after the clusters, so the
 revision 1.2 level's cover also takes a point every 5 um along each row. The
 frozen layout r35 has 80 clusters and 1,280 spares (1.43% of its routed logic
-cells), and the revision 1.2 layout r40 has 87 clusters and 1,392 spares
-(1.57%).
+cells), and the revision 1.2 layout r42 has 86 clusters and 1,376 spares
+(1.47%).
 
 A cluster ``spare_NN`` contains the cells ``spare_NN_inv0`` to ``spare_NN_flop1``
 and the tie cell ``spare_NN_tie``, which drives the net ``spare_NN_low``. Spare
