@@ -128,10 +128,10 @@ frozen (r35)           SS      180 ps       2,276 ps      2,561 ps     120 ps
 frozen (r35)           FF      91 ps        1,161 ps      3,736 ps     58 ps
 ECO (r36)              SS      189 ps       2,336 ps      2,482 ps     131 ps
 ECO (r36)              FF      95 ps        1,190 ps      3,706 ps     65 ps
-revision 1.2 (r40)     SS      214 ps       1,578 ps      3,250 ps     150 ps
-revision 1.2 (r40)     FF      101 ps       787 ps        4,111 ps     55 ps
-grade (r41)            SS      300 ps       2,642 ps      2,185 ps     244 ps
-grade (r41)            FF      159 ps       1,303 ps      3,584 ps     109 ps
+revision 1.2 (r42)     SS      335 ps       1,649 ps      3,203 ps     266 ps
+revision 1.2 (r42)     FF      156 ps       797 ps        4,105 ps     111 ps
+grade (r43)            SS      40 ps        2,182 ps      2,670 ps     99 ps
+grade (r43)            FF      20 ps        1,084 ps      3,809 ps     43 ps
 =====================  ======  ===========  ============  ===========  ==========
 
 The released levels have 20,935 enables, 243 of them on clock gates, and the
@@ -317,15 +317,16 @@ shows each check failing on a spoiled copy:
   each timing check is larger (bad case: the SS view with every table scaled by
   1.05)
 
-The views of the four levels, built as above at 4b632b6, gave these clock-to-output
-figures for ``act_out_tvalid`` (the largest entry of each table):
+The views of r35 and r36, built as above at 4b632b6, and of r42 and r43, built at
+f5d8fea, gave these clock-to-output figures for ``act_out_tvalid`` (the largest
+entry of each table):
 
 ======  ===============  ============  ==========  ====================  ============
-corner  operating point  frozen (r35)  ECO (r36)   revision 1.2 (r40)    grade (r41)
+corner  operating point  frozen (r35)  ECO (r36)   revision 1.2 (r42)    grade (r43)
 ======  ===============  ============  ==========  ====================  ============
-SS      0.63 V, 100 C    808.6 ps      835.3 ps    856.6 ps              764.4 ps
-TT      0.70 V, 25 C     616.6 ps      634.0 ps    642.9 ps              562.9 ps
-FF      0.77 V, 0 C      517.1 ps      529.1 ps    531.3 ps              453.8 ps
+SS      0.63 V, 100 C    808.6 ps      835.3 ps    883.5 ps              794.7 ps
+TT      0.70 V, 25 C     616.6 ps      634.0 ps    643.1 ps              584.1 ps
+FF      0.77 V, 0 C      517.1 ps      529.1 ps    516.6 ps              466.7 ps
 ======  ===============  ============  ==========  ====================  ============
 
 Figures in these views that involve a macro rest on the typical-only SRAM timing
@@ -381,27 +382,28 @@ Revision 1.2 level
 Revision 1.2 changes the decoder as the specification describes (Packet
 handling, Revision 1.2): a header ahead of the expected sequence number and a
 bank or parameter-store write past the end set ``status_error``. The level
-``anthurium_irb_metal_eco`` (r40 in ``build/metal_eco``) lays the patched RTL
-out with the released flow on the current kit and takes it through the same
-kit-update ECO, so the chip takes r40 and its views from ``make
-handoff-metal``. Its die, pins, port timing, reserved M7 tracks, bump map and
+``anthurium_irb_metal_eco`` (r42 in ``build/metal_eco``) lays the patched RTL
+out with the released flow on the current kit, with the buffers and inverters
+on the ports' nets held from the resize step on, and takes it through two
+rounds of the same kit-update ECO, so the chip takes r42 and its views from
+``make handoff-metal``. Its die, pins, port timing, reserved M7 tracks, bump map and
 chains are those of the released levels. Its cells, scan order and spare
-clusters (87) are its own, so the chip's test patterns are generated on its
+clusters (86) are its own, so the chip's test patterns are generated on its
 netlist.
 
 ==========================  =============  ===================
-Figure                      ECO (r36)      revision 1.2 (r40)
+Figure                      ECO (r36)      revision 1.2 (r42)
 ==========================  =============  ===================
-Setup, slow corner          +66.3 ps       +64.3 ps
-Hold, fast corner           +2.7 ps        +1.2 ps
-Cells                       90,849         90,044
+Setup, slow corner          +66.3 ps       +61.1 ps
+Hold, fast corner           +2.7 ps        +2.1 ps
+Cells                       90,849         95,149
 ==========================  =============  ===================
 
 1,250 MHz grade
 ---------------
 
-The grade (level ``anthurium_irb_fast``, database r41 in ``build/fast/eco``:
-the routed r38 with one ECO round for a hold miss) runs ``core_clk`` at 0.8 ns
+The grade (level ``anthurium_irb_fast``, database r43 in ``build/fast/eco``:
+the grade's routed layout with one ECO round that buffers a thin input hold path) runs ``core_clk`` at 0.8 ns
 on the updated kit. Its ports, modes, chains,
 memories and function are those of revision 1.2, and its port budgets are the
 released ones in ns, so the stream timing above holds unchanged; the
@@ -421,8 +423,8 @@ one (runs/fast_floorplan.rst). The chip's grid joins the block's M9 straps as
 for the released levels.
 
 The grade gates the clock of every macro, which takes its power at the
-benchmark workload to 141.6 mW (runs/fast_power.rst). The die, the
-pins with their shapes, layers and order, and the reserved M7 tracks are those
+benchmark workload to 141.3 mW in r43 (the saving in runs/fast_power.rst). The
+die, the pins with their shapes, layers and order, and the reserved M7 tracks are those
 of the slot given to the grade, and the grade's layout check compares every
 pin of its layout with that pin list (flow/fast/pins_release_1_3.txt, written
 by checks/pin_list.py).
@@ -433,7 +435,7 @@ extraction rules: the same files as the table above, each corner's timing
 view in a session of its own, and the mode SDCs from the grade's own mode
 files (``constraints/fast``). The build runs the abstract, SDC, view and
 derate checks of the other databases on them, and every check passed on the
-views of r41.
+views of r43.
 
 The grade's scan chains are 32 of 710 to 711 flops, flushed on its routed
 netlist, so the chip's test patterns for the grade are its own.

@@ -23,27 +23,26 @@ Chip integration takes the revision 1.2 level at 1,066.7 MHz and the grade at
 |---|---|---|---|
 | `anthurium_irb` | r35 | rtl/ (release 1.1 with the reset repair) | the released flow on the current kit (`make finish`) |
 | `anthurium_irb_eco` | r36 | rtl/ | the kit-update ECO on r35 (`make eco`) |
-| `anthurium_irb_metal_eco` | r40 | rtl/ with eco/revision_1_2.patch (revision 1.2) | the released flow with its own spare cover, then the kit-update ECO (`make metal-finish metal-eco`) |
-| `anthurium_irb_fast` | r41 | rtl_fast/ over rtl/ | the grade's flow on the updated kit, then one ECO round for a hold miss (`make fast-finish fast-hold-eco`) |
+| `anthurium_irb_metal_eco` | r42 | rtl/ with eco/revision_1_2.patch (revision 1.2) | the released flow with its own spare cover and held port buffers, then two rounds of the kit-update ECO (`make metal-finish metal-eco`) |
+| `anthurium_irb_fast` | r43 | rtl_fast/ over rtl/ | the grade's flow on the updated kit, then one ECO round that buffers a thin input hold path (`make fast-finish fast-hold-eco`) |
 
-All four levels were laid out in release 1.5 (runs/release_1_5.rst). In
-release 1.6 they were built again from the release 1.6 RTL, equal to release
-1.5's byte for byte, and signed off with SIGNOFF PASS, the lock check
-included, by whole runs of `signoff run signoff/NAME.toml -j 6 --record` in
-one clean clone of main with the lock beside it (excerpt
-runs/release_1_6_signoff.txt, record runs/release_1_6.rst):
+r35 and r36 were laid out in release 1.5 (runs/release_1_5.rst), and r42
+and r43 in release 1.7 from its mended decoder (runs/release_1_7.rst). In
+release 1.7 all four were built in one clean clone of main with the lock
+beside it, r35 and r36 equal to release 1.6's byte for byte, and signed off
+with SIGNOFF PASS, the lock check included, by whole runs of `signoff run
+signoff/NAME.toml -j 5 --record` (excerpt runs/release_1_7_signoff.txt):
 
 | level | database | checks | setup, SS | hold, FF | power at the workload |
 |---|---|---|---|---|---|
 | `anthurium_irb` | r35 | 28 passed | +52.6 ps | +0.9 ps | 172.2 mW |
 | `anthurium_irb_eco` | r36 | 29 passed | +66.3 ps | +2.7 ps | 175.4 mW |
-| `anthurium_irb_metal_eco` | r40 | 29 passed | +64.3 ps | +1.2 ps | 174.1 mW |
-| `anthurium_irb_fast` | r41 | 28 passed | +53.0 ps | +2.2 ps | 141.6 mW (goal 175.0 mW) |
+| `anthurium_irb_metal_eco` | r42 | 29 passed | +61.1 ps | +2.1 ps | 174.9 mW |
+| `anthurium_irb_fast` | r43 | 28 passed | +52.2 ps | +5.5 ps | 141.3 mW (goal 175.0 mW) |
 
-In the same clone, `signoff run --release` then passed on the two levels that
-chip integration takes: r40 with 30 checks and r41 with 29, each record
-check finding 17 of 17 figures as recorded. The release runs of r35 and r36
-were not run in releases 1.5 and 1.6.
+The release runs, `signoff run --release`, of r42 and r43, the two levels
+that chip integration takes, were running when this was written and are not
+recorded here; those of r35 and r36 were not run in releases 1.5 to 1.7.
 
 
 ## Targets and results
@@ -52,23 +51,23 @@ Figures come from the sign-off runs above, except those that the note below
 the table gives to the project's own checks. Figures that rest on the typical-only SRAM views (macro power, SRAM
 timing with its 10% derate) are estimates.
 
-| target | limit | r35 | r36 | r40 | r41 (grade) |
+| target | limit | r35 | r36 | r42 | r43 (grade) |
 |---|---|---|---|---|---|
 | benchmark layer, 14x14, 32-160-32 | at most 68,000 core cycles | 65,902 | 65,902 | 65,902 | 65,924 |
-| setup, func and scan_capture, SS | no violation | +52.6 ps | +66.3 ps | +64.3 ps | +53.0 ps (0.8 ns) |
-| setup, scan_shift, SS | no violation | +484.3 ps | +479.0 ps | +513.4 ps | +249.0 ps |
-| hold, every mode, FF | no violation | +0.9 ps | +2.7 ps | +1.2 ps | +2.2 ps |
-| scan_en tree, scan shift | within 5 ns of the shift edge | 2,276 ps at SS | 2,336 ps | 1,578 ps | 2,642 ps |
-| clock slew, TT | at most 60 ps | 35.7 ps | 37.1 ps | 41.8 ps | 40.2 ps |
-| port-register skew | at most 46.9 ps (40 ps in the grade) | 13.8 ps | 15.2 ps | 15.8 ps | 24.3 ps |
-| static IR drop, VDD and VSS | at most 2.5% per rail | 0.82%, 2.27% | 0.82%, 2.27% | 1.11%, 2.31% | 0.73%, 1.06% |
+| setup, func and scan_capture, SS | no violation | +52.6 ps | +66.3 ps | +61.1 ps | +52.2 ps (0.8 ns) |
+| setup, scan_shift, SS | no violation | +484.3 ps | +479.0 ps | +445.8 ps | +282.9 ps |
+| hold, every mode, FF | no violation | +0.9 ps | +2.7 ps | +2.1 ps | +5.5 ps |
+| scan_en tree, scan shift | within 5 ns of the shift edge | 2,276 ps at SS | 2,336 ps | 1,649 ps | 2,182 ps |
+| clock slew, TT | at most 60 ps | 35.7 ps | 37.1 ps | 37.1 ps | 45.0 ps |
+| port-register skew | at most 46.9 ps (40 ps in the grade) | 13.8 ps | 15.2 ps | 25.4 ps | 8.9 ps |
+| static IR drop, VDD and VSS | at most 2.5% per rail | 0.82%, 2.27% | 0.82%, 2.27% | 0.82%, 2.27% | 1.02%, 1.02% |
 | die area | 86,000 to 88,200 um2 (89,300 to 91,500 in the grade) | 88,183 um2 | 88,183 um2 | 88,183 um2 | 91,458 um2 |
-| SLVT share | at most 35% of cells | 13.0% | 15.0% | 15.1% | 8.1% |
+| SLVT share | at most 35% of cells | 13.0% | 15.0% | 14.9% | 10.6% |
 | banned cells after the kit update | none | | none | none | none |
 | router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | scan chains | 32, lengths within 8 | 646 to 647 | 646 to 647 | 646 to 647 | 710 to 711 |
-| spare cells | a cluster within about 30 um of every logic cell, 1 to 2% | 80 clusters, 26.8 um | 80 clusters, 26.8 um | 87 clusters, 26.3 um | 92 clusters, 25.4 um |
-| cells | about 52,000 (estimate) | 64,625 synthesized, 82,432 routed | 90,849 routed | 64,788, 90,044 | 78,096, 96,655 |
+| spare cells | a cluster within about 30 um of every logic cell, 1 to 2% | 80 clusters, 26.8 um | 80 clusters, 26.8 um | 86 clusters, 25.3 um | 90 clusters, 25.4 um |
+| cells | about 52,000 (estimate) | 64,625 synthesized, 82,432 routed | 90,849 routed | 64,594, 95,149 | 78,094, 96,546 |
 
 The scan chains were flushed on each routed netlist (`checks/scan_flush.py`),
 the layout, ECO, spare and cell figures come from the project's own checks
@@ -98,8 +97,8 @@ It runs side by side, on the cores that `nproc` gives (`CI_CORES`):
   sign-off.
 
 The requirements also give CI the sign-off command's bench, coverage and
-mutant checks, and the early sign-off of every level. The three checks end 14,
-18 and 43 minutes into r41's whole run, so CI runs the testbench in
+mutant checks, and the early sign-off of every level. The three checks end 15,
+10 and 45 minutes into r43's whole run, so CI runs the testbench in
 four-state simulation in their place, and `make signoff` runs them in the
 whole run of every level. CI runs the grade's early sign-off only. On a
 clean clone of c1cbc35 with an empty HOME and `CI_CORES=8`, `.ci/run` passed
@@ -111,14 +110,14 @@ in 4 min 44 s while the hand-off views were written beside it.
 | `make kit-update` | the banned cells and the updated RC rules in build/kit |
 | `make eco`, `make eco-check` | the ECO database r36 in build/eco, its timing reports, and its result check against r35 |
 | `make patched-rtl` | the RTL with eco/revision_1_2.patch applied, in build/metal_eco/rtl |
-| `make metal-TARGET` | any flow or ECO target on the patched RTL: `metal-finish` (build/metal_eco/flow), `metal-eco` (r40 in build/metal_eco), `metal-eco-check` |
+| `make metal-TARGET` | any flow or ECO target on the patched RTL: `metal-finish` (build/metal_eco/flow), `metal-eco` (r42 in build/metal_eco), `metal-floorplan-picture`, `metal-eco-check` |
 | `make fast-TARGET` | any flow target for the grade: `fast-finish` (build/fast), `fast-checks` |
-| `make fast-hold-eco` | the grade's ECO round, r41 in build/fast/eco |
+| `make fast-hold-eco` | the grade's ECO round, r43 in build/fast/eco |
 | `make sim`, `make sim-fast`, `make sim-revision` | the testbench's twelve runs in four-state simulation on the release 1.1 RTL, the grade's RTL at 0.8 ns and the patched RTL |
 | `make revision-check` | the revision 1.2 bench on the release 1.1 RTL against its listed misses |
 | `make fifo-test` | the ingress FIFO with the reset synchronizers, each reset alone with the pointers split at its assertion |
 | `make pace` | the expansion and projection cycles a pixel of 19 single-layer shapes beside their group times, on the released and grade RTL (specification, Pointwise issue) |
-| `make handoff`, `make handoff-fast` | GDS, abstract, netlist, SPEF and Liberty per corner, and mode SDCs of r35, r36 and r40, and of r41, in build/handoff, with their checks |
+| `make handoff`, `make handoff-fast` | GDS, abstract, netlist, SPEF and Liberty per corner, and mode SDCs of r35, r36 and r42, and of r43, in build/handoff, with their checks |
 | `make handoff-derates` | the comparison of each timing view with one written without the SDC derates |
 | `make fast-grid-power`, `make fast-macro-paths` | the grade's power run before routing with the grid's target, and each macro's paths in its data flow |
 | `make floorplan-picture` | doc/anthurium_irb_floorplan.png from r35 |
@@ -157,71 +156,51 @@ checks it calls) stay in the tree and run at commit 1bba56c
 
 ## Status
 
-Release 1.6 mends the issue unit's staged-group assertion, which failed on
-legal input and stopped every simulation in which assertions run. Once a
-staged layer's last FC1 group had issued, the issue unit set the staged flag
-of a group beyond it, and a `noc_rst_n` that cut the staged FC2 then took
-the staged count below that group's limit with, rightly, no flush. The
-assertion now holds only until the phase's last group has issued, and the
-logic is unchanged. `test=noc_reset` ends with six such layers, cut 0 to 5
-`noc_clk` cycles after the last FC2 beat. Before the mend it failed on the
-assertion in four-state simulation of the released, grade and patched RTL and
-in the sign-off bench, and it passes after it (runs/release_1_6.rst, design
-review RR-7). The revision check had passed the patched RTL's failing run,
-because it read only the log's last lines; it now fails a run whose
-simulation exits non-zero. Synthesis does not read the assertion, and all
-four databases built again from the release 1.6 RTL equal release 1.5's byte
-for byte, so the levels keep their databases and were signed off again. On
-the release 1.6 RTL, `make sim`, `make sim-fast`, `make sim-revision`, `make
-revision-check`, `make model-check`, `make mutant-proof` and `make
-mutant-proof-bad` passed. In the sign-off clone, `make handoff` and `make
-handoff-fast` wrote and checked the views of all four databases, and each
-equals release 1.5's byte for byte but the GDS files, which differ only in the
-dates of their library and cell headers. The FIFO did not change, and `make
-fifo-test` was not run again.
+Release 1.7 mends the decoder of revision 1.2 and of the grade, which set
+`status_error` on a legal resend after `noc_rst_n`. A rejected layer can
+finish while the decoder still drops its last packet. A `noc_rst_n` that
+then cut that packet left its number expected, because the expected number
+moved only when a packet ended, and the NoC, with the engine idle, resends
+from the next CONFIG, which then lay ahead. A packet that the decoder drops
+for its state or type now passes its number as soon as it is decided
+(specification, Sequence numbers; design review RR-8). The release 1.1
+decoder has the same gap but reports no header ahead, and rtl/ is unchanged.
+`test=noc_reset` ends with nine pairs of a streamed layer and a rejected
+layer whose last WEIGHTS beat is held until the rejected frame has ended,
+with `noc_rst_n` 0.05 to 2.0 ns after the next CONFIG header. Before the
+mend it missed 14 status checks on the patched RTL and 12 on the grade's in
+four-state simulation, and the sign-off bench failed it at both levels; after
+it both pass, and the release 1.1 RTL passes before and after
+(runs/release_1_7.rst).
 
-Release 1.5 repaired two faults of the resets and timed `scan_en`:
+The mend changes the logic of the revision 1.2 level and the grade, so both
+were laid out again: r42 by the released flow and two rounds of the
+kit-update ECO, and r43 by the grade's flow and its ECO round. The revision
+1.2 flow now holds the buffers and inverters on the ports' nets from the
+resize step on, because its repair took out the inverter pair behind
+`noc_tvalid` and the sign-off's port-buffer check failed, and its first ECO
+round left hold at FF 2.5 ps short, which the second round repairs. r35 and
+r36 were built again from the same rtl/ and equal release 1.6's byte for
+byte. On the release 1.7 RTL, `make sim`, `make sim-fast`, `make
+revision-check` and `make model-check` passed, and in the sign-off clone
+`make metal-equivalence` proved r42's placed netlist equal to the patched
+RTL, and `make handoff-metal` and `make handoff-fast` wrote and checked the
+views of r42 and r43. `make mutant-proof` and `make fifo-test` were not run
+again, since the activation source and the FIFO did not change, nor were the
+hand-off views of r35 and r36, whose databases did not change.
 
-- A `noc_rst_n` that reached the core as a staged FC1 packet completed could
-  hang the layer. The decoder now names the cut SE packet, the pointwise unit
-  flushes from that, and a staged group keeps its flag to its last step.
-  `test=noc_reset` holds a sweep over 19 staged layers, which times out on
-  the RTL before the repair and passes on every level.
-- `noc_rst_n` alone could split the ingress FIFO's binary and Gray write
-  pointers. The write side now takes the reset through a register and rebuilds
-  its binary pointer from the Gray one while in reset. `make fifo-test` sets
-  each split at the assertion edge, fails on the FIFO before the repair and
-  passes on the repaired one. The crossing entries from the two resets list
-  every register with its reason.
-- Scan shift times `scan_en` with the half shift period outside the block.
-  Its tree's delays are in the integration notes (Port timing).
-
-The repair changes the base layers, so every level was laid out again (runs
-r35 to r41 in runs/release_1_5.rst). The grade's routed database needed one
-ECO round for a hold miss of 9 fs at one endpoint (r38 to r41), and the
-revision 1.2 level covers the rows as well as the logic with its spare
-clusters, after two runs that left a repair buffer 33.3 um from a cluster.
-The design review records the faults and the review of the repair (RR-1 to
-RR-6). On release 1.5's final RTL, `make sim`, `make sim-fast`, `make revision-check`,
-`make fifo-test`, `make model-check`, `make mutant-proof` and
-`make mutant-proof-bad` passed, and `make handoff` and `make handoff-fast`
-wrote and checked the views of all four databases in the sign-off clone.
-A second clean clone at 4cc3343 built all four databases again at
-`NUM_CORES=4`, the thread count of the signed-off builds, and their routed
-DEFs and netlists equal the signed-off ones byte for byte. In it, `make
-equivalence` and `make metal-equivalence` proved the placed netlists of the
-frozen and revision 1.2 flows equal to their RTL (EQUIVALENT, exit 0).
-A whole `make -j 2 signoff` from a clean checkout of the final commit was not
-run in this release; the stages that it runs were run one by one as above.
+Earlier releases are recorded in runs/release_1_6.rst (the issue unit's
+staged-group assertion) and runs/release_1_5.rst (the reset repair and
+`scan_en` timing).
 
 Open:
 
-- Hold at FF is thin at every level, +0.9 to +2.7 ps. The flow's own timer
+- Hold at FF is thin at every level, +0.9 to +5.5 ps. The flow's own timer
   reads input port paths a few ps better than the sign-off does, which is how
   r38 reached sign-off with a miss.
 - The spare cover of the released and grade flows takes only the logic that
   global placement leaves, so a buffer that the placement repair adds later
-  can land beyond the 30 um reach, as in r37 and r39. r35 (26.8 um) and r41
+  can land beyond the 30 um reach, as in r37 and r39. r35 (26.8 um) and r43
   (25.4 um) pass, but only the revision 1.2 level covers the rows.
 - From the design review: a `noc_rst_n` pulse shorter than about 2.5 ns can
   let a beat written at the assertion edge through the FIFO (RR-4, inside the
@@ -230,7 +209,7 @@ Open:
   (RR-5); and a missing staged-FC1 flush shows only as an assertion, not at
   the ports (RR-6).
 - `scan_mode` is held in every mode, so its port budget is checked nowhere.
-  The `scan_en` tree is a chain of buffers, 0.2 to 2.6 ns from port to pin at
+  The `scan_en` tree is a chain of buffers, 0.04 to 2.34 ns from port to pin at
   SS, inside its 5 ns.
 - CI runs the testbench in four-state simulation in place of the sign-off
   command's bench, coverage and mutant checks, which `make signoff` runs. The
@@ -238,11 +217,19 @@ Open:
   early-eco` run the released levels' by hand), and was not run on the
   released levels in this release.
 - The sign-off's RTL check rests 979 of 65,290 compare points of the released
-  levels (`u_decoder.exp_w_words`) and 17 of 71,444 of the grade
+  levels (`u_decoder.exp_w_words`; 975 of 65,289 in the revision 1.2 level) and
+  17 of 71,443 of the grade
   (`u_decoder.frame_pixels`) on random cycles. The equivalence checker
-  proves the placed netlists of all three flows (CI for the grade, and the
-  runs above for the others), but the routed netlists only through the
-  sign-off's own check.
+  proves the placed netlists of all three flows (CI for the grade, `make
+  metal-equivalence` on r42's in the sign-off clone, and `make equivalence`
+  at 4cc3343 on the frozen flow's, which did not change), but the routed
+  netlists only through the sign-off's own check.
+- The decoder's fix for a packet cut while it is dropped (design review
+  RR-8) does not reach a packet that still lies wholly in the FIFO when
+  `noc_rst_n` empties it, just before the next CONFIG header, after a
+  rejected layer has finished. Its number is then never passed, and revision
+  1.2 would report the resend from that CONFIG as ahead. That needs a packet
+  of about one payload beat or less, and no test runs it.
 - No test runs the `core_rst_n` recovery of a late-load layer that uses
   expansion data loaded before its CONFIG, or of a header that the NoC holds
   at the port as the reset asserts. The specification (Resets) gives the
