@@ -144,10 +144,14 @@ r35 and r36 did not change. Every figure of the r35 and r36 reports equals
 release 1.6's except two that the longer ``test=noc_reset`` moves: the
 longest bench run (``bench_max_cycles``, 165,787 to 217,503 core cycles) and
 the bench's simulation time. The bench and gate-level checks ran the new
-cuts on the RTL and on the synthesized and routed netlists of every level. The control survivor is the known one, the reset
-of the activation source's entry count, which ``make mutant-proof`` proves
-unobservable from reset (not run again: the module did not change).
+cuts on the RTL and on the synthesized and routed netlists of every level.
+The control survivor is the known one, the reset of the activation source's
+entry count, which ``make mutant-proof`` proves unobservable from reset (not
+run again: the module did not change).
 
-The release runs of r42 and r43 (``signoff run signoff/NAME.toml --release``)
-were not finished when this record was written, and those of r35 and r36
-were not run.
+``signoff run signoff/NAME.toml --release``, each with its own ``--out``, then
+passed in the same clone (f5d8fea with the runs/signoff.csv of 07e3145) on
+the two levels that chip integration takes, side by side: r43 (29 checks, 47 minutes at ``-j 5``) and r42 (30
+checks, 36 minutes at ``-j 6``), each record check finding 17 of 17 figures
+as recorded in runs/signoff.csv. The release runs of r35 and r36 were not
+run.

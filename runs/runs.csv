@@ -50,7 +50,7 @@ r35 release 1.6,12e398b clean clone,sign-off,52.6,0.0,0.9,,0,13748,r35 built aga
 r36 release 1.6,12e398b clean clone,sign-off,66.3,0.0,2.7,,0,14974,r36 built again equal byte for byte; SIGNOFF PASS with --record at d31a044 (29 checks); figures as in release 1.5 but bench_max_cycles
 r40 release 1.6,12e398b clean clone (patched RTL),sign-off,64.3,0.0,1.2,,0,14905,r40 built again equal byte for byte; SIGNOFF PASS with --record at d31a044 (29 checks); figures as in release 1.5 but bench_max_cycles; --release at 89a98c4 PASS (30 checks; record 17 of 17)
 r41 release 1.6,12e398b clean clone (grade RTL),sign-off,53.0,0.0,2.2,,0,15808,r41 built again equal byte for byte; SIGNOFF PASS with --record at d31a044 (28 checks); figures as in release 1.5 but bench_max_cycles 181019; --release at 89a98c4 PASS (29 checks; record 17 of 17)
-r42,f5d8fea (patched RTL),sign-off,61.1,0.0,2.1,,0,15301,revision 1.2 level on the release 1.7 decoder; port buffers and inverters held from the resize step; two ECO rounds (the first left hold at FF -2.5 ps by the ECO's timer); SIGNOFF PASS with --record (29 checks); 95149 cells; 86 spare clusters at 25.3 um; IR 0.82%, 2.27%; 174.9 mW
-r43,428f538 (grade RTL),sign-off,52.2,0.0,5.5,,0,15754,grade on the release 1.7 decoder after one ECO round (a buffer in front of u_ingress.skid_data[7]/D); SIGNOFF PASS with --record (28 checks); 96546 cells; 90 spare clusters at 25.4 um; port skew 8.9 ps; IR 1.02% VDD 1.02% VSS; 141.3 mW
+r42,f5d8fea (patched RTL),sign-off,61.1,0.0,2.1,,0,15301,revision 1.2 level on the release 1.7 decoder; port buffers and inverters held from the resize step; two ECO rounds (the first left hold at FF -2.5 ps by the ECO's timer); SIGNOFF PASS with --record (29 checks); 95149 cells; 86 spare clusters at 25.3 um; --release PASS at f5d8fea with the record of 07e3145 (30 checks; record 17 of 17); IR 0.82%, 2.27%; 174.9 mW
+r43,428f538 (grade RTL),sign-off,52.2,0.0,5.5,,0,15754,grade on the release 1.7 decoder after one ECO round (a buffer in front of u_ingress.skid_data[7]/D); SIGNOFF PASS with --record (28 checks); 96546 cells; 90 spare clusters at 25.4 um; port skew 8.9 ps; IR 1.02% VDD 1.02% VSS; 141.3 mW; --release PASS at f5d8fea with the record of 07e3145 (29 checks; record 17 of 17)
 r35 release 1.7,428f538 clean clone,sign-off,52.6,0.0,0.9,,0,13748,r35 built again equal byte for byte; SIGNOFF PASS with --record at 7115838 (28 checks); figures as in release 1.6 but bench_max_cycles 217503
 r36 release 1.7,428f538 clean clone,sign-off,66.3,0.0,2.7,,0,14974,r36 built again equal byte for byte; SIGNOFF PASS with --record at f5d8fea (29 checks); figures as in release 1.6 but bench_max_cycles 217503
