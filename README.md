@@ -102,8 +102,8 @@ mutant checks, and the early sign-off of every level. The three checks end 15,
 10 and 45 minutes into r43's whole run, so CI runs the testbench in
 four-state simulation in their place, and `make signoff` runs them in the
 whole run of every level. CI runs the grade's early sign-off only. On a
-clean clone of c1cbc35 with an empty HOME and `CI_CORES=8`, `.ci/run` passed
-in 4 min 44 s while the hand-off views were written beside it.
+clean clone of 36f3a20 with an empty HOME and `CI_CORES=8`, `.ci/run` passed
+in 4 min 31 s.
 
 | command | result |
 |---|---|
